@@ -2,12 +2,14 @@
 
 CI_CORES ?= 12
 REDUCED_TOOL = build/$(BLOCK)/reduced/tool
-REDUCED_MAP = $$(ls -t $(REDUCED_TOOL)/stitch/*.map.csv $(REDUCED_TOOL)/hooks/*/*.map.csv 2>/dev/null | head -1)
-VIEWS = build/views/ihp-sg13g2
 
-.PHONY: ci ci-unit ci-block ci-faults ci-constraints model
+.PHONY: ci ci-freeze ci-unit ci-block ci-faults ci-constraints model
 
-ci: ci-unit ci-block ci-constraints ci-faults
+ci: ci-freeze ci-unit ci-block ci-constraints ci-faults
+
+# frozen block sources and settings, against their recorded version
+ci-freeze:
+	python3 tools/freeze.py check --block $(BLOCK)
 
 ci-unit:
 	python3 -m pytest -q -n 8 -p no:cacheprovider tests
@@ -15,9 +17,7 @@ ci-unit:
 # stitch, tree, holdfix, routing and verify, then 200 cubes and shift hold from sign-off timing
 ci-block:
 	$(MAKE) tool CFG=reduced FLOW_CORES=$(CI_CORES)
-	python3 tools/check_patterns.py --odb $(REDUCED_TOOL)/results/6_final.odb --map "$(REDUCED_MAP)" \
-	  --decompressor blocks/$(BLOCK)/dft/reduced.json --top $(BLOCK) --cubes 200 --out $(REDUCED_TOOL)/patterns \
-	  --macro-liberty $(VIEWS)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+	$(MAKE) patterns CFG=reduced
 	signoff run signoff/$(BLOCK)_reduced.toml -D variant=tool --only slack --out build/signoff/ci_reduced_slack || true
 	python3 tools/shift_hold.py build/signoff/ci_reduced_slack/report.json
 
