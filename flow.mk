@@ -5,7 +5,7 @@ CFG ?= reduced
 FLOW_CORES ?= 7
 FLOW := python3 tools/flow.py --block $(BLOCK) --config $(CFG) --cores $(FLOW_CORES)
 
-.PHONY: start baseline seeds judge-baseline judge-seeds tool judge-tool bars full
+.PHONY: start baseline seeds judge-start judge-baseline judge-seeds tool patterns judge-tool bars full
 
 start:
 	$(FLOW) start
@@ -15,6 +15,9 @@ baseline:
 
 seeds:
 	$(FLOW) seeds
+
+judge-start:
+	$(FLOW) judge --variant start
 
 judge-baseline:
 	$(FLOW) judge --variant baseline
@@ -34,20 +37,36 @@ tool: start
 	$(FLOW) backend --variant tool --odb $(TOOL_DIR)/stitch/stitched.odb \
 	  --hold-command 'bin/ouidah-scan holdfix --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"' \
 	  --routed-command 'bin/ouidah-scan holdfix --routed --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"'
-	bin/ouidah-scan verify --config $(TOOL_CONFIG) --db $(TOOL_DIR)/results/6_final.odb --map "$(TOOL_MAP)"
+	bin/ouidah-scan verify --config $(TOOL_CONFIG) --db $(TOOL_DIR)/results/6_final.odb --map "$(TOOL_MAP)" \
+	  > $(TOOL_DIR)/verify.log 2>&1; status=$$?; cat $(TOOL_DIR)/verify.log; exit $$status
+
+# Random cubes solved from the tool's map and shifted into the routed netlist
+CUBES_full = 2000
+CUBES_reduced = 200
+CUBES ?= $(CUBES_$(CFG))
+VIEWS_DIR = build/views/ihp-sg13g2
+SRAMS = $$(sed -n 's/^LC_SRAMS ?= //p' blocks/$(BLOCK)/flow/config.mk)
+patterns:
+	python3 tools/check_patterns.py --odb $(TOOL_DIR)/results/6_final.odb --map "$(TOOL_MAP)" \
+	  --decompressor blocks/$(BLOCK)/dft/$(CFG).json --top $(BLOCK) --cubes $(CUBES) --out $(TOOL_DIR)/patterns \
+	  $$(for m in $(SRAMS); do echo --macro-liberty $(VIEWS_DIR)/$${m}_fast_1p32V_m55C.lib; done) \
+	  > $(TOOL_DIR)/patterns.log 2>&1; status=$$?; tail -20 $(TOOL_DIR)/patterns.log; exit $$status
 
 judge-tool:
 	$(FLOW) judge --variant tool
 
-# Bar table from the judged variants; its writer is still to come.
+# Bar table from the judged variants
 bars:
-	@echo "bars: no bar table writer yet (baseline, seeds and tool figures are under build/$(BLOCK)/$(CFG))"; exit 1
+	python3 tools/bars.py --block $(BLOCK) --config $(CFG) --markdown build/$(BLOCK)/$(CFG)/bars.md \
+	  --json build/$(BLOCK)/$(CFG)/bars.json
 
 full:
 	$(MAKE) baseline CFG=full
 	$(MAKE) seeds CFG=full
+	$(MAKE) judge-start CFG=full
 	$(MAKE) judge-baseline CFG=full
 	$(MAKE) judge-seeds CFG=full
 	$(MAKE) tool CFG=full
+	$(MAKE) patterns CFG=full
 	$(MAKE) judge-tool CFG=full
 	$(MAKE) bars CFG=full

@@ -375,17 +375,17 @@ def scan_config(block):
 def judge(block, variant, groups):
     # Own meters first, then one signoff run for each group, each in a folder of its own.
     folder = block.folder(variant)
-    final = block.results(variant) / "6_final.odb"
+    final = block.results(variant) / ("3_place.odb" if variant == "start" else "6_final.odb")
     if not final.exists():
-        raise RuntimeError(f"{variant}: no 6_final.odb to judge")
+        raise RuntimeError(f"{variant}: no {final.name} to judge")
     figures = folder / "figures"
     figures.mkdir(parents=True, exist_ok=True)
     chains, head, tail = scan_config(block)
-    meters = [
-        ("cell_area", [ROOT / "tools" / "cell_area.py", final, "--json", figures / "cell_area.json"]),
-        ("scan_wire", [ROOT / "tools" / "scan_wire.py", final, "--chains", chains, "--head", head,
-                       "--tail", tail, "--json", figures / "scan_wire.json"]),
-    ]
+    meters = [("cell_area", [ROOT / "tools" / "cell_area.py", final, "--json", figures / "cell_area.json"])]
+    if variant != "start":
+        meters.append(("scan_wire", [ROOT / "tools" / "scan_wire.py", final, "--chains", chains, "--head", head,
+                                     "--tail", tail, "--json", figures / "scan_wire.json",
+                                     "--added-json", figures / "scan_added.json"]))
     failed = []
     for name, args in meters:
         log(f"{block.config}/{variant} {name}")
@@ -394,6 +394,9 @@ def judge(block, variant, groups):
                                     stdout=handle, stderr=subprocess.STDOUT)
         if status.returncode != 0:
             failed.append(name)
+    # The start is unrouted and unstitched: its standard-cell area is all the bars take from it.
+    if variant == "start":
+        groups = []
     config = ROOT / "signoff" / ("link_ctrl.toml" if block.config == "full" else f"link_ctrl_{block.config}.toml")
     if block.name != "link_ctrl" or not config.exists():
         raise RuntimeError(f"no signoff configuration for {block.name} {block.config}")
@@ -423,14 +426,14 @@ def main():
     parser.add_argument("--sdc-file", help="constraints in place of the block's own")
     parser.add_argument("--hold-command", help="shell command run after the tree, before repair")
     parser.add_argument("--routed-command", help="shell command run after detailed routing")
-    parser.add_argument("--jobs", type=int, default=2, help="back ends at once for seeds (at most 2)")
+    parser.add_argument("--jobs", type=int, default=2, help="back ends at once for seeds (at most 3)")
     parser.add_argument("--only", default="timing,placement,routing,equiv,drc",
                         help="signoff groups for judge, each run on its own")
     parser.add_argument("--cores", type=int, default=int(os.environ.get("FLOW_CORES", "7")))
     args = parser.parse_args()
 
-    if not 1 <= args.jobs <= 2:
-        parser.error("--jobs is 1 or 2")
+    if not 1 <= args.jobs <= 3:
+        parser.error("--jobs is 1 to 3")
     block = Block(args.block, args.config, args.cores, args.block_dir, args.sdc_file)
     try:
         if args.command == "views":

@@ -14,6 +14,12 @@ CHAIN_INPUTS = {"sg13g2_sdf": "SCD", "sg13g2_dllrq_": "D"}
 PASS_THROUGH = {"sg13g2_buf_": ("A", "X"), "sg13g2_dlygate4sd": ("A", "X"), "sg13g2_inv_": ("A", "Y")}
 SKIPPED_TYPES = {"CLOCK", "POWER", "GROUND", "SCAN", "RESET", "TIEOFF"}
 
+# Cells that the stitcher or the back end may add on a chain path. A counted cell of any other master
+# fails the meter, so that a new cell type is classified before it is measured.
+SCAN_FLOP = "sg13g2_sdf"
+KINDS = {"sg13g2_dllrq_": "latch", "sg13g2_tiehi": "tie", "sg13g2_tielo": "tie", "sg13g2_dlygate": "delay",
+         "sg13g2_buf_": "buffer", "sg13g2_inv_": "inverter"}
+
 
 def fail(message):
     print(f"scan_wire: FAIL: {message}", flush=True)
@@ -210,6 +216,52 @@ class Meter:
         return branch / self.dbu
 
 
+def constant_source(inst):
+    # A cell without signal inputs that drives a net (a tie cell)
+    terms = [m for m in inst.getMaster().getMTerms() if m.getSigType() not in ("POWER", "GROUND")]
+    return bool(terms) and all(m.getIoType() == "OUTPUT" for m in terms)
+
+
+def added_cells(block, on_chain, latches):
+    # Ties count when their net reaches latches on the chain paths and nothing else.
+    counted = dict(on_chain)
+    shared_ties = set()
+    for name in sorted(latches):
+        for iterm in block.findInst(name).getITerms():
+            net = iterm.getNet()
+            if not iterm.isInputSignal() or net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+            if len(drivers) != 1 or not constant_source(drivers[0].getInst()):
+                continue
+            tie = drivers[0].getInst()
+            others = [i for i in net.getITerms() if i.getInst().getName() != tie.getName()]
+            if net.getBTerms() or any(i.getInst().getName() not in latches for i in others):
+                shared_ties.add(tie.getName())
+            else:
+                counted[tie.getName()] = tie
+
+    # Classify by master and sum the areas
+    dbu = block.getDbUnitsPerMicron()
+    by_master = {}
+    by_kind = {kind: {"count": 0, "area_um2": 0.0} for kind in dict.fromkeys(KINDS.values())}
+    for name in sorted(counted):
+        master = counted[name].getMaster()
+        kind = by_prefix(KINDS, master.getName())
+        if kind is None:
+            fail(f"added cell {name} on a chain path is a {master.getName()}, "
+                 "which is no latch, tie, delay cell, buffer or inverter")
+        area = master.getWidth() * master.getHeight() / (dbu * dbu)
+        for entry in (by_master.setdefault(master.getName(), {"count": 0, "area_um2": 0.0}), by_kind[kind]):
+            entry["count"] += 1
+            entry["area_um2"] += area
+    total = sum(entry["area_um2"] for entry in by_kind.values())
+    for entry in list(by_master.values()) + list(by_kind.values()):
+        entry["area_um2"] = round(entry["area_um2"], 3)
+    return {"added_area_um2": round(total, 3), "cells": len(counted), "by_master": by_master,
+            "by_kind": by_kind, "shared_ties": len(shared_ties)}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Routed scan wire from chain heads to chain tails.")
     parser.add_argument("odb")
@@ -218,6 +270,7 @@ def main():
     parser.add_argument("--tail", required=True, help="tail instance, with {index}")
     parser.add_argument("--head-pin", default="X")
     parser.add_argument("--json", help="write the figures here")
+    parser.add_argument("--added-json", help="write the area of the cells added on the chain paths here")
     args = parser.parse_args()
 
     print(f"scan_wire: reading {args.odb}", flush=True)
@@ -243,6 +296,9 @@ def main():
     total = 0.0
     per_chain = []
     seen_nets = set()
+    on_chain = {}
+    latches = set()
+    shared_passes = set()
     for index, head in enumerate(heads):
         net = head.findITerm(args.head_pin).getNet()
         if net is None:
@@ -275,8 +331,12 @@ def main():
                     reached = key[0]
                     continue
                 output = meter.pass_output(load)
+                inst = load.getInst()
                 if output is None:
                     elements += 1
+                    if not inst.getMaster().getName().startswith(SCAN_FLOP):
+                        on_chain[inst.getName()] = inst
+                        latches.add(inst.getName())
                     outputs = [i for i in load.getInst().getITerms() if i.isOutputSignal() and i.getNet()]
                     nexts = [o.getNet() for o in outputs
                              if any(meter.leads_to_chain(l) for l in meter.loads(o.getNet()))]
@@ -286,6 +346,11 @@ def main():
                 else:
                     buffers += 1
                     frontier.append(output.getNet())
+                    # A pass-through cell that also serves functional loads is not an added cell.
+                    if meter.chain_only(load):
+                        on_chain[inst.getName()] = inst
+                    else:
+                        shared_passes.add(inst.getName())
         if reached is None:
             fail(f"chain {index} does not reach a tail")
         per_chain.append({"chain": index, "tail": reached, "elements": elements, "buffers": buffers,
@@ -297,9 +362,22 @@ def main():
                "chain_cells_max": max(lengths), "chains": per_chain}
     print(f"scan_wire: {args.chains} chains of {min(lengths)} to {max(lengths)} cells, "
           f"{total:.1f} um of routed scan wire", flush=True)
+
+    # Measure the cells added on the chain paths
+    added = None
+    if args.added_json:
+        added = {"odb": args.odb, **added_cells(block, on_chain, latches)}
+        kinds = ", ".join(f"{kind} {entry['count']}" for kind, entry in added["by_kind"].items())
+        print(f"scan_wire: {added['cells']} added cells on the chain paths, {added['added_area_um2']:.1f} um2 "
+              f"({kinds}); not counted: {added['shared_ties']} shared ties, "
+              f"{len(shared_passes)} pass-through cells with functional loads", flush=True)
+
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=2)
+    if added is not None:
+        with open(args.added_json, "w") as handle:
+            json.dump(added, handle, indent=2)
     print("scan_wire: PASS", flush=True)
 
 
