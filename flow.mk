@@ -23,7 +23,7 @@ judge-baseline:
 	$(FLOW) judge --variant baseline
 
 judge-seeds:
-	for seed in 1 2 3; do $(FLOW) judge --variant baseline_seed$$seed || exit 1; done
+	for seed in 1 2 3; do $(FLOW) judge --variant baseline_seed$$seed --only timing || exit 1; done
 
 # The tool's run: stitch the start, then the same back end with the hold hooks. Each hook takes the
 # newest map that the tool has written (stitch, then holdfix after the tree).

@@ -487,3 +487,17 @@ its repairs. The **baseline** is the stock stitcher (``execute_dft_plan`` with
 chains, a failure if no pair gives N) on the start, with heads and tails assigned as
 above, followed by the stock back end with all its repairs and scan enable free. The
 tool's run takes the same start through the same back end.
+
+A block's sources and settings (RTL, SDC, flow settings, decompressor descriptions and
+sign-off configurations) are frozen before the tool is run on its start.
+``tools/freeze.py record`` writes their hashes to ``blocks/BLOCK/freeze.json``, and
+``make ci`` fails on any changed, added or removed file until a new version is recorded
+with new start and baseline figures. The tool's own block configuration
+(``dft/scan_*.toml``) and the testbench are not frozen.
+
+``make bars`` (``tools/bars.py``) writes the bar table from the judged runs. Sign-off
+gives the worst slack of each mode and corner only, so the totals are summed from its
+per-endpoint slacks: setup TNS over every setup-type check (setup, latch setup, output
+setup, recovery) and hold TNS over every hold-type check (hold, output hold, removal),
+one worst path for each endpoint and check. A row whose input is missing or does not
+parse is marked not judged, and the table then fails.

@@ -72,3 +72,42 @@ def test_cell_area_fails_on_unplaced_cell(cases):
     result = openroad_python(ROOT / "tools" / "cell_area.py", folder / "unplaced.odb")
     assert result.returncode != 0
     assert "not placed" in result.stdout
+
+
+# Scan-added area
+
+def measure_added(folder, variant):
+    wire, added = folder / f"{variant}.wire.json", folder / f"{variant}.added.json"
+    result = openroad_python(ROOT / "tools" / "scan_wire.py", folder / f"{variant}.odb", *CHAIN,
+                             "--json", wire, "--added-json", added)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return json.loads(wire.read_text()), json.loads(added.read_text())
+
+
+def test_added_area_counts_own_latches_ties_delays_and_pass_through_cells(cases):
+    folder, expected = cases
+    wire, added = measure_added(folder, "added")
+    want = expected["added"]
+    assert added["cells"] == want["added_cells"] == 6
+    assert {kind: entry["count"] for kind, entry in added["by_kind"].items() if entry["count"]} \
+        == want["added_by_kind"]
+    assert added["added_area_um2"] == pytest.approx(want["added_area_um2"], abs=0.002)
+    assert wire["scan_wire_um"] == pytest.approx(want["scan_wire_um"], abs=0.01)
+
+
+def test_scan_enable_and_test_clock_trees_count_neither_as_wire_nor_as_area(cases):
+    folder, _ = cases
+    wire, added = measure_added(folder, "added")
+    bare_wire, bare_added = measure_added(folder, "added_bare")
+    assert wire["scan_wire_um"] == bare_wire["scan_wire_um"]
+    assert added["added_area_um2"] == bare_added["added_area_um2"]
+    assert added["cells"] == bare_added["cells"]
+    assert added["by_kind"]["buffer"]["count"] == 1
+
+
+def test_added_area_fails_on_cell_of_unknown_master(cases):
+    folder, expected = cases
+    result = openroad_python(ROOT / "tools" / "scan_wire.py", folder / "added_unknown.odb", *CHAIN,
+                             "--added-json", folder / "unknown.added.json")
+    assert result.returncode == 1
+    assert expected["added_unknown"]["unknown_instance"] in result.stdout
