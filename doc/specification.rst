@@ -169,6 +169,9 @@ may hold ``$FLOW_HOME`` and ``$PDK_ROOT``.
    * - ``order.critical_weight``
      - float
      - hop cost multiplier on a critical Q net (default 3)
+   * - ``order.clock_net_penalty_um``
+     - float
+     - extra hop cost, in µm of wire, between cells on different clock nets (default 60)
    * - ``order.time_limit_s``
      - float
      - local search time limit for the whole block (default 120)
@@ -281,7 +284,12 @@ Let F be the stitchable cells and N the chain count. Chains get ⌊F/N⌋ or ⌈
 3. Hop cost is Manhattan distance where the bounding box is clear of SRAMs and hard
    placement blockages, and a shortest path on a coarse grid around them where it is not.
    A hop from a cell whose Q net has functional setup slack under
-   ``order.critical_slack_ns`` costs ``order.critical_weight`` times more.
+   ``order.critical_slack_ns`` costs ``order.critical_weight`` times more. A hop between
+   cells whose clock pins sit on different nets, such as a register behind a clock gate
+   and its ungated neighbour, costs ``order.clock_net_penalty_um`` more. The
+   tree builder balances gated and free branches only coarsely, and before the tree the
+   stitch cannot see that skew, so the ordering keeps each clock net's cells together.
+   The default of 60 µm is about two average hops at full size.
 4. Each chain is an open path from its head to its tail. A greedy start is improved by
    2-opt and Or-opt within the group rules, then cells are exchanged between
    neighbouring chains of the same group while lengths stay within one.

@@ -35,6 +35,7 @@ KEYS = {
     "hold.derate": ("float", 0.05),
     "order.critical_slack_ns": ("float", 0.2),
     "order.critical_weight": ("float", 3.0),
+    "order.clock_net_penalty_um": ("float", 60.0),
     "order.time_limit_s": ("float", 120.0),
 }
 
@@ -197,7 +198,7 @@ def load(path):
         raise InputError(f"config membership.max_excluded_share: {share} is not in [0, 1]")
     if not config.cells.delay:
         raise InputError("config cells.delay: no delay cell given")
-    for key in ("hold.derate", "order.critical_weight", "order.time_limit_s"):
+    for key in ("hold.derate", "order.critical_weight", "order.clock_net_penalty_um", "order.time_limit_s"):
         if config.get(key) < 0:
             raise InputError(f"config {key}: must not be negative")
 

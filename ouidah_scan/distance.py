@@ -98,6 +98,7 @@ class HopCost:
         weight = config.order.critical_weight if config else 3.0
         self.slack = slack
         self.critical = weight
+        self.clock_penalty = config.order.clock_net_penalty_um if config else 60.0
         self.pairs = {}
 
     def weight(self, cell):
@@ -119,4 +120,11 @@ class HopCost:
         return self.router.distance(ax, ay, bx, by)
 
     def cost(self, launch, capture):
-        return self.weight(launch) * self.wire(launch, capture)
+        # Cells on different clock nets of one tree (a gated branch and its neighbour) get skew from
+        # the tree that the stitch cannot see yet, so such a hop costs extra wire.
+        cost = self.weight(launch) * self.wire(launch, capture)
+        launch_net = getattr(launch, "clock_net", None)
+        capture_net = getattr(capture, "clock_net", None)
+        if launch_net and capture_net and launch_net != capture_net:
+            cost += self.clock_penalty
+        return cost

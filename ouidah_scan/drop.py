@@ -67,8 +67,7 @@ class Costs:
         self.tails = {tail.index: tail for tail in design.tails}
 
     def link(self, before, after):
-        weight = self.hop.weight(before) if hasattr(before, "q_setup_slack") else 1.0
-        return weight * self.hop.wire(before, after)
+        return self.hop.cost(before, after)
 
     def ends(self, index, cells, position):
         """Nodes on either side of an insertion at position."""

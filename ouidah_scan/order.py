@@ -38,8 +38,7 @@ def leave(node):
 
 def link(hop, before, after):
     """Cost of the hop from one node (block or head) to the next (block or tail)."""
-    launch = leave(before)
-    return hop.weight(launch) * hop.wire(launch, entry(after))
+    return hop.cost(leave(before), entry(after))
 
 
 @dataclass
@@ -79,11 +78,16 @@ def matrix(nodes, hop):
     distance = hop.router.distance
     launches = [leave(node) for node in nodes]
     captures = [(entry(node).x, entry(node).y) for node in nodes]
+    capture_nets = [getattr(entry(node), "clock_net", None) for node in nodes]
     rows = []
     for a, launch in enumerate(launches):
         weight = hop.weight(launch)
         x, y = launch.x, launch.y
+        net = getattr(launch, "clock_net", None)
         row = [weight * distance(x, y, bx, by) for bx, by in captures]
+        if net:
+            row = [cost + hop.clock_penalty if other and other != net else cost
+                   for cost, other in zip(row, capture_nets)]
         row[a] = 0.0
         rows.append(row)
     return rows
