@@ -16,6 +16,7 @@ NEIGHBOURS = 8
 SWAP_RADIUS_UM = 60.0
 FILL_WINDOW_UM = 10.0
 MAX_DELAY_STACK = 4
+DELAY_ROUNDS = 3
 TRIES = 3
 
 
@@ -731,18 +732,28 @@ class HoldFix:
             self.try_reorder(hop)
 
         # delay cells last, stacked where the longest one is not enough
-        for hop in short:
-            for _ in range(MAX_DELAY_STACK):
-                current = self._current_slack(hop)
-                if current is None or current >= self.margin:
-                    break
-                name, reason = self.try_delay(hop)
-                if name is None:
-                    hop.reason = reason
-                    break
-                if self._current_slack(hop) <= current + EPSILON:
-                    hop.reason = "no_move"
-                    break
+        # Reorders make new hops that the first list does not hold, so the chains are timed again
+        # before each round and every hop under the margin gets its turn once.
+        tried = set()
+        for _ in range(DELAY_ROUNDS):
+            pending = sorted([hop for hop in self.measure_all() if hop.slack is not None and
+                              hop.slack < self.margin and (hop.chain, hop.launch, hop.capture) not in tried],
+                             key=lambda hop: hop.slack)
+            if not pending:
+                break
+            for hop in pending:
+                tried.add((hop.chain, hop.launch, hop.capture))
+                for _ in range(MAX_DELAY_STACK):
+                    current = self._current_slack(hop)
+                    if current is None or current >= self.margin:
+                        break
+                    name, reason = self.try_delay(hop)
+                    if name is None:
+                        hop.reason = reason
+                        break
+                    if self._current_slack(hop) <= current + EPSILON:
+                        hop.reason = "no_move"
+                        break
         if self.routed and self.touched_nets:
             self.route()
 
