@@ -47,9 +47,10 @@ First review
      - serious
      - scan wire and scan-added area count only the chain paths from head net to tail
        pin; scan enable, test mode and clock nets are excluded
-     - open: ``tests/test_meters.py`` counts the chain nets and a shared Q net's chain
-       branch, but has no scan-enable net that must stay out, and no scan-added area
-       meter exists yet
+     - closed: ``tests/test_meters.py`` (a routed scan-enable tree and test-clock tree
+       beside a chain change neither the scan wire nor the added area; the added-area
+       meter counts latches, ties, delay cells and chain-only buffers and leaves out a
+       shared Q-net buffer)
    * - R4
      - the stock flow fills every free site after routing, so a routed ECO that locks
        every cell has no site for a 4.32 µm delay cell
@@ -140,6 +141,18 @@ First review
      - after the tree such endpoints are listed and left to the stock repair; only the
        routed step stops on them, because nothing follows it
      - closed: ``tests/test_holdfix_dev.py`` (both cases)
+   * - R15
+     - on the full start, the ordering interleaved statistics shadow registers and their
+       counters, which sit side by side behind different clock gates; after the tree 265
+       hops were under the margin (worst −0.132 ns) and reorders mended 7, so
+       ``holdfix`` needed 235 delay cells and left 43 hops short
+     - serious
+     - a hop between cells on different clock nets costs ``order.clock_net_penalty_um``
+       (60 µm) more, so the ordering keeps each gated bank together (1,495 such hops
+       became 197); ``holdfix`` times the chains again before each delay-cell round, so
+       hops made by reorders are repaired too
+     - open: ``tests/test_spec_order_clock_nets.py`` covers the cost and the ordering;
+       the full-size run with the change is in ``runs/link_ctrl/README.md``
 
 Second review
 -------------

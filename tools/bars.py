@@ -2,7 +2,6 @@
 # Bar table of a judged block configuration
 
 import argparse
-import hashlib
 import json
 import math
 import os
@@ -11,6 +10,8 @@ import sys
 import tomllib
 from pathlib import Path
 from xml.etree import ElementTree
+
+from freeze import file_sha256
 
 ROOT = Path(__file__).resolve().parents[1]
 SEEDS = ("baseline_seed1", "baseline_seed2", "baseline_seed3")
@@ -45,14 +46,6 @@ def number(value, what):
     if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
         raise NotJudged(f"{what} is not a number ({value!r})")
     return value
-
-
-def file_sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for chunk in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(chunk)
-    return digest.hexdigest()
 
 
 class Sources:

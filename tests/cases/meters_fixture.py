@@ -42,7 +42,7 @@ def manhattan_path(a, b, y_first=False):
     return [a, corner, b] if corner not in (a, b) else [a, b]
 
 
-def build(variant, out):
+def new_block():
     db = odb.dbDatabase.create()
     odb.read_lef(db, os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"))
     odb.read_lef(db, os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"))
@@ -50,7 +50,11 @@ def build(variant, out):
     chip = odb.dbChip_create(db, tech)
     block = odb.dbBlock_create(chip, "chain")
     block.setDieArea(odb.Rect(0, 0, 200000, 100000))
-    layer = tech.findLayer("Metal2")
+    return db, tech, block, tech.findLayer("Metal2")
+
+
+def build(variant, out):
+    db, tech, block, layer = new_block()
 
     def place(master, name, x, y, placed=True):
         inst = odb.dbInst_create(block, db.findMaster(master), name)
@@ -115,14 +119,7 @@ def unknown_master(db, tech):
 def build_added(variant, out):
     # One chain through a head latch, a lockup latch, a delay cell and own and shared pass-through cells.
     # The scan enable and test clock trees are routed too, but count neither as wire nor as area.
-    db = odb.dbDatabase.create()
-    odb.read_lef(db, os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"))
-    odb.read_lef(db, os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"))
-    tech = db.getTech()
-    chip = odb.dbChip_create(db, tech)
-    block = odb.dbBlock_create(chip, "chain")
-    block.setDieArea(odb.Rect(0, 0, 200000, 100000))
-    layer = tech.findLayer("Metal2")
+    db, tech, block, layer = new_block()
     spare = unknown_master(db, tech) if variant == "added_unknown" else None
 
     def place(master, name, x, y):
