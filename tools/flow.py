@@ -314,10 +314,23 @@ def backend(block, variant, seed=None, hold_command=None, routed_command=None):
         if name == "route" and routed_command:
             hook_inputs = {"tools": tool_hash(), "previous": previous, "command": routed_command,
                            "stitcher": stitcher_hash()}
-            Stage(block, variant, "routed_hook", hook_inputs, ["5_3_fillcell_hold.odb"],
-                  lambda: run_hook(block, variant, routed_command, "5_3_fillcell.odb", "5_3_fillcell_hold.odb"))()
-            routed = "5_3_fillcell_hold.odb"
-            previous = {routed: file_hash(results / routed)}
+            stopped = block.folder(variant) / "routed_hook.stopped"
+            try:
+                Stage(block, variant, "routed_hook", hook_inputs, ["5_3_fillcell_hold.odb"],
+                      lambda: run_hook(block, variant, routed_command, "5_3_fillcell.odb",
+                                       "5_3_fillcell_hold.odb"))()
+                stopped.unlink(missing_ok=True)
+                routed = "5_3_fillcell_hold.odb"
+                previous = {routed: file_hash(results / routed)}
+            except RuntimeError:
+                # A stop that the tool decided (its "stop:" line) leaves the routed block unedited, and the
+                # flow finishes from it so that sign-off can judge it. Anything else is a failure.
+                hook_log = block.folder(variant) / "logs" / "5_3_fillcell_hold.hook.log"
+                reason = [line for line in hook_log.read_text().splitlines() if ": stop: " in line]
+                if not reason:
+                    raise
+                stopped.write_text(reason[-1] + "\n")
+                log(f"{block.config}/{variant} routed_hook: stopped, finishing from {routed}: {reason[-1][:200]}")
 
 
 def run_hook(block, variant, command, source, target):
