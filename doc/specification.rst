@@ -306,7 +306,12 @@ each cell's clock arrival and each hop's hold slack from the timer, and repairs 
 under ``hold.margin_ns`` by the cheapest legal move, in this order: reverse or shift a
 run so that clock arrival falls along the chain, swap with a nearby cell of the same
 chain, exchange with a neighbouring chain of the same group, and only then a delay cell
-on the hop. Every move is rechecked with the timer before it is kept. Shift hold is
+on the hop. Every move is rechecked with the timer before it is kept. Delay cells are
+tried in rounds, and the chains are timed again before each round, so that hops made by
+reorders are repaired too. The parasitics (placement estimate, or extraction of the
+routed block) are read before the SDC is sourced, as sign-off does, because a port
+budget that counts from a register's clock arrival picks that register when the SDC is
+read. Shift hold is
 judged at scan-in pins, latch D pins and chain tail pins. Any other endpoint under zero
 in shift mode is no hop, and no reorder can mend it. After the tree it is listed in the
 report and left to the stock repair that follows. After routing it stops ``holdfix

@@ -81,10 +81,10 @@ class HoldFix:
     def prepare(self):
         from . import writers
 
-        # the snapshot loads Liberty and the shift-mode SDC
+        # the snapshot loads Liberty, the parasitics and the shift-mode SDC
+        self.timer = ShiftTiming(self.design, self.config, spef=self.spef, propagated=True)
         self.segments = self._segments()
         self.library = verify.CellLibrary(self.design, self.config)
-        self.timer = ShiftTiming(self.design, self.config, spef=self.spef, propagated=True)
         self.timer.load()
         chains, failures, checker = verify.trace_design(self.design, self.config, self.library)
         if failures or not all(chain.complete for chain in chains):
@@ -108,7 +108,8 @@ class HoldFix:
         # port budgets count from the mean clock arrival once the tree is built, as at sign-off
         odb_io.Tcl(self.design)("set ::clock_tree_built 1")
         snapshot = odb_io.read_snapshot(self.design, self.config, allow_stitched=True,
-                                        func_slack=False, log=self.log)
+                                        func_slack=False, log=self.log,
+                                        before_sdc=lambda tcl: self.timer.load_parasitics())
         self.snapshot = snapshot
 
         # Membership is settled by stitch, so holdfix lifts the share limit and

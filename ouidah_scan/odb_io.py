@@ -467,7 +467,7 @@ class Trace:
 
 # Timer set-up
 
-def load_timer(design, config, mode="shift", tcl=None):
+def load_timer(design, config, mode="shift", tcl=None, before_sdc=None):
     """Read Liberty of both corners and source the SDC in one mode."""
     tcl = tcl or Tcl(design)
     tcl("define_corners slow fast")
@@ -480,6 +480,11 @@ def load_timer(design, config, mode="shift", tcl=None):
                 tcl(f"read_liberty -corner {corner} {tcl_quote(path)}")
             except RuntimeError as error:
                 raise InputError(f"no Liberty for corner {corner}: {error}") from None
+
+    # Port budgets that count from a register's clock arrival pick that register when the SDC
+    # is read, so parasitics must be in place first, as they are at sign-off.
+    if before_sdc:
+        before_sdc(tcl)
     source_sdc(tcl, config, mode)
     tcl(SIM_PROC)
     return tcl
@@ -639,7 +644,7 @@ def _storage_pins(cell_logic, scan_pins):
     return clock_pin, clock_parity, data_pins, asynchronous
 
 
-def read_snapshot(design, config, allow_stitched=False, func_slack=True, log=print):
+def read_snapshot(design, config, allow_stitched=False, func_slack=True, log=print, before_sdc=None):
     """The shift-mode snapshot of the loaded database as a ``model.Design``."""
     from . import model
 
@@ -648,7 +653,7 @@ def read_snapshot(design, config, allow_stitched=False, func_slack=True, log=pri
     heads, tails = chain_ports(design, config)
 
     # read Liberty and the shift-mode SDC
-    tcl = load_timer(design, config, "shift")
+    tcl = load_timer(design, config, "shift", before_sdc=before_sdc)
     libraries = list(dict.fromkeys(list(config.liberty.slow) + list(config.liberty.fast)))
     scan_masters = liberty.read_scan_masters(libraries)
     logic = read_cell_logic(config.liberty.slow)

@@ -74,6 +74,11 @@ class ShiftTiming:
         if self.propagated:
             self.tcl("set_propagated_clock [all_clocks]")
 
+        if self.parasitics is None:
+            self.load_parasitics()
+
+    def load_parasitics(self):
+        """Read the given SPEF, or extract or estimate the wires."""
         for corner, path in self.spef.items():
             if not Path(path).is_file():
                 raise InputError(f"no SPEF for corner {corner}: {path}")
