@@ -57,7 +57,10 @@ First review
      - serious
      - the routed ECO removes fill in each delay cell's window, legalizes, refills,
        routes the touched nets and extracts again
-     - open: ``holdfix --routed`` on a filled block
+     - open: at full size ``holdfix --routed`` cleared fill, placed 23 delay cells and
+       refilled (389 fill cells), but its detailed route of the touched nets went over
+       the whole die and was stopped unfinished (``runs/link_ctrl/README.md``); the
+       reduced block in ``make ci`` has needed no routed delay cell
    * - R5
      - a reset bypass left free in the shift SDC excludes a whole domain as "reset not
        held"; chains shorten and every bar still passes with a third of the block
@@ -84,7 +87,10 @@ First review
        back end rerun with three ``OR_SEED`` values; the tool keeps scan stubs off
        critical Q nets. Reruns with other head orders were not taken, because they edit
        scan connections
-     - open: ``make seeds`` at full size
+     - closed: ``make seeds`` at full size (``runs/link_ctrl/README.md``). The three
+       reruns wrote routed databases byte for byte equal to the baseline's, so
+       ``OR_SEED`` gives this router no variation here and every noise is 0; the
+       functional bars then allow no loss against the baseline
    * - R8
      - the stock architect gives each clock and edge ⌈bits/max_length⌉ chains, so no
        single setting gives 64 (``-max_chains 64`` gives 31, ``max_length 95`` gives 65)
@@ -151,8 +157,9 @@ First review
        (60 µm) more, so the ordering keeps each gated bank together (1,495 such hops
        became 197); ``holdfix`` times the chains again before each delay-cell round, so
        hops made by reorders are repaired too
-     - open: ``tests/test_spec_order_clock_nets.py`` covers the cost and the ordering;
-       the full-size run with the change is in ``runs/link_ctrl/README.md``
+     - closed: ``tests/test_spec_order_clock_nets.py`` covers the cost and the ordering;
+       at full size the change left 51 hops under the margin after the tree, mended by 4
+       reorders and 50 delay cells with none left (``runs/link_ctrl/README.md``)
 
 Second review
 -------------
@@ -191,4 +198,6 @@ Second review
      - serious
      - setup and hold WNS and TNS are compared at both corners, each with its own
        measured noise
-     - open: the bar table of the full-size run
+     - closed: ``tools/bars.py`` compares all eight figures with their noise
+       (``tests/test_bars.py``), and the full-size bar table in
+       ``runs/link_ctrl/README.md`` shows them

@@ -1,83 +1,187 @@
 # Link controller runs
 
-These runs were made on the tree of this folder's commit unless a run names another. The
-block's sources and settings are not frozen yet: the full-size floorplan does not pass
-global routing, so no full-size start and baseline have been recorded as final.
+Full-size figures below come from the commits each section names, on the block's
+sources and settings of freeze version 1 (`blocks/link_ctrl/freeze.json`). The baseline
+and its seed reruns ran on commit 9b0f11c's flow, whose stages the later commits left
+unchanged. Reduced runs name their own commits.
 
-## Full-size stitch, holdfix and pattern check (pre-freeze start)
+## Full-size start (freeze version 1)
 
-The first full-size start (old floorplan, core 6.5 ns) was stitched with
-`bin/ouidah-scan stitch --config blocks/link_ctrl/dft/scan_full.toml` and pushed through
-the clock tree and `holdfix`. The back end then stopped in global routing with the
-baseline (see below), so nothing here is routed.
+The start was built by `make start CFG=full` (synthesis 82 s, floorplan 25 s, placement
+255 s on 7 cores). Its stamps show that the committed files of version 1 produce it; it
+was not rebuilt from an empty build folder for this record.
 
-| figure | value |
-|---|---|
-| start cells, scan cells F | 51,127 cells, 8,957 scan cells (64 decompressor flops left out as `no_scan_equivalent`, with 5 dont-touch debug flops) |
-| chains, lengths | 64 chains of 139 or 140 cells |
-| trees and edges | core rise, tx rise, rx rise, rx fall; 5 chains fall-headed |
-| lockup latches, head latches | 2 and 59 (122 new cells with their tie cells) |
-| estimated scan wire | 276.8 mm |
-| stitch run time | 138 s (ordering 70 s) |
-| holdfix after the tree | 164 of 9,082 hops under the 0.05 ns margin, worst −0.163 ns |
-| holdfix moves | 9 reorders (shift, reverse, move, swap), then 151 delay cells; worst hop +0.007 ns, 8 hops left under the margin (`no_move`) |
-| holdfix run time | 642 s |
-| other shift endpoints under zero after the tree | 1,672, worst −3.89 ns at SRAM data inputs, left to the stock repair |
-| pattern check (stitched, unrouted netlist) | 2,000 of 2,000 cubes encoded, 389,098 care bits, 0 misses |
-
-```
-ouidah-scan holdfix: hold model: 0.178 ns + 0.321 ps/um from 8890 plain hops
-ouidah-scan holdfix: 164 of 9082 hops under the 0.050 ns margin, worst -0.163 ns
-ouidah-scan holdfix: 160 moves kept, 151 delay cells, 8 hops under the margin, worst hop 0.007 ns
-check: 389098 care bits in 2000 cubes, 0 misses; 17914000 loaded values, 0 cells with a load mismatch
-```
-
-The first stitch stopped on `ODB-0370`: the flow keeps the scan port cells dont-touch,
-and the tail pin could not be reconnected. The change list now releases and restores
-dont-touch around such an edit. The first shift bench at full size failed in Verilator
-on a `$fwrite` of 8,957 bits (limit 8,192); the bench now writes the loads in slices.
-
-Most delay cells went on hops from a statistics shadow register to its counter, which
-sit beside each other but behind different clock gates. The reorder moves found few
-alternatives there, which is a weakness of the ordering (it does not see clock gates
-before the tree).
-
-`full_tool_chains.png` shows this start with the chains drawn (macros grey, the
-placement blockage pink). The SRAMs fill full-width tiers, which is the floorplan that
-global routing could not finish.
-
-## Full-size baseline (failed in global routing)
-
-The stock stitcher on the same start found `max_length` 143 with a per-domain cap of 64:
-rx 27, tx 16 and core 21 chains (3,807, 2,155 and 2,995 bits), lengths 130 to 143. After
-the clock tree and its repair (placement parasitics, slow corner) setup was −2.08 ns and
-hold −0.02 ns. Global routing then ran 30 extra iterations on overflow at the SRAM tier
-edges for over 50 minutes and was stopped. The cause is the floorplan: two 784 µm SRAMs
-side by side in each tier leave one 65 µm gap for every vertical route. The clock
-periods were reset from these figures (core 6.5 + 2.08 = 8.58 ns, so 8.6 ns; link clocks
-8.3 ns), as `doc/link_ctrl.rst` derives.
-
-## Full-size floorplan and baseline, second attempt (in progress at this commit)
-
-The SRAMs were rearranged as `doc/link_ctrl.rst` describes. Global routing of the
-placed start, before the clock tree, went from 724 overflow (Metal2 534, Metal4 134,
-Metal3 54) to none. The rebuilt start has 65.9% of the free core used. The baseline
-then ran with the current SDC (core 8.6 ns):
-
-| stage | time | result |
+| figure | value | source |
 |---|---|---|
-| synthesis, floorplan, placement | 82 s, 25 s, 255 s | |
-| stock stitch | 11 s | 64 chains of 130 to 143 cells |
-| clock tree, repair | 135 s, 342 s | setup WNS −0.86 ns (TNS −88.1 ns), hold −0.01 ns |
-| global route with repair | 1575 s | no overflow; setup from −2.19 ns (TNS −505 ns, 897 endpoints) to −1.97 ns (TNS −18.8 ns, 16 endpoints), hold −0.42 ns cleared with 60 buffers |
-| detailed route | running at this commit | 19,286 violations after the first pass, 6,052 after the second |
+| placed cells | 50,836 (12 SRAMs) | `tools/cell_area.py` |
+| standard-cell area | 955,632 µm², 65.9% of the free core | `tools/cell_area.py` |
+| scan cells F | 8,957: rx 3,807, tx 2,155, core 2,995 | stock stitcher's report, `stitch` report |
+| left out of the chains | 69, all without a scan equivalent: 64 decompressor ring flops, 5 dont-touch debug flops | `stitch` report |
+| trees and edges in shift mode | core rise, tx rise, rx rise, rx fall | `stitch` report |
 
-The remaining setup misses are on `stat_data` (from `stat_addr` through about 14 buffer
-levels), the replay unit's output queue and the transmit CRC. The tool's stitch of the
-new start gave 64 chains of 139 or 140 cells, 2 lockups and 59 head latches, with an
-estimated 272.2 mm of scan wire, in 130 s; `full_start_chains.png` shows it. Neither the
-baseline nor the tool's run on this start has been routed or judged yet, and the start
-is not frozen.
+## Full-size baseline and its seed reruns
+
+The stock stitcher (`execute_dft_plan`, `no_mix`) found `max_length` 143 with a
+per-domain cap of 64: rx 27, tx 16 and core 21 chains, 130 to 143 cells. Heads and tails
+were assigned as for the tool (120.2 mm of head and tail distance). The stock back end
+then ran with scan enable free. Global route ended at setup −1.97 ns (TNS −18.8 ns,
+16 endpoints) after repair, with 60 hold buffers inserted. Detailed routing took
+10,362 s beside four other back ends on 15 cores, with 0 violations after the antenna
+repair. Judged by `signoff run --only` in fresh processes:
+
+| figure | baseline |
+|---|---|
+| chains, lengths | 64, 130 to 143 cells (rx 27, tx 16, core 21) |
+| shift hold WNS, slow / fast | −1.405 / −0.795 ns (47 and 65 endpoints, decompressor ring to chain-head SCD pins) |
+| functional setup WNS and TNS, slow | −4.768 ns, −142.56 ns (365 endpoints) |
+| functional setup WNS, fast | +1.473 ns |
+| functional hold WNS, slow | +0.007 ns |
+| functional hold WNS and TNS, fast | −0.066 ns, −0.840 ns (40 endpoints, SRAM inputs and `out_data`) |
+| standard-cell area | 1,132,859 µm², 58,808 cells (the tree and repairs add 18.5% to the start) |
+| cells on the chain paths added by the back end | 241 delay cells and 12 buffers, 4,155 µm² |
+| routed scan wire on the chain paths | 343,436 µm |
+| total routed wire, router violations | 3,422,521 µm, 0 |
+| placement, routing, equivalence | pass |
+
+```
+fail setup/func/slow_1p08V_125C: -4.7676 ns (at least 0), stat_addr[0] to stat_data[9]$_DFF_PN0_/D; 335 of 19021 endpoints miss
+fail hold/shift/fast_1p32V_m40C: -0.79493 ns (at least 0), u_decompressor.ring[53]$_DFF_PN0_/Q to g_lane[1].u_lane.u_rx.u_stats.counter[60]$_DFF_PN0_/SCD; 65 of 9062 endpoints miss
+```
+
+The functional setup miss is the block's own: the statistics read path from the
+`stat_addr` port through a wide multiplexer to `stat_data`. Sign-off reads −4.77 ns
+where the flow's estimate at global route was −1.97 ns; the cause of that difference was
+not examined. The stock stitcher leaves the hops from the decompressor to the chain
+heads without a head latch. The stock hold repair mended the other chain hops with 241
+delay cells, but the flow's functional constraints do not time the decompressor, which
+test_clk clocks, against the functional clocks of the heads.
+
+The three seed reruns (`make seeds`, `OR_SEED` 1, 2 and 3) took the baseline's stitched
+database through the same back end. The clock tree, its repair and global routing had
+the same inputs as the baseline's and were copied from it. Detailed routing ran again
+for each seed (13,493 s, three at once beside the baseline and the tool) and wrote a
+database byte for byte equal to the baseline's: the same violation counts after each
+iteration that was compared (19,286, 6,052, 5,289, 78, 17, 12), and the same sha256 of
+`5_3_fillcell.odb` and of `6_final.odb`. `OR_SEED` therefore changes nothing in this
+router on this block, and the noise of every functional figure, largest minus smallest
+over the three reruns, is 0. The functional bars then allow the tool no loss at all
+against the baseline.
+
+## Full-size tool run
+
+`make tool CFG=full` stitched the start and took it through the same back end as the
+baseline, with `holdfix` after the tree and `holdfix --routed` after routing.
+
+| step | time | result |
+|---|---|---|
+| stitch | 154 s (ordering 64 s) | 64 chains of 139 or 140 cells, 2 lockups, 59 head latches, 5 fall-headed chains; 195 hops between clock nets; estimated scan wire 286.5 mm |
+| clock tree | 199 s | |
+| `holdfix` after the tree | 285 s | 51 of 9,082 hops under the 0.05 ns margin, worst −0.129 ns; 4 reorders and 50 delay cells; 0 hops under the margin, worst +0.051 ns |
+| tree repair, global route | 561 s, 2,161 s | global route ended at setup −1.979 ns (TNS −18.7 ns, 16 endpoints) with 4 hold buffers, against the baseline's −1.967 ns and 60 |
+| detailed route | about 2 h, beside the seed reruns | 0 violations after the antenna repair |
+| `holdfix --routed`, first | 32 s | stopped: 220 output ports under zero in shift mode (`phy_tx_data[74]` −0.154 ns) |
+| finish from the unedited routed block | 313 s | judged below |
+| `holdfix --routed`, rerun after the fix | stopped at 72 minutes | 26 hops under the margin (worst −0.028 ns) repaired by 4 swaps and 23 delay cells; detailed route of the touched nets unfinished |
+
+```
+ouidah-scan holdfix: 51 of 9082 hops under the 0.050 ns margin, worst -0.129 ns
+ouidah-scan holdfix: 54 moves kept, 50 delay cells, 0 hops under the margin, worst hop 0.051 ns
+ouidah-scan: stop: shift hold fails at 220 endpoints that are no hop: phy_tx_data[74] -0.154, out_data[41] -0.140, ...
+ouidah-scan holdfix_routed: traced 64 chains, worst other shift hold 0.030 ns
+ouidah-scan holdfix_routed: 26 of 9082 hops under the 0.050 ns margin, worst -0.028 ns
+```
+
+The first routed step stopped on output ports that sign-off times at +0.03 to +0.04 ns
+in shift mode (a fast-corner session of the final block with sign-off's SPEF, the SDC
+sourced after the parasitics). The block's port budgets count from the register nearest
+the mean clock arrival, which the SDC picks when it is read, and `holdfix` had sourced
+the SDC before extracting. Sign-off of that block, finished without the routed step,
+gave shift hold −0.021 ns at the fast corner on 3 receive falling-edge hops. With the
+parasitics read first (commit 61b1632) the routed step was rerun by hand on the same
+routed block (`5_3_fillcell.odb`). It saw the worst other endpoint at +0.030 ns and
+repaired its 26 short hops, but its detailed route of the touched nets went over the
+whole die (310 violations at 60% of the first pass after 14 minutes) and was stopped
+unfinished at the landing deadline. The figures below are therefore those of the block
+finished without the routed step. The stages from stitch to detailed routing ran on
+commit 9d5bf3d.
+
+Before the ordering kept each clock net's cells together (commit d93d8ef), the same
+start gave 1,495 hops between clock nets, and `holdfix` after the tree found 265 hops
+under the margin (worst −0.132 ns), mended 7 by reordering and needed 235 delay cells in
+1,087 s, leaving 43 hops under the margin (worst −0.031 ns), because reorders had made
+new short hops that it did not revisit. `full_chains_without_clock_net_cost.png` shows
+that stitch, `full_tool_chains.png` the chains of this run after `holdfix` (macros grey,
+the placement blockage pink).
+
+## Full-size bar table
+
+`make bars CFG=full` (`tools/bars.py`) on the judged runs above, commit fb5c6e2. The
+tool's block is the one finished without the routed step. Its DRC was not run (sign-off's
+DRC took 5,014 s on the baseline, which passed with 0 markers). TNS is summed from
+sign-off's per-endpoint slacks.
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 139 to 140 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.405 ns | — | +0.000 ns | +0.160 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.795 ns | — | +0.000 ns | -0.021 ns | open |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | -4.768 ns | 0.000 ns | -4.768 ns | -3.794 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | -142.562 ns | 0.000 ns | -142.562 ns | -171.889 ns | open |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | +1.473 ns | 0.000 ns | +1.473 ns | +1.764 ns | met |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | +0.007 ns | 0.000 ns | +0.007 ns | -0.016 ns | open |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | +0.000 ns | 0.000 ns | +0.000 ns | -0.025 ns | open |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | -0.066 ns | 0.000 ns | -0.066 ns | -0.067 ns | open |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | -0.840 ns | 0.000 ns | -0.840 ns | -0.328 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,132,859 µm² | — | 1,155,516 µm² | 1,134,396 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,113 µm² (2% of the start's 955,632 µm²) | 4,467 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 343,436 µm | — | 291,921 µm | 278,709 µm (0.812) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 388,782 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,422,521 µm wire | — | pass, 0 violations | pass, 0 violations, 3,342,756 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | — | not judged: no build/link_ctrl/full/tool/signoff/drc/report.json |
+
+```
+bars: 19 rows, 13 met, 5 open, 1 not judged
+fail hold/shift/fast_1p32V_m40C: -0.021119 ns (at least 0), g_lane[3].u_lane.u_rx.descrambler[13]$_DFF_NN0_/Q to g_lane[2].u_lane.u_rx.descrambler[46]$_DFF_NN0_/SCD; 3 of 9123 endpoints miss
+fail hold/func/slow_1p08V_125C: -0.016392 ns (at least 0), g_lane[1].u_lane.u_rx.word[21]$_DFF_PN0_/Q to g_lane[1].u_lane.u_rx.u_buffer.g_64x64.u_macro/A_DIN[53]; 3 of 18952 endpoints miss
+check: 388782 care bits in 2000 cubes, 0 misses; 17914000 loaded values, 0 cells with a load mismatch
+```
+
+The functional hold misses of both blocks are on SRAM data inputs and `out_data` ports,
+which the stock repair leaves in both. The tool's setup TNS grew on the `stat_data`
+path, the block's own miss, whose endpoints fail in both blocks; why their sum grew by
+29 ns while the worst path improved by 0.97 ns was not examined. Not checked: DRC of the
+tool's block, sign-off's `structure` and `crossings` groups on either block, and the
+routed step's repair.
+
+## Reduced block end to end in CI (clean clone of commit 61b1632)
+
+`.ci/run` in a fresh clone with an empty HOME passed in 29 minutes, beside the full-size
+runs (load average about 16 on 15 cores): the freeze check, 412 unit tests (81 s), the
+reduced block through the tool with the clock-net cost and the reordered parasitics,
+and the planted faults.
+
+```
+freeze: link_ctrl version 1, 49 files match
+412 passed in 81.11s (0:01:21)
+check: 28918 care bits in 200 cubes, 0 misses; 382200 loaded values, 0 cells with a load mismatch
+shift_hold: hold/shift/slow_1p08V_125C: pass: 0.34466 ns (at least 0)
+shift_hold: hold/shift/fast_1p32V_m40C: pass: 0.1122 ns (at least 0)
+4 passed, 0 failed
+```
+
+## Earlier full-size attempts (before the freeze)
+
+The first full-size floorplan put the 784 µm SRAMs two abreast in full-width tiers. Its
+baseline ran 30 extra global-route iterations on overflow at the tier edges for over 50
+minutes and was stopped. Its tree repair had read setup −2.08 ns at the then 6.5 ns core
+clock, so the periods were reset (core 6.5 + 2.08 = 8.58, so 8.6 ns; link clocks
+8.3 ns), as `doc/link_ctrl.rst` derives. The SRAMs were then staggered, which took global
+routing of the placed start from 724 overflow (Metal2 534, Metal4 134, Metal3 54) to
+none, and that floorplan is version 1. The tool's stitch, `holdfix` and a 2,000-cube
+check on the old start (no routing) are in the history of this file.
 
 ## Reduced baseline (first run, superseded)
 
