@@ -33,10 +33,12 @@ $(SEED_JUDGES): judge-seed%:
 	$(FLOW) judge --variant baseline_seed$* --only timing
 
 # The tool's run: stitch the start, then the same back end with the hold hooks. Each hook takes the
-# newest map that the tool has written (stitch, then holdfix after the tree).
+# map of the latest step that has written one: the stitch, then the hooks in the order of their ORFS
+# steps. Files' dates do not decide it, because a stitch run again on the same start writes the same
+# map later than the holdfix map that the stamped back end still holds.
 TOOL_CONFIG = blocks/$(BLOCK)/dft/scan_$(CFG).toml
 TOOL_DIR = build/$(BLOCK)/$(CFG)/tool
-TOOL_MAP = $$(ls -t $(CURDIR)/$(TOOL_DIR)/stitch/*.map.csv $(CURDIR)/$(TOOL_DIR)/hooks/*/*.map.csv 2>/dev/null | head -1)
+TOOL_MAP = $$(python3 tools/latest_map.py $(CURDIR)/$(TOOL_DIR))
 tool: start
 	mkdir -p $(TOOL_DIR)/stitch
 	bin/ouidah-scan stitch --config $(TOOL_CONFIG) --db build/$(BLOCK)/$(CFG)/start/results/3_place.odb \

@@ -390,8 +390,10 @@ def run_hook(block, variant, command, source, target):
     results = block.results(variant)
     staged = results / f"{Path(source).stem}.hook_in.odb"
     shutil.copy2(results / source, staged)
+    # Clear the hook's folder first, so that a map from an earlier run can never be taken for its own.
     out_dir = block.folder(variant) / "hooks" / Path(target).stem
-    out_dir.mkdir(parents=True, exist_ok=True)
+    shutil.rmtree(out_dir, ignore_errors=True)
+    out_dir.mkdir(parents=True)
     env = dict(os.environ, DB=str(staged), OUT_DB=str(results / target), OUT_DIR=str(out_dir),
                RESULTS_DIR=str(results), BLOCK=block.name, CONFIG=block.config, NUM_CORES=str(block.cores))
     with open(block.folder(variant) / "logs" / f"{Path(target).stem}.hook.log", "w") as handle:
