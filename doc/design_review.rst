@@ -336,3 +336,28 @@ After the first full-size run
        tool's block (``runs/link_ctrl/README.md``). The extra margin put a 0.67 ns delay
        cell on a transmit buffer's data input in the tool's block, where setup read
        −0.469 ns at global route; its effect at sign-off is in the run record
+   * - R23
+     - ``make tool`` run again on the same start re-stitched it and wrote a new stitch
+       map; the flow handed each hook the newest map by file date, so the routed hook
+       took the stitch map instead of the tree hook's and stopped on "map checksum does
+       not match" after the full-size route
+     - serious
+     - each hook takes the map of the latest step in flow order (the stitch, then the
+       hooks by ORFS step), and a hook's output folder is emptied before it runs
+     - closed: ``tests/test_latest_map.py`` (its empty-folder case failed before the fix,
+       and the old rule is shown picking the stitch map). With it the routed step finished
+       at full size with 0 router violations (``runs/link_ctrl/README.md``)
+   * - R24
+     - the full-size version 2 baseline routed 327 nets longer than 300 µm and three times
+       their half-perimeter (254,618 µm of wire beyond their boxes), many of them round
+       the SRAMs: a hold cell's 200 µm hop was routed 1,791 µm (407 fF, 2.4 ns) where
+       global route had estimated 150 fF. Global route counts the part of Metal4 over an
+       SRAM that the macro's obstructions leave (54%), which the detailed router cannot
+       use, so the repairs after global route time wires that the block does not get
+     - serious
+     - no fix yet: three plain global routes of the tree database and one full-size route with
+       signals up to TopMetal1 and adjustments 0.65/0.5/0.15/0.15/0 are recorded in
+       ``runs/link_ctrl/README.md`` (the full route fell slowly below 1,000 violations
+       and was lost with its machine); the next attempt marks the SRAMs' Metal4 as used
+       for global route
+     - open: no run yet

@@ -87,6 +87,16 @@ functional hold WNS +0.048 ns at slow and −0.179 ns (TNS −2.237 ns) at fast,
 1,148,885 µm² of standard cells and 372,738 µm of routed scan wire. The tool reports
 version 1.0.0, but the release run has not been made.
 
+The same build folder was then taken on by commit 48fb036, and the tool's variant ran to
+its end: its routed hold step finished at full size with 0 router violations (49 hops
+under the margin, 42 delay cells, 261 nets routed again in 19.6 min, worst hop +0.049 ns
+by the tool's timer), sign-off's routing and crossings checks passed, its DRC exited 0
+(3,572 s; the baseline's 6,390 s), and 2,000 cubes loaded with 0 misses. Its functional
+setup at slow read −5.778 ns, worse than the baseline's, on long routed detours round the
+SRAMs (design review R24). That machine was replaced and its build folder lost before
+`make bars` ran, so these figures stand only in `runs/link_ctrl/README.md`, and the
+version 2 build has to be made again from the committed files.
+
 Version 1, from the full-size runs recorded in `runs/link_ctrl/README.md`: the start and
 baseline of freeze version 1 and the tool's run on commit 9d5bf3d, judged with the
 meters and `tools/bars.py` of commit fb5c6e2 (`make bars CFG=full`, where the noise was
@@ -189,12 +199,20 @@ planted faults of `tests/faults/table.csv`.
   route and the reruns, while the start took 13 minutes and global routing 25. The
   router-time cut of the closing notes (0.65 and 0.5 on Metal2 and Metal3) did not route
   this block globally (attempt 1); the flow keeps Metal4 and Metal5 whole at 0.45/0.35
-  (attempt 2, this run). Antenna repair with a ratio margin at global route, so that
-  routing needs fewer rounds, is the next attempt and has not run.
+  (attempt 2). Signals up to TopMetal1 with 0.65/0.5/0.15/0.15/0 (attempt 3) cut global
+  route to 1,185 s and the detailed route's first iteration from 17.6 to 10.5 min, but
+  its violations then fell slowly (627 after the eighth iteration, signal against supply
+  near the SRAM straps and TopMetal1 stripes), and the run was lost with its machine
+  undecided. Marking the SRAMs' Metal4 as used for global route (R24) has not run. On a
+  new machine the full start took 41 s, 12 s and 179 s (synthesis, floorplan, placement)
+  and the baseline's tree 150 s, from an empty folder on commit 48fb036, against 151,
+  31, 579 and 304 s before beside other runs.
 - The version 2 baseline is not the stock flow's best yet. Its worst setup path (−2.362
-  ns) runs through a `dlygate4sd3_1` that the global route's hold repair put behind a
-  flop whose chain hop was short of hold; the cell drives 407 fF with a 2.56 ns edge into
-  functional logic as well, and no slew or capacitance repair follows that hold repair.
+  ns) runs through a `dlygate4sd3_1` that the hold repair after the tree put behind a
+  flop whose chain hop was short of hold; its net was routed 1,791 µm round an SRAM for a
+  200 µm hop, so the cell drives 407 fF with a 2.56 ns edge, where global route, whose
+  repairs follow, had estimated 150 fF (R24). The tool's block met the same detours
+  harder (setup −5.778 ns at slow, from a transmit buffer SRAM's output).
   Sign-off's electrical check fails 322 slew and 19 capacitance pins at slow for such
   cells, and 35 fast-corner hold misses are left (worst an SRAM address pin, −0.179 ns).
   The period check of the block's worst internal path is therefore not made.
@@ -208,9 +226,10 @@ planted faults of `tests/faults/table.csv`.
 - The version 1 bar table above is the latest judged at full size. Its tool run predates
   the fixes of this release (counted-effort ordering, region packing, reset
   synchronizers, the routed ECO), so it is no measure of the present tool.
-- The routed hold step was run at full size by hand on version 1's routed block (25
-  minutes on 6 threads, 0 router violations), not inside `make tool`, and the edited
-  block was not finished or judged. An ECO route stopped by DRT-1231 stops the step; the
+- The routed hold step ran inside `make tool` on the full version 2 block (0 router
+  violations, 19.6 min of routing) and the block was judged, but sign-off's shift hold
+  figures of that block were not read before its machine was lost, so the step's bar is
+  not recorded as met. One hop stayed under the 0.05 ns margin (+0.049 ns, `no_move`). An ECO route stopped by DRT-1231 stops the step; the
   retry with those nets' wires destroyed is not built. A hop left short because no free
   site was found is listed as `no_move`.
 - The full-size rerun noise of version 2 is not measured. On the reduced block two seeds
@@ -261,8 +280,9 @@ planted faults of `tests/faults/table.csv`.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` knows the link controller's port names and builds its bench
   with 8 jobs.
-- CI has not been timed alone on a clean clone. A clean clone of commit 1c7e11d passed
-  `.ci/run` with an empty HOME in 22.4 minutes beside the full-size run (load average
-  about 12 on 15 cores), with the unit tests and planted faults now beside the reduced
-  block; its detailed route took 10.4 minutes of that. The 20 minutes aimed at are not
-  shown to be met.
+- CI's time depends on the machine. A clean clone of commit 48fb036 passed `.ci/run`
+  with an empty HOME in 414 s (6.9 min) with nothing else running, on the machine that
+  replaced the earlier one (reduced start 60 s, global route 55 s, detailed route 159 s;
+  537 unit tests passed with 2 listed misses, 4 of 4 planted faults caught, 31 of 31
+  slack items, 200 cubes with 0 misses). On the earlier machine the last CI at a stop,
+  also alone, took 1,336 s, over the 20 minutes aimed at.

@@ -6,6 +6,98 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Reduced block end to end in CI (clean clone of commit 48fb036, new machine)
+
+`.ci/run` passed on a clean clone with an empty HOME in 414 s, with nothing else running,
+on the machine that replaced the earlier one: reduced start 10 s, 6 s and 44 s
+(synthesis, floorplan, placement), global route 55 s, detailed route 159 s, routed hook
+11 s, finish 27 s; 537 unit tests passed with 2 listed misses, 4 of 4 planted faults
+caught, sign-off's slack 31 of 31 items (shift hold +0.311 / +0.088 ns at slow / fast),
+structure 7 of 7 and crossings 13 of 13, 200 cubes with 30,796 care bits and 0 misses.
+An earlier start of the same CI was stopped by hand at 2.7 min and is not counted.
+
+## Version 2 at full size: the tool's routed step, DRC and the detours around the SRAMs (commit 48fb036)
+
+The build folder of the `make full` below was taken on by commit 48fb036, and the tool's
+variant, its judging and the baseline's DRC ran to their end. That machine was then
+replaced and its build folder lost, so the figures here are those read off the reports
+at the time; no report of these runs is left to read again.
+
+**The routed hold step finished at full size.** `make tool` had been run again on the
+same start, which re-stitched it and wrote a new stitch map, and the routed hook then
+took that map by its file date and refused the database ("map checksum does not
+match"). Each hook now takes the map of the latest step in flow order (`tools/latest_map.py`,
+`tests/test_latest_map.py`; the empty-folder test was seen failing before the fix) and
+starts from an empty folder. With that, `holdfix --routed` on the routed tool block found
+49 of 9,086 hops under the 0.05 ns margin (worst −0.058 ns) and kept 50 moves with 42
+delay cells; it removed 61 fill cells and put 34 back, changed the pins of 244 nets and
+routed 261 nets again (no untouched net) in 19.6 min on 7 threads, with **0 router
+violations**. After extraction its worst hop read +0.049 ns, one hop under the margin and
+listed `no_move`; the step took 1,659 s in all.
+
+**The tool's block, judged by sign-off:**
+
+| check | result |
+|---|---|
+| timing | exit 1, 27 of 31 items: functional setup at slow −5.778 ns (163 endpoints, TNS −141.6 ns); functional hold at fast −0.116 ns (7 endpoints, TNS −0.305 ns, `rd_bin` to `rd_data[32]`), and a second hold item −0.044 ns (its view was not noted); shift-mode output setup −1.309 ns (a receive falling-edge tail to `scan_out[0]`) |
+| routing | pass (855 s) |
+| crossings | pass |
+| DRC | exit 0, 3,572 s |
+| patterns | 2,000 cubes, 386,562 care bits, 0 misses |
+
+Shift hold was not among the failing items of the timing summary, but its figures at
+each corner were not read before the machine was lost, so the routed step's bar (shift
+hold at least 0 ns at both corners by sign-off) is not recorded as met. The worst setup
+path starts at a transmit buffer SRAM's `A_DOUT[9]`, which drives 485 fF with a 6.1 ns
+edge, and passes a `nand2_1` driving 532 fF into `b_word[9]`. The baseline's DRC also ran
+to its end: exit 0 in 6,390 s. `make bars` did not run, since the reruns had not.
+
+**The detours around the SRAMs.** The long nets of the baseline's worst path and its
+capacitance misses come from hold cells of the repair after the tree (`hold25583`,
+`hold24940` and others), at about y = 484 µm between an SRAM wall and their loads at
+about y = 650 µm. `net25582` was routed 1,791 µm, with its box reaching x = 960 µm, for a
+hop of about 200 µm: 407 fF and 2.4 ns, where global route had estimated 150 fF. Over an
+SRAM the macro's obstructions cover Metal1 to Metal3 whole but only 46% of Metal4, and
+its upright Metal4 supply pins take more, so global route sees part of Metal4's capacity
+over the SRAMs that the detailed router cannot use, and the detailed router then goes
+round. In the routed baseline, 327 nets were longer than 300 µm and three times their
+half-perimeter, 254,618 µm of wire beyond their boxes, clock leaf nets among them (leaves
+of `capture_clk` of about 2 mm). The worst fast-corner hold miss of the baseline
+(`next_seq` to a replay SRAM's `A_ADDR[1]`, −0.179 ns) is of the same kind: the SRAM's
+`A_CLK` net from its delay buffer read 452 fF and a 0.618 ns edge, which raised the
+SRAM's hold requirement to 0.773 ns.
+
+Three plain global routes of the baseline's tree database, without repair, all with no
+overflow:
+
+| probe | signal layers, adjustments | time | wirelength | `net25582` wire | `net24939` wire |
+|---|---|---|---|---|---|
+| 1 (the flow's) | Metal2 to Metal5, 0.45/0.35/0/0 | 4:41 | 4,544,150 µm | 150 fF | 78 fF |
+| 2 | Metal2 to TopMetal1, 0.45/0.35/0/0/0 | 1:52 | 4,227,415 µm | 129 fF | 31 fF |
+| 3 | Metal2 to TopMetal1, 0.65/0.5/0.15/0.15/0 | 1:38 | 4,293,648 µm | 27 fF | 80 fF |
+
+Probe 3 read −1.98 ns of setup and −0.05 ns of hold before repair. Its settings then ran
+the baseline's global route and detailed route at full size from the same tree database
+(the third attempt at the router's time, a flow edit that was not committed). Global route
+with its repair took 1,185 s (1,500 s in the flow): 152 slew and 1 capacitance repairs
+with 132 buffers (279, 2 and 201), 64 hold endpoints with 61 hold buffers (151 and 141),
+setup −0.301 ns at a transmit buffer SRAM's `A_DIN` (−0.035 ns), and 211 diodes. The
+detailed route's pin access took 7.2 min, and its first iterations left fewer violations
+than the flow's (15,053, 4,215, 3,486 and 1,021 against 21,256, 7,352, 6,221 and 272;
+the first iteration 1.1 CPU-hours in 10.5 min against 1.6 in 17.6), but then fell
+slowly: 884, 810, 733, 689 and 627 after the eighth, where the flow's had 73 after the
+fourth. The rest were shorts and spacing of signal wires against the supply on Metal4,
+Metal5 and TopMetal1 (277 Metal4 shorts, 109 TopMetal1 spacing and 53 shorts, 106 on
+Metal5, 28 Via4 cut spacing), in clusters next to the SRAMs' supply straps and the
+TopMetal1 stripes. The run was lost with the machine before it ended, so the attempt is
+undecided. On the reduced block the same settings took global route to 500 s beside a
+load and the detailed route's first iterations to 2,503, 496 and 378 violations (3,241,
+992 and 922), and finished; it was not judged.
+
+The next attempt, not run, marks the SRAMs' Metal4 as used for global route (a region
+adjustment over each macro), so that global route goes round them as the detailed
+router does and the repairs see the wire that sign-off extracts.
+
 ## Version 2 at full size: one `make full` (commits c41ce6b and 9cdb0fc)
 
 `make full` ran from a clean clone of commit c41ce6b with an empty build folder. Two
@@ -81,12 +173,14 @@ fail capacitance/func/slow_1p08V_125C: 19 pins over; worst hold24940/X 430.3 fF 
 ```
 
 The worst setup path is an internal transmit-clock path, but not one that the logic
-decides: the global route's hold repair put a `dlygate4sd3_1` (`hold25583`) behind
+decides: the hold repair after the tree (with its 0.35 ns SRAM margin; an earlier text of
+this record named global route's repair, which a later reading of the databases
+corrected) put a `dlygate4sd3_1` (`hold25583`) behind
 `rd_data[28]`, whose chain hop to an SCD pin was short of hold, and that delay cell
 drives 407 fF with a 2.56 ns edge (2.40 ns of delay) into the CRC logic as well. The
 capacitance misses are such delay cells too (430 and 409 fF). Global route had read
-−0.035 ns of setup after its repair, and no repair of slew and capacitance follows the
-hold repair there. So item 2's check of the periods (the worst internal path within a
+−0.035 ns of setup after its repair; why the routed wire of these cells is so much longer
+than global route's estimate is in the section on the detours around the SRAMs. So item 2's check of the periods (the worst internal path within a
 tenth of its period) is not made on these figures, and the stock hold repair leaves 35
 fast-corner misses (worst an SRAM address pin, −0.179 ns), so the baseline is not yet
 the stock flow's best either.
