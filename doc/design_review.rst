@@ -352,8 +352,9 @@ After the first full-size run
        their half-perimeter (254,618 µm of wire beyond their boxes), many of them round
        the SRAMs: a hold cell's 200 µm hop was routed 1,791 µm (407 fF, 2.4 ns) where
        global route had estimated 150 fF. Global route counts the part of Metal4 over an
-       SRAM that the macro's obstructions leave (54%), which the detailed router cannot
-       use, so the repairs after global route time wires that the block does not get
+       SRAM that the macro's obstructions leave (up to 54%), which by the routed detours
+       the detailed router cannot use, so the repairs after global route time wires that
+       the block does not get (the cause as read off the databases, not yet confirmed)
      - serious
      - no fix yet: three plain global routes of the tree database and one full-size route with
        signals up to TopMetal1 and adjustments 0.65/0.5/0.15/0.15/0 are recorded in

@@ -229,8 +229,9 @@ planted faults of `tests/faults/table.csv`.
 - The routed hold step ran inside `make tool` on the full version 2 block (0 router
   violations, 19.6 min of routing) and the block was judged, but sign-off's shift hold
   figures of that block were not read before its machine was lost, so the step's bar is
-  not recorded as met. One hop stayed under the 0.05 ns margin (+0.049 ns, `no_move`). An ECO route stopped by DRT-1231 stops the step; the
-  retry with those nets' wires destroyed is not built. A hop left short because no free
+  not recorded as met. One hop stayed under the 0.05 ns margin (+0.049 ns). An ECO
+  route stopped by DRT-1231 stops the step; the retry with those nets' wires destroyed
+  is not built. A hop left short because no free
   site was found is listed as `no_move`.
 - The full-size rerun noise of version 2 is not measured. On the reduced block two seeds
   with `OR_K` = 10 routed differently and two without `OR_K` identically; at full size

@@ -58,9 +58,10 @@ capacitance misses come from hold cells of the repair after the tree (`hold25583
 about y = 650 µm. `net25582` was routed 1,791 µm, with its box reaching x = 960 µm, for a
 hop of about 200 µm: 407 fF and 2.4 ns, where global route had estimated 150 fF. Over an
 SRAM the macro's obstructions cover Metal1 to Metal3 whole but only 46% of Metal4, and
-its upright Metal4 supply pins take more, so global route sees part of Metal4's capacity
-over the SRAMs that the detailed router cannot use, and the detailed router then goes
-round. In the routed baseline, 327 nets were longer than 300 µm and three times their
+its upright Metal4 supply pins take more. Global route counts the rest of Metal4 over
+the SRAMs as capacity, and the routed detours suggest that the detailed router cannot use
+it and goes round; this reading of the databases is not yet confirmed by a run that
+removes that capacity. In the routed baseline, 327 nets were longer than 300 µm and three times their
 half-perimeter, 254,618 µm of wire beyond their boxes, clock leaf nets among them (leaves
 of `capture_clk` of about 2 mm). The worst fast-corner hold miss of the baseline
 (`next_seq` to a replay SRAM's `A_ADDR[1]`, −0.179 ns) is of the same kind: the SRAM's
@@ -70,7 +71,7 @@ SRAM's hold requirement to 0.773 ns.
 Three plain global routes of the baseline's tree database, without repair, all with no
 overflow:
 
-| probe | signal layers, adjustments | time | wirelength | `net25582` wire | `net24939` wire |
+| probe | signal layers, adjustments | time (min:s) | wirelength | `net25582` wire | `net24939` wire |
 |---|---|---|---|---|---|
 | 1 (the flow's) | Metal2 to Metal5, 0.45/0.35/0/0 | 4:41 | 4,544,150 µm | 150 fF | 78 fF |
 | 2 | Metal2 to TopMetal1, 0.45/0.35/0/0/0 | 1:52 | 4,227,415 µm | 129 fF | 31 fF |
@@ -180,8 +181,8 @@ corrected) put a `dlygate4sd3_1` (`hold25583`) behind
 drives 407 fF with a 2.56 ns edge (2.40 ns of delay) into the CRC logic as well. The
 capacitance misses are such delay cells too (430 and 409 fF). Global route had read
 −0.035 ns of setup after its repair; why the routed wire of these cells is so much longer
-than global route's estimate is in the section on the detours around the SRAMs. So item 2's check of the periods (the worst internal path within a
-tenth of its period) is not made on these figures, and the stock hold repair leaves 35
+than global route's estimate is in the section on the detours around the SRAMs. So the
+check of the periods (the worst internal path within a tenth of its period) is not made on these figures, and the stock hold repair leaves 35
 fast-corner misses (worst an SRAM address pin, −0.179 ns), so the baseline is not yet
 the stock flow's best either.
 
