@@ -1,5 +1,5 @@
 Design review
-======
+=============
 The plan of the tool and of its test blocks was reviewed against the requirements by
 working concrete cases through it. Each row gives the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. A row stays open until
