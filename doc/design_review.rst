@@ -362,3 +362,14 @@ After the first full-size run
        and was lost with its machine); the next attempt marks the SRAMs' Metal4 as used
        for global route
      - open: no run yet
+   * - R25
+     - a chain made only of falling-edge cells ends on one, so its tail changes at the
+       falling edge and the compactor and ``scan_out`` get half a shift cycle: sign-off's
+       shift-mode output setup read −1.309 ns on the full-size version 2 tool block, from
+       a receive falling-edge tail to ``scan_out[0]``
+     - serious
+     - such a chain ends in a tail latch, the lockup master clocked like the last cell, so
+       the tail changes after the rising edge as after a rising-edge cell; ``verify``
+       checks it both ways
+     - closed: ``tests/test_spec_tail_latch.py`` (39 of its 49 cases failed on the tool
+       before the change); the full-size block has not been stitched with it yet

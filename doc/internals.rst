@@ -55,7 +55,8 @@ Plan
 
 A plan is the list of chains, each with its elements in shift order, plus the new cells
 that it needs. Elements are ``Element(kind, name, in_pin, out_pin)`` with ``kind`` one of
-``cell``, ``lockup``, ``head``, ``delay``. New cells carry their master, location, the
+``cell``, ``lockup``, ``head``, ``tail``, ``delay``. A ``tail`` element is a tail latch, named
+and connected as a lockup latch. New cells carry their master, location, the
 clock net of a latch, and the net that a tie drives.
 
 Python interface

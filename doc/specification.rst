@@ -29,7 +29,7 @@ overwrites its input database.
      - what it does
    * - ``stitch``
      - placed database, before clock tree synthesis
-     - chooses members, partitions and orders them, adds lockup and head latches, places
+     - chooses members, partitions and orders them, adds lockup, head and tail latches, places
        and legalizes the new cells, writes every output
    * - ``holdfix``
      - after the clock tree, before the stock ``repair_timing``
@@ -233,11 +233,19 @@ branch of one clock and is balanced only within itself. The rules apply hop by h
      - head latch, ``GATE_N`` on the decompressor clock, when the first cell is a rise
        cell; none for a fall cell
    * - last cell to tail pin
-     - no latch; the tester strobes after both edges
+     - no latch when the last cell is a rise cell; a tail latch when it is a fall cell
 
 So every chain is a run of fall cells followed by a run of rise cells, and inside each
-run the cells are grouped by tree. Lockup latches, head latches and delay cells hold no
-shift position.
+run the cells are grouped by tree. Lockup latches, head latches, tail latches and delay
+cells hold no shift position.
+
+A chain made only of fall cells would change its tail output at the falling edge, and
+the compactor and the ``scan_out`` ports would get half a shift cycle. Such a chain
+therefore ends in a tail latch: the lockup master, named and connected as a lockup latch
+(``GATE_N`` on the last cell's clock net, ``RESET_B`` tied high, placed beside the last
+cell), between the last cell's scan output and the tail pin. It opens when the test clock
+rises, so the tail changes after the rising edge, as it does after a rise cell. A chain
+that ends on a rise cell gets none.
 
 Shift positions
 ~~~~~~~~~~~~~~~
@@ -469,9 +477,9 @@ with ``+ PARTITION TREE_EDGE``. Run 0 starts at the head pin, and a later run at
 of the lockup latch that feeds it, or at the Q of the previous run's last cell after a
 fall-to-rise hop. Every run but the last stops at the scan-in pin of the next run's first
 cell, and the last at the tail pin. A lockup latch belongs to the run that launches into
-it. Each cell is written as ``INSTANCE ( IN PIN ) ( OUT PIN )`` in its current order.
+it, and a tail latch to the last run, after its last cell. Each cell is written as ``INSTANCE ( IN PIN ) ( OUT PIN )`` in its current order.
 Free cells are listed under ``+ FLOATING``, and segments, the head latch and the last
-cell of a run with its lockup latch under ``+ ORDERED``, so that several groups can
+cell of a run with its lockup or tail latch under ``+ ORDERED``, so that several groups can
 alternate and the order can be read back. Delay cells are not listed. A comment line
 ``# ouidah-scan step STEP checksum DIGEST`` follows the ``DESIGN`` statement.
 
@@ -513,8 +521,8 @@ Report
 ~~~~~~
 
 ``STEP.report.json`` holds ``step``, ``checksum``, ``chains`` (for each: ``index``,
-``length``, ``head_edge``, ``trees`` in order, ``lockups``, ``head_latch``,
-``estimated_wire_um``), ``exclusions`` (``instance``, ``master``, ``reason``,
+``length``, ``head_edge``, ``trees`` in order, ``lockups`` (tail latch not counted),
+``head_latch``, ``tail_latch``, ``estimated_wire_um``), ``exclusions`` (``instance``, ``master``, ``reason``,
 ``detail``), ``short_hops`` (``chain``, ``from``, ``to``, ``slack_ns``, ``reason``),
 ``new_cells`` (``instance``, ``master``, ``x_um``, ``y_um``), ``measured_wire_um`` where
 routed, for ``--previous-map`` ``changed_hops`` and ``lower_bound``, and for ``holdfix``

@@ -8,7 +8,9 @@ Each chain is ordered along the placement, so that its wire is short, and each c
 a run of falling-edge cells followed by a run of rising-edge cells, grouped by clock
 tree. Where a chain passes from one tree to another on the same edge, the tool adds a
 lockup latch clocked like the launching cell. A chain whose first cell is a rising-edge
-cell gets a head latch on the decompressor clock. Shift-mode hold is met first by
+cell gets a head latch on the decompressor clock, and a chain whose last cell is a
+falling-edge cell ends in a tail latch, so that its tail changes after the rising edge.
+Shift-mode hold is met first by
 ordering and only then by delay cells.
 
 The tool runs as ``bin/ouidah-scan STEP`` inside ``openroad -python``. You run its
@@ -24,7 +26,7 @@ input database:
      - what it does
    * - ``stitch``
      - on the placed database, before the clock tree
-     - chooses the members, partitions and orders them, adds lockup and head latches,
+     - chooses the members, partitions and orders them, adds lockup, head and tail latches,
        places and legalizes the new cells with every other cell locked
    * - ``holdfix``
      - after the clock tree, before timing repair
@@ -224,7 +226,7 @@ falls back to its default.
        read once, by ``stitch``, for the setup slack of each Q net.
    * - ``cells.lockup``
      - required
-     - the latch for lockup and head latches. It must be transparent while its enable is
+     - the latch for lockup, head and tail latches. It must be transparent while its enable is
        low and have a reset pin, which is tied high.
    * - ``cells.tie_high``
      - required
@@ -360,18 +362,18 @@ and ``cp -n`` keeps the start when you stitch again.
      --out-db $results/3_place.odb --out-dir $scan/stitch
 
 Read ``$scan/stitch/stitch.report.txt`` first. Its head gives the checksum, the chain
-count and lengths, the lockup and head latches, and the estimated scan wire. The chains
-table gives each chain's length, head edge, lockup latches, wire and the trees it
-passes, in shift order:
+count and lengths, the lockup, head and tail latches, and the estimated scan wire. The
+chains table gives each chain's length, head edge, lockup latches, whether it has a head
+and a tail latch, its wire and the trees it passes, in shift order:
 
 .. code-block:: text
 
-   chains 8, lengths 238 to 239, 2 lockup latches, 7 head latches
+   chains 8, lengths 238 to 239, 2 lockup latches, 7 head latches, 0 tail latches
    estimated scan wire 33875.8 um
 
-   chain  length  head  lockups  wire_um  trees
-   0      239     fall  1        5467.8   g_lane\[0\].u_lane.rx_clk fall, core_clk_root rise, ...
-   1      239     rise  0        3703.3   g_lane\[0\].u_lane.rx_clk rise
+   chain  length  head  lockups  head_latch  tail_latch  wire_um  trees
+   0      239     fall  1        no          no          5467.8   g_lane\[0\].u_lane.rx_clk fall, core_clk_root rise, ...
+   1      239     rise  0        yes         no          3703.3   g_lane\[0\].u_lane.rx_clk rise
 
 The exclusions table counts the sequential cells left out, by reason, and then lists
 each one with its master and detail. Check it on every new block, because a constraint
@@ -415,8 +417,8 @@ out more than ``membership.max_excluded_share`` of the scan cells, ``stitch`` st
 instead, because a reset bypass left free in the shift SDC would otherwise drop a whole
 domain without any later check noticing.
 
-The new cells table lists every latch and tie cell with its location. Lockup latches are
-named ``ouidah_lockup_N``, head latches ``ouidah_head_N``, ties ``ouidah_tie_N``, delay
+The new cells table lists every latch and tie cell with its location. Lockup and tail
+latches are named ``ouidah_lockup_N``, head latches ``ouidah_head_N``, ties ``ouidah_tie_N``, delay
 cells ``ouidah_delay_N`` and new nets ``ouidah_net_N``. To see the chains, draw them
 from the snapshot:
 
@@ -546,7 +548,8 @@ each chain from its head net to its tail pin through buffers and delay cells, an
 the shift clocking rules hop by hop: a lockup latch on every same-edge tree change and
 nowhere else, clocked like its launching cell, no rise-to-fall hop, a head latch on the
 decompressor clock before a rising-edge first cell and none before a falling-edge one,
-latch resets tied high and scan enable on every member. It then compares the chains with
+a tail latch clocked like the last cell after a falling-edge last cell and none after a
+rising-edge one, latch resets tied high and scan enable on every member. It then compares the chains with
 the map row by row and, with ``--scandef``, with the SCANDEF's cell order. It prints one
 line for each chain, the checksum, a ``FAIL`` line for each fault and a last line:
 

@@ -10,7 +10,7 @@ from pathlib import Path
 
 from . import apply, rules, verify
 from .errors import InputError, StepError
-from .model import Edit, Namer
+from .model import LATCH_KINDS, Edit, Namer
 from .timing import ShiftTiming, scan_cone_ports, setting
 
 EPSILON = 0.001
@@ -100,6 +100,13 @@ class HoldFix:
         header, _ = verify._read_map(self.map_path)
         if header.get("checksum") != checksum:
             raise InputError(f"map checksum {header.get('checksum')} does not match the database {checksum}")
+
+        # stop before any edit on chains that break the clocking rules, such as a fall-ending
+        # chain stitched without its tail latch, because the final check would refuse them
+        broken = checker.check(chains)
+        if broken:
+            raise StepError("holdfix needs chains that meet the clocking rules: "
+                            + "; ".join(broken[:5]))
         self.chains = {chain.index: chain for chain in chains}
         self.tail_pins = {chain.index: chain.tail_pin for chain in chains}
         self.namer = Namer([inst.getName() for inst in self.block.getInsts()] +
@@ -129,7 +136,7 @@ class HoldFix:
         inst = self.block.findInst(element.name)
         if element.kind == "cell":
             return inst.findITerm(self.library.scan_pins(element.master).clock), True
-        if element.kind in ("lockup", "head"):
+        if element.kind in LATCH_KINDS:
             pins = self.library.latch_pins(element.master)
             return inst.findITerm(pins.gate), pins.gate_active_low
         return None, True
@@ -485,12 +492,30 @@ class HoldFix:
                 if launch is not None and capture is not None and launch.kind == "cell" \
                         and capture.kind == "cell" and rules.hop_rule(launch, capture) != "plain":
                     return False
+            if not self._tail_kept(elements):
+                return False
 
             # every reconnected net must be free to touch
             for _, old_net, new_net in self._reconnections(chain, elements):
                 if self._dont_touch(old_net) or self._dont_touch(new_net):
                     return False
         return True
+
+    @staticmethod
+    def _tail_kept(elements):
+        """True when the last cell still takes a tail latch clocked like it, or none.
+
+        A move that changes the last cell keeps the tail latch where it is, so the new
+        last cell must be a fall cell of the latch's tree and edge, or a rise cell where
+        there is no tail latch."""
+        cells = [element for element in elements if element.kind == "cell"]
+        tails = [element for element in elements if element.kind == "tail"]
+        if not cells:
+            return not tails
+        last = cells[-1]
+        if rules.needs_tail_latch(last) != bool(tails):
+            return False
+        return all((latch.tree, latch.net_edge) == (last.tree, last.net_edge) for latch in tails)
 
     def _reconnections(self, chain, elements):
         """(entry pin, old net, new net) for every entry pin whose driver changes."""

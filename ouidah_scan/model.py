@@ -257,6 +257,10 @@ class Exclusion:
     detail: str = ""
 
 
+# elements that are latches of the lockup master; a tail latch follows the last cell
+LATCH_KINDS = ("lockup", "head", "tail")
+
+
 @dataclass
 class Element:
     kind: str

@@ -4,11 +4,11 @@ from . import liberty, membership, partition
 from .assign import assign
 from .distance import HopCost
 from .errors import StepError
-from .model import Chain, Edit, Element, Namer, NewCell, Plan, split_pin
+from .model import LATCH_KINDS, Chain, Edit, Element, Namer, NewCell, Plan, split_pin
 from .order import ChainState, Effort, Guard, Point, exchange, improve, link, settle_tails
-from .rules import hop_rule, needs_head_latch
+from .rules import hop_rule, needs_head_latch, needs_tail_latch
 
-ELEMENT_KINDS = ("cell", "lockup", "head", "delay")
+ELEMENT_KINDS = ("cell", "lockup", "head", "tail", "delay")
 
 
 class NewCells:
@@ -181,13 +181,19 @@ def assemble(plan, orders, design, config, new, namer, hop):
                 net = namer("net")
                 plan.new_nets[net] = f"{cell.name}/{cell.pins.q}"
             previous = cell
+
+        # tail latch after a fall cell, so that the tail changes after the rising edge
+        if previous is not None and needs_tail_latch(previous):
+            add_latch(plan, chain, namer, new, "tail", previous.x, previous.y,
+                      previous.clock_net, previous.name)
         chain.estimated_wire_um = estimated_wire(chain, plan, design, hop)
         plan.chains.append(chain)
 
 
 def add_latch(plan, chain, namer, new, kind, x, y, clock_net, beside):
     latch = new.latch
-    name = namer("lockup" if kind == "lockup" else "head")
+    # a tail latch is a lockup latch by its name and connections
+    name = namer("head" if kind == "head" else "lockup")
     tie_name = namer("tie")
     tie_net = namer("net")
     out_net = namer("net")
@@ -309,9 +315,23 @@ def check(plan, design):
                 if latch is not None and latch.clock_net != launch.clock_net:
                     problems.append(f"{where}: lockup {element.name} clocked by "
                                     f"{latch.clock_net}, not {launch.clock_net} of {launch.name}")
-        trailing = [kind for kind in kinds[positions[-1] + 1:] if kind != "delay"]
-        if trailing:
-            problems.append(f"{where}: {trailing[0]} after the last cell")
+        if "tail" in kinds[:positions[-1]]:
+            problems.append(f"{where}: tail latch before the last cell")
+
+        # tail latch after a fall last cell only
+        last = cells[-1]
+        trailing = [element.kind for element in elements[positions[-1] + 1:]
+                    if element.kind != "delay"]
+        if needs_tail_latch(last) and trailing != ["tail"]:
+            problems.append(f"{where}: {trailing or 'no tail latch'} after the fall last cell "
+                            f"{last.name}")
+        elif not needs_tail_latch(last) and trailing:
+            problems.append(f"{where}: {trailing} after the rise last cell {last.name}")
+        for element in elements[positions[-1] + 1:]:
+            latch = plan.new_cell(element.name) if element.kind == "tail" else None
+            if latch is not None and latch.clock_net != last.clock_net:
+                problems.append(f"{where}: tail latch {element.name} clocked by "
+                                f"{latch.clock_net}, not {last.clock_net} of {last.name}")
 
         # no chain ends on a synchronizer first stage
         if cells[-1].name in plan.first_stages:
@@ -397,7 +417,7 @@ def plan_to_edits(plan, design, connections, enable_net=None):
             else:
                 new_cell = plan.new_cell(element.name)
                 attach(net, f"{element.name}/{element.in_pin}")
-                if element.kind in ("lockup", "head"):
+                if element.kind in LATCH_KINDS:
                     attach(new_cell.clock_net, f"{element.name}/{new_cell.pins['enable']}")
                     tie = next(item for item in plan.new_cells
                                if item.kind == "tie" and item.beside == element.name)

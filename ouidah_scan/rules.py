@@ -16,6 +16,11 @@ def needs_head_latch(first):
     return first.edge == "rise"
 
 
+def needs_tail_latch(last):
+    """True for a fall cell, whose output would give the tail pin half a shift cycle."""
+    return last.edge == "fall"
+
+
 def value_cycle(position, head_edge, shift_cycles):
     """The shift cycle whose head value the cell at position holds."""
     if head_edge == "rise":

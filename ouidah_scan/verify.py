@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 from . import liberty, rules, writers
 from .errors import InputError
+from .model import LATCH_KINDS
 from .timing import setting
 
 
@@ -314,6 +315,7 @@ class ChainTracer:
                     return
                 chain.complete = True
                 chain.tail_entry = entry
+                mark_tail_latches(chain)
                 return
             inst = term.getInst()
             kind, outputs = self._step(term)
@@ -348,6 +350,16 @@ class ChainTracer:
             net = pin_net(inst.findITerm(out_pin))
 
 
+def mark_tail_latches(chain):
+    """Mark every latch between the last cell and the tail pin as a tail latch."""
+    cells = [position for position, element in enumerate(chain.elements) if element.kind == "cell"]
+    if not cells:
+        return
+    for element in chain.elements[cells[-1] + 1:]:
+        if element.kind == "lockup":
+            element.kind = "tail"
+
+
 # rule checks
 
 class ClockingChecker:
@@ -374,7 +386,7 @@ class ClockingChecker:
                     found = self.clocks.pin(inst.findITerm(pins.clock))
                     facts = self.library.sequential.get(element.master)
                     inverted = bool(facts and facts.clock_inverted)
-                elif element.kind in ("lockup", "head"):
+                elif element.kind in LATCH_KINDS:
                     pins = self.library.latch_pins(element.master)
                     found = self.clocks.pin(inst.findITerm(pins.gate))
                 else:
@@ -438,9 +450,10 @@ class ClockingChecker:
                 between = []
             elif launch is not None:
                 between.append(element)
+        self._check_tail(chain)
         # latch pins
         for element in chain.elements:
-            if element.kind in ("lockup", "head"):
+            if element.kind in LATCH_KINDS:
                 self._check_reset(index, element)
         for element in cells:
             self._check_enable(index, element)
@@ -469,6 +482,32 @@ class ClockingChecker:
                 self.fail(f"{hop}: lockup latch {latch.name} is clocked by {latch.tree} "
                           f"{latch.net_edge}, not like {launch.name} "
                           f"({launch.tree} {launch.net_edge})")
+
+    def _check_tail(self, chain):
+        """One tail latch clocked like the last cell after a fall cell, none after a rise cell."""
+        index = chain.index
+        last = chain.cells[-1]
+        tails = [element for element in chain.elements if element.kind == "tail"]
+        if last.edge is None:
+            return
+        if not rules.needs_tail_latch(last):
+            if tails:
+                self.fail(f"chain {index}: rise-ending chain has tail latch {tails[0].name} "
+                          f"before its tail pin {chain.tail_pin}")
+            return
+        if not tails:
+            self.fail(f"chain {index}: fall-ending chain has no tail latch between {last.name} "
+                      f"and its tail pin {chain.tail_pin}")
+            return
+        if len(tails) > 1:
+            self.fail(f"chain {index}: {len(tails)} tail latches after {last.name}")
+        for latch in tails:
+            if latch.tree is None:
+                self.fail(f"chain {index}: tail latch {latch.name} has no shift clock")
+            elif (latch.tree, latch.net_edge) != (last.tree, last.net_edge):
+                self.fail(f"chain {index}: tail latch {latch.name} is clocked by {latch.tree} "
+                          f"{latch.net_edge}, not like {last.name} "
+                          f"({last.tree} {last.net_edge})")
 
     def _check_reset(self, index, element):
         pins = self.library.latch_pins(element.master)

@@ -193,7 +193,9 @@ def def_pin(path):
 
 
 def runs_of(plan, chain):
-    """Runs of one tree and edge as [key, elements, opening lockup or None]."""
+    """Runs of one tree and edge as [key, elements, opening lockup or None].
+
+    A tail latch stays in the last run, after its last cell."""
     runs = []
     latch = None
     for element in chain.elements:
@@ -217,7 +219,7 @@ def runs_of(plan, chain):
 def def_groups(plan, items):
     """FLOATING and ORDERED statements for the items of one run, in order."""
     def bonded(left, right):
-        if left.kind == "head" or right.kind == "lockup":
+        if left.kind == "head" or right.kind in ("lockup", "tail"):
             return True
         if left.kind == "cell" and right.kind == "cell":
             segment = plan.cells[left.name].segment
@@ -259,8 +261,9 @@ def write_scandef(plan, path, step, design_name):
                 last = previous_cells[-1]
                 lines.append(f"+ START {def_name(last.name)} {def_name(last.out_pin)}")
 
-            # free cells float; segments, the head latch and each lockup with its source are ordered
-            items = [element for element in elements if element.kind in ("cell", "head")]
+            # free cells float; segments, the head latch and each lockup or tail latch with its
+            # source are ordered
+            items = [element for element in elements if element.kind in ("cell", "head", "tail")]
             if following is not None and following[2] is not None:
                 items.append(following[2])
             for kind, members in def_groups(plan, items):
@@ -464,6 +467,7 @@ def chain_summary(plan, chain):
         "trees": trees,
         "lockups": sum(1 for element in chain.elements if element.kind == "lockup"),
         "head_latch": any(element.kind == "head" for element in chain.elements),
+        "tail_latch": any(element.kind == "tail" for element in chain.elements),
         "estimated_wire_um": round(chain.estimated_wire_um, 3),
     }
 
@@ -535,7 +539,8 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
              f"chains {len(chains)}, lengths {min(lengths, default=0)} to "
              f"{max(lengths, default=0)}, "
              f"{sum(chain['lockups'] for chain in chains)} lockup latches, "
-             f"{sum(1 for chain in chains if chain['head_latch'])} head latches",
+             f"{sum(1 for chain in chains if chain['head_latch'])} head latches, "
+             f"{sum(1 for chain in chains if chain['tail_latch'])} tail latches",
              f"estimated scan wire {total_wire:.1f} um"]
     if "long_hops" in data:
         long = data["long_hops"]
@@ -548,8 +553,9 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
     if "parasitics" in data:
         parts.append(f"parasitics {data['parasitics']}")
     parts += ["", "Chains", table(
-        ["chain", "length", "head", "lockups", "wire_um", "trees"],
+        ["chain", "length", "head", "lockups", "head_latch", "tail_latch", "wire_um", "trees"],
         [[chain["index"], chain["length"], chain["head_edge"], chain["lockups"],
+          "yes" if chain["head_latch"] else "no", "yes" if chain["tail_latch"] else "no",
           f"{chain['estimated_wire_um']:.1f}", ", ".join(chain["trees"])] for chain in chains])]
     reasons = {}
     for item in data["exclusions"]:

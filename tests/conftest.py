@@ -222,7 +222,7 @@ def rule_problems(plan, facts, chains):
         kinds = [element.kind for element in elements]
         cells = cells_of(chain)
         for kind in kinds:
-            if kind not in ("cell", "lockup", "head"):
+            if kind not in ("cell", "lockup", "head", "tail"):
                 problems.append(f"chain {chain.index}: unexpected element kind {kind}")
         if not cells:
             continue
@@ -252,9 +252,14 @@ def rule_problems(plan, facts, chains):
                 problems.append(f"chain {chain.index}: {between} between "
                                 f"{launch['name']} ({launch['tree']} {launch['edge']}) and "
                                 f"{capture['name']} ({capture['tree']} {capture['edge']})")
+        # a tail latch after a fall last cell only
+        last = facts[elements[positions[-1]].name]
         trailing = kinds[positions[-1] + 1:]
-        if trailing:
-            problems.append(f"chain {chain.index}: {trailing} after the last cell")
+        if trailing != (["tail"] if last["edge"] == "fall" else []):
+            problems.append(f"chain {chain.index}: {trailing} after the {last['edge']} "
+                            f"last cell {last['name']}")
+        if "tail" in kinds[:positions[-1]]:
+            problems.append(f"chain {chain.index}: tail latch before the last cell")
     return problems
 
 

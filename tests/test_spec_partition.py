@@ -360,7 +360,7 @@ def test_new_cells_are_numbered_from_zero_by_kind(scenario, make_config):
     for prefix, found in numbers.items():
         assert sorted(found) == list(range(len(found))), prefix
     latches = sum(1 for chain in plan.chains for element in chain.elements
-                  if element.kind in ("lockup", "head"))
+                  if element.kind in ("lockup", "head", "tail"))
     assert len(numbers.get("ouidah_lockup", [])) + len(numbers.get("ouidah_head", [])) == latches
 
 

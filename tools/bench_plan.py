@@ -91,8 +91,10 @@ def main():
                   if element.kind == "lockup")
     heads = sum(1 for chain in plan.chains for element in chain.elements
                 if element.kind == "head")
+    tails = sum(1 for chain in plan.chains for element in chain.elements
+                if element.kind == "tail")
     print(f"plan: {elapsed:.1f} s, estimated wire {wire:.0f} um, {lockups} lockups, "
-          f"{heads} head latches, lengths {min(lengths)} to {max(lengths)}")
+          f"{heads} head latches, {tails} tail latches, lengths {min(lengths)} to {max(lengths)}")
 
     members, _ = membership.classify(design, config)
     started = time.monotonic()
@@ -102,7 +104,8 @@ def main():
     print(f"wire ratio plan/baseline {wire / base_wire:.3f}")
     if arguments.out:
         Path(arguments.out).write_text(json.dumps({
-            "seconds": elapsed, "wire_um": wire, "lockups": lockups,
+            "seconds": elapsed, "wire_um": wire, "lockups": lockups, "head_latches": heads,
+            "tail_latches": tails,
             "length_spread": max(lengths) - min(lengths), "baseline_wire_um": base_wire},
             indent=1))
     return 0 if elapsed < 120 and max(lengths) - min(lengths) <= 1 else 1

@@ -505,7 +505,10 @@ def simulate(data_dir, out_path, chain_map_path=None, limit=None):
     """Load every cube through the RTL semantics with ideal clocks.
 
     The chains are built from chain_map_path (the data's own map by default), so a
-    map that disagrees with the chains shows up as misses in check.
+    map that disagrees with the chains shows up as misses in check. Lockup and tail
+    latches are left out: a lockup latch passes its launch cell's value on before the
+    next cell takes it, and a tail latch only moves the tail to the rising edge, so the
+    loaded values depend on neither, and nothing here unloads.
     """
     summary, decompressor, scan_map, expected, _ = load_data(data_dir)
     physical = read_map(chain_map_path, decompressor.chains) if chain_map_path else scan_map
