@@ -653,6 +653,54 @@ of 0.31 ns, with 0.04 ns to spare, gives the 0.35 ns. Without it, the repair at 
 route inserted one buffer every few minutes, because each insertion reroutes the design
 incrementally.
 
+Wire parasitics in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow estimates wire parasitics from the platform's values per layer, scaled by 1.12 at
+the slow corner and 0.88 at the fast one as sign-off scales its extraction
+(``flow/timing/parasitics.tcl``). The capacitance of Metal2 to Metal5 is replaced by a
+least-squares fit of each net's extracted capacitance to its routed length on each layer,
+over the 60,446 nets of the routed full-size baseline of freeze record 5, extracted with
+the kit's RCX rules as sign-off extracts them (nominal values, R² = 0.974):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - layer
+     - routed wire (µm)
+     - platform (fF/µm)
+     - fit (fF/µm)
+     - fit / platform
+   * - Metal2
+     - 919,824
+     - 0.169
+     - 0.150
+     - 0.89
+   * - Metal3
+     - 1,383,915
+     - 0.183
+     - 0.184
+     - 1.01
+   * - Metal4
+     - 389,807
+     - 0.166
+     - 0.179
+     - 1.08
+   * - Metal5
+     - 806,693
+     - 0.086
+     - 0.201
+     - 2.34
+
+Metal5 carries the long horizontal wires over the SRAMs, so the platform's value made
+those nets read about half of what sign-off extracts. A hold cell's net routed 1,791 µm
+round an SRAM pair (1,016 µm of it on Metal5) was estimated at 239 fF at the slow corner
+and extracted at 402 fF (359 fF × 1.12). With the fit it reads
+28 × 0.150 + 275 × 0.184 + 471 × 0.179 + 1,016 × 0.201 = 343 fF nominal. The resistance
+keeps the platform's values, which read that net at 1.63 kΩ against 1.23 kΩ extracted,
+because the estimate counts fewer vias than the detailed router places.
+
 Testbench
 ---------
 
