@@ -350,18 +350,20 @@ After the first full-size run
    * - R24
      - the full-size version 2 baseline routed 327 nets longer than 300 µm and three times
        their half-perimeter (254,618 µm of wire beyond their boxes), many of them round
-       the SRAMs: a hold cell's 200 µm hop was routed 1,791 µm (407 fF, 2.4 ns) where
-       global route had estimated 150 fF. Global route counts the part of Metal4 over an
-       SRAM that the macro's obstructions leave (up to 54%), which by the routed detours
-       the detailed router cannot use, so the repairs after global route time wires that
-       the block does not get (the cause as read off the databases, not yet confirmed)
+       the SRAMs: a hold cell's 200 µm hop was routed 1,791 µm and extracted at 402 fF
+       (slow), 2.4 ns of delay, where the flow's estimate read 239 fF. Global route draws
+       the same detour, but the platform's Metal5 capacitance is 0.086 fF/µm against
+       0.201 extracted, and the detours run on Metal5 over the SRAMs, so the repairs saw
+       about half the load that sign-off reads. The first reading, that global route
+       counts Metal4 over the SRAMs, was disproved: marking it used removed 0.28% of
+       Metal4's capacity
      - serious
-     - no fix yet: three plain global routes of the tree database and one full-size route with
-       signals up to TopMetal1 and adjustments 0.65/0.5/0.15/0.15/0 are recorded in
-       ``runs/link_ctrl/README.md`` (the full route fell slowly below 1,000 violations
-       and was lost with its machine); the next attempt marks the SRAMs' Metal4 as used
-       for global route
-     - open: no run yet
+     - the flow's capacitance of Metal2 to Metal5 is fitted to the kit's RCX extraction of
+       the routed baseline (freeze record 6, derived in ``doc/link_ctrl.rst``). On the
+       baseline's own netlist the flow's estimate then reads sign-off's worst path at
+       −2.091 ns and TNS −87.84 ns (sign-off −2.362 and −89.44), where it read −1.374 ns
+       on another path and −38.74 ns before
+     - open: the full-size block has not been built with record 6
    * - R25
      - a chain made only of falling-edge cells ends on one, so its tail changes at the
        falling edge and the compactor and ``scan_out`` get half a shift cycle: sign-off's

@@ -94,8 +94,20 @@ by the tool's timer), sign-off's routing and crossings checks passed, its DRC ex
 (3,572 s; the baseline's 6,390 s), and 2,000 cubes loaded with 0 misses. Its functional
 setup at slow read −5.778 ns, worse than the baseline's, on long routed detours round the
 SRAMs (design review R24). That machine was replaced and its build folder lost before
-`make bars` ran, so these figures stand only in `runs/link_ctrl/README.md`, and the
-version 2 build has to be made again from the committed files.
+`make bars` ran, so these figures stand only in `runs/link_ctrl/README.md`.
+
+On the next machine `make full` of commit ab2fce4 rebuilt freeze record 5 from an empty
+folder, and its baseline reproduced the figures above exactly (start 450 s, baseline
+detailed route 8,820 s beside four other routes). The detours were then traced to the
+flow's wire capacitance: global route draws them too, but the platform gives Metal5
+0.086 fF/µm where the kit's RCX extraction of the routed baseline gives 0.201, and the
+detours run on Metal5 over the SRAMs. Freeze record 6 (commit 73b01a2) fits the flow's
+capacitance of Metal2 to Metal5 to that extraction. On the baseline's own netlist the
+flow's estimate then reads sign-off's worst setup path at −2.091 ns and TNS −87.84 ns
+(sign-off −2.362 ns and −89.44 ns), where it read −1.374 ns on another path and
+−38.74 ns before. Record 6 has not been built at full size, so the version 2 bar table
+is still to be made. The tool's tail latch (commit 3308fd0) is also in none of the
+full-size runs.
 
 Version 1, from the full-size runs recorded in `runs/link_ctrl/README.md`: the start and
 baseline of freeze version 1 and the tool's run on commit 9d5bf3d, judged with the
@@ -203,16 +215,19 @@ planted faults of `tests/faults/table.csv`.
   route to 1,185 s and the detailed route's first iteration from 17.6 to 10.5 min, but
   its violations then fell slowly (627 after the eighth iteration, signal against supply
   near the SRAM straps and TopMetal1 stripes), and the run was lost with its machine
-  undecided. Marking the SRAMs' Metal4 as used for global route (R24) has not run. On a
-  new machine the full start took 41 s, 12 s and 179 s (synthesis, floorplan, placement)
-  and the baseline's tree 150 s, from an empty folder on commit 48fb036, against 151,
-  31, 579 and 304 s before beside other runs.
+  undecided. Marking the SRAMs' Metal4 as used for global route took 0.28% of Metal4's
+  capacity and changed nothing, since global route already counts it as full (R24). On
+  the present machine the record 5 start took 86 s, 23 s and 341 s (synthesis,
+  floorplan, placement), the baseline's tree 279 s, its global route 1,408 s and its
+  detailed route with three antenna rounds 8,820 s, beside the tool's route and the three
+  reruns (commit ab2fce4).
 - The version 2 baseline is not the stock flow's best yet. Its worst setup path (−2.362
   ns) runs through a `dlygate4sd3_1` that the hold repair after the tree put behind a
   flop whose chain hop was short of hold; its net was routed 1,791 µm round an SRAM for a
-  200 µm hop, so the cell drives 407 fF with a 2.56 ns edge, where global route, whose
-  repairs follow, had estimated 150 fF (R24). The tool's block met the same detours
-  harder (setup −5.778 ns at slow, from a transmit buffer SRAM's output).
+  200 µm hop, so the cell drives 402 fF with a 2.56 ns edge, where the flow's estimate,
+  whose repairs follow, read 239 fF (R24: the platform's Metal5 capacitance, fitted in
+  freeze record 6, which has not been built at full size). The tool's block met the same
+  detours harder (setup −5.778 ns at slow, from a transmit buffer SRAM's output).
   Sign-off's electrical check fails 322 slew and 19 capacitance pins at slow for such
   cells, and 35 fast-corner hold misses are left (worst an SRAM address pin, −0.179 ns).
   The period check of the block's worst internal path is therefore not made.
@@ -220,9 +235,7 @@ planted faults of `tests/faults/table.csv`.
   the tool's block it placed a 0.67 ns delay cell on a transmit buffer's data input
   whose setup path is long, and global route read −0.469 ns there (the baseline
   −0.035 ns, on another path). Sign-off's figure for it is not yet known.
-- The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4
-  from now on; the version 2 reruns with seeds 2 and 3 were routing at the stop, and
-  seed 4 has not run.
+- The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4.
 - The version 1 bar table above is the latest judged at full size. Its tool run predates
   the fixes of this release (counted-effort ordering, region packing, reset
   synchronizers, the routed ECO), so it is no measure of the present tool.
@@ -234,8 +247,11 @@ planted faults of `tests/faults/table.csv`.
   is not built. A hop left short because no free
   site was found is listed as `no_move`.
 - The full-size rerun noise of version 2 is not measured. On the reduced block two seeds
-  with `OR_K` = 10 routed differently and two without `OR_K` identically; at full size
-  seeds 2 and 3 differed from the baseline from the first iteration.
+  with `OR_K` = 10 routed differently and two without `OR_K` identically. At full size
+  seeds 2, 3 and 4 left 21,037, 21,176 and 21,282 violations after the first iteration
+  against the baseline's 21,256, and were stopped in their third iteration (commit
+  ab2fce4), since at a lower priority beside the other routes they would not have ended
+  in the session.
 - Sign-off's timing group fails items outside the bar table on both blocks, in version 1
   and in version 2's reduced runs: `electrical` (SRAM `A_DOUT` at 65 to 67 fF against
   64 fF, the root buffer of a gated statistics clock at fanout 16 against 8, and no
@@ -260,11 +276,12 @@ planted faults of `tests/faults/table.csv`.
   drop flow's incremental placement (second review S1) is not built.
 - Q_N is never used as a scan output, so every map parity is 0: the snapshot carries no
   Q_N net.
-- A chain made only of falling-edge cells ends on one, so its tail launches at the falling
-  edge and the compactor and `scan_out` ports get half a shift cycle. Sign-off's shift
-  setup check failed such paths on version 1 in both blocks (tool −2.50 ns on 2 ports,
-  baseline −1.98 ns), and the present tool still builds 4 such chains on version 2.
-  Ending each chain on a rising-edge cell, which costs no lockup, is not built.
+- A chain that ends on a falling-edge cell now ends in a tail latch (design review R25),
+  so that its tail changes after the rising edge. Sign-off's shift output setup had failed
+  such tails (version 2 tool block −1.309 ns at `scan_out[0]`; version 1 −2.50 ns, and the
+  stock stitcher's −1.98 ns, which the baseline keeps). The tail latch is covered by
+  `tests/test_spec_tail_latch.py` on small blocks, and no full-size block has been
+  stitched with it yet.
 - The shift bench checks loads only: unload, the compactor and X-masking are not
   simulated, and the simulation has no delays.
 - The stock stitcher files falling-edge receive flops as rising ones, so the baseline

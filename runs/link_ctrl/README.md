@@ -6,6 +6,87 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Version 2 rebuilt from empty, and the flow's wire capacitance (commits ab2fce4 and 73b01a2)
+
+The machine was replaced again and its build folder lost. `make full` of commit ab2fce4
+(freeze record 5) ran from an empty build folder on the new machine:
+
+| stage | baseline | tool |
+|---|---|---|
+| synthesis, floorplan, placement (start) | 86 s, 23 s, 341 s | same start |
+| stock stitch | 10 s | |
+| clock tree, `holdfix`, tree repair | 279 s, none, 153 s | 226 s, 250 s, 186 s |
+| global route with its repair | 1,408 s | 1,091 s |
+| detailed route with three antenna rounds | 8,820 s, beside the tool's route and the three reruns | |
+| finish, GDS | 231 s, 13 s | |
+
+The start, the stitches and the baseline came out exactly as in the build that was lost
+(`holdfix` again 56 of 9,086 hops under the margin, worst −0.113 ns, 60 moves kept, 51
+delay cells, worst hop +0.050 ns). Sign-off passed the baseline's structure, crossings,
+equivalence and routing groups, and its timing group read the same figures as before:
+
+```
+fail setup/func/slow_1p08V_125C: -2.3621 ns (at least 0), g_lane[2].u_lane.u_core_to_tx.rd_data[28]$_DFF_P_/Q to g_lane[2].u_lane.u_tx.crc_acc[8]$_DFFE_PN1P_/D; 120 of 19033 endpoints miss, by 89.44 ns in all
+fail hold/func/fast_1p32V_m40C: -0.17909 ns (at least 0), g_lane[2].u_lane.u_replay.next_seq[0]$_DFFE_PN0P_/Q to g_lane[2].u_lane.u_replay_buffer.g_256x64.u_macro/A_ADDR[1]; 35 of 18908 endpoints miss, by 2.237 ns in all
+```
+
+The reruns with seeds 2, 3 and 4 left 21,037, 21,176 and 21,282 violations after the
+first iteration, where the baseline left 21,256, so each routes differently. They ran at
+a lower priority and were still in their third iteration after 2 h 45 min, when they were
+stopped to give their cores to the tool's run. The rerun noise is therefore still not
+measured.
+
+**The capacity over the SRAMs was not the cause.** The detours of design review R24 had
+been read as global route counting Metal4 over the SRAMs that the detailed router cannot
+use. Three plain global routes of the baseline's tree database disproved it:
+
+| probe | Metal4 capacity | wirelength |
+|---|---|---|
+| flow's settings | 426,192 | 4,518,540 µm |
+| Metal4 over every SRAM adjusted by 0.99 | 424,993 (−0.28%) | 4,518,698 µm |
+| the same by 1.0 | unchanged: the router took 1.0 as no adjustment | 4,544,150 µm (global route stage) |
+
+Over an SRAM the macro's Metal4 obstructions and supply pins cover 98% of the area, and
+global route already counts almost none of it as capacity. Its guide for `net25582`
+already runs round the SRAM pair by the channel at x = 957 to 964 µm, about 1,750 µm for a
+218 µm box, so the detour is in global route's own view. What differs is the load that
+the flow reads on it.
+
+**The flow's Metal5 capacitance was less than half of sign-off's.** The routed baseline
+was extracted with the kit's RCX rules as sign-off extracts it, and each net's nominal
+capacitance was fitted by least squares to its routed length on each layer (60,446 nets,
+R² = 0.974):
+
+| layer | routed wire | platform | fit |
+|---|---|---|---|
+| Metal2 | 919,824 µm | 0.169 fF/µm | 0.150 fF/µm |
+| Metal3 | 1,383,915 µm | 0.183 fF/µm | 0.184 fF/µm |
+| Metal4 | 389,807 µm | 0.166 fF/µm | 0.179 fF/µm |
+| Metal5 | 806,693 µm | 0.086 fF/µm | 0.201 fF/µm |
+
+`net25582` was routed 1,791 µm, 1,016 µm of it on Metal5. The flow estimated it at 239 fF
+(slow) and sign-off extracts 402 fF. Over all nets longer than 500 µm sign-off's slow view
+reads 1.47 times the flow's estimate with the platform's values and 0.99 times with the
+fit; for nets under 50 µm the estimate stays high (0.65 and 0.70), because global route
+draws short nets longer than they are routed. The flow now takes the fitted capacitance of
+Metal2 to Metal5 (`blocks/link_ctrl/flow/timing/parasitics.tcl`, freeze record 6,
+derived in `doc/link_ctrl.rst`), and keeps the platform's resistance. The file stops when
+the platform's file no longer sets one of those layers, seen once with a copy of it
+without Metal5 ("the platform sets no capacitance for Metal5").
+
+The same routed netlist, timed by the flow's own estimate after a fresh global route, at
+the slow corner:
+
+| timer | worst setup path | WNS | TNS | worst hold |
+|---|---|---|---|---|
+| sign-off (extracted) | `rd_data[28]` to `crc_acc[8]` | −2.362 ns | −89.44 ns | −0.179 ns (fast) |
+| flow, platform capacitance | `rd_data[32]` to `crc_acc[8]` | −1.374 ns | −38.74 ns | +0.017 ns |
+| flow, fitted capacitance | `rd_data[28]` to `crc_acc[8]` | −2.091 ns | −87.84 ns | −0.239 ns |
+
+With the fit the flow sees sign-off's worst path and most of its setup TNS, so its repairs
+at global route will work on the misses that sign-off judges. The full-size block has not
+been built with record 6 yet, so its start, baseline and bar figures are still to come.
+
 ## Reduced block end to end in CI (clean clone of commit 48fb036, new machine)
 
 `.ci/run` passed on a clean clone with an empty HOME in 414 s, with nothing else running,
