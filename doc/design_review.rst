@@ -374,4 +374,6 @@ After the first full-size run
        the tail changes after the rising edge as after a rising-edge cell; ``verify``
        checks it both ways
      - closed: ``tests/test_spec_tail_latch.py`` (39 of its 49 cases failed on the tool
-       before the change); the full-size block has not been stitched with it yet
+       before the change). The full-size start of freeze record 5 stitched with it has
+       4 tail latches on its 4 falling-edge-only chains, and ``verify`` passed; it has
+       not been routed

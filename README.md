@@ -280,8 +280,9 @@ planted faults of `tests/faults/table.csv`.
   so that its tail changes after the rising edge. Sign-off's shift output setup had failed
   such tails (version 2 tool block −1.309 ns at `scan_out[0]`; version 1 −2.50 ns, and the
   stock stitcher's −1.98 ns, which the baseline keeps). The tail latch is covered by
-  `tests/test_spec_tail_latch.py` on small blocks, and no full-size block has been
-  stitched with it yet.
+  `tests/test_spec_tail_latch.py` on small blocks. The full-size start of freeze record 5
+  stitched with it has 4 tail latches on its 4 falling-edge-only chains and passed
+  `verify` (191 s beside other runs), but no full-size block with it has been routed.
 - The shift bench checks loads only: unload, the compactor and X-masking are not
   simulated, and the simulation has no delays.
 - The stock stitcher files falling-edge receive flops as rising ones, so the baseline

@@ -87,6 +87,13 @@ With the fit the flow sees sign-off's worst path and most of its setup TNS, so i
 at global route will work on the misses that sign-off judges. The full-size block has not
 been built with record 6 yet, so its start, baseline and bar figures are still to come.
 
+**Tail latches at full size.** The start of this build was stitched again by commit
+3308fd0, whose chains end in a tail latch where their last cell is a falling-edge cell:
+64 chains of 140 or 141 cells, 2 lockup latches, 56 head latches and 4 tail latches, on
+the 4 chains made only of receive falling-edge cells, with the same estimated scan wire
+(267,688.7 µm) and long hops as before, in 191 s beside the other runs. `verify` passed
+on the stitched database with its map and SCANDEF. It was not routed.
+
 ## Reduced block end to end in CI (clean clone of commit 48fb036, new machine)
 
 `.ci/run` passed on a clean clone with an empty HOME in 414 s, with nothing else running,
