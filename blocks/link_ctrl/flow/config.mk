@@ -125,7 +125,6 @@ export POST_CTS_TCL = $(LC_FLOW_DIR)/cts/post_cts.tcl
 
 # Global and detailed route
 export PRE_GLOBAL_ROUTE_TCL = $(LC_FLOW_DIR)/route/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(LC_FLOW_DIR)/route/post_global_route.tcl
 # Router capacity taken off Metal2 to Metal5. The reduced block's SRAMs span its core, and there the
 # incremental route after repair overflowed at 0.65 and 0.5 on Metal2 and Metal3. In the full block
 # the stitched design crowds the channel between the SRAM columns: global routing converged only
