@@ -220,7 +220,9 @@ planted faults of `tests/faults/table.csv`.
   the present machine the record 5 start took 86 s, 23 s and 341 s (synthesis,
   floorplan, placement), the baseline's tree 279 s, its global route 1,408 s and its
   detailed route with three antenna rounds 8,820 s, beside the tool's route and the three
-  reruns (commit ab2fce4).
+  reruns (commit ab2fce4). Its three antenna rounds took 18 minutes each; antenna repair
+  at global route with a 30% ratio margin found nothing to repair and did not remove
+  them on the reduced block, so it was taken out again.
 - The version 2 baseline is not the stock flow's best yet. Its worst setup path (−2.362
   ns) runs through a `dlygate4sd3_1` that the hold repair after the tree put behind a
   flop whose chain hop was short of hold; its net was routed 1,791 µm round an SRAM for a

@@ -87,6 +87,22 @@ With the fit the flow sees sign-off's worst path and most of its setup TNS, so i
 at global route will work on the misses that sign-off judges. The full-size block has not
 been built with record 6 yet, so its start, baseline and bar figures are still to come.
 
+**Antenna repair with a margin did not help.** The three antenna rounds after the
+baseline's detailed route took 18 minutes each (pin access and route again, after 14, 2
+and 1 antenna violations). Antenna repair at global route with a 30% ratio margin, as the
+closing notes advise, was tried as freeze record 7 (commit 3f6c8d4) and run in CI on the
+reduced block: with the margin the repair found no net to fix ("Found 0 antenna
+violations"), and the detailed route still ran two antenna rounds, with 8 and 1 diodes.
+Global route's view of antennas does not predict the routed wires', so the hook was taken
+out again and the flow is back at record 6.
+
+CI on a clean clone of commit 3f6c8d4, with an empty HOME and beside the full-size tool
+run and the baseline's judging, passed in 1,978 s: 586 unit tests with 2 listed misses,
+4 of 4 planted faults caught, sign-off's slack 31 of 31 (reduced tool block setup +0.368
+ns, shift hold +0.310 / +0.086 ns at slow / fast), structure 7 of 7 and crossings 13 of
+13, 200 cubes with 0 misses. An earlier CI of commit 3308fd0 beside four full-size routes
+missed planted fault F02 on its 900 s time-out; the same fault alone was caught in 144 s.
+
 **Tail latches at full size.** The start of this build was stitched again by commit
 3308fd0, whose chains end in a tail latch where their last cell is a falling-edge cell:
 64 chains of 140 or 141 cells, 2 lockup latches, 56 head latches and 4 tail latches, on
