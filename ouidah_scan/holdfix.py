@@ -524,10 +524,23 @@ class HoldFix:
         for element in elements + [None]:
             entry = element.entry if element else chain.tail_entry
             current = self._entry_net(entry)
-            if current != previous_net:
+            if previous_net not in self._upstream(current):
                 changes.append((entry, current, previous_net))
             previous_net = self._out_net(element, chain) if element else None
         return changes
+
+    def _upstream(self, net_name):
+        """The net and the nets that drive it through plain, non-inverting buffers."""
+        nets = []
+        net = self.block.findNet(net_name) if net_name else None
+        while net is not None and len(nets) < 16:
+            nets.append(net.getName())
+            driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+            single = self.library.single_input(driver.getInst().getMaster()) if driver else None
+            if single is None or single[2]:
+                break
+            net = driver.getInst().findITerm(single[0]).getNet()
+        return nets
 
     def _edits_for(self, sequences):
         edits = []

@@ -306,7 +306,10 @@ class ChainTracer:
                 self.fail(f"chain {chain.index} branches at net {net.getName()} to {names}")
                 return
             term = relevant[0]
-            entry = entry or term_name(design, term)
+            # Take the entry after the last net that also feeds other loads, so that rewiring a
+            # hop never moves a buffer that the flow's repair shares with functional logic.
+            if entry is None or len(self._loads(net)) > 1:
+                entry = term_name(design, term)
             if self._is_tail(term):
                 owner = self.tail_terms[(term.getId(), hasattr(term, "getInst"))]
                 if term.getId() != tail.getId() or owner != chain.index:
@@ -321,6 +324,9 @@ class ChainTracer:
             kind, outputs = self._step(term)
             in_pin = term.getMTerm().getName()
             name = inst.getName()
+            # treat a delay cell that also drives functional loads as a shared buffer
+            if kind == "delay" and len(self._loads(pin_net(inst.findITerm(outputs[0][0])))) > 1:
+                kind = "buffer"
             if kind in ("cell", "latch", "delay"):
                 if name in seen:
                     self.fail(f"cell {name} is in chain {seen[name]} and chain {chain.index}")

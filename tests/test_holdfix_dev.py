@@ -80,6 +80,29 @@ def test_reorder_repairs_large_skew(block):
     assert verify(out_dir, replayed).returncode == 0
 
 
+def pin_nets(database, pins):
+    result = harness.edit("nets", database, *pins)
+    return dict(line.split()[1:] for line in result.stdout.splitlines() if line.startswith("net "))
+
+
+def test_reorder_keeps_a_shared_buffer_on_its_loads(block):
+    # The flow's repair can put a buffer on a hop that also drives functional logic. A reorder
+    # must rewire the scan-in pin behind it, never the buffer's input.
+    folder, database = block
+    shared = folder / "shared.odb"
+    harness.edit("share", database, shared, "u_core.a4_reg")
+    before = pin_nets(shared, ["shared_buf/A", "shared_buf/X", "shared_load/A"])
+    late = folder / "shared_late.odb"
+    harness.edit("skew", shared, late, 3, "u_core.a4_reg")
+    harness.edit("map", late, CONFIG, str(folder / "shared_late"))
+    result, out_dir = holdfix(block, "shared_late", late, folder / "shared_late.map.csv")
+    assert result.returncode == 0
+    data = report(out_dir)
+    assert data["moves"] and data["worst_hop_after_ns"] >= MARGIN
+    assert pin_nets(out_dir / "out.odb", ["shared_buf/A", "shared_buf/X", "shared_load/A"]) == before
+    assert verify(out_dir).returncode == 0
+
+
 def test_delay_cell_repairs_fixed_segment(block):
     database, map_path = skewed(block, "late_s1", "u_core.s1_reg")
     result, out_dir = holdfix(block, "late_s1", database, map_path)

@@ -101,6 +101,38 @@ def mutate(db, out, kind):
     design.writeDb(out)
 
 
+def share(db, out, capture):
+    """Put a buffer that also drives a functional load in front of a scan-in pin."""
+    design = open_db(db)
+    block = design.getBlock()
+    inst = block.findInst(capture)
+    scan_in = inst.findITerm("SCD")
+    source = scan_in.getNet()
+    shared = odb.dbNet_create(block, "shared_net")
+    x, y = inst.getLocation()
+    for name, master, pins in (("shared_buf", "sg13g2_buf_1", {"A": source, "X": shared}),
+                               ("shared_load", "sg13g2_inv_1", {"A": shared})):
+        cell = odb.dbInst_create(block, design.getDb().findMaster(master), name)
+        for pin, net in pins.items():
+            cell.findITerm(pin).connect(net)
+        cell.findITerm("VDD").connect(block.findNet("VDD"))
+        cell.findITerm("VSS").connect(block.findNet("VSS"))
+        cell.setLocation(x, y)
+        cell.setPlacementStatus("PLACED")
+    scan_in.disconnect()
+    scan_in.connect(shared)
+    design.evalTclString("detailed_placement")
+    design.writeDb(out)
+
+
+def nets(db, pins):
+    """The net of each named pin."""
+    design = open_db(db)
+    block = design.getBlock()
+    for pin in pins:
+        print(f"net {pin} {net_of(block, pin)}")
+
+
 def places(db, prefix):
     """Origin and orientation of the instances whose names start with prefix."""
     design = open_db(db)
@@ -117,6 +149,10 @@ elif command == "map":
     write_map(*sys.argv[2:5])
 elif command == "skew":
     skew(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5:])
+elif command == "share":
+    share(*sys.argv[2:5])
+elif command == "nets":
+    nets(sys.argv[2], sys.argv[3:])
 elif command == "mutate":
     mutate(*sys.argv[2:5])
 else:
