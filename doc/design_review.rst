@@ -377,3 +377,16 @@ After the first full-size run
        before the change). The full-size start of freeze record 5 stitched with it has
        4 tail latches on its 4 falling-edge-only chains, and ``verify`` passed; it has
        not been routed
+   * - R26
+     - the routed hold step rewired a hop at its first load after the launching cell's
+       output. Where the flow's repair had put a buffer on the hop that also drives
+       functional logic (``wire21284``, ``fanout21311``, ``fanout21312`` on the full
+       version 2 tool block), a reorder moved that buffer's input to the new launching
+       cell, and sign-off's equivalence check found 238 registers and 2 SRAM inputs of
+       lane 0 changed. ``verify`` checks chains only and passed
+     - serious
+     - a hop is rewired at the scan-in pin behind the last net that feeds anything else,
+       and a delay cell that also drives functional loads counts as a shared buffer
+     - closed: ``tests/test_holdfix_dev.py`` (a reorder with such a buffer on the hop,
+       failing before the fix); the full-size rerun of the routed step is in
+       ``runs/link_ctrl/README.md``

@@ -107,7 +107,11 @@ flow's estimate then reads sign-off's worst setup path at −2.091 ns and TNS �
 (sign-off −2.362 ns and −89.44 ns), where it read −1.374 ns on another path and
 −38.74 ns before. Record 6 has not been built at full size, so the version 2 bar table
 is still to be made. The tool's tail latch (commit 3308fd0) is also in none of the
-full-size runs.
+full-size runs. In the same build the tool's routed hold step was found to move repair
+buffers that also drive functional logic (sign-off's equivalence failed); with the fix of
+commit 76e542b the step, rerun by hand on the routed database, kept the function, routed
+with 0 violations and met shift hold at both corners (+0.171 / +0.053 ns), while the
+tool block's functional setup stayed at −5.778 ns against the baseline's −2.362 ns.
 
 Version 1, from the full-size runs recorded in `runs/link_ctrl/README.md`: the start and
 baseline of freeze version 1 and the tool's run on commit 9d5bf3d, judged with the
@@ -241,6 +245,15 @@ planted faults of `tests/faults/table.csv`.
 - The version 1 bar table above is the latest judged at full size. Its tool run predates
   the fixes of this release (counted-effort ordering, region packing, reset
   synchronizers, the routed ECO), so it is no measure of the present tool.
+- The routed hold step changed the function of the full version 2 tool block (ab2fce4):
+  it moved the inputs of three repair buffers that sat on chain hops and also drove
+  functional logic, and sign-off's equivalence check failed 238 registers and 2 SRAM
+  inputs. The fix (design review R26) rewires such hops behind the shared buffer. Run
+  again by hand on the same routed database with the fix, the step routed 265 nets with
+  0 router violations, and sign-off passed equivalence, placement and routing and read
+  shift hold +0.171 / +0.053 ns (slow / fast); 2,000 cubes loaded with 0 misses. That
+  run was outside `make full`, on commit ab2fce4's tool with the fix applied, and its
+  DRC was not run.
 - The routed hold step ran inside `make tool` on the full version 2 block (0 router
   violations, 19.6 min of routing) and the block was judged, but sign-off's shift hold
   figures of that block were not read before its machine was lost, so the step's bar is

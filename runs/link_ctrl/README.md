@@ -103,6 +103,54 @@ ns, shift hold +0.310 / +0.086 ns at slow / fast), structure 7 of 7 and crossing
 13, 200 cubes with 0 misses. An earlier CI of commit 3308fd0 beside four full-size routes
 missed planted fault F02 on its 900 s time-out; the same fault alone was caught in 144 s.
 
+**The tool's run, and an equivalence fault in the routed step.** The tool's variant of
+the same build ran to its end: detailed route 10,870 s, routed hold step 1,616 s (worst
+hop after it +0.049 ns, one hop `no_move`), `verify` passed and 2,000 cubes loaded with
+0 misses (386,562 care bits). Sign-off read shift hold at +0.171 ns (slow) and +0.053 ns
+(fast), functional setup −5.778 ns at slow (163 endpoints, TNS −141.6 ns) and hold
+−0.116 ns at fast, as on the lost build. Its placement, structure, crossings and routing
+groups passed, but its equivalence group failed:
+
+```
+fail registers: 238 of 9033 registers' next states differ from the synthesised netlist: g_lane[0].u_lane.u_dllp_to_core.storage[0][0], ...
+fail macros: 2 of 3352 macro inputs differ from the synthesised netlist: g_lane[0].u_lane.u_rx.u_buffer.g_64x64.u_macro/A_DIN[59], g_lane[0].u_lane.u_rx.u_buffer.g_64x64.u_macro/A_DIN[60]
+```
+
+Sign-off's equivalence check on each of the tool's databases passed up to the routed
+database (`3_place`, `4_1_cts`, `4_1_cts_hold`, `4_cts`, `5_3_fillcell`) and failed on
+the routed step's output. Of the 246 nets whose pins that step changed, three buffers of
+the flow's repair had moved: `wire21284/A` from `rd_gray[2]` to `tx_in_seq[1]`,
+`fanout21311/A` from `wdata[60]` to `read_slot[3]` and `fanout21312/A` from `wdata[59]` to
+`read_slot[4]`. Each sat on a chain hop and also drove functional logic, and the step
+rewired a hop at its first load after the launching cell, which was the buffer's input.
+A hop is now rewired at the scan-in pin behind the last net that feeds anything else
+(design review R26, `tests/test_holdfix_dev.py`, whose new case failed before the fix).
+This block therefore does not count. The record of the lost version 2 tool block gives no
+equivalence result, so that block may have carried the same fault.
+
+The routed step was then run again by hand on the same routed tool database, with the
+code of commit ab2fce4 and only this fix applied (the present tool refuses that
+database, because its falling-edge-only chains have no tail latch). It kept 50 moves and
+42 delay cells (worst hop −0.058 ns before, +0.049 ns after, one hop `no_move`), removed
+61 fill cells and put 34 back, and routed 265 nets in 15.0 min on 8 threads with 0
+router violations, 1,270 s in all. The flow's finish then ran on its output, and
+sign-off judged the result:
+
+| check | tool block, routed step with the fix |
+|---|---|
+| equivalence | pass, 6 of 6 (the routed step's output alone also passed) |
+| placement, routing | pass, pass (routing 584 s) |
+| shift hold, slow / fast | +0.171 / +0.053 ns |
+| functional setup, slow | −5.778 ns, 163 endpoints, TNS −141.6 ns (baseline −2.362 ns) |
+| functional hold, fast | −0.116 ns, 7 endpoints (baseline −0.179 ns, 35 endpoints) |
+| shift output setup, slow | −1.309 ns at `scan_out[0]` from a falling-edge tail (R25) |
+| `verify`, patterns | pass; 2,000 cubes, 386,562 care bits, 0 misses |
+
+So the routed step now finishes at full size with 0 router violations, shift hold met at
+both corners by sign-off and the function unchanged. The setup miss is the SRAM
+detours of R24, which freeze record 6 addresses and which the next full build will show.
+DRC, crossings and structure were not run on this block.
+
 **Tail latches at full size.** The start of this build was stitched again by commit
 3308fd0, whose chains end in a tail latch where their last cell is a falling-edge cell:
 64 chains of 140 or 141 cells, 2 lockup latches, 56 head latches and 4 tail latches, on
