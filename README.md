@@ -254,6 +254,10 @@ planted faults of `tests/faults/table.csv`.
   shift hold +0.171 / +0.053 ns (slow / fast); 2,000 cubes loaded with 0 misses. That
   run was outside `make full`, on commit ab2fce4's tool with the fix applied, and its
   DRC was not run.
+- Neither `holdfix` nor `verify` checks that the function is unchanged: a wrong rewiring
+  is caught only by sign-off's equivalence group, which `make full` runs on every variant.
+  `holdfix` also refuses a database whose falling-edge-only chains have no tail latch, so
+  blocks stitched before the tail latch must be stitched again.
 - The routed hold step ran inside `make tool` on the full version 2 block (0 router
   violations, 19.6 min of routing) and the block was judged, but sign-off's shift hold
   figures of that block were not read before its machine was lost, so the step's bar is
