@@ -30,6 +30,8 @@ fail setup/func/slow_1p08V_125C: -2.3621 ns (at least 0), g_lane[2].u_lane.u_cor
 fail hold/func/fast_1p32V_m40C: -0.17909 ns (at least 0), g_lane[2].u_lane.u_replay.next_seq[0]$_DFFE_PN0P_/Q to g_lane[2].u_lane.u_replay_buffer.g_256x64.u_macro/A_ADDR[1]; 35 of 18908 endpoints miss, by 2.237 ns in all
 ```
 
+Its DRC group exited 0 in 3,749 s and routing passed in 695 s.
+
 The reruns with seeds 2, 3 and 4 left 21,037, 21,176 and 21,282 violations after the
 first iteration, where the baseline left 21,256, so each routes differently. They ran at
 a lower priority and were still in their third iteration after 2 h 45 min, when they were
