@@ -318,6 +318,13 @@ planted faults of `tests/faults/table.csv`.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` knows the link controller's port names and builds its bench
   with 8 jobs.
+- CI took 1,183 s (19.7 min) on a clean clone of commit 3c89308 with an empty HOME and
+  almost nothing else running, against 414 s for commit 48fb036: the reduced placement
+  took 162 s and its detailed route 633 s with two antenna rounds after the first route
+  (44 s and 159 s before), beside the unit tests and the planted faults. The cause (freeze
+  record 6's repairs, the antenna rounds, or the load of the tests beside them) has not
+  been examined. 587 unit tests passed with 2 listed misses, 4 of 4 planted faults were
+  caught, and sign-off's slack (31 of 31), structure and crossings passed.
 - CI's time depends on the machine. A clean clone of commit 48fb036 passed `.ci/run`
   with an empty HOME in 414 s (6.9 min) with nothing else running, on the machine that
   replaced the earlier one (reduced start 60 s, global route 55 s, detailed route 159 s;
