@@ -524,7 +524,7 @@ class HoldFix:
         for element in elements + [None]:
             entry = element.entry if element else chain.tail_entry
             current = self._entry_net(entry)
-            if previous_net not in self._upstream(current):
+            if current != previous_net and previous_net not in self._upstream(current):
                 changes.append((entry, current, previous_net))
             previous_net = self._out_net(element, chain) if element else None
         return changes

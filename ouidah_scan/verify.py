@@ -296,7 +296,8 @@ class ChainTracer:
                 self.fail(f"chain {chain.index} loops back to net {net.getName()}")
                 return
             visited.add(net.getName())
-            relevant = [term for term in self._loads(net) if self._load_relevant(term, 0)]
+            loads = self._loads(net)
+            relevant = [term for term in loads if self._load_relevant(term, 0)]
             if not relevant:
                 self.fail(f"chain {chain.index} does not reach its tail: net {net.getName()} "
                           f"after {last} reaches no scan-in pin, latch or tail pin")
@@ -308,7 +309,7 @@ class ChainTracer:
             term = relevant[0]
             # Take the entry after the last net that also feeds other loads, so that rewiring a
             # hop never moves a buffer that the flow's repair shares with functional logic.
-            if entry is None or len(self._loads(net)) > 1:
+            if entry is None or len(loads) > 1:
                 entry = term_name(design, term)
             if self._is_tail(term):
                 owner = self.tail_terms[(term.getId(), hasattr(term, "getInst"))]
@@ -482,12 +483,7 @@ class ClockingChecker:
         if len(latches) > 1:
             self.fail(f"{hop} has {len(latches)} lockup latches")
         for latch in latches:
-            if latch.tree is None:
-                self.fail(f"{hop}: lockup latch {latch.name} has no shift clock")
-            elif (latch.tree, latch.net_edge) != (launch.tree, launch.net_edge):
-                self.fail(f"{hop}: lockup latch {latch.name} is clocked by {latch.tree} "
-                          f"{latch.net_edge}, not like {launch.name} "
-                          f"({launch.tree} {launch.net_edge})")
+            self._check_latch_clock(hop, "lockup", latch, launch)
 
     def _check_tail(self, chain):
         """One tail latch clocked like the last cell after a fall cell, none after a rise cell."""
@@ -508,12 +504,15 @@ class ClockingChecker:
         if len(tails) > 1:
             self.fail(f"chain {index}: {len(tails)} tail latches after {last.name}")
         for latch in tails:
-            if latch.tree is None:
-                self.fail(f"chain {index}: tail latch {latch.name} has no shift clock")
-            elif (latch.tree, latch.net_edge) != (last.tree, last.net_edge):
-                self.fail(f"chain {index}: tail latch {latch.name} is clocked by {latch.tree} "
-                          f"{latch.net_edge}, not like {last.name} "
-                          f"({last.tree} {last.net_edge})")
+            self._check_latch_clock(f"chain {index}", "tail", latch, last)
+
+    def _check_latch_clock(self, where, role, latch, cell):
+        """A latch must be clocked on the tree and edge of the cell that launches into it."""
+        if latch.tree is None:
+            self.fail(f"{where}: {role} latch {latch.name} has no shift clock")
+        elif (latch.tree, latch.net_edge) != (cell.tree, cell.net_edge):
+            self.fail(f"{where}: {role} latch {latch.name} is clocked by {latch.tree} "
+                      f"{latch.net_edge}, not like {cell.name} ({cell.tree} {cell.net_edge})")
 
     def _check_reset(self, index, element):
         pins = self.library.latch_pins(element.master)
