@@ -81,10 +81,10 @@ full-baseline:
 	$(FLOW) baseline
 	$(FLOW) judge --variant baseline
 
-# The reruns run at a lower priority, so that the baseline and the tool's run, which the longest
-# judging waits for, are routed first.
+# The reruns route at a lower priority (tools/flow.py), so that the baseline and the tool's run,
+# which the longest judging waits for, are routed first.
 full-seeds:
-	nice -n 10 $(FLOW) seeds
+	$(FLOW) seeds
 	$(MAKE) -k -j 3 judge-seeds
 
 full-tool: tool

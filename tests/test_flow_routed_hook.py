@@ -37,6 +37,7 @@ class FakeBlock:
         self.config = "test"
         self.cores = 1
         self.runs = []
+        self.nice = {}
 
     def folder(self, variant):
         return self.base / variant
@@ -47,13 +48,16 @@ class FakeBlock:
     def settings_hash(self, stage):
         return f"settings {stage}"
 
-    def make(self, variant, targets, variables=None, log_name=None):
+    def make(self, variant, targets, variables=None, log_name=None, nice=0):
         folder = self.folder(variant)
         for sub in ("results", "logs", "reports", "objects"):
             (folder / sub).mkdir(parents=True, exist_ok=True)
         results = self.results(variant)
         self.runs.append((variant, log_name))
-        if log_name == "route":
+        self.nice[log_name] = nice
+        if log_name == "grt":
+            (results / "5_1_grt.odb").write_text("global route\n")
+        elif log_name == "route":
             place = (results / "3_place.odb").read_text()
             (results / "5_3_fillcell.odb").write_text(f"routed {place}\n")
             (results / "5_route.sdc").write_text("route sdc\n")
@@ -165,3 +169,18 @@ def test_hook_without_output_raises_and_skips_finish(monkeypatch, tmp_path):
     assert block.runs == [("hook", "route")]
     assert not (block.folder("hook") / "routed_hook.stopped").exists()
     assert not (block.results("hook") / "6_final.odb").exists()
+
+
+def test_reruns_lower_priority_from_the_route_on(monkeypatch, tmp_path):
+    flow = load_flow(monkeypatch, tmp_path)
+    monkeypatch.setattr(flow, "BACKEND_STAGES", [("grt", ["do-5_1_grt"], ["5_1_grt.odb"])] + flow.BACKEND_STAGES)
+    block = placed_block(tmp_path / "build", "baseline_seed2")
+
+    print("rerun back end with a lowered route")
+    flow.backend(block, "baseline_seed2", seed=2, late_nice=flow.SEED_NICE)
+    assert block.nice == {"grt": 0, "route": flow.SEED_NICE, "finish": flow.SEED_NICE}
+
+    print("baseline back end at the normal priority")
+    block = placed_block(tmp_path / "other", "baseline")
+    flow.backend(block, "baseline")
+    assert block.nice == {"grt": 0, "route": 0, "finish": 0}

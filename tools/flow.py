@@ -24,6 +24,10 @@ VIEWS_DIR = BUILD / "views" / "ihp-sg13g2"
 # reruns of the baseline (seed 0) take 2, 3 and 4.
 SEEDS = (2, 3, 4)
 CLAIM_POLL_S = 15
+# The reruns route at a lower priority than the baseline and the tool's run. Their tree and global
+# route are the baseline's own, and whichever variant claims them first runs them, so those keep the
+# normal priority and the baseline never waits on a lowered run.
+SEED_NICE = 10
 
 # ORFS steps of each stage, with the files each leaves in RESULTS_DIR
 START_STAGES = [
@@ -134,7 +138,7 @@ class Block:
             sys.exit(f"flow: no RTL under {self.block_dir / 'rtl'}")
         return tree_hash(paths)
 
-    def make(self, variant, targets, variables=None, log_name=None):
+    def make(self, variant, targets, variables=None, log_name=None, nice=0):
         folder = self.folder(variant)
         for sub in ("results", "logs", "reports", "objects"):
             (folder / sub).mkdir(parents=True, exist_ok=True)
@@ -155,7 +159,9 @@ class Block:
         with open(out, "w") as handle:
             handle.write(" ".join(command) + "\n")
             handle.flush()
-            status = subprocess.run(command, cwd=folder, env=env, stdout=handle, stderr=subprocess.STDOUT)
+            lowered = {"preexec_fn": lambda: os.nice(nice)} if nice else {}
+            status = subprocess.run(command, cwd=folder, env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                    **lowered)
         if status.returncode != 0:
             tail = out.read_text().splitlines()[-15:]
             print("\n".join(tail), flush=True)
@@ -321,18 +327,20 @@ def stitch_stock(block):
     Stage(block, "baseline", "stitch", inputs, ["3_place.odb", "3_place.sdc"], run)()
 
 
-def backend(block, variant, seed=None, hold_command=None, routed_command=None):
+def backend(block, variant, seed=None, hold_command=None, routed_command=None, late_nice=0):
     results = block.results(variant)
     if not (results / "3_place.odb").exists():
         raise RuntimeError(f"{variant}: no 3_place.odb to start the back end from")
     variables = {"OR_SEED": seed} if seed is not None else {}
     previous = {"3_place.odb": file_hash(results / "3_place.odb"), "3_place.sdc": file_hash(results / "3_place.sdc")}
     routed = None
+    nice = 0
     for name, targets, outputs in BACKEND_STAGES:
         inputs = {"tools": tool_hash(), "settings": block.settings_hash(name), "previous": previous}
         if name == "route":
             inputs["seed"] = seed
             inputs["or_k"] = os.environ.get("OR_K")
+            nice = late_nice
 
         if name == "cts_repair" and hold_command:
             hold_inputs = dict(inputs, command=hold_command, stitcher=stitcher_hash())
@@ -351,11 +359,12 @@ def backend(block, variant, seed=None, hold_command=None, routed_command=None):
                 block.make(variant, targets, variables, log_name=name)
                 shutil.copy2(results / "4_cts.sdc", results / "4_1_cts.sdc")
         elif name == "finish":
-            def run(targets=targets, name=name, routed=routed):
+            def run(targets=targets, name=name, routed=routed, nice=nice):
                 shutil.copy2(results / routed, results / "5_route.odb")
-                block.make(variant, targets, variables, log_name=name)
+                block.make(variant, targets, variables, log_name=name, nice=nice)
         else:
-            run = (lambda targets=targets, name=name: block.make(variant, targets, variables, log_name=name))
+            run = (lambda targets=targets, name=name, nice=nice:
+                   block.make(variant, targets, variables, log_name=name, nice=nice))
         stage = Stage(block, variant, name, inputs, outputs, run)
         stage()
         previous = stage.output_hash()
@@ -422,7 +431,7 @@ def seeds(block, jobs=2):
     def one(seed):
         variant = f"baseline_seed{seed}"
         push(block, variant, base, block.results("baseline") / "3_place.sdc")
-        backend(block, variant, seed=seed)
+        backend(block, variant, seed=seed, late_nice=SEED_NICE)
         return variant
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
