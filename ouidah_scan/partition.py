@@ -347,14 +347,8 @@ class NearestIndex:
         return (step if step >= 0 else 0) * self.pitch + 1e-6 * near
 
 
-def regions(blocks, length, pitch=REGION_PITCH_UM):
-    """Blocks split where the placement leaves a gap, largest region first.
-
-    Blocks in touching buckets of a grid at the pitch share a region, so a gap wider
-    than two pitches always separates. A region of fewer cells than a chain joins the
-    nearest larger one, because a sparse group would otherwise fall apart into many
-    small regions, each with a shared chain of its own.
-    """
+def touching(blocks, pitch=REGION_PITCH_UM):
+    """Blocks grouped into parts, each the blocks in touching buckets of a grid."""
     buckets = {}
     for block in blocks:
         buckets.setdefault((math.floor(block.x / pitch), math.floor(block.y / pitch)),
@@ -365,16 +359,28 @@ def regions(blocks, length, pitch=REGION_PITCH_UM):
         if start in seen:
             continue
         seen.add(start)
-        stack, region = [start], []
+        stack, part = [start], []
         while stack:
             column, row = stack.pop()
-            region += buckets[(column, row)]
+            part += buckets[(column, row)]
             for step in itertools.product((-1, 0, 1), repeat=2):
                 neighbour = (column + step[0], row + step[1])
                 if neighbour in buckets and neighbour not in seen:
                     seen.add(neighbour)
                     stack.append(neighbour)
-        found.append(region)
+        found.append(part)
+    return found
+
+
+def regions(blocks, length, pitch=REGION_PITCH_UM):
+    """Blocks split where the placement leaves a gap, largest region first.
+
+    Blocks in touching buckets of a grid at the pitch share a region, so a gap wider
+    than two pitches always separates. A region of fewer cells than a chain joins the
+    nearest larger one, because a sparse group would otherwise fall apart into many
+    small regions, each with a shared chain of its own.
+    """
+    found = touching(blocks, pitch)
     found.sort(key=lambda region: -sum(block.size for block in region))
 
     # fold small regions into their nearest large one
@@ -441,13 +447,23 @@ def best_cut(blocks, targets):
 
     A cut may fall after any chain, not only at the middle, so that it can follow a gap
     in the placement. The cost of each side is the square root of its cells times its
-    bounding box area, which grows with the scan wire of chains packed into that box.
+    bounding box area, which grows with the scan wire of chains packed into that box,
+    and about one chain's wire for each part of the placement that the side reaches into.
+    Parts are found as regions are.
     """
     cells = sum(block.size for block in blocks)
     xs = [block.x for block in blocks]
     ys = [block.y for block in blocks]
     pad = math.sqrt(max((max(xs) - min(xs)) * (max(ys) - min(ys)), 1.0) / max(cells, 1))
     bounds = list(itertools.accumulate(count for _, count in targets))[:-1]
+
+    # Charge each side for every part it reaches into, because each part beyond the first
+    # makes some chain of that side cross a gap, such as a macro row between two bands.
+    part_cost = pad * cells / len(targets)
+    labels = {}
+    for number, part in enumerate(touching(blocks)):
+        for block in part:
+            labels[id(block)] = number
     best = None
     for axis in ("x", "y"):
         if axis == "x":
@@ -457,17 +473,40 @@ def best_cut(blocks, targets):
         before = boxes(ordered)
         after = boxes(ordered[::-1])[::-1]
         filled = list(itertools.accumulate(block.size for block in ordered))
+
+        # last block of the near side for each cut
+        positions = []
         position = 0
-        for split, bound in enumerate(bounds, start=1):
+        for bound in bounds:
             while position < len(ordered) - 1 and filled[position] < bound:
                 position += 1
+            positions.append(position)
+        near = part_counts(ordered, [position + 1 for position in positions], labels)
+        far = part_counts(ordered[::-1], [len(ordered) - position - 1 for position in positions],
+                          labels)
+
+        for split, (bound, position) in enumerate(zip(bounds, positions), start=1):
             cost = side_cost(before[position], bound, pad) + \
                 side_cost(after[position + 1] if position + 1 < len(ordered) else None,
                           cells - bound, pad)
+            cost += part_cost * (near[split - 1] + far[split - 1])
             balance = abs(2 * split - len(targets))
             if best is None or (cost, balance) < best[0]:
                 best = ((cost, balance), split, ordered)
     return best[1], best[2]
+
+
+def part_counts(ordered, counts, labels):
+    """Parts that the first count blocks reach into, for each count."""
+    found = {}
+    touched = set()
+    added = 0
+    for count in sorted(set(counts)):
+        while added < count:
+            touched.add(labels[id(ordered[added])])
+            added += 1
+        found[count] = len(touched)
+    return [found[count] for count in counts]
 
 
 def boxes(ordered):
