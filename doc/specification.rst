@@ -318,8 +318,12 @@ Let F be the stitchable cells and N the chain count. Chains get ⌊F/N⌋ or ⌈
    from the cell nearest the part before it. Two shared chains exchange parts of the
    same group and size when that brings their parts closer together. What is left of
    each group or region is split into chains by recursive straight cuts. A cut may fall
-   after any chain, and the cut with the least sum over its two sides of
-   √(cells × bounding-box area) is taken, so that cuts follow gaps in the placement.
+   after any chain. Each side costs √(cells × bounding-box area), plus the cells per
+   chain times √(bounding-box area / cells) of the cells being cut for every part of
+   them that the side reaches into, parts being found as regions are. The cut of least
+   summed cost is taken, so that cuts follow gaps in the placement and do not spread
+   the cells that two bands of a group (such as the bands above and below a macro row)
+   leave over from whole chains across several chains.
 3. Hop cost is Manhattan distance where the bounding box is clear of SRAMs and hard
    placement blockages, and a shortest path on a coarse grid around them where it is not.
    A hop from a cell whose Q net has functional setup slack under
