@@ -282,9 +282,13 @@ planted faults of `tests/faults/table.csv`.
   cells, 8,964 scan cells), against the plan's estimate of about 32,000 cells and 6,400
   flops, and the reduced configuration to about 9,000 cells against about 3,000. Neither
   was padded or cut.
-- 34 hops over 200 µm remain in the full-size stitch (10.4 mm, longest 603 µm), mostly
-  across a macro row between two bands of one group, where the ordering can cross the gap
-  more than once.
+- 28 hops over 200 µm remain in the full-size stitch (9.4 mm, longest 811 µm; 34,
+  10.4 mm and 603 µm before the partition charged cuts for the placement parts they
+  reach into). 21 are on whole chains in sparse or U-shaped parts of the core and
+  transmit groups that straight cuts cannot follow, 5 on shared chains, whose falling
+  remainders the packing pairs with rising parts by count alone, and 2 on a whole
+  falling chain whose region holds 6 cells 330 µm from the rest
+  (`runs/link_ctrl/README.md`).
 - The partition does not always fill whole chains with a group first: rise groups of 13,
   13 and 14 cells in chains of 10 are packed 10+3, 7+3 and 10+4, against the
   specification's wording (listed strict xfail in `tests/test_spec_partition_regions.py`).

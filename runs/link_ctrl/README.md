@@ -6,6 +6,69 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Long hops of the full-size stitch (commits 6997494 and bb146c4)
+
+The full-size start of freeze record 5 (the placed database of the rebuilt `make full`)
+was stitched by commit 6997494 and then by commit bb146c4, back to back beside that
+build's routes. Most long hops were on whole chains, not on the shared ones: 28 of the
+34 hops over 200 µm were on whole rising chains, 4 on the four shared chains and 2 on a
+whole falling chain. 23 of the 64 chains held cells of more than one part of the
+placement (cells in touching 50 µm buckets, as regions are found), and 16 of the hops
+crossed a macro.
+
+The group regions do not keep bands apart. The receive rising group is one region of
+3,167 cells, joined through the channel between the two SRAM columns, and the regions
+of the core and transmit groups fill no exact set of chains, so they are cut together.
+The recursive cuts then reach nodes that hold two bands. One node of the receive rising
+group held 5 chains of 140 cells, 266 below the lane 2 SRAM row and 434 above it. The
+bounding-box cost took the cut along x after one chain (11,558), a strip 120 µm wide
+with 67 and 69 cells on either side of the row, over the cut along y after two chains
+(11,668), which leaves only 14 cells of the upper band with the lower one. The rest of
+the node was split in the same way, and two chains crossed the row (70 + 70 and 84 + 56
+cells) where one would have done. For a band of even density the bounding-box cost is
+nearly the same for every cut, so it does not see that a cut hands a gap to more chains.
+
+Each side of a cut now also pays about one chain's wire (cells per chain times the mean
+cell spacing) for every part of the node that it reaches into. In the node above, the
+cut along y after four chains then costs 18,313 against 20,496 for the strip. Where
+every side reaches into one part, as on a compact placement, the choice is unchanged.
+On two bands of one group across a macro row (90 and 230 cells in 6 chains,
+`tests/test_partition_long_hops.py`) two chains crossed the row before and one does now.
+
+| full-size stitch | commit 6997494 | commit bb146c4 |
+|---|---|---|
+| chains, lengths | 64, 140 to 141 | 64, 140 to 141 |
+| lockup, head, tail latches | 2, 56, 4 | 2, 56, 4 |
+| estimated scan wire | 267,688.7 µm | 263,268.4 µm |
+| hops over 200 µm | 34 | 28 |
+| their wire, longest | 10,404.0 µm, 603.1 µm | 9,350.6 µm, 810.8 µm |
+| hops over a macro | 16 | 10 |
+| chains with cells in more than one part | 23 | 19 |
+| stitch run time (members to ordered chains) | 79.9 s (40.7 s) | 89.0 s (41.0 s) |
+
+The two run times differ in the database read under the load of the routes, not in the
+partition and ordering. From the reports:
+
+    34 hops over 200 um, 10404.0 um, longest 603.1 um
+    28 hops over 200 um, 9350.6 um, longest 810.8 um
+
+Of the 28 hops left, 21 are on whole rising chains in sparse or U-shaped parts of the
+core and transmit groups that straight cuts cannot follow, 5 on shared chains and 2 on
+the whole falling chain of the lane whose region holds 6 cells 330 µm from the rest
+(383 and 461 µm). The shared chain that takes the 17-cell falling remainder at the
+bottom of the channel takes its 123 transmit cells beyond an SRAM row (477 µm), because
+the packing pairs falling remainders with rising parts by count alone. The longest hop
+grew from 603 to 811 µm, on a core chain that crosses the lane 1 SRAMs.
+
+Other cost rules were tried on the snapshot with the plan alone. Counting the parts of
+each side's own cells gave 24 hops on this start but let two chains cross the row in
+two-band cases where the old cost used one, because the few cells of a thin slice fall
+apart into many parts. Filling each region with whole chains before pooling what is
+left gave 33 hops, since the shared parts were then carved from leftovers all over the
+die. `verify` passed on the database stitched by commit bb146c4 with its map and
+SCANDEF, and 589 unit tests passed with the 2 listed misses. Neither stitched database
+was routed.
+
 ## Version 2 rebuilt from empty, and the flow's wire capacitance (commits ab2fce4 and 73b01a2)
 
 The machine was replaced again and its build folder lost. `make full` of commit ab2fce4
