@@ -474,7 +474,7 @@ def best_cut(blocks, targets):
         after = boxes(ordered[::-1])[::-1]
         filled = list(itertools.accumulate(block.size for block in ordered))
 
-        # last block of the near side for each cut
+        # find the last block of the near side of each cut
         positions = []
         position = 0
         for bound in bounds:
