@@ -332,8 +332,12 @@ a finished, verified block. They run from the root of the checkout and call the 
 steps one by one (``do-`` targets), because the tool's steps go between them. For your
 own block, change ``DESIGN_CONFIG``, the configuration and the folders. They need
 OpenROAD, Yosys and KLayout on the ``PATH`` and ``FLOW_HOME`` set to the ORFS ``flow``
-folder, as ``README.md`` describes. The report excerpts below come from this sequence
-on commit 7fee05d.
+folder, as ``README.md`` describes, and the pattern check also needs Verilator.
+``FLOW_CORES`` and ``NUM_CORES`` set the thread count of the flow. ``make start`` runs
+synthesis, the floorplan with ``scan_replace`` and placement into
+``build/link_ctrl/reduced/start`` in a few minutes. The excerpts below come from this
+sequence on commit 6997494 with 4 cores, except the stop of the routed step, which this
+sequence does not reach.
 
 .. code-block:: bash
 
@@ -362,18 +366,21 @@ and ``cp -n`` keeps the start when you stitch again.
      --out-db $results/3_place.odb --out-dir $scan/stitch
 
 Read ``$scan/stitch/stitch.report.txt`` first. Its head gives the checksum, the chain
-count and lengths, the lockup, head and tail latches, and the estimated scan wire. The
+count and lengths, the lockup, head and tail latches, the estimated scan wire and the
+hops longer than ``report.long_hop_um``, which the long hops table at its end lists. The
 chains table gives each chain's length, head edge, lockup latches, whether it has a head
 and a tail latch, its wire and the trees it passes, in shift order:
 
 .. code-block:: text
 
-   chains 8, lengths 238 to 239, 2 lockup latches, 7 head latches, 0 tail latches
-   estimated scan wire 33875.8 um
+   chains 8, lengths 239 to 240, 2 lockup latches, 7 head latches, 0 tail latches
+   estimated scan wire 29541.7 um
+   3 hops over 200 um, 866.9 um, longest 377.1 um
 
    chain  length  head  lockups  head_latch  tail_latch  wire_um  trees
-   0      239     fall  1        no          no          5467.8   g_lane\[0\].u_lane.rx_clk fall, core_clk_root rise, ...
-   1      239     rise  0        yes         no          3703.3   g_lane\[0\].u_lane.rx_clk rise
+   0      239     rise  0        yes         no          3519.7   g_lane\[0\].u_lane.tx_clk rise
+   1      240     rise  0        yes         no          3712.2   g_lane\[0\].u_lane.rx_clk rise
+   2      239     fall  1        no          no          3973.4   g_lane\[0\].u_lane.rx_clk fall, core_clk_root rise, ...
 
 The exclusions table counts the sequential cells left out, by reason, and then lists
 each one with its master and detail. Check it on every new block, because a constraint
@@ -448,19 +455,23 @@ result:
 
 .. code-block:: text
 
-   ouidah-scan holdfix: traced 8 chains, worst other shift hold 0.122 ns
-   ouidah-scan holdfix: hold model: 0.189 ns + 0.188 ps/um from 1900 plain hops
-   ouidah-scan holdfix: 0 of 1928 hops under the 0.050 ns margin, worst 0.100 ns
-   ouidah-scan holdfix: 0 moves kept, 0 delay cells, 0 hops under the margin, worst hop 0.101 ns
+   ouidah-scan holdfix: traced 8 chains, worst other shift hold 0.103 ns
+   ouidah-scan holdfix: hold model: 0.189 ns + 0.220 ps/um from 1906 plain hops
+   ouidah-scan holdfix: 0 of 1934 hops under the 0.050 ns margin, worst 0.067 ns
+   ouidah-scan holdfix: 0 moves kept, 0 delay cells, 0 hops under the margin, worst hop 0.067 ns (checksum 2d838d20f50c)
 
-The reduced block has no short hop. Where there are some, each kept move and each delay
-cell gets a line of its own, as on the small test block of
-``tests/test_holdfix_dev.py``:
+The reduced block has no short hop, so this step edits nothing. To watch the repair,
+run it with ``margin_ns = 0.15`` under ``[hold]`` in a copy of the configuration, which
+puts 21 hops under the margin. Each kept move and each delay cell then gets a line of its
+own, and the count of moves kept includes the delay cells:
 
 .. code-block:: text
 
-   ouidah-scan holdfix: chain 1 hop u_core.a3_reg -> u_core.a4_reg: move u_core.a3_reg to 1, predicted 0.150 ns, timed 0.223 ns
-   ouidah-scan holdfix: chain 1 hop u_core.s0_reg -> u_core.s1_reg: delay cell ouidah_delay_2 (sg13g2_dlygate4sd3_1), timed 0.142 ns
+   ouidah-scan holdfix: chain 5 hop g_lane\[0\].u_lane.u_replay.q_data\[0\]\[9\]$_DFFE_PP_ -> ...: swap ..., predicted 0.152 ns, timed 0.150 ns
+   ouidah-scan holdfix: chain 4 hop g_lane\[0\].u_lane.u_core_stats.shadow\[8\]$_DFF_PN0_ -> ...: delay cell ouidah_delay_0 (sg13g2_dlygate4sd2_1), timed 0.174 ns
+   ouidah-scan holdfix: 21 moves kept, 20 delay cells, 0 hops under the margin, worst hop 0.150 ns (checksum 76b11c1a1854)
+
+The swap changes the checksum, so only this run's own map is valid on its output.
 
 ``holdfix.report.json`` adds the worst hop before and after, each move with its
 predicted and measured slack, and ``left_to_repair``: endpoints other than chain hops
