@@ -396,10 +396,13 @@ slip shows here first.
    * - ``no_scan_equivalent``
      - the master has no ``test_cell`` in Liberty: SRAMs, latches, flops that
        ``scan_replace`` did not swap (dont-touch flops, the decompressor)
-     - expected for the decompressor. Any other flop was not swapped: check
-       ``scan_replace`` and its dont-touch list.
+     - expected for the decompressor, and in the link controller for the two
+       ``u_debug`` status registers, which the flow keeps dont-touch (``LC_DONT_TOUCH``).
+       Any other flop was not swapped: check ``scan_replace`` and its dont-touch list.
    * - ``config``
-     - matched by ``membership.exclude``, with your reason and pattern as the detail
+     - matched by ``membership.exclude``, with your reason and pattern as the detail. A
+       cell without a scan equivalent is counted under ``no_scan_equivalent`` even when a
+       pattern matches it, so the link controller's decompressor flops are listed there.
      - nothing
    * - ``dont_touch``
      - the instance is dont-touch
@@ -422,7 +425,9 @@ slip shows here first.
 Nothing is left out silently. When one reason other than ``no_scan_equivalent`` leaves
 out more than ``membership.max_excluded_share`` of the scan cells, ``stitch`` stops
 instead, because a reset bypass left free in the shift SDC would otherwise drop a whole
-domain without any later check noticing.
+domain without any later check noticing. The stop writes only the snapshot, no report.
+To see which cells the reason takes, stitch once more with ``max_excluded_share = 1`` in
+a copy of the configuration and read that report's exclusions table.
 
 The new cells table lists every latch and tie cell with its location. Lockup and tail
 latches are named ``ouidah_lockup_N``, head latches ``ouidah_head_N``, ties ``ouidah_tie_N``, delay
@@ -751,7 +756,7 @@ Stops
      - action
    * - ``reason R leaves out N of M scan cells (x%), over the limit of y%``
      - one exclusion reason takes too many cells, usually a shift-mode constraint slip
-     - read the exclusions in the message's reason and fix the SDC, or raise
+     - list them as described under "Stitch", then fix the SDC, or raise
        ``membership.max_excluded_share`` if the exclusions are intended
    * - ``segment S spans more than one tree and edge: ...``
      - a configured segment mixes clock trees or edges
