@@ -498,7 +498,8 @@ its reason:
      - no legal site for a delay cell near the capture pin
      - free space near the cell, or let the stock repair buffer the hop
    * - ``fixed_segment``
-     - the hop lies inside a synchronizer or configured segment, whose order is fixed
+     - the hop lies inside a synchronizer or configured segment, whose order is fixed,
+       and the delay cells tried on it did not reach the margin
      - leave it to the stock hold repair
    * - ``no_move``
      - no reorder met the margin and the longest delay cells did not either
@@ -518,7 +519,8 @@ It writes ``4_cts.odb`` and ``4_cts.sdc``, from which global routing starts.
 Routing and holdfix --routed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Route, then repair the hops that routing made short:
+Route, then repair the hops that routing made short. The detailed route of the reduced
+block can take half an hour on 4 cores.
 
 .. code-block:: bash
 
@@ -530,10 +532,12 @@ Route, then repair the hops that routing made short:
 Give ``--map`` the newest map, here the one of ``holdfix``. The routed step extracts the
 routed block in a child OpenROAD session with the platform's extraction rules, or reads
 your own files with ``--spef SLOW.spef FAST.spef``. The report's ``parasitics`` says
-which it timed with, and the step does not extract the block again after its edits. It
-removes the fill in a window around each delay cell, places it with every other cell
-locked, fills again and routes the touched nets. With no hop under the margin it edits
-nothing. Detailed routing of the touched nets can take long on a large block.
+which it timed with. It removes the fill in a window around each delay cell, places it
+with every other cell locked, fills again and routes the touched nets. It then extracts
+the edited block again, times every hop on the new wires and names those parasitics
+under ``parasitics_after_edits``. With no hop under the margin it edits nothing. The
+router repeats its pin access over the whole block however small the change, so even a
+few delay cells take minutes (about 7 minutes for 21 delay cells on the reduced block).
 
 Unlike the step after the tree, the routed step stops when an endpoint that is no chain
 hop fails shift hold, because no later step would mend it:
