@@ -233,8 +233,10 @@ falls back to its default.
      - the tie cell for the latch's reset
    * - ``cells.delay``
      - required
-     - delay cells for hold, shortest first. ``holdfix`` tries them in this order and
-       stacks up to four on a hop.
+     - non-inverting delay cells for hold, shortest first. ``holdfix`` tries them in
+       this order and stacks up to four on a hop. An inverter is not refused, and it
+       inverts the shift data behind it, which only ``verify`` reports (as parity
+       faults).
    * - ``membership.max_excluded_share``
      - 0.02
      - the largest share of the scan cells that one exclusion reason may leave out before
@@ -576,12 +578,14 @@ line for each chain, the checksum, a ``FAIL`` line for each fault and a last lin
 .. code-block:: text
 
    chain 7: 239 cells, head edge rise, whole
-   checksum 38922d6378f1cdfb36e3610ad76fdbfaa803fdcbb22abaa9b9e1c465caa6c498
+   checksum 2d838d20f50cbc2d6c63fbe66d74235316ddb004aa0c6e2d5fd5c3ce10cde63e
    verify passed
 
-A map or SCANDEF whose checksum differs from the database is refused with exit 2. Use the
-map of the last step that changed the chains. Note that ``verify`` does not time the
-block, so shift hold is judged by sign-off in shift mode.
+When every chain is whole, a map or SCANDEF whose checksum differs from the database is
+refused with exit 2. Use the map of the last step that changed the chains. When a chain
+is broken, no checksum is computed, and the map is compared row by row with ``FAIL``
+lines instead. Note that ``verify`` does not time the block, so shift hold is judged by
+sign-off in shift mode.
 
 Replaying a change list
 -----------------------
@@ -611,13 +615,21 @@ holds the head value of cycle S - 2 - i on a rise-headed chain (the head latch a
 a cycle) and of cycle S - 1 - i on a fall-headed chain, XORed with its parity. Parity
 is 0 for every cell today, because no chain uses Q_N. The SCANDEF gives one DEF chain
 for each run of one tree and edge (``chain_I_K``), with segments and latches under
-``+ ORDERED``.
+``+ ORDERED`` and the other cells under ``+ FLOATING``.
 
-``tools/patterns.py generate`` shows the solving side: it draws random test cubes,
+``tools/patterns.py generate`` shows the solving side. It draws random test cubes,
 solves each for the decompressor's channel inputs from the map and the decompressor
-description, and writes the channel data. ``tools/check_patterns.py`` then writes the
-netlist of the routed database, shifts the cubes in by simulation and checks that every
-care bit lands in its mapped cell:
+description, and writes the channel data and expected loads into ``--out``:
+
+.. code-block:: bash
+
+   python3 tools/patterns.py generate --decompressor blocks/link_ctrl/dft/reduced.json \
+     --map $scan/holdfix_routed/holdfix_routed.map.csv --cubes 200 \
+     --out build/guide/channels
+
+``tools/check_patterns.py`` runs the same generation, writes the netlist of the
+database, shifts the cubes in by simulation and checks that every care bit lands in its
+mapped cell:
 
 .. code-block:: bash
 
@@ -630,8 +642,13 @@ care bit lands in its mapped cell:
      --macro-liberty $views/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 The checker drives the link controller's test ports (``test_clk``, ``scan_in``,
-``test_mode``, ``scan_en``, ``scan_rst_n``) by name, and it checks loads only: unload,
-the compactor and X-masking are not simulated.
+``test_mode``, ``scan_en``, ``scan_rst_n``) by name, and it checks loads only. Unload,
+the compactor and X-masking are not simulated. It builds the bench with Verilator on 8
+jobs, whatever the flow's core count. Give ``--macro-liberty`` for every SRAM master of
+the block. The reduced block has only the 64x64 SRAM, and a view that the netlist does
+not use is ignored. The check also runs on ``4_cts.odb`` with the ``holdfix`` map, so you
+can check the map before routing. It ends with ``check_patterns: every care bit landed
+in its mapped cell`` and exit 0.
 
 After a netlist drop
 --------------------
@@ -652,9 +669,10 @@ matched by instance name and keep their order. Removed cells are spliced out, ea
 cell goes to its cheapest point in a chain of its tree and edge, and lengths are made
 equal again by moving cells between chains at group boundaries. The report's head gives
 the changed hops against a lower bound. A changed hop is a hop of the new chains, head
-and tail pins included, that the previous chains did not have. The rest of the flow is
-the same as after a fresh stitch. Note that this step has not yet run on a real netlist
-drop of a block.
+and tail pins included, that the previous chains did not have. The outputs are named
+``stitch.*``, as after a fresh stitch, and the rest of the flow is the same. Given the
+start it was made on and its own map, the step gives the same chains and checksum with
+0 changed hops. Note that this step has not yet run on a real netlist drop of a block.
 
 Errors
 ------
