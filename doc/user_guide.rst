@@ -233,8 +233,10 @@ falls back to its default.
      - the tie cell for the latch's reset
    * - ``cells.delay``
      - required
-     - delay cells for hold, shortest first. ``holdfix`` tries them in this order and
-       stacks up to four on a hop.
+     - non-inverting delay cells for hold, shortest first. ``holdfix`` tries them in
+       this order and stacks up to four on a hop. An inverter is not refused, and it
+       inverts the shift data behind it, which only ``verify`` reports (as parity
+       faults).
    * - ``membership.max_excluded_share``
      - 0.02
      - the largest share of the scan cells that one exclusion reason may leave out before
@@ -332,8 +334,12 @@ a finished, verified block. They run from the root of the checkout and call the 
 steps one by one (``do-`` targets), because the tool's steps go between them. For your
 own block, change ``DESIGN_CONFIG``, the configuration and the folders. They need
 OpenROAD, Yosys and KLayout on the ``PATH`` and ``FLOW_HOME`` set to the ORFS ``flow``
-folder, as ``README.md`` describes. The report excerpts below come from this sequence
-on commit 7fee05d.
+folder, as ``README.md`` describes, and the pattern check also needs Verilator.
+``FLOW_CORES`` and ``NUM_CORES`` set the thread count of the flow. ``make start`` runs
+synthesis, the floorplan with ``scan_replace`` and placement into
+``build/link_ctrl/reduced/start`` in a few minutes. The excerpts below come from this
+sequence on commit 6997494 with 4 cores, except the stop of the routed step, which this
+sequence does not reach.
 
 .. code-block:: bash
 
@@ -362,18 +368,21 @@ and ``cp -n`` keeps the start when you stitch again.
      --out-db $results/3_place.odb --out-dir $scan/stitch
 
 Read ``$scan/stitch/stitch.report.txt`` first. Its head gives the checksum, the chain
-count and lengths, the lockup, head and tail latches, and the estimated scan wire. The
+count and lengths, the lockup, head and tail latches, the estimated scan wire and the
+hops longer than ``report.long_hop_um``, which the long hops table at its end lists. The
 chains table gives each chain's length, head edge, lockup latches, whether it has a head
 and a tail latch, its wire and the trees it passes, in shift order:
 
 .. code-block:: text
 
-   chains 8, lengths 238 to 239, 2 lockup latches, 7 head latches, 0 tail latches
-   estimated scan wire 33875.8 um
+   chains 8, lengths 239 to 240, 2 lockup latches, 7 head latches, 0 tail latches
+   estimated scan wire 29541.7 um
+   3 hops over 200 um, 866.9 um, longest 377.1 um
 
    chain  length  head  lockups  head_latch  tail_latch  wire_um  trees
-   0      239     fall  1        no          no          5467.8   g_lane\[0\].u_lane.rx_clk fall, core_clk_root rise, ...
-   1      239     rise  0        yes         no          3703.3   g_lane\[0\].u_lane.rx_clk rise
+   0      239     rise  0        yes         no          3519.7   g_lane\[0\].u_lane.tx_clk rise
+   1      240     rise  0        yes         no          3712.2   g_lane\[0\].u_lane.rx_clk rise
+   2      239     fall  1        no          no          3973.4   g_lane\[0\].u_lane.rx_clk fall, core_clk_root rise, ...
 
 The exclusions table counts the sequential cells left out, by reason, and then lists
 each one with its master and detail. Check it on every new block, because a constraint
@@ -389,10 +398,13 @@ slip shows here first.
    * - ``no_scan_equivalent``
      - the master has no ``test_cell`` in Liberty: SRAMs, latches, flops that
        ``scan_replace`` did not swap (dont-touch flops, the decompressor)
-     - expected for the decompressor. Any other flop was not swapped: check
-       ``scan_replace`` and its dont-touch list.
+     - expected for the decompressor, and in the link controller for the two
+       ``u_debug`` status registers, which the flow keeps dont-touch (``LC_DONT_TOUCH``).
+       Any other flop was not swapped: check ``scan_replace`` and its dont-touch list.
    * - ``config``
-     - matched by ``membership.exclude``, with your reason and pattern as the detail
+     - matched by ``membership.exclude``, with your reason and pattern as the detail. A
+       cell without a scan equivalent is counted under ``no_scan_equivalent`` even when a
+       pattern matches it, so the link controller's decompressor flops are listed there.
      - nothing
    * - ``dont_touch``
      - the instance is dont-touch
@@ -415,7 +427,9 @@ slip shows here first.
 Nothing is left out silently. When one reason other than ``no_scan_equivalent`` leaves
 out more than ``membership.max_excluded_share`` of the scan cells, ``stitch`` stops
 instead, because a reset bypass left free in the shift SDC would otherwise drop a whole
-domain without any later check noticing.
+domain without any later check noticing. The stop writes only the snapshot, no report.
+To see which cells the reason takes, stitch once more with ``max_excluded_share = 1`` in
+a copy of the configuration and read that report's exclusions table.
 
 The new cells table lists every latch and tie cell with its location. Lockup and tail
 latches are named ``ouidah_lockup_N``, head latches ``ouidah_head_N``, ties ``ouidah_tie_N``, delay
@@ -448,19 +462,23 @@ result:
 
 .. code-block:: text
 
-   ouidah-scan holdfix: traced 8 chains, worst other shift hold 0.122 ns
-   ouidah-scan holdfix: hold model: 0.189 ns + 0.188 ps/um from 1900 plain hops
-   ouidah-scan holdfix: 0 of 1928 hops under the 0.050 ns margin, worst 0.100 ns
-   ouidah-scan holdfix: 0 moves kept, 0 delay cells, 0 hops under the margin, worst hop 0.101 ns
+   ouidah-scan holdfix: traced 8 chains, worst other shift hold 0.103 ns
+   ouidah-scan holdfix: hold model: 0.189 ns + 0.220 ps/um from 1906 plain hops
+   ouidah-scan holdfix: 0 of 1934 hops under the 0.050 ns margin, worst 0.067 ns
+   ouidah-scan holdfix: 0 moves kept, 0 delay cells, 0 hops under the margin, worst hop 0.067 ns (checksum 2d838d20f50c)
 
-The reduced block has no short hop. Where there are some, each kept move and each delay
-cell gets a line of its own, as on the small test block of
-``tests/test_holdfix_dev.py``:
+The reduced block has no short hop, so this step edits nothing. To watch the repair,
+run it with ``margin_ns = 0.15`` under ``[hold]`` in a copy of the configuration, which
+puts 21 hops under the margin. Each kept move and each delay cell then gets a line of its
+own, and the count of moves kept includes the delay cells:
 
 .. code-block:: text
 
-   ouidah-scan holdfix: chain 1 hop u_core.a3_reg -> u_core.a4_reg: move u_core.a3_reg to 1, predicted 0.150 ns, timed 0.223 ns
-   ouidah-scan holdfix: chain 1 hop u_core.s0_reg -> u_core.s1_reg: delay cell ouidah_delay_2 (sg13g2_dlygate4sd3_1), timed 0.142 ns
+   ouidah-scan holdfix: chain 5 hop g_lane\[0\].u_lane.u_replay.q_data\[0\]\[9\]$_DFFE_PP_ -> ...: swap ..., predicted 0.152 ns, timed 0.150 ns
+   ouidah-scan holdfix: chain 4 hop g_lane\[0\].u_lane.u_core_stats.shadow\[8\]$_DFF_PN0_ -> ...: delay cell ouidah_delay_0 (sg13g2_dlygate4sd2_1), timed 0.174 ns
+   ouidah-scan holdfix: 21 moves kept, 20 delay cells, 0 hops under the margin, worst hop 0.150 ns (checksum 76b11c1a1854)
+
+The swap changes the checksum, so only this run's own map is valid on its output.
 
 ``holdfix.report.json`` adds the worst hop before and after, each move with its
 predicted and measured slack, and ``left_to_repair``: endpoints other than chain hops
@@ -482,7 +500,8 @@ its reason:
      - no legal site for a delay cell near the capture pin
      - free space near the cell, or let the stock repair buffer the hop
    * - ``fixed_segment``
-     - the hop lies inside a synchronizer or configured segment, whose order is fixed
+     - the hop lies inside a synchronizer or configured segment, whose order is fixed,
+       and the delay cells tried on it did not reach the margin
      - leave it to the stock hold repair
    * - ``no_move``
      - no reorder met the margin and the longest delay cells did not either
@@ -502,7 +521,8 @@ It writes ``4_cts.odb`` and ``4_cts.sdc``, from which global routing starts.
 Routing and holdfix --routed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Route, then repair the hops that routing made short:
+Route, then repair the hops that routing made short. The detailed route of the reduced
+block can take half an hour on 4 cores.
 
 .. code-block:: bash
 
@@ -514,10 +534,12 @@ Route, then repair the hops that routing made short:
 Give ``--map`` the newest map, here the one of ``holdfix``. The routed step extracts the
 routed block in a child OpenROAD session with the platform's extraction rules, or reads
 your own files with ``--spef SLOW.spef FAST.spef``. The report's ``parasitics`` says
-which it timed with, and the step does not extract the block again after its edits. It
-removes the fill in a window around each delay cell, places it with every other cell
-locked, fills again and routes the touched nets. With no hop under the margin it edits
-nothing. Detailed routing of the touched nets can take long on a large block.
+which it timed with. It removes the fill in a window around each delay cell, places it
+with every other cell locked, fills again and routes the touched nets. It then extracts
+the edited block again, times every hop on the new wires and names those parasitics
+under ``parasitics_after_edits``. With no hop under the margin it edits nothing. The
+router repeats its pin access over the whole block however small the change, so even a
+few delay cells take minutes (about 7 minutes for 21 delay cells on the reduced block).
 
 Unlike the step after the tree, the routed step stops when an endpoint that is no chain
 hop fails shift hold, because no later step would mend it:
@@ -556,12 +578,14 @@ line for each chain, the checksum, a ``FAIL`` line for each fault and a last lin
 .. code-block:: text
 
    chain 7: 239 cells, head edge rise, whole
-   checksum 38922d6378f1cdfb36e3610ad76fdbfaa803fdcbb22abaa9b9e1c465caa6c498
+   checksum 2d838d20f50cbc2d6c63fbe66d74235316ddb004aa0c6e2d5fd5c3ce10cde63e
    verify passed
 
-A map or SCANDEF whose checksum differs from the database is refused with exit 2. Use the
-map of the last step that changed the chains. Note that ``verify`` does not time the
-block, so shift hold is judged by sign-off in shift mode.
+When every chain is whole, a map or SCANDEF whose checksum differs from the database is
+refused with exit 2. Use the map of the last step that changed the chains. When a chain
+is broken, no checksum is computed, and the map is compared row by row with ``FAIL``
+lines instead. Note that ``verify`` does not time the block, so shift hold is judged by
+sign-off in shift mode.
 
 Replaying a change list
 -----------------------
@@ -591,13 +615,21 @@ holds the head value of cycle S - 2 - i on a rise-headed chain (the head latch a
 a cycle) and of cycle S - 1 - i on a fall-headed chain, XORed with its parity. Parity
 is 0 for every cell today, because no chain uses Q_N. The SCANDEF gives one DEF chain
 for each run of one tree and edge (``chain_I_K``), with segments and latches under
-``+ ORDERED``.
+``+ ORDERED`` and the other cells under ``+ FLOATING``.
 
-``tools/patterns.py generate`` shows the solving side: it draws random test cubes,
+``tools/patterns.py generate`` shows the solving side. It draws random test cubes,
 solves each for the decompressor's channel inputs from the map and the decompressor
-description, and writes the channel data. ``tools/check_patterns.py`` then writes the
-netlist of the routed database, shifts the cubes in by simulation and checks that every
-care bit lands in its mapped cell:
+description, and writes the channel data and expected loads into ``--out``:
+
+.. code-block:: bash
+
+   python3 tools/patterns.py generate --decompressor blocks/link_ctrl/dft/reduced.json \
+     --map $scan/holdfix_routed/holdfix_routed.map.csv --cubes 200 \
+     --out build/guide/channels
+
+``tools/check_patterns.py`` runs the same generation, writes the netlist of the
+database, shifts the cubes in by simulation and checks that every care bit lands in its
+mapped cell:
 
 .. code-block:: bash
 
@@ -610,8 +642,13 @@ care bit lands in its mapped cell:
      --macro-liberty $views/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 The checker drives the link controller's test ports (``test_clk``, ``scan_in``,
-``test_mode``, ``scan_en``, ``scan_rst_n``) by name, and it checks loads only: unload,
-the compactor and X-masking are not simulated.
+``test_mode``, ``scan_en``, ``scan_rst_n``) by name, and it checks loads only. Unload,
+the compactor and X-masking are not simulated. It builds the bench with Verilator on 8
+jobs, whatever the flow's core count. Give ``--macro-liberty`` for every SRAM master of
+the block. The reduced block has only the 64x64 SRAM, and a view that the netlist does
+not use is ignored. The check also runs on ``4_cts.odb`` with the ``holdfix`` map, so you
+can check the map before routing. It ends with ``check_patterns: every care bit landed
+in its mapped cell`` and exit 0.
 
 After a netlist drop
 --------------------
@@ -632,9 +669,10 @@ matched by instance name and keep their order. Removed cells are spliced out, ea
 cell goes to its cheapest point in a chain of its tree and edge, and lengths are made
 equal again by moving cells between chains at group boundaries. The report's head gives
 the changed hops against a lower bound. A changed hop is a hop of the new chains, head
-and tail pins included, that the previous chains did not have. The rest of the flow is
-the same as after a fresh stitch. Note that this step has not yet run on a real netlist
-drop of a block.
+and tail pins included, that the previous chains did not have. The outputs are named
+``stitch.*``, as after a fresh stitch, and the rest of the flow is the same. Given the
+start it was made on and its own map, the step gives the same chains and checksum with
+0 changed hops. Note that this step has not yet run on a real netlist drop of a block.
 
 Errors
 ------
@@ -740,7 +778,7 @@ Stops
      - action
    * - ``reason R leaves out N of M scan cells (x%), over the limit of y%``
      - one exclusion reason takes too many cells, usually a shift-mode constraint slip
-     - read the exclusions in the message's reason and fix the SDC, or raise
+     - list them as described under "Stitch", then fix the SDC, or raise
        ``membership.max_excluded_share`` if the exclusions are intended
    * - ``segment S spans more than one tree and edge: ...``
      - a configured segment mixes clock trees or edges
