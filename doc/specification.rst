@@ -97,6 +97,13 @@ and leaves no output database. The step refuses:
      - this is no refusal; the cell is excluded with reason ``no_scan_equivalent``
    * - a lockup, tie or delay cell of the configuration that Liberty does not have
      - ``cell NAME is not in Liberty``
+   * - a delay cell that is not a one-input, one-output cell whose output follows its
+       input (an inverter, for example)
+     - ``cell NAME is not a one-input, one-output cell`` or ``cell NAME is not a buffer``
+   * - a lockup cell that is not a latch transparent while its enable is low, with a reset
+       pin
+     - ``cell NAME is not transparent while its enable is low`` or ``cell NAME has no
+       reset pin to tie``
    * - a map or SCANDEF whose checksum does not match the database (``verify``, ``holdfix``)
      - ``map checksum C1 does not match the database C2``, or ``SCANDEF PATH checksum C1
        does not match the database C2``

@@ -234,9 +234,8 @@ falls back to its default.
    * - ``cells.delay``
      - required
      - non-inverting delay cells for hold, shortest first. ``holdfix`` tries them in
-       this order and stacks up to four on a hop. An inverter is not refused, and it
-       inverts the shift data behind it, which only ``verify`` reports (as parity
-       faults).
+       this order and stacks up to four on a hop. An inverter or any cell whose output is
+       not its input is refused.
    * - ``membership.max_excluded_share``
      - 0.02
      - the largest share of the scan cells that one exclusion reason may leave out before
@@ -583,8 +582,10 @@ line for each chain, the checksum, a ``FAIL`` line for each fault and a last lin
 
 When every chain is whole, a map or SCANDEF whose checksum differs from the database is
 refused with exit 2. Use the map of the last step that changed the chains. When a chain
-is broken, no checksum is computed, and the map is compared row by row with ``FAIL``
-lines instead. Note that ``verify`` does not time the block, so shift hold is judged by
+is broken, no checksum is computed (``checksum not computed``, and ``head edge unknown``
+on a chain with no cell), and the map is compared row by row with ``FAIL`` lines instead.
+The first 50 map differences are listed and the rest are counted in one line, and N in
+``verify failed: N failures`` counts them all. Note that ``verify`` does not time the block, so shift hold is judged by
 sign-off in shift mode.
 
 Replaying a change list
@@ -724,6 +725,10 @@ Refusals
        cell``, ``cell NAME is not a buffer``
      - a lockup, tie or delay cell of the configuration is missing or unfit
      - name another cell in ``[cells]``
+   * - ``cell NAME is not transparent while its enable is low``, ``cell NAME has no reset
+       pin to tie``
+     - ``cells.lockup`` is the wrong kind of latch
+     - use ``sg13g2_dllrq_1``
    * - ``database PATH not found``, ``database PATH has no block``
      - the ``--db`` file
      - correct the path
@@ -791,10 +796,6 @@ Stops
        cells without a chain``
      - the segments and groups cannot be divided into equal chains
      - shorten or remove configured segments, or else report the case
-   * - ``cell NAME is not transparent while its enable is low``, ``cell NAME has no reset
-       pin to tie``
-     - ``cells.lockup`` is the wrong kind of latch
-     - use ``sg13g2_dllrq_1``
    * - ``plan check: ...``, ``chain I: rise to fall hop ...``
      - the plan broke a stitching rule before any edit
      - a fault of the tool. Report it with the configuration and database.

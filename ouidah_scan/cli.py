@@ -111,6 +111,8 @@ def require_cells(config):
 
     names = [config.cells.lockup, config.cells.tie_high, *config.cells.delay]
     liberty.require_cells(config.all_liberty(), names)
+    for name in config.cells.delay:
+        liberty.buffer_pins(config.all_liberty(), name)
 
 
 def output_paths(out_dir, step):

@@ -440,4 +440,7 @@ def buffer_pins(paths, name):
     outputs = [pin.name for pin in pins if pin.direction == "output"]
     if len(inputs) != 1 or len(outputs) != 1:
         raise InputError(f"cell {name} is not a one-input, one-output cell")
+    function = next(pin.function for pin in pins if pin.direction == "output") or ""
+    if function.replace(" ", "").strip('"').strip("()") != inputs[0]:
+        raise InputError(f"cell {name} is not a buffer")
     return inputs[0], outputs[0]

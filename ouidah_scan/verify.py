@@ -172,10 +172,16 @@ class VerifyResult:
     checksum: str | None = None
     map_checksum: str | None = None
     scandef_checksum: str | None = None
+    unlisted: int = 0
 
     @property
     def ok(self):
         return not self.failures
+
+    @property
+    def failure_count(self):
+        # the summary line of unlisted map differences stands for all of them
+        return len(self.failures) + max(self.unlisted - 1, 0)
 
 
 class ChainTracer:
@@ -605,6 +611,7 @@ def compare_map(traced_rows, map_rows, failures, instances, limit=50):
     failures.extend(problems[:limit])
     if len(problems) > limit:
         failures.append(f"{len(problems) - limit} more map differences")
+    return max(len(problems) - limit, 0)
 
 
 def to_plan(chains, design_name="", library=None):
@@ -666,7 +673,7 @@ def run(design, config, map_path, scandef_path=None):
             raise InputError(f"SCANDEF {scandef_path} checksum {scandef.checksum} does not "
                              f"match the database {result.checksum}")
     instances = {inst.getName() for inst in design.getBlock().getInsts()}
-    compare_map(trace_rows(chains), map_rows, failures, instances)
+    result.unlisted = compare_map(trace_rows(chains), map_rows, failures, instances)
     if scandef is not None:
         compare_scandef(chains, scandef, failures)
     return result
@@ -700,9 +707,10 @@ def report_lines(result):
     lines = []
     for chain in result.chains:
         state = "whole" if chain.complete else "broken"
-        lines.append(f"chain {chain.index}: {len(chain.cells)} cells, head edge {chain.head_edge}, {state}")
-    lines.append(f"checksum {result.checksum}")
+        lines.append(f"chain {chain.index}: {len(chain.cells)} cells, head edge {chain.head_edge or 'unknown'}, "
+                     f"{state}")
+    lines.append(f"checksum {result.checksum or 'not computed'}")
     for failure in result.failures:
         lines.append(f"FAIL {failure}")
-    lines.append("verify passed" if result.ok else f"verify failed: {len(result.failures)} failures")
+    lines.append("verify passed" if result.ok else f"verify failed: {result.failure_count} failures")
     return lines

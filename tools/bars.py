@@ -24,8 +24,8 @@ WIRE_RATIO = 0.85
 CUBES = 2000
 AGREEMENT_NS = 0.001
 
-VERIFY_CHAIN = re.compile(r"chain (\d+): (\d+) cells, head edge (rise|fall), (whole|broken)")
-VERIFY_CHECKSUM = re.compile(r"checksum ([0-9a-f]+|None)")
+VERIFY_CHAIN = re.compile(r"chain (\d+): (\d+) cells, head edge (rise|fall|unknown), (whole|broken)")
+VERIFY_CHECKSUM = re.compile(r"checksum ([0-9a-f]+|not computed)")
 VERIFY_FAIL = re.compile(r"FAIL (.+)")
 VERIFY_END = re.compile(r"verify passed|verify failed: .+")
 LOG_DATABASE = re.compile(r"database sha256 ([0-9a-f]{64}) (.+)")

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--macro-liberty", action="append", default=[])
     parser.add_argument("--cubes", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=8, help="compile jobs of the bench")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -61,7 +62,7 @@ def main():
              "--liberty", fast_liberty, "--data", data, "--top", args.top,
              "--clock", "test_clk", "--reset", "scan_rst_n", "--scan-in", "scan_in",
              "--set", "test_mode=1", "--set", "scan_en=1", "--set", "scan_rst_n=1",
-             "--build", out / "bench", "--jobs", "8"]
+             "--build", out / "bench", "--jobs", args.jobs]
     for liberty in args.macro_liberty:
         bench += ["--macro-liberty", liberty]
     run(bench)
