@@ -98,10 +98,10 @@ and leaves no output database. The step refuses:
    * - a lockup, tie or delay cell of the configuration that Liberty does not have
      - ``cell NAME is not in Liberty``
    * - a delay cell that is not a one-input, one-output cell whose output follows its
-       input (an inverter, for example)
+       input, such as an inverter (``stitch``, ``holdfix``)
      - ``cell NAME is not a one-input, one-output cell`` or ``cell NAME is not a buffer``
    * - a lockup cell that is not a latch transparent while its enable is low, with a reset
-       pin
+       pin (``stitch``, ``holdfix``)
      - ``cell NAME is not transparent while its enable is low`` or ``cell NAME has no
        reset pin to tie``
    * - a map or SCANDEF whose checksum does not match the database (``verify``, ``holdfix``)

@@ -111,6 +111,7 @@ def require_cells(config):
 
     names = [config.cells.lockup, config.cells.tie_high, *config.cells.delay]
     liberty.require_cells(config.all_liberty(), names)
+    liberty.lockup_pins(config.all_liberty(), config.cells.lockup)
     for name in config.cells.delay:
         liberty.buffer_pins(config.all_liberty(), name)
 

@@ -407,6 +407,16 @@ def latch_pins(paths, name):
             "clear": facts.async_pins[0] if facts.async_pins else None, "q": output}
 
 
+def lockup_pins(paths, name):
+    """Latch pins of a lockup master, which must open while its enable is low and have a reset."""
+    pins = latch_pins(paths, name)
+    if not pins["enable_low"]:
+        raise InputError(f"cell {name} is not transparent while its enable is low")
+    if pins["clear"] is None:
+        raise InputError(f"cell {name} has no reset pin to tie")
+    return pins
+
+
 def tie_pin(paths, name, value="1"):
     """Output pin of a tie cell that drives the constant value."""
     cells = read_library(paths)

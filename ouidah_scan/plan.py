@@ -3,7 +3,7 @@
 from . import liberty, membership, partition
 from .assign import assign
 from .distance import HopCost
-from .errors import InputError, StepError
+from .errors import StepError
 from .model import LATCH_KINDS, Chain, Edit, Element, Namer, NewCell, Plan, split_pin
 from .order import ChainState, Effort, Guard, Point, exchange, improve, link, settle_tails
 from .rules import hop_rule, needs_head_latch, needs_tail_latch
@@ -20,11 +20,7 @@ class NewCells:
                               + list(config.cells.delay))
         self.lockup = config.cells.lockup
         self.tie = config.cells.tie_high
-        self.latch = liberty.latch_pins(paths, self.lockup)
-        if not self.latch["enable_low"]:
-            raise InputError(f"cell {self.lockup} is not transparent while its enable is low")
-        if self.latch["clear"] is None:
-            raise InputError(f"cell {self.lockup} has no reset pin to tie")
+        self.latch = liberty.lockup_pins(paths, self.lockup)
         self.tie_out = liberty.tie_pin(paths, self.tie, "1")
         self.delay = {name: liberty.buffer_pins(paths, name) for name in config.cells.delay}
 
