@@ -6,6 +6,62 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## User guide tried on the reduced block (commit 6997494)
+
+`doc/user_guide.rst` was followed step by step in a fresh checkout, from the guide alone,
+on the reduced link controller with 4 cores: `make start` (78 s), `stitch` (31 s, 8
+chains of 239 to 240 cells, 2 lockup and 7 head latches, 18 cells left out, all
+`no_scan_equivalent`), the clock tree, `holdfix` (no hop under the 0.05 ns margin, worst
+0.067 ns), the repair, the route (26 min beside the full-size runs), `holdfix --routed`
+(worst hop 0.087 ns), the finish, `verify` (passed), 200 cubes (0 misses), a replay of
+the stitch change list (byte-identical database) and `--previous-map` on the same start.
+With the hold margin raised to 0.15 ns, the step after the tree made 1 swap and 20 delay
+cells and the routed step 21 delay cells, routing 42 nets again in 5.7 min with 0 router
+violations, and `verify` passed on both. About 25 errors were provoked (unknown keys,
+wrong types, stale maps and SCANDEF, a wrong SDC mode, a missing SPEF, a replay on the
+wrong database), and their messages and exit codes matched the guide but for the faults
+below.
+
+Twelve places in the guide were wrong or missing and were corrected: report excerpts
+from an old commit, the long-hops lines of the report, the expected exclusions of the
+link controller, how to list the cells behind an exclusion-share stop (which writes no
+report), the routed step's second extraction, delay cells inside fixed segments, what
+"moves kept" counts, `verify` on a broken database (exit 1, not 2), the pattern
+generator's command and needs, the names of a drop run's outputs, non-inverting delay
+cells, and threads and run times. The trial found five tool faults, mended in commits
+59f488d and 44001ee: an inverter given as a delay cell was inserted and inverted the
+shift data behind it (only `verify` saw it, as 51 parity failures), `verify` printed
+Python's `None` for the head edge and checksum of a broken chain, its failure count left
+out the map differences it summarises, `tools/check_patterns.py` always compiled with 8
+jobs, and a lockup latch of the wrong kind was a stop (exit 1) in `stitch` and was not
+checked by `holdfix`. `tests/test_spec_cell_refusals.py` was then written from the
+specification; 14 of its 20 cases failed on the tool before commit 59f488d and 3 before
+44001ee. Not tried: the full-size block, a real netlist drop, the short-hop reasons other
+than `no_move`, the tail latch (the reduced block has no falling-edge-only chain),
+sign-off and DRC. A `holdfix` at a 0.6 ns margin (1,923 short hops) placed a delay cell
+about every 2.3 s and was stopped after 382 cells, since the step has no guard on its
+run time.
+
+## Antenna rounds of the detailed route (reduced block, commit 3c89308's routed database)
+
+The detailed route of the full-size baseline (freeze record 5) ran three antenna rounds
+after its first route, of about 12, 16 and 14 minutes, each a full reroute of the
+block, for 14, 2 and 1 violating nets. The baseline's final database holds 240 diodes on
+188 nets, 124 of them input ports (70 `in_data`, 47 `phy_rx_data`). Of the 298 inputs,
+179 reach their first cell over more than 100 µm, because the input buffers are placed
+beside the logic they drive, not beside the pins. The reduced block shows the same
+pattern. Its global route of CI's tool block was routed again by hand on 4 threads:
+
+| run | violating nets after the route | rounds | routes |
+|---|---|---|---|
+| as the flow routes it | 2 (`in_data[16]`, antenna ratio 641 against 200 on Metal3; an internal net at 282), then 1 (`in_data[19]`, 331 on Metal5), then 0 | 2 | 14.7 + 10.1 + 5.3 min |
+| a diode placed beside each of the 84 signal inputs first | 1 (an internal net) | at least 1 | 16.3 min for the first |
+
+Diodes at the inputs remove the port nets from the rounds but not the rounds
+themselves, so they were not put into the flow. Antenna repair at global route with a
+30% ratio margin had found nothing to repair (commit 3f6c8d4, since
+taken out). The router time of the full block is still open.
+
 ## Long hops of the full-size stitch (commits 6997494 and bb146c4)
 
 The full-size start of freeze record 5 (the placed database of the rebuilt `make full`)
