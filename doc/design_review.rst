@@ -390,3 +390,42 @@ After the first full-size run
      - closed: ``tests/test_holdfix_dev.py`` (a reorder with such a buffer on the hop,
        failing before the fix); the full-size rerun of the routed step is in
        ``runs/link_ctrl/README.md``
+   * - R27
+     - the partition's straight cuts were chosen by √(cells × bounding-box area) alone,
+       which is nearly equal for every cut of a band of even density. One node of the
+       full-size receive rising group held 5 chains, 266 cells below an SRAM row and 434
+       above it, and the cut after one chain along x won, so two chains crossed the row
+       where one would have done. The full-size stitch had 34 hops over 200 µm (10.4 mm,
+       longest 603 µm), 28 of them on whole chains
+     - minor
+     - each side of a cut also pays about one chain's wire for every placement part that
+       it reaches into, so that the odd share of two bands stays in one chain. The same
+       start then gave 28 hops over 200 µm (9.4 mm) and 263.3 mm of estimated scan wire
+       against 267.7 mm, with the same chains and latches; the longest hop grew to 811 µm
+     - partly closed: ``tests/test_partition_long_hops.py`` (two chains crossed the row
+       before the change, one after); the 28 hops left and their causes are in
+       ``runs/link_ctrl/README.md``
+   * - R28
+     - ``cells.delay`` was checked for one input and one output only, so an inverter was
+       accepted. ``holdfix`` inserted it on short hops and wrote a map with parity 0 behind
+       it (on the reduced block with a 0.15 ns margin, 34 inverters and 51 parity failures
+       in ``verify``). ``holdfix`` did not check ``cells.lockup`` at all, and ``stitch``
+       stopped with exit 1 on a lockup latch of the wrong kind
+     - serious
+     - both steps refuse, before they read the database, a delay cell whose output is not
+       its input and a lockup cell that is not open while its enable is low or has no
+       reset (exit 2)
+     - closed: ``tests/test_spec_cell_refusals.py`` (written from the specification; 14
+       of its 20 cases failed before the change)
+   * - R29
+     - the incremental global route after the stock repairs stops with GRT-0232 on any
+       overflow. On freeze record 6 the full-size tool block's repair at global route
+       added 561 and 482 buffers, and the route after it stopped on four gcells one track
+       over capacity, although the full route had converged; the baseline's passed
+     - serious
+     - freeze record 7 ends the incremental routes after the repairs with congestion
+       allowed, while the full route must still converge; the detailed router clears a
+       single overflowed edge
+     - open: the full-size record 7 tool block passed global route without overflow
+       (``runs/link_ctrl/README.md``); the baseline's global route of record 6 is taken
+       as the record 7 route on the grounds that the allowance only acts on an overflow
