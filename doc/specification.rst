@@ -173,6 +173,10 @@ may hold ``$FLOW_HOME`` and ``$PDK_ROOT``.
    * - ``hold.derate``
      - float
      - timing derate, early and late (default 0.05)
+   * - ``hold.guard_s``
+     - float
+     - wall-clock guard of ``holdfix``'s repair, in seconds, after which the step stops
+       with exit 1 and no output database (default 3600)
    * - ``order.critical_slack_ns``
      - float
      - functional setup slack under which a Q net counts as critical (default 0.2)

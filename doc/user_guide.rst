@@ -257,6 +257,11 @@ falls back to its default.
      - 0.05
      - early and late derate of cell and net delays, applied only when the SDC sets no
        ``set_timing_derate`` of its own
+   * - ``hold.guard_s``
+     - 3600
+     - a wall-clock guard of ``holdfix``'s repair. A run that passes it stops with exit 1
+       and writes no database. Thousands of short hops usually mean a clock tree fault,
+       since each delay cell takes the timer a few seconds.
    * - ``order.critical_slack_ns``
      - 0.2
      - functional setup slack under which a Q net counts as critical
@@ -781,6 +786,9 @@ Stops
    * - message after ``stop:``
      - cause
      - action
+   * - ``holdfix passed hold.guard_s ...``
+     - the repair ran longer than ``hold.guard_s``
+     - check the clock tree when thousands of hops are short, or raise the guard
    * - ``reason R leaves out N of M scan cells (x%), over the limit of y%``
      - one exclusion reason takes too many cells, usually a shift-mode constraint slip
      - list them as described under "Stitch", then fix the SDC, or raise

@@ -33,6 +33,7 @@ KEYS = {
     "membership.segments": ("list_table", []),
     "hold.margin_ns": ("float", 0.05),
     "hold.derate": ("float", 0.05),
+    "hold.guard_s": ("float", 3600.0),
     "order.critical_slack_ns": ("float", 0.2),
     "order.critical_weight": ("float", 3.0),
     "order.clock_net_penalty_um": ("float", 60.0),
@@ -214,7 +215,7 @@ def load(path):
                 "order.kicks", "report.long_hop_um"):
         if config.get(key) < 0:
             raise InputError(f"config {key}: must not be negative")
-    for key in ("order.moves_per_cell", "order.guard_s"):
+    for key in ("order.moves_per_cell", "order.guard_s", "hold.guard_s"):
         if config.get(key) <= 0:
             raise InputError(f"config {key}: must be positive")
 

@@ -69,6 +69,8 @@ class HoldFix:
         self.log = log
         self.step = "holdfix_routed" if routed else "holdfix"
         self.margin = float(setting(config, "hold.margin_ns", 0.05))
+        self.guard_s = float(setting(config, "hold.guard_s", 3600.0))
+        self.started = time.monotonic()
         self.delay_masters = list(setting(config, "cells.delay") or [])
         self.unit = self.block.getDbUnitsPerMicron()
         self.edits = []
@@ -847,6 +849,14 @@ class HoldFix:
 
     # main loop
 
+    def check_guard(self):
+        # The guard only stops the step, so that a block with thousands of short hops
+        # cannot run for hours; it never cuts the repair short with a partial result.
+        if time.monotonic() - self.started > self.guard_s:
+            raise StepError(f"holdfix passed hold.guard_s ({self.guard_s:g} s) before it had "
+                            f"tried every short hop; raise it, or look at the clock tree if "
+                            f"that many hops are short")
+
     def repair(self):
         before = self.measure_all()
         self.hops_before = before
@@ -866,6 +876,7 @@ class HoldFix:
 
         # order first
         for hop in short:
+            self.check_guard()
             current = self._current_slack(hop)
             if current is None or current >= self.margin:
                 continue
@@ -884,6 +895,7 @@ class HoldFix:
             for hop in pending:
                 tried.add((hop.chain, hop.launch, hop.capture))
                 for _ in range(MAX_DELAY_STACK):
+                    self.check_guard()
                     current = self._current_slack(hop)
                     if current is None or current >= self.margin:
                         break

@@ -103,6 +103,19 @@ def test_reorder_keeps_a_shared_buffer_on_its_loads(block):
     assert verify(out_dir).returncode == 0
 
 
+def test_guard_stops_a_repair_that_runs_too_long(block):
+    folder, _ = block
+    database, map_path = skewed(block, "late_guard", "u_core.a4_reg")
+    config = folder / "guard.toml"
+    config.write_text(Path(CONFIG).read_text() + "\n[hold]\nguard_s = 0.000001\n")
+    print("holdfix with a guard that has passed before the first short hop")
+    result, out_dir = holdfix(block, "late_guard", database, map_path, config=config)
+    print(result.stdout[-600:])
+    assert result.returncode == 1
+    assert "ouidah-scan: stop: holdfix passed hold.guard_s" in result.stdout + result.stderr
+    assert not (out_dir / "out.odb").exists()
+
+
 def test_delay_cell_repairs_fixed_segment(block):
     database, map_path = skewed(block, "late_s1", "u_core.s1_reg")
     result, out_dir = holdfix(block, "late_s1", database, map_path)
