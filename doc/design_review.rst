@@ -426,6 +426,7 @@ After the first full-size run
      - freeze record 7 ends the incremental routes after the repairs with congestion
        allowed, while the full route must still converge; the detailed router clears a
        single overflowed edge
-     - open: the full-size record 7 tool block passed global route without overflow
-       (``runs/link_ctrl/README.md``); the baseline's global route of record 6 is taken
-       as the record 7 route on the grounds that the allowance only acts on an overflow
+     - open: the full-size record 7 tool block passed global route without overflow, but
+       its baseline ran global route on record 6, and the same route run again on record
+       7 (on 4 threads against 7) repaired hold differently, so the two are not shown to
+       be equal (``runs/link_ctrl/README.md``). The release run builds both on record 7
