@@ -6,6 +6,81 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Version 2 at full size on freeze records 6 and 7 (commits 6997494 and dc3a733)
+
+`make full` of commit 6997494 (freeze record 6, the fitted wire capacitance) ran from an
+empty build folder. The start came out as on record 5 (51,258 cells, 960,432.7 µm²,
+66.25% of the free core; synthesis 69 s, floorplan 18 s, placement 375 s), and it passed
+sign-off's structure and crossings checks. The stock stitch took 8 s (64 chains of 130
+to 143 cells, `max_length` 143, `max_chains` 64; rx 27, tx 16, core 21 chains).
+
+With the fitted capacitance the repairs at global route see much more load. The
+baseline's repair at global route buffered 467 nets (558 buffers) for slew and
+capacitance and added 585 buffers for setup, ending at −0.094 ns in the flow's view,
+and 61 cells were sized for hold; the stage took 2,589 s. The tool's block (stitched by
+commit 6997494) buffered 465 nets (561 buffers) and added 482 for setup, and then its
+incremental route after the hold repair stopped:
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 35% to 11%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion report lists four gcells, each one track over (capacity 25, usage 26),
+after a full route that had converged. Freeze record 7 (commit dc3a733) lets the
+incremental routes after the repairs end with congestion allowed, while the full route
+must still converge (design review R29). The tool's variant was then run again on the
+present tool (stitch 105 s, 64 chains of 140 or 141 cells, 28 hops over 200 µm; tree
+254 s; `holdfix` 298 s; repair 283 s; global route 1,583 s, which converged without
+overflow and ended at −0.004 ns in the flow's view). The baseline kept its record 6
+global route. Run again on record 7 with 4 threads in place of 7, the same stage made
+the same design and setup repair but sized other cells for hold (32 against 61) and
+placed other diodes, so the two records are not shown to give the same baseline here.
+
+The baseline's detailed route took 7,094 s beside the tool's route: the first route
+6,012 s (21,424 violations after the first iteration) and one antenna round of 32
+diodes, against three rounds on record 5. Sign-off of the baseline, commit 6997494's
+flow:
+
+| figure | record 5 baseline | record 6 baseline |
+|---|---|---|
+| functional setup WNS / TNS, slow | −2.362 / −89.44 ns (120 endpoints) | −2.118 / −34.86 ns (85) |
+| functional setup WNS, fast | +1.866 ns | +1.861 ns |
+| functional hold WNS / TNS, slow | +0.048 ns | +0.003 ns |
+| functional hold WNS / TNS, fast | −0.179 / −2.24 ns (35) | −0.231 / −1.20 ns (14) |
+| shift hold WNS, slow / fast | −1.527 / −0.860 ns | −1.647 / −0.895 ns |
+| standard-cell area | 1,148,885 µm² | 1,156,421 µm² |
+| routed scan wire | 372,738 µm | 370,723 µm |
+| routed wire, all nets | | 3,539,016 µm |
+| placement, equivalence, structure, crossings, routing | pass | pass |
+
+The worst setup path moved. It now runs from `u_tx.a_source[2]` through four `buf_1`
+cells that placement's repair put in, two of which drive 463 and 527 fF with slews of
+2.9 and 3.3 ns:
+
+       7  462.7316    2.9069    2.1790    6.2662 ^ place20185/X (sg13g2_buf_1)
+       5  526.5493    3.3203    2.9456    9.2118 ^ place20183/X (sg13g2_buf_1)
+                                         -2.1183   slack (VIOLATED)
+
+Their nets span 422 and 439 µm (half-perimeter) at the left edge between SRAM rows, and
+the baseline's global route guides them over about 3,400 µm, 1,526 µm of it on Metal5.
+A fresh global route of the final netlist with the flow's record 6 capacitance reads the
+same path at −2.771 ns (562 fF on `place20185`), so the flow's view now matches
+sign-off's for such nets. The repair at global route still ended at −0.094 ns, so these
+detours were drawn after it (the incremental routes after the hold and antenna repairs),
+and nothing repairs them later. Sign-off's electrical check fails 98 slew pins at slow
+(worst 6.045 ns), 6 capacitance pins and the known fanout and port-buffer items. The
+period check of the worst internal path is therefore still not made.
+
+The three seed reruns ran their first route at a lower priority beside the two others
+(21,280, 21,280 and 21,213 violations after the first iteration for seeds 2, 3 and 4)
+and were stopped there after 1 h 45 min, so that the tool's route could finish; their
+noise is not measured. The tool's detailed route reached 2 violations (a Metal2 spacing
+between a clock net and `replay_count[2]`) after its first iterations and was still in
+its 32nd iteration after 110 minutes. It, the routed step and the tool's judging had not
+finished at the stop, so no bar of the tool's block is judged from this build. The
+full-size start was stitched twice by the present partition, once by the flow (105 s)
+and once by hand at 252 s beside the two routes, and the change list, SCANDEF and map
+were byte-identical (checksum a4a7f78d).
+
 ## User guide tried on the reduced block (commit 6997494)
 
 `doc/user_guide.rst` was followed step by step in a fresh checkout, from the guide alone,
