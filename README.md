@@ -72,6 +72,25 @@ tests, the start's constraint checks and the planted faults beside it.
 
 ## Status
 
+The release bars have not been judged on version 2 of the full-size link controller, so
+none of them is declared met for the release. The latest full-size figures come from
+commits 6997494 and dc3a733 (freeze records 6 and 7, `runs/link_ctrl/README.md`, first
+section):
+
+- The record 6 baseline was routed and judged. It passed placement, equivalence,
+  structure, crossings and routing, and read functional setup −2.118 ns (TNS −34.86 ns)
+  at slow and hold −0.231 ns at fast, with shift hold −1.647 / −0.895 ns (slow / fast).
+  Its worst setup path runs through two repair buffers whose nets the later incremental
+  routes detoured round the SRAMs, so the period check is still not made. Its DRC was
+  running at the stop.
+- The tool's block of the present tool (28 hops over 200 µm in the stitch) passed the
+  tree, `holdfix` and global route on record 7, but its detailed route and the routed
+  step had not finished at the stop, so the tool's bar table is not made. The record 6
+  run of the tool's block had stopped in global route (design review R29).
+- The seed reruns were stopped in their first route, so the functional noise is not
+  measured.
+- The full-size start stitched twice gave byte-identical change list, SCANDEF and map.
+
 The first release's bars apply to the full-size link controller after routing and
 extraction. The last full-size bar table was judged on freeze version 1 of the block and
 is kept below. It was decided more by the block and its flow than by the stitcher, so the
@@ -203,6 +222,18 @@ planted faults of `tests/faults/table.csv`.
 
 ## Known issues
 
+- Freeze record 7 is not built whole: in its only full-size build the baseline and the
+  reruns took the record 6 global route, and the tool's variant took record 7's, after
+  its record 6 global route stopped on four gcells one track over (R29). A rerun of the
+  baseline's global route on record 7 sized other cells for hold, so the two records
+  are not shown to give the same baseline.
+- The repairs at global route now see the load that sign-off reads (freeze record 6),
+  but the incremental routes after the hold and antenna repairs detour some nets round
+  the SRAMs afterwards, and nothing repairs them later. On the record 6 baseline two
+  `buf_1` repair buffers drive 463 and 527 fF with 2.9 and 3.3 ns slews on nets of about
+  430 µm half-perimeter, giving the worst setup path (−2.118 ns at slow; the repair at
+  global route had ended at −0.094 ns), and sign-off's electrical check fails 98 slew
+  pins at slow.
 - Version 2 has not been judged at full size. Its `make full` ran from an empty build
   folder on commit c41ce6b until the stock hold repair at global route was seen to take
   minutes a buffer (SRAM inputs, design review R22); it was then taken on from the clock
@@ -242,6 +273,15 @@ planted faults of `tests/faults/table.csv`.
   whose setup path is long, and global route read −0.469 ns there (the baseline
   −0.035 ns, on another path). Sign-off's figure for it is not yet known.
 - The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4.
+  On record 6, seeds 2 and 3 left the same number of violations after the first
+  iteration (21,280; seed 4 21,213, the baseline 21,424), and the reruns were stopped
+  there.
+- Most antenna rounds come from input ports whose first cell sits far from the pin (179
+  of 298 inputs over 100 µm; 124 of the baseline's 188 nets with diodes are inputs). A
+  diode beside each input left one round on the reduced block (an internal net), so it
+  was not put into the flow. The record 6 baseline needed one round, record 5 three.
+- `holdfix` stops at `hold.guard_s` (3600 s by default); a margin that makes thousands
+  of hops short places a delay cell every few seconds, so such a run stops there.
 - The version 1 bar table above is the latest judged at full size. Its tool run predates
   the fixes of this release (counted-effort ordering, region packing, reset
   synchronizers, the routed ECO), so it is no measure of the present tool.
