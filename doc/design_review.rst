@@ -363,7 +363,11 @@ After the first full-size run
        baseline's own netlist the flow's estimate then reads sign-off's worst path at
        −2.091 ns and TNS −87.84 ns (sign-off −2.362 and −89.44), where it read −1.374 ns
        on another path and −38.74 ns before
-     - open: the full-size block has not been built with record 6
+     - open: on the full-size record 6 baseline the flow's repair saw that load, and a
+       fresh global route of its final netlist reads sign-off's worst path at −2.771 ns
+       (sign-off −2.118 ns), but the incremental routes after the hold and antenna
+       repairs drew new detours round the SRAMs that no later step repairs
+       (``runs/link_ctrl/README.md``)
    * - R25
      - a chain made only of falling-edge cells ends on one, so its tail changes at the
        falling edge and the compactor and ``scan_out`` get half a shift cycle: sign-off's
