@@ -81,8 +81,8 @@ section):
   structure, crossings and routing, and read functional setup −2.118 ns (TNS −34.86 ns)
   at slow and hold −0.231 ns at fast, with shift hold −1.647 / −0.895 ns (slow / fast).
   Its worst setup path runs through two repair buffers whose nets the later incremental
-  routes detoured round the SRAMs, so the period check is still not made. Its DRC was
-  running at the stop.
+  routes detoured round the SRAMs, so the period check is still not made. Its DRC
+  found 0 markers (3,603 s).
 - The tool's block of the present tool (28 hops over 200 µm in the stitch) passed the
   tree, `holdfix` and global route on record 7, but its detailed route and the routed
   step had not finished at the stop, so the tool's bar table is not made. The record 6
@@ -233,7 +233,9 @@ planted faults of `tests/faults/table.csv`.
   `buf_1` repair buffers drive 463 and 527 fF with 2.9 and 3.3 ns slews on nets of about
   430 µm half-perimeter, giving the worst setup path (−2.118 ns at slow; the repair at
   global route had ended at −0.094 ns), and sign-off's electrical check fails 98 slew
-  pins at slow.
+  pins at slow. A repair after the last incremental route, tried by hand, moved the
+  detour to another net of the same path (−2.771 to −2.829 ns in the flow's view), so
+  the cause is the routing capacity between those SRAMs.
 - Version 2 has not been judged at full size. Its `make full` ran from an empty build
   folder on commit c41ce6b until the stock hold repair at global route was seen to take
   minutes a buffer (SRAM inputs, design review R22); it was then taken on from the clock

@@ -51,6 +51,7 @@ flow:
 | routed scan wire | 372,738 µm | 370,723 µm |
 | routed wire, all nets | | 3,539,016 µm |
 | placement, equivalence, structure, crossings, routing | pass | pass |
+| DRC | 0 markers (3,749 s) | 0 markers (3,603 s) |
 
 The worst setup path moved. It now runs from `u_tx.a_source[2]` through four `buf_1`
 cells that placement's repair put in, two of which drive 463 and 527 fF with slews of
@@ -69,6 +70,15 @@ detours were drawn after it (the incremental routes after the hold and antenna r
 and nothing repairs them later. Sign-off's electrical check fails 98 slew pins at slow
 (worst 6.045 ns), 6 capacitance pins and the known fanout and port-buffer items. The
 period check of the worst internal path is therefore still not made.
+
+A repair after the last incremental route was tried by hand on the baseline's global
+route database with the flow's settings. The flow's view of that database reads
+−2.771 ns (TNS −40.92 ns), so the stage wrote a block worse than its own repair had left
+it. `repair_design` with the flow's margins and an incremental route brought it to
+−1.541 ns, and `repair_timing` with another incremental route back to −2.829 ns, now
+with the `nand2` behind the same SRAM output driving 369 fF: each incremental route
+detours the nets it reroutes through that corner again. The cause is the routing
+capacity between the lane 2 SRAMs at the left edge, not the repair, and it is open.
 
 The three seed reruns ran their first route at a lower priority beside the two others
 (21,280, 21,280 and 21,213 violations after the first iteration for seeds 2, 3 and 4)
