@@ -364,6 +364,9 @@ planted faults of `tests/faults/table.csv`.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` knows the link controller's port names and builds its bench
   with 8 jobs.
+- `.ci/run` of commit e49fe5e passed with an empty HOME in 29.1 min beside a full-size
+  detailed route and a timing experiment (611 unit tests, 4 of 4 planted faults, slack
+  31 of 31, 200 cubes with 0 misses); it was not timed alone.
 - CI took 1,183 s (19.7 min) on a clean clone of commit 3c89308 with an empty HOME and
   almost nothing else running, against 414 s for commit 48fb036: the reduced placement
   took 162 s and its detailed route 633 s with two antenna rounds after the first route

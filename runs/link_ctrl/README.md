@@ -84,8 +84,9 @@ The three seed reruns ran their first route at a lower priority beside the two o
 (21,280, 21,280 and 21,213 violations after the first iteration for seeds 2, 3 and 4)
 and were stopped there after 1 h 45 min, so that the tool's route could finish; their
 noise is not measured. The tool's detailed route reached 2 violations (a Metal2 spacing
-between a clock net and `replay_count[2]`) after its first iterations and was still in
-its 32nd iteration after 110 minutes. It, the routed step and the tool's judging had not
+between a clock net and `replay_count[2]`, among functional cells with no cell of the
+tool's within 4 µm) after its first iterations and was still at 2 in its 43rd iteration
+after 2 h 30 min. It, the routed step and the tool's judging had not
 finished at the stop, so no bar of the tool's block is judged from this build. The
 full-size start was stitched twice by the present partition, once by the flow (105 s)
 and once by hand at 252 s beside the two routes, and the change list, SCANDEF and map
