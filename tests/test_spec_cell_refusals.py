@@ -28,10 +28,11 @@ NO_RESET_LATCH = "dllrq_1_noreset"
 BLOCKS = {
     "tail": SimpleNamespace(
         config=CASES / "tail_latch" / "tail_block.toml", place=CASES / "tail_latch" / "place.tcl",
-        netlist=None, start_heads={}, summarised=False),
+        netlist=None, floorplan={}, start_heads={}, summarised=False),
     "wide": SimpleNamespace(
-        config=CASES / "wide_block" / "wide_block.toml", place=CASES / "wide_block" / "place.tcl",
+        config=CASES / "wide_block" / "wide_block.toml", place=CASES / "tail_latch" / "place.tcl",
         netlist=CASES / "wide_block" / "netlist.py",
+        floorplan={"TOP": "wide_block", "DIE_AREA": "0 0 110 110", "CORE_AREA": "7.2 7.56 102.72 102.06"},
         start_heads={1: ("u_rx.q_reg_0", "fall"), 2: ("u_core.q_reg_0", "rise")},
         summarised=True),
 }
@@ -51,7 +52,7 @@ def scan(*arguments):
 def built(name, folder):
     case = BLOCKS[name]
     openroad_command()
-    environment = {"OUT_DB": str(folder / "placed.odb")}
+    environment = {"OUT_DB": str(folder / "placed.odb"), **case.floorplan}
 
     # write the netlist where the case generates it
     if case.netlist:
