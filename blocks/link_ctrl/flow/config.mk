@@ -54,6 +54,9 @@ export SYNTH_HIERARCHICAL = 0
 export LC_CORE_UTIL ?= 60
 export LC_ASPECT ?= 1.0
 export LC_MACRO_CHANNEL ?= 100
+# Every route between the upper and lower halves of the full block passes between the two SRAM
+# columns, so that channel is wider than the others.
+export LC_COLUMN_CHANNEL ?= 160
 export LC_BLOCKAGE_SIZE ?= 80 80
 export CORE_MARGIN = 20
 export PLACE_SITE = CoreSite
@@ -111,6 +114,11 @@ export LC_FUNCTIONAL_CLOCKS ?= core_clk tx_clk rx_clk
 export LC_FLOW_DIR
 
 # Placement
+# Pins stay off the die edge for LC_PIN_MACRO_CLEARANCE um either side of an SRAM that lies within
+# LC_PIN_MACRO_REACH um of that edge (place/pre_io_placement.tcl).
+export PRE_IO_PLACEMENT_TCL = $(LC_FLOW_DIR)/place/pre_io_placement.tcl
+export LC_PIN_MACRO_REACH ?= 40
+export LC_PIN_MACRO_CLEARANCE ?= 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70

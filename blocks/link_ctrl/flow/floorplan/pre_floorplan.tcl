@@ -68,7 +68,7 @@ if { [llength $macro_list] > 0 && $::env(LC_SRAM_PLAN) == "stagger" } {
   set groups [lc_sram_stagger $macro_list]
   foreach group [lrange $groups 0 1] {
     set members [lindex $group 1]
-    set row_width [expr { ([llength $members] - 1) * $channel + 4.0 }]
+    set row_width [expr { ([llength $members] - 1) * $::env(LC_COLUMN_CHANNEL) + 4.0 }]
     foreach member $members {
       set row_width [expr { $row_width + [lindex $member 1] }]
     }

@@ -11,10 +11,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # stop with GRT-0232 on a single overflowed edge (the record 6 tool block stopped on four gcells
 # one track over), which the detailed router clears, so they end with congestion allowed and
 # the overflow is reported.
-rename global_route stock_global_route
-proc global_route {args} {
-  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-    lappend args -allow_congestion
+# Rename the stock command once only, in case the hook is sourced again in the same session.
+if {[info commands stock_global_route] eq ""} {
+  rename global_route stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    stock_global_route {*}$args
   }
-  stock_global_route {*}$args
 }
