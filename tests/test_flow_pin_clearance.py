@@ -250,9 +250,10 @@ def hook_problems(run):
 
 # Tests
 
-@pytest.mark.parametrize("reach, preset", [(40, PRESET), (40, None), (120, PRESET)])
-def test_hook_excludes_the_stretches_the_srams_face(tmp_path, reach, preset):
-    run = run_hook(tmp_path, HOOK, reach, 10, preset)
+@pytest.mark.parametrize("reach, clearance, preset",
+                         [(40, 10, PRESET), (40, 10, None), (120, 10, PRESET), (40, 30, PRESET)])
+def test_hook_excludes_the_stretches_the_srams_face(tmp_path, reach, clearance, preset):
+    run = run_hook(tmp_path, HOOK, reach, clearance, preset)
     expected = expected_exclusions(run)
     print("expected:", [f"{name} {edge}:{low:.2f}-{high:.2f}"
                         for name, edge, _, low, high in expected], flush=True)
@@ -263,6 +264,8 @@ def test_hook_excludes_the_stretches_the_srams_face(tmp_path, reach, preset):
     far = {edge for name, edge, *_ in expected if name == "sram_far"}
     assert near == {"bottom", "left"}
     assert far == (set() if reach < 100 else {"left", "right"})
+    clipped = [item for item in expected if item[3] == 0]
+    assert len(clipped) == (2 if clearance > 25 else 0)
 
     # check that the reference placement puts pins in front of sram_near
     reference = pins_inside(run["reference"], run)
