@@ -264,8 +264,10 @@ After the first full-size run
      - the flow estimates each corner with sign-off's capacitance scaling, the SDC holds
        every net to 1.5 ns of slew, and repair keeps 30% slew and 20% capacitance margin;
        the statistics address is registered before the counter multiplexer
-     - open: version 2 of the link controller, judged against its flow's own figures in
-       ``runs/link_ctrl/README.md``
+     - partly closed: on freeze record 8 the baseline's worst functional setup slack at
+       slow is an internal receive path at −0.487 ns (TNS −3.12 ns), within a tenth of its
+       8.3 ns period, where the flow's last view, after the repair at global route, read
+       +0.001 ns (``runs/link_ctrl/README.md``). The 0.49 ns between the two is not traced
    * - R20
      - the stock hold repair left 15 functional hold misses at the fast corner that
        sign-off sees (worst −0.066 ns, ``u_tx.phase[2]`` to an SRAM address pin). The
@@ -276,7 +278,9 @@ After the first full-size run
      - serious
      - the flow times the fast corner with sign-off's lower capacitance, so its hold
        repair sees the skew that sign-off sees
-     - open: version 2 of the link controller (``runs/link_ctrl/README.md``)
+     - partly closed: the record 8 baseline misses hold at the fast corner on 9 endpoints
+       by 0.029 ns at most (record 6: 14 endpoints, −0.231 ns), each listed in the README's
+       known issues; the repair had left them at its 0.05 ns margin
    * - R19
      - on the full tool block (26 hops under the margin after routing, worst −0.028 ns)
        ``holdfix --routed`` ran its detailed route on one thread, because the Python
@@ -363,11 +367,13 @@ After the first full-size run
        baseline's own netlist the flow's estimate then reads sign-off's worst path at
        −2.091 ns and TNS −87.84 ns (sign-off −2.362 and −89.44), where it read −1.374 ns
        on another path and −38.74 ns before
-     - open: on the full-size record 6 baseline the flow's repair saw that load, and a
-       fresh global route of its final netlist reads sign-off's worst path at −2.771 ns
-       (sign-off −2.118 ns), but the incremental routes after the hold and antenna
-       repairs drew new detours round the SRAMs that no later step repairs
-       (``runs/link_ctrl/README.md``)
+     - partly closed: on the full-size record 6 baseline the flow's repair saw that load,
+       but the incremental routes after the hold and antenna repairs drew new detours
+       round the SRAMs that no later step repaired (−2.118 ns at sign-off). Freeze
+       record 8 moved the pins off the SRAMs' faces and widened the channel between the
+       SRAM columns (R30), and its baseline read −0.487 ns with 34 slew pins over the
+       limit (98 before). 164 nets still leave global route longer than twice their
+       half-perimeter plus 200 µm (``runs/link_ctrl/README.md``)
    * - R25
      - a chain made only of falling-edge cells ends on one, so its tail changes at the
        falling edge and the compactor and ``scan_out`` get half a shift cycle: sign-off's
@@ -430,7 +436,28 @@ After the first full-size run
      - freeze record 7 ends the incremental routes after the repairs with congestion
        allowed, while the full route must still converge; the detailed router clears a
        single overflowed edge
-     - open: the full-size record 7 tool block passed global route without overflow, but
-       its baseline ran global route on record 6, and the same route run again on record
-       7 (on 4 threads against 7) repaired hold differently, so the two are not shown to
-       be equal (``runs/link_ctrl/README.md``). The release run builds both on record 7
+     - closed: ``tests/test_flow_route_hook.py`` (every incremental route ends with
+       congestion allowed, and a hook that renames the command on every sourcing is
+       caught). On freeze record 8 the baseline and the tool's block both ran global
+       route with these routes on 7 threads, with no overflow after their repairs
+       (``runs/link_ctrl/README.md``)
+   * - R30
+     - the full block's pins were placed along every die edge, and 226 of its 602 pins
+       stood in front of an SRAM, most of them on the top and bottom edges that the edge
+       SRAM rows line. Their nets crossed the macros on the few Metal4 tracks left free
+       (176 of 298 inputs reached their first cell over more than 100 µm). Routes round
+       the lane pairs bent through the 100 µm channel between the SRAM columns. On
+       record 6 the baseline's global route had 321 nets of up to 12 pins longer than
+       twice their half-perimeter plus 200 µm, 190 diodes, and a repair that took
+       1,547 s and ended at −0.094 ns. Its detailed route spent 43 minutes on its last 80
+       violations, which lay at the SRAM corners in that channel
+     - serious
+     - freeze record 8 keeps pins off every stretch of the die edge that an SRAM faces,
+       and 10 µm beyond, and widens the channel between the SRAM columns to 160 µm at the
+       same core area
+     - partly closed: ``tests/test_flow_pin_clearance.py`` (the hook on a small die, and
+       three broken copies of it that the test catches). The record 8 baseline in
+       ``runs/link_ctrl/README.md`` had 164 such nets, 56 diodes, a repair of 305 s that
+       ended at +0.001 ns, and a first detailed route of 3,530 s against 6,012 s. Pins
+       still crowd the die's left edge just beyond the 10 µm clearance, where the last
+       overflows of its global route lay

@@ -352,15 +352,27 @@ The full block has four of each, twelve SRAMs. The reduced block has two. While 
 enable is high every SRAM is idle (``A_MEN`` low), so that shift neither writes the
 arrays nor meets their input checks, which the Liberty states only for an access.
 
-Every 64-bit macro is 784 µm wide, nearly half of the full block's 1,673 µm core, and
+Every 64-bit macro is 784 µm wide, nearly half of the full block's 1,733 µm core, and
 its pins all lie on its bottom edge. Placed side by side in full-width tiers they left
 vertical routes one gap of about 100 µm, and global routing did not converge. The four
 ``256x64`` macros therefore line the top and bottom edges, two an edge, with their pins
 facing the logic (the top ones mirrored). The eight ``64x64`` macros stand in
 back-to-back pairs, one pair a lane, on alternate sides from top to bottom, so that at
-least 889 µm of width stays free for vertical routes at every height. The 80 by 80 µm
-hard placement blockage stands beside a pair. The reduced block places its two macros
-along the core's edges.
+least 949 µm of width stays free for vertical routes at every height. A route that
+passes a pair on its open side bends round the pair's inner end, so the channel between
+the two SRAM columns carries most of them. That channel is 160 µm wide
+(``LC_COLUMN_CHANNEL``), and the rows between the pairs keep the 100 µm of
+``LC_MACRO_CHANNEL``. The core keeps the area that the utilization gives, so the wider
+channel makes it shorter (1,733 by 1,289 µm). The 80 by 80 µm hard placement blockage
+stands beside a pair. The reduced block places its two macros along the core's edges.
+
+Pins are kept off every stretch of the die edge that an SRAM within 40 µm of it faces,
+and 10 µm beyond it at both ends (``place/pre_io_placement.tcl``, ``LC_PIN_MACRO_REACH``
+and ``LC_PIN_MACRO_CLEARANCE``). A pin in front of an SRAM reaches its logic only across
+the macro, whose Metal2 and Metal3 are blocked and whose Metal4 is mostly taken by its
+own supply pins, so the net is long, gathers antenna area on the input's gate and crowds
+the router at the macro's corners. In the full block the top and bottom edges then keep
+pins only in front of the column channel and at the die's corners.
 
 Clock crossings
 ---------------

@@ -72,106 +72,50 @@ tests, the start's constraint checks and the planted faults beside it.
 
 ## Status
 
-The release bars have not been judged on version 2 of the full-size link controller, so
-none of them is declared met for the release. The latest full-size figures come from
-commits 6997494 and dc3a733 (freeze records 6 and 7, `runs/link_ctrl/README.md`, first
-section):
-
-- The record 6 baseline was routed and judged. It passed placement, equivalence,
-  structure, crossings and routing, and read functional setup −2.118 ns (TNS −34.86 ns)
-  at slow and hold −0.231 ns at fast, with shift hold −1.647 / −0.895 ns (slow / fast).
-  Its worst setup path runs through two repair buffers whose nets the later incremental
-  routes detoured round the SRAMs, so the period check is still not made. Its DRC
-  found 0 markers (3,603 s).
-- The tool's block of the present tool (28 hops over 200 µm in the stitch) passed the
-  tree, `holdfix` and global route on record 7, but its detailed route and the routed
-  step had not finished at the stop, so the tool's bar table is not made. The record 6
-  run of the tool's block had stopped in global route (design review R29).
-- The seed reruns were stopped in their first route, so the functional noise is not
-  measured.
-- The full-size start stitched twice gave byte-identical change list, SCANDEF and map.
-
-The first release's bars apply to the full-size link controller after routing and
-extraction. The last full-size bar table was judged on freeze version 1 of the block and
-is kept below. It was decided more by the block and its flow than by the stitcher, so the
-block was revised as version 2 (freeze record 5 in `blocks/link_ctrl/freeze.json`).
-Version 2 went through routing at full size for the first time in a `make full` of
-commits c41ce6b and 9cdb0fc. At the stop its baseline was routed and judged for timing,
-area and scan wire, and passed sign-off's placement, structure, crossings, equivalence
-and routing checks; the tool's block was in the antenna rounds of its detailed route, and the
-reruns in their first route, so the version 2 bar table has not been made (`runs/link_ctrl/README.md`, and the
-known issues). The version 2 baseline (seed 0) read shift hold −1.527 / −0.860 ns (slow /
-fast), functional setup WNS −2.362 ns and TNS −89.44 ns at slow and +1.866 ns at fast,
-functional hold WNS +0.048 ns at slow and −0.179 ns (TNS −2.237 ns) at fast,
-1,148,885 µm² of standard cells and 372,738 µm of routed scan wire. The tool reports
-version 1.0.0, but the release run has not been made.
-
-The same build folder was then taken on by commit 48fb036, and the tool's variant ran to
-its end: its routed hold step finished at full size with 0 router violations (49 hops
-under the margin, 42 delay cells, 261 nets routed again in 19.6 min, worst hop +0.049 ns
-by the tool's timer), sign-off's routing and crossings checks passed, its DRC exited 0
-(3,572 s; the baseline's 6,390 s), and 2,000 cubes loaded with 0 misses. Its functional
-setup at slow read −5.778 ns, worse than the baseline's, on long routed detours round the
-SRAMs (design review R24). That machine was replaced and its build folder lost before
-`make bars` ran, so these figures stand only in `runs/link_ctrl/README.md`.
-
-On the next machine `make full` of commit ab2fce4 rebuilt freeze record 5 from an empty
-folder, and its baseline reproduced the figures above exactly (start 450 s, baseline
-detailed route 8,820 s beside four other routes). The detours were then traced to the
-flow's wire capacitance: global route draws them too, but the platform gives Metal5
-0.086 fF/µm where the kit's RCX extraction of the routed baseline gives 0.201, and the
-detours run on Metal5 over the SRAMs. Freeze record 6 (commit 73b01a2) fits the flow's
-capacitance of Metal2 to Metal5 to that extraction. On the baseline's own netlist the
-flow's estimate then reads sign-off's worst setup path at −2.091 ns and TNS −87.84 ns
-(sign-off −2.362 ns and −89.44 ns), where it read −1.374 ns on another path and
-−38.74 ns before. Record 6 has not been built at full size, so the version 2 bar table
-is still to be made. The tool's tail latch (commit 3308fd0) is also in none of the
-full-size runs. In the same build the tool's routed hold step was found to move repair
-buffers that also drive functional logic (sign-off's equivalence failed); with the fix of
-commit 76e542b the step, rerun by hand on the routed database, kept the function, routed
-with 0 violations and met shift hold at both corners (+0.171 / +0.053 ns), while the
-tool block's functional setup stayed at −5.778 ns against the baseline's −2.362 ns.
-
-Version 1, from the full-size runs recorded in `runs/link_ctrl/README.md`: the start and
-baseline of freeze version 1 and the tool's run on commit 9d5bf3d, judged with the
-meters and `tools/bars.py` of commit fb5c6e2 (`make bars CFG=full`, where the noise was
-then the spread over the three reruns only). The tool's run finished without its routed
-hold step, which stopped on a timer fault since mended.
+The latest full-size figures come from freeze record 8 of the link controller (version 2
+of the block), built with the files of commit a6e0c89, whose tool is that of commit
+44001ee (`runs/link_ctrl/README.md`, first section). The start, the baseline, its three
+reruns with router seeds 2, 3 and 4 and the tool's run were built and judged in one
+build folder on one machine, all on the same record and on 7 threads each. They were
+started as separate `make` targets (`start`, `baseline`, `seeds`, `tool`, the `judge-*`
+targets, `patterns` and `bars`) rather than by one `make full`, and not from a clean
+checkout, so this is no release run. `make bars` wrote the table below from them.
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
-| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 139 to 140 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.405 ns | — | +0.000 ns | +0.160 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.795 ns | — | +0.000 ns | -0.021 ns | open |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | -4.768 ns | 0.000 ns | -4.768 ns | -3.794 ns | met |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | -142.562 ns | 0.000 ns | -142.562 ns | -171.889 ns | open |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | +1.473 ns | 0.000 ns | +1.473 ns | +1.764 ns | met |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | +0.007 ns | 0.000 ns | +0.007 ns | -0.016 ns | open |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over three seeds) | +0.000 ns | 0.000 ns | +0.000 ns | -0.025 ns | open |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | -0.066 ns | 0.000 ns | -0.066 ns | -0.067 ns | open |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over three seeds) | -0.840 ns | 0.000 ns | -0.840 ns | -0.328 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,132,859 µm² | — | 1,155,516 µm² | 1,134,396 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,113 µm² (2% of the start's 955,632 µm²) | 4,467 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 343,436 µm | — | 291,921 µm | 278,709 µm (0.812) | met |
-| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 388,782 care bits, 0 misses | met |
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.210 ns | — | +0.000 ns | +0.216 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.711 ns | — | +0.000 ns | +0.029 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.487 ns | 0.095 ns | -0.582 ns | -0.153 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -3.116 ns | 1.090 ns | -4.206 ns | -0.469 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.921 ns | 0.011 ns | +1.910 ns | +1.908 ns | open |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.134 ns | 0.010 ns | +0.125 ns | +0.101 ns | open |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.029 ns | 0.023 ns | -0.052 ns | -0.017 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.102 ns | 0.095 ns | -0.197 ns | -0.046 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,154,133 µm² | — | 1,177,215 µm² | 1,154,124 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 6,539 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 390,017 µm | — | 331,515 µm | 267,699 µm (0.686) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 386,562 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,422,521 µm wire | — | pass, 0 violations | pass, 0 violations, 3,342,756 µm wire | met |
-| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | — | not judged: no build/link_ctrl/full/tool/signoff/drc/report.json |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,437,519 µm wire | — | pass, 0 violations | pass, 0 violations, 3,293,999 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-Thirteen rows were met: chain count and lengths, shift hold at the slow corner, both
-area bars, scan wire (0.812 of the stock stitcher's), the 2,000 cubes, placement,
-routing, equivalence and four of the eight functional figures. Five were open. Shift
-hold missed by 21 ps on 3 hops at the fast corner, which the routed step repairs now
-(design review R19: 0 router violations, worst hop +0.051 ns, run by hand on the same
-routed block). Functional setup TNS at the slow corner was 29 ns worse than the
-baseline's, all of it recovery checks behind the link reset synchronizers, where the
-repair had sized one buffer of the reset distribution differently (setup endpoints alone
-were 3.3 ns better). Functional hold WNS was worse by 23 ps at the slow corner and
-0.3 ps at the fast one, against a measured noise of 0 that the version 1 reruns could not
-vary. DRC of the tool's block was not judged. No target has had three attempts yet, so
-none is declared missed.
+Seventeen rows are met, among them shift hold at both corners (+0.216 / +0.029 ns), scan
+wire at 0.686 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks)
+and six of the eight functional figures. Two are open, each by less than the
+difference between the tool's and the baseline's clock trees: functional setup WNS at
+the fast corner misses its limit by 2 ps on an input path to a receive capture register,
+and functional hold WNS at the slow corner by 24 ps on a receive statistics `shadow`
+register whose gated clock tree came out 0.52 ns late in the tool's block. Neither
+path holds a cell of the tool's. The routed hold step finished inside the flow (13
+moves, 9 delay cells, 181 nets routed again in 18.6 minutes with 0 router violations).
+No target has had three attempts yet in the tool, so none is declared missed.
+
+The version 1 bar table and the earlier version 2 runs are kept in
+`runs/link_ctrl/README.md`.
 
 ### Version 2
 
@@ -182,17 +126,6 @@ in the SDC with repair margins, timing-driven placement, `OR_K` so that reruns w
 router seeds vary, and no stock chain ending on a synchronizer's first stage. The causes
 and their figures are in `runs/link_ctrl/README.md` and design review rows R7, R17 and
 R20.
-
-Full size: the version 2 start has 51,258 placed cells, 960,433 µm² of standard cells
-(66.3% of the free core) and 8,964 scan cells (rx 3,807, tx 2,155, core 3,002). The tool
-of commit 8ce5f79 stitched it into 64 chains of 140 or 141 cells with 2 lockups and 56
-head latches, an estimated 267.7 mm of scan wire and 34 hops over 200 µm (10.4 mm,
-longest 603 µm), in 110 s (`runs/link_ctrl/full_v2_tool_chains.png`). The baseline's
-global route did not converge in 30 iterations at the router capacity the flow first set
-for version 2, and was stopped after two hours in which it had disabled the non-default
-rules of 12 clock nets. With Metal4 and Metal5 left whole it converged, in a probe and
-then in `make full` (1,500 s for the stage with its repair, 141 hold buffers), and the
-baseline's detailed route reached 0 violations (known issues).
 
 The reduced block of version 2 (1,911 scan cells, 8 chains) was built on commit 68ea208's
 flow and judged by sign-off (timing group) and the project's meters. It is no release
@@ -222,97 +155,58 @@ planted faults of `tests/faults/table.csv`.
 
 ## Known issues
 
-- Freeze record 7 is not built whole: in its only full-size build the baseline and the
-  reruns took the record 6 global route, and the tool's variant took record 7's, after
-  its record 6 global route stopped on four gcells one track over (R29). A rerun of the
-  baseline's global route on record 7 sized other cells for hold, so the two records
-  are not shown to give the same baseline.
-- The repairs at global route now see the load that sign-off reads (freeze record 6),
-  but the incremental routes after the hold and antenna repairs detour some nets round
-  the SRAMs afterwards, and nothing repairs them later. On the record 6 baseline two
-  `buf_1` repair buffers drive 463 and 527 fF with 2.9 and 3.3 ns slews on nets of about
-  430 µm half-perimeter, giving the worst setup path (−2.118 ns at slow; the repair at
-  global route had ended at −0.094 ns), and sign-off's electrical check fails 98 slew
-  pins at slow. A repair after the last incremental route, tried by hand, moved the
-  detour to another net of the same path (−2.771 to −2.829 ns in the flow's view), so
-  the cause is the routing capacity between those SRAMs.
-- Version 2 has not been judged at full size. Its `make full` ran from an empty build
-  folder on commit c41ce6b until the stock hold repair at global route was seen to take
-  minutes a buffer (SRAM inputs, design review R22); it was then taken on from the clock
-  tree by commit 9cdb0fc, whose repair after the tree gives SRAM inputs 0.35 ns more hold
-  slack (freeze record 5), and had not finished at the stop. No `make full` has yet run
-  from an empty folder to the bar table in one go.
-- The one-run build does not fit the 4½ hours set for it. Detailed routing decides it:
-  the version 2 baseline's first route took 1 h 40 min on about six cores (7.8
-  CPU-hours), and three antenna rounds after it 10 to 11 minutes each, beside the tool's
-  route and the reruns, while the start took 13 minutes and global routing 25. The
-  router-time cut of the closing notes (0.65 and 0.5 on Metal2 and Metal3) did not route
-  this block globally (attempt 1); the flow keeps Metal4 and Metal5 whole at 0.45/0.35
-  (attempt 2). Signals up to TopMetal1 with 0.65/0.5/0.15/0.15/0 (attempt 3) cut global
-  route to 1,185 s and the detailed route's first iteration from 17.6 to 10.5 min, but
-  its violations then fell slowly (627 after the eighth iteration, signal against supply
-  near the SRAM straps and TopMetal1 stripes), and the run was lost with its machine
-  undecided. Marking the SRAMs' Metal4 as used for global route took 0.28% of Metal4's
-  capacity and changed nothing, since global route already counts it as full (R24). On
-  the present machine the record 5 start took 86 s, 23 s and 341 s (synthesis,
-  floorplan, placement), the baseline's tree 279 s, its global route 1,408 s and its
-  detailed route with three antenna rounds 8,820 s, beside the tool's route and the three
-  reruns (commit ab2fce4). Its three antenna rounds took 18 minutes each; antenna repair
-  at global route with a 30% ratio margin found nothing to repair and did not remove
-  them on the reduced block, so it was taken out again.
-- The version 2 baseline is not the stock flow's best yet. Its worst setup path (−2.362
-  ns) runs through a `dlygate4sd3_1` that the hold repair after the tree put behind a
-  flop whose chain hop was short of hold; its net was routed 1,791 µm round an SRAM for a
-  200 µm hop, so the cell drives 402 fF with a 2.56 ns edge, where the flow's estimate,
-  whose repairs follow, read 239 fF (R24: the platform's Metal5 capacitance, fitted in
-  freeze record 6, which has not been built at full size). The tool's block met the same
-  detours harder (setup −5.778 ns at slow, from a transmit buffer SRAM's output).
-  Sign-off's electrical check fails 322 slew and 19 capacitance pins at slow for such
-  cells, and 35 fast-corner hold misses are left (worst an SRAM address pin, −0.179 ns).
-  The period check of the block's worst internal path is therefore not made.
-- The repair after the tree now puts hold delay on SRAM inputs with 0.35 ns to spare. In
-  the tool's block it placed a 0.67 ns delay cell on a transmit buffer's data input
-  whose setup path is long, and global route read −0.469 ns there (the baseline
-  −0.035 ns, on another path). Sign-off's figure for it is not yet known.
+- The record 8 baseline's worst setup path (−0.487 ns at slow, an internal receive path
+  of `rx_clk`) is within a tenth of its clock's period, but 164 nets of up to 12 pins
+  still leave the global route more than twice their half-perimeter plus 200 µm long.
+  Most cross a lane's SRAM pair from one face to the other and go round the pair's inner
+  end. Sign-off's electrical check fails 34 slew pins at slow (worst 5.64 ns), where
+  record 6 failed 98.
+- Pins are kept 10 µm clear of the stretches that the SRAMs face, and on record 8 they
+  crowd the left die edge just beyond that clearance below the two left pairs, where the
+  last overflows of the first global route lay. Pins also stand at the die's corners
+  beside the edge SRAMs. Neither is mended.
+- The one-run build does not fit the 4½ hours set for it, and three attempts at the
+  router's time have missed it. Detailed routing decides it. The closing notes' router
+  capacity (0.65 and 0.5 off Metal2 and Metal3, 0.15 above) did not route the block
+  globally on record 4 nor on record 8 (attempt 1). Signals up to TopMetal1 cut the first
+  detailed iteration from 17.6 to 10.5 minutes, but its violations then fell slowly
+  against the supply straps (attempt 2, not adopted). Freeze record 8's floorplan (pins
+  off the SRAMs' faces, a wider channel between the SRAM columns) cut the baseline's
+  global route stage from 2,589 to 1,342 s and its detailed route from 7,094 to
+  4,769 s, with a first route of 3,530 s (attempt 3). On record 8 the start took 11
+  minutes, the baseline's back end 2 h 0 min (tree, repair, global route, detailed route
+  and finish), the tool's back end 2 h 38 min with `holdfix` and the routed step, and
+  the baseline's DRC 67 minutes, with the tool's back end and the three reruns running
+  beside it. Each route's pin access takes 8 to 9 minutes, and again in each antenna
+  round. The best figure of a whole build is therefore over 5 hours.
+- The stock repair does not close functional hold at the fast corner on the record 8
+  baseline. Nine endpoints miss by 0.029 ns at most (TNS −0.102 ns): four register D
+  pins of lane 0's `u_core_to_tx` storage and lane 3's receive statistics counters, two
+  scan-in (`SCD`) pins, and three `out_data` outputs by under 5 ps. The repair at global route
+  had left every endpoint at its 0.05 ns margin, so sign-off reads up to 79 ps less on
+  these paths than the flow's view at global route, and the cause of the difference is
+  not yet traced. Record 6 left 14
+  endpoints, the worst −0.231 ns behind a clock gate on a detoured leaf net.
 - The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4.
-  On record 6, seeds 2 and 3 left the same number of violations after the first
-  iteration (21,280; seed 4 21,213, the baseline 21,424), and the reruns were stopped
-  there.
-- Most antenna rounds come from input ports whose first cell sits far from the pin (179
-  of 298 inputs over 100 µm; 124 of the baseline's 188 nets with diodes are inputs). A
-  diode beside each input left one round on the reduced block (an internal net), so it
-  was not put into the flow. The record 6 baseline needed one round, record 5 three.
+- Each antenna round reroutes the whole block, pin access included (about 20 minutes at
+  full size). On record 8 the baseline, the tool's block and every rerun needed one
+  round (8 to 26 diodes), where record 5 needed three. Before record 8 most rounds came
+  from input ports in front of the SRAMs; a diode beside each input had left one round
+  on the reduced block, so it was not put into the flow.
 - `holdfix` stops at `hold.guard_s` (3600 s by default); a margin that makes thousands
   of hops short places a delay cell every few seconds, so such a run stops there.
-- The version 1 bar table above is the latest judged at full size. Its tool run predates
-  the fixes of this release (counted-effort ordering, region packing, reset
-  synchronizers, the routed ECO), so it is no measure of the present tool.
-- The routed hold step changed the function of the full version 2 tool block (ab2fce4):
-  it moved the inputs of three repair buffers that sat on chain hops and also drove
-  functional logic, and sign-off's equivalence check failed 238 registers and 2 SRAM
-  inputs. The fix (design review R26) rewires such hops behind the shared buffer. Run
-  again by hand on the same routed database with the fix, the step routed 265 nets with
-  0 router violations, and sign-off passed equivalence, placement and routing and read
-  shift hold +0.171 / +0.053 ns (slow / fast); 2,000 cubes loaded with 0 misses. That
-  run was outside `make full`, on commit ab2fce4's tool with the fix applied, and its
-  DRC was not run.
+- The version 1 bar table in `runs/link_ctrl/README.md` predates the fixes of this
+  release, so it is no measure of the present tool.
 - Neither `holdfix` nor `verify` checks that the function is unchanged: a wrong rewiring
   is caught only by sign-off's equivalence group, which `make full` runs on every variant.
   `holdfix` also refuses a database whose falling-edge-only chains have no tail latch, so
   blocks stitched before the tail latch must be stitched again.
-- The routed hold step ran inside `make tool` on the full version 2 block (0 router
-  violations, 19.6 min of routing) and the block was judged, but sign-off's shift hold
-  figures of that block were not read before its machine was lost, so the step's bar is
-  not recorded as met. One hop stayed under the 0.05 ns margin (+0.049 ns). An ECO
-  route stopped by DRT-1231 stops the step; the retry with those nets' wires destroyed
-  is not built. A hop left short because no free
-  site was found is listed as `no_move`.
-- The full-size rerun noise of version 2 is not measured. On the reduced block two seeds
-  with `OR_K` = 10 routed differently and two without `OR_K` identically. At full size
-  seeds 2, 3 and 4 left 21,037, 21,176 and 21,282 violations after the first iteration
-  against the baseline's 21,256, and were stopped in their third iteration (commit
-  ab2fce4), since at a lower priority beside the other routes they would not have ended
-  in the session.
+- An ECO route stopped by DRT-1231 stops the routed hold step; the retry with those
+  nets' wires destroyed is not built. A hop left short because no free site was found is
+  listed as `no_move`. On record 8 the step's route of 181 nets took 18.6 minutes, most
+  of it the router's pin access and first passes over the whole block.
+- The rerun noise is measured on one build of record 8 only (seeds 2, 3 and 4 against the
+  baseline's 0), and the reruns routed at a lower priority beside other runs.
 - Sign-off's timing group fails items outside the bar table on both blocks, in version 1
   and in version 2's reduced runs: `electrical` (SRAM `A_DOUT` at 65 to 67 fF against
   64 fF, the root buffer of a gated statistics clock at fanout 16 against 8, and no
@@ -324,12 +218,10 @@ planted faults of `tests/faults/table.csv`.
   cells, 8,964 scan cells), against the plan's estimate of about 32,000 cells and 6,400
   flops, and the reduced configuration to about 9,000 cells against about 3,000. Neither
   was padded or cut.
-- 28 hops over 200 µm remain in the full-size stitch (9.4 mm, longest 811 µm; 34,
-  10.4 mm and 603 µm before the partition charged cuts for the placement parts they
-  reach into). 21 are on whole chains in sparse or U-shaped parts of the core and
-  transmit groups that straight cuts cannot follow, 5 on shared chains, whose falling
-  remainders the packing pairs with rising parts by count alone, and 2 on a whole
-  falling chain whose region holds 6 cells 330 µm from the rest
+- 30 hops over 200 µm remain in the record 8 stitch (9.3 mm, longest 587 µm; record 7
+  had 28, 9.4 mm and 811 µm). Most are on whole chains in sparse or U-shaped parts of
+  the core and transmit groups that straight cuts cannot follow, and a few on shared
+  chains, whose falling remainders the packing pairs with rising parts by count alone
   (`runs/link_ctrl/README.md`).
 - The partition does not always fill whole chains with a group first: rise groups of 13,
   13 and 14 cells in chains of 10 are packed 10+3, 7+3 and 10+4, against the
@@ -345,9 +237,9 @@ planted faults of `tests/faults/table.csv`.
   so that its tail changes after the rising edge. Sign-off's shift output setup had failed
   such tails (version 2 tool block −1.309 ns at `scan_out[0]`; version 1 −2.50 ns, and the
   stock stitcher's −1.98 ns, which the baseline keeps). The tail latch is covered by
-  `tests/test_spec_tail_latch.py` on small blocks. The full-size start of freeze record 5
-  stitched with it has 4 tail latches on its 4 falling-edge-only chains and passed
-  `verify` (191 s beside other runs), but no full-size block with it has been routed.
+  `tests/test_spec_tail_latch.py` on small blocks, and the record 8 tool block, routed
+  with 4 tail latches, passed `verify` and every shift-mode item of sign-off's slack
+  check.
 - The shift bench checks loads only: unload, the compactor and X-masking are not
   simulated, and the simulation has no delays.
 - The stock stitcher files falling-edge receive flops as rising ones, so the baseline

@@ -6,6 +6,164 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Version 2 at full size on freeze record 8 (commit a6e0c89)
+
+On records 6 and 7 the global route's detours, the antenna rounds and the detailed
+route's last violations all lay beside the SRAMs, and two floorplan faults were found
+behind them. First, 226 of the block's 602 pins stood in front of an SRAM, most of them
+on the top and bottom edges, which the edge SRAM rows line but for the channel between
+the columns. A net from such a pin reaches its logic only across the macro, whose Metal2
+and Metal3 are blocked and whose Metal4 is mostly taken by its supply pins. 176 of the
+298 inputs reached their first cell over more than 100 µm, and 124 of the record 5
+baseline's 188 diode nets were input ports. Second, a route that passes a lane's SRAM
+pair on its open side bends round the pair's inner end, so the 100 µm channel between
+the two SRAM columns took most of them. The global route's overflows on record 4 lay
+there (x 785 to 915 µm), and so did the last 43 violations of the record 6 baseline's
+detailed route (x 850 to 920 µm, y 640 to 745 µm, at the corners of the lane 1 and
+lane 2 SRAMs) and the two that the record 7 tool block's route could not clear.
+
+Freeze record 8 keeps pins off every stretch of the die edge that an SRAM within 40 µm
+faces, and 10 µm beyond (`place/pre_io_placement.tcl`), and makes the channel between
+the SRAM columns 160 µm wide at the same core area, so that the core is 1,733 by
+1,289 µm where it was 1,673 by 1,334 µm. Both changes were built as starts and taken
+through the baseline's global route side by side (the pin change alone as a probe that
+was not committed), and record 8 took both. A plain global route of each start before
+the tree, at the flow's capacity:
+
+| start | record 7 | pins only | record 8 |
+|---|---|---|---|
+| pins in front of an SRAM | 226 of 602 | 0 | 0 |
+| global route wirelength | 3,053,930 µm | 2,957,472 µm | 3,031,056 µm |
+| inputs over 100 µm from their first cell | 176 of 298 | 56 | 78 |
+| inputs over 200 µm from their first cell | 35 | 10 | 30 |
+
+The record 8 start has 51,335 cells and 961,246 µm² of standard cells (66.24% of the free
+core), and passed sign-off's structure and crossings checks (synthesis 125 s, floorplan
+29 s, placement 502 s beside the probe's back end). The stock stitch gave the same 64
+chains of 130 to 143 cells as before (`max_length` 143, rx 27, tx 16, core 21). The
+baseline's global route stage, where the record 6 figures are the baseline's and the
+probe's are the same steps on the pins-only start:
+
+| baseline global route | record 6 | pins only | record 8 |
+|---|---|---|---|
+| extra iterations of the first route | 20 | 16 | 15 |
+| first route wirelength | 4,535,611 µm | 4,405,960 µm | 4,495,917 µm |
+| slew and capacitance buffers (nets) | 558 (467) | 490 (395) | 525 (443) |
+| setup buffers | 585 | 432 | 419 |
+| flow's setup WNS after the repair | −0.094 ns | −0.095 ns | +0.001 ns |
+| hold buffers | 61 | 294 | 108 |
+| `repair_timing` | 1,547 s | 665 s | 305 s |
+| diodes | 190 | 74 | 56 |
+| nets of up to 12 pins routed over 2 × half-perimeter + 200 µm | 321 (245.6 mm beyond their boxes) | 139 (112.3 mm) | 164 (121.1 mm) |
+| stage time | 2,589 s | 1,885 s | 1,342 s |
+
+The detours left on record 8 are mostly nets that cross a lane's SRAM pair from one of
+its faces to the other (hold buffers below the lane 2 pair driving loads above it, for
+example), which still go round the pair's inner end. The last overflows of the first
+global route, before it converged, lay at the left die edge below the two left pairs,
+where the lower SRAM's pins face down and the die's pins crowd just beyond their 10 µm
+clearance (x 0 to 29 µm, y 468 to 490 µm and 943 to 958 µm). A plain global route of the baseline's tree database
+at the closing notes' router capacity (0.65 of Metal2, 0.5 of Metal3, 0.15 above) still
+did not converge on record 8 (46 extra iterations, then a clock net's non-default rule
+disabled), so the flow keeps 0.45, 0.35, 0 and 0.
+
+The baseline's detailed route took 4,769 s (record 6: 7,094 s), beside the tool's and
+the reruns' back ends: a first route of 3,530 s (record 6: 6,012 s) and one antenna
+round for 16 nets with 21 diodes. Its first iterations left 19,933, 6,278 and 5,460
+violations (record 6: 21,424, 7,847 and 6,829), and the fourth 126, after which it
+reached 0 in two more iterations (1 minute), where record 6 had spent 43 minutes on its
+last 80. Pin access takes 8 to 9 minutes in each route and again in each antenna round.
+
+Sign-off of the record 8 baseline (`make judge-baseline`):
+
+| figure | record 6 baseline | record 8 baseline |
+|---|---|---|
+| functional setup WNS / TNS, slow | −2.118 / −34.86 ns (85 endpoints) | −0.487 / −3.12 ns (19) |
+| functional setup WNS, fast | +1.861 ns | +1.921 ns |
+| functional hold WNS, slow | +0.003 ns | +0.134 ns |
+| functional hold WNS / TNS, fast | −0.231 / −1.20 ns (14) | −0.029 / −0.10 ns (9) |
+| shift hold WNS, slow / fast | −1.647 / −0.895 ns | −1.210 / −0.711 ns |
+| standard-cell area | 1,156,421 µm² | 1,154,133 µm² |
+| routed scan wire | 370,723 µm | 390,017 µm |
+| routed wire, all nets | 3,539,016 µm | 3,437,519 µm |
+| slew pins over the limit, slow | 98 (worst 6.045 ns) | 34 (worst 5.642 ns) |
+| placement, equivalence, structure, crossings, routing | pass | pass |
+| DRC | 0 markers (3,603 s) | 0 markers (4,020 s) |
+
+The worst setup path is now an internal receive path, `u_rx.frame_seq[3]` to the
+receive statistics counter of lane 3 (−0.487 ns against `rx_clk`'s 8.3 ns period), and
+the worst of `core_clk` is an input, `out_ready[0]` to a core statistics counter
+(−0.386 ns), with the worst internal `core_clk` path at +0.003 ns (a replay SRAM's
+output). Every functional setup miss is within a tenth of its clock's period. The
+fast-corner hold misses left are listed in the README's known issues. The stock
+stitch's scan wire grew with the wider die, since its chains keep each clock domain
+whole and cross the core.
+
+The tool (commit a6e0c89, unchanged since 44001ee) stitched the same start into 64
+chains of 140 or 141 cells with 2 lockups, 58 head latches and 4 tail latches, an
+estimated 258.1 mm of scan wire and 30 hops over 200 µm (9.3 mm, longest 587 µm), in
+159 s beside the other runs (`full_r8_tool_chains.png`). Its back end:
+
+| step | figures | time |
+|---|---|---|
+| clock tree | | 326 s |
+| `holdfix` after the tree | 36 of 9,092 hops under the 0.05 ns margin (worst −0.156 ns); 39 moves kept, 30 delay cells, worst hop +0.050 ns | 243 s |
+| repair after the tree | | 234 s |
+| global route with repair | 514 + 418 buffers, 154 hold buffers, 89 diodes; setup +0.001 ns in the flow's view, no overflow after the repairs | 1,489 s |
+| detailed route | first route 3,868 s, whose last 2 violations, at the corner of lane 1's transmit buffer SRAM by the column channel, took two iterations; then one antenna round (8 nets) | 5,360 s |
+| `holdfix --routed` | 13 hops under the margin (worst −0.045 ns); 13 moves kept, 9 delay cells, 11 fill cells removed; 167 nets changed pins, 181 routed again in 18.6 min on 7 threads with 0 router violations; worst hop +0.050 ns | 1,393 s |
+| finish | `verify` passed (64 chains, checksum e5bd6fe5) | 316 s |
+
+Sign-off and the project's meters on the tool's block (`make judge-tool`, `make patterns`):
+
+| figure | record 8 baseline | record 8 tool |
+|---|---|---|
+| functional setup WNS / TNS, slow | −0.487 / −3.12 ns (19) | −0.153 / −0.47 ns (5) |
+| functional setup WNS, fast | +1.921 ns | +1.908 ns |
+| functional hold WNS, slow | +0.134 ns | +0.101 ns |
+| functional hold WNS / TNS, fast | −0.029 / −0.10 ns (9) | −0.017 / −0.05 ns (5) |
+| shift hold WNS, slow / fast | −1.210 / −0.711 ns | +0.216 / +0.029 ns |
+| standard-cell area | 1,154,133 µm² | 1,154,124 µm² |
+| cells added on the chain paths | 7,290 µm² (162 delay cells, 199 buffers) | 6,539 µm² (64 latches, 64 ties, 112 delay cells, 108 buffers) |
+| routed scan wire | 390,017 µm | 267,699 µm (0.686) |
+| routed wire, all nets | 3,437,519 µm | 3,293,999 µm |
+| slew pins over the limit, slow | 34 | 59 (worst 5.768 ns) |
+| placement, equivalence, structure, crossings, routing | pass | pass |
+| patterns | | 2,000 cubes, 386,562 care bits, 0 misses |
+
+The three reruns took the baseline's tree and global route and routed with seeds 2, 3
+and 4 (`OR_K` 10) at a lower priority, beside the other runs (13,264 to 13,340 s each,
+one antenna round each). Their first iterations left 20,017, 19,932 and 19,770
+violations against the baseline's 19,933, so they differ from the first pass. WNS of
+each (TNS noise in the bar table):
+
+| run | setup, slow | setup, fast | hold, slow | hold, fast |
+|---|---|---|---|---|
+| baseline, seed 0 | −0.487 ns | +1.921 ns | +0.134 ns | −0.029 ns |
+| seed 2 | −0.409 ns | +1.928 ns | +0.126 ns | −0.020 ns |
+| seed 3 | −0.503 ns | +1.917 ns | +0.127 ns | −0.008 ns |
+| seed 4 | −0.482 ns | +1.926 ns | +0.125 ns | −0.006 ns |
+
+`make bars CFG=full` then met 17 of its 19 rows and left two open:
+
+- Functional setup WNS at fast: the tool reads +1.908 ns against a limit of +1.910 ns
+  (the baseline's +1.921 ns less 0.011 ns of noise). Its worst endpoint is lane 0's
+  falling-edge receive capture register fed from `phy_rx_data[33]` (+1.948 ns in the
+  baseline); no cell of the tool's lies on these input paths, which moved by up to
+  40 ps with the other tree and placement of the repair cells.
+- Functional hold WNS at slow: +0.101 ns against a limit of +0.125 ns. The worst
+  endpoints are lane 2's receive statistics `shadow` registers, loaded from their own
+  `counter` bits (+0.747 ns on `shadow[75]` in the baseline). In the tool's block the
+  gated `shadow_clk` tree of that lane reaches `shadow[75]` at 2.780 ns against the
+  counter's 2.262 ns, through leaf nets of 218 and 152 fF. The path has no cell of the
+  tool's, and the difference lies in the clock tree that the stock tree builder made
+  for the tool's netlist; it is not fixed in the tool.
+
+Not run: one `make full` from an empty folder (the stages were started by hand as
+separate targets), the reduced block's CI alone on this machine, and a second build of
+record 8. The whole build took from 05:10 to 10:12 (about 5 hours) beside the probe's
+runs until 06:10.
+
 ## Version 2 at full size on freeze records 6 and 7 (commits 6997494 and dc3a733)
 
 `make full` of commit 6997494 (freeze record 6, the fitted wire capacitance) ran from an
@@ -17,7 +175,7 @@ to 143 cells, `max_length` 143, `max_chains` 64; rx 27, tx 16, core 21 chains).
 With the fitted capacitance the repairs at global route see much more load. The
 baseline's repair at global route buffered 467 nets (558 buffers) for slew and
 capacitance and added 585 buffers for setup, ending at −0.094 ns in the flow's view,
-and 61 cells were sized for hold; the stage took 2,589 s. The tool's block (stitched by
+and 61 hold buffers were inserted; the stage took 2,589 s. The tool's block (stitched by
 commit 6997494) buffered 465 nets (561 buffers) and added 482 for setup, and then its
 incremental route after the hold repair stopped:
 
