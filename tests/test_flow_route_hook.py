@@ -26,6 +26,12 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file report.rpt
 global_route -end_incremental -allow_congestion
 """
+EXPECTED = [
+    "stock: -congestion_iterations 30",
+    "stock: -start_incremental",
+    "stock: -end_incremental -congestion_report_file report.rpt -allow_congestion",
+    "stock: -end_incremental -allow_congestion",
+]
 
 
 def run_hook(hook, folder):
@@ -42,12 +48,7 @@ def run_hook(hook, folder):
 def test_incremental_routes_allow_congestion(tmp_path):
     status, lines, errors = run_hook(HOOK, tmp_path)
     assert status == 0 and errors == "", errors
-    assert lines == [
-        "stock: -congestion_iterations 30",
-        "stock: -start_incremental",
-        "stock: -end_incremental -congestion_report_file report.rpt -allow_congestion",
-        "stock: -end_incremental -allow_congestion",
-    ]
+    assert lines == EXPECTED
 
 
 def test_unguarded_rename_is_caught(tmp_path):
@@ -59,9 +60,4 @@ def test_unguarded_rename_is_caught(tmp_path):
     broken.write_text(text.replace(guard, "if {1} {"))
     status, lines, errors = run_hook(broken, tmp_path)
     assert "already exists" in errors
-    assert status != 0 or lines != [
-        "stock: -congestion_iterations 30",
-        "stock: -start_incremental",
-        "stock: -end_incremental -congestion_report_file report.rpt -allow_congestion",
-        "stock: -end_incremental -allow_congestion",
-    ]
+    assert status != 0 or lines != EXPECTED

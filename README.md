@@ -74,7 +74,7 @@ tests, the start's constraint checks and the planted faults beside it.
 
 The latest full-size figures come from freeze record 8 of the link controller (version 2
 of the block), built with the files of commit a6e0c89, whose tool is that of commit
-44001ee (`runs/link_ctrl/README.md`, first section). The start, the baseline, its three
+84bc1ab (`runs/link_ctrl/README.md`, first section). The start, the baseline, its three
 reruns with router seeds 2, 3 and 4 and the tool's run were built and judged in one
 build folder on one machine, all on the same record and on 7 threads each. They were
 started as separate `make` targets (`start`, `baseline`, `seeds`, `tool`, the `judge-*`
@@ -105,8 +105,7 @@ checkout, so this is no release run. `make bars` wrote the table below from them
 
 Seventeen rows are met, among them shift hold at both corners (+0.216 / +0.029 ns), scan
 wire at 0.686 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks)
-and six of the eight functional figures. Two are open, each by less than the
-difference between the tool's and the baseline's clock trees: functional setup WNS at
+and six of the eight functional figures. Two are open: functional setup WNS at
 the fast corner misses its limit by 2 ps on an input path to a receive capture register,
 and functional hold WNS at the slow corner by 24 ps on a receive statistics `shadow`
 register whose gated clock tree came out 0.52 ns late in the tool's block. Neither

@@ -99,7 +99,7 @@ fast-corner hold misses left are listed in the README's known issues. The stock
 stitch's scan wire grew with the wider die, since its chains keep each clock domain
 whole and cross the core.
 
-The tool (commit a6e0c89, unchanged since 44001ee) stitched the same start into 64
+The tool (commit a6e0c89, unchanged since 84bc1ab) stitched the same start into 64
 chains of 140 or 141 cells with 2 lockups, 58 head latches and 4 tail latches, an
 estimated 258.1 mm of scan wire and 30 hops over 200 µm (9.3 mm, longest 587 µm), in
 159 s beside the other runs (`full_r8_tool_chains.png`). Its back end:
