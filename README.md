@@ -107,9 +107,11 @@ Seventeen rows are met, among them shift hold at both corners (+0.216 / +0.029 n
 wire at 0.686 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks)
 and six of the eight functional figures. Two are open: functional setup WNS at
 the fast corner misses its limit by 2 ps on an input path to a receive capture register,
-and functional hold WNS at the slow corner by 24 ps on a receive statistics `shadow`
-register whose gated clock tree came out 0.52 ns late in the tool's block. Neither
-path holds a cell of the tool's. The routed hold step finished inside the flow (13
+whose unchanged input net was routed with 20 fF more in the tool's block, and functional
+hold WNS at the slow corner by 24 ps on three receive statistics `shadow` registers,
+which the stock hold repair buffered in the baseline and not in the tool's block.
+Neither path holds a cell or wire of the tool's (`runs/link_ctrl/README.md`, record 8
+section). The routed hold step finished inside the flow (13
 moves, 9 delay cells, 181 nets routed again in 18.6 minutes with 0 router violations).
 No target has had three attempts yet in the tool, so none is declared missed.
 
@@ -183,9 +185,16 @@ planted faults of `tests/faults/table.csv`.
   pins of lane 0's `u_core_to_tx` storage and lane 3's receive statistics counters, two
   scan-in (`SCD`) pins, and three `out_data` outputs by under 5 ps. The repair at global route
   had left every endpoint at its 0.05 ns margin, so sign-off reads up to 79 ps less on
-  these paths than the flow's view at global route, and the cause of the difference is
-  not yet traced. Record 6 left 14
+  these paths than the flow's view at global route. On one path of the tool's block
+  (lane 2's `shadow[75]`, behind a clock gate) the gap was traced: the global-route
+  view reads the launching register tree 57 ps late and the gated capturing branch
+  83 ps early, 162 ps in all, so the repair saw +0.148 ns where sign-off reads
+  −0.014 ns (`runs/link_ctrl/README.md`, record 8 section). The flow is not mended, and
+  the nine baseline endpoints were not traced one by one. Record 6 left 14
   endpoints, the worst −0.231 ns behind a clock gate on a detoured leaf net.
+- The rerun noise covers the detailed router only, since the reruns take the baseline's
+  tree and global route with its repairs. Which endpoints near the hold margin the stock
+  repair buffers is not part of it, and that decided the open hold row of record 8.
 - The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4.
 - Each antenna round reroutes the whole block, pin access included (about 20 minutes at
   full size). On record 8 the baseline, the tool's block and every rerun needed one
@@ -255,19 +264,10 @@ planted faults of `tests/faults/table.csv`.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` knows the link controller's port names and builds its bench
   with 8 jobs.
-- `.ci/run` of commit e49fe5e passed with an empty HOME in 29.1 min beside a full-size
-  detailed route and a timing experiment (611 unit tests, 4 of 4 planted faults, slack
-  31 of 31, 200 cubes with 0 misses); it was not timed alone.
-- CI took 1,183 s (19.7 min) on a clean clone of commit 3c89308 with an empty HOME and
-  almost nothing else running, against 414 s for commit 48fb036: the reduced placement
-  took 162 s and its detailed route 633 s with two antenna rounds after the first route
-  (44 s and 159 s before), beside the unit tests and the planted faults. The cause (freeze
-  record 6's repairs, the antenna rounds, or the load of the tests beside them) has not
-  been examined. 587 unit tests passed with 2 listed misses, 4 of 4 planted faults were
-  caught, and sign-off's slack (31 of 31), structure and crossings passed.
-- CI's time depends on the machine. A clean clone of commit 48fb036 passed `.ci/run`
-  with an empty HOME in 414 s (6.9 min) with nothing else running, on the machine that
-  replaced the earlier one (reduced start 60 s, global route 55 s, detailed route 159 s;
-  537 unit tests passed with 2 listed misses, 4 of 4 planted faults caught, 31 of 31
-  slack items, 200 cubes with 0 misses). On the earlier machine the last CI at a stop,
-  also alone, took 1,336 s, over the 20 minutes aimed at.
+- CI's time is close to the 20 minutes aimed at. At the landing of commit 8dcc05d,
+  `.ci/run` passed on a clean checkout with an empty HOME in 1,125 s (18.8 min) with
+  nothing else running (the stage times of that run are not on record here). On a clean
+  clone of commit 3c89308 the reduced block's placement took 162 s and its detailed route
+  633 s, with two antenna rounds. Beside full-size runs CI took up to 29 minutes, and the
+  planted faults F02 and F03 hit their 900 s limit once (a clean clone of a6e0c89 under
+  full load).

@@ -149,15 +149,58 @@ each (TNS noise in the bar table):
 - Functional setup WNS at fast: the tool reads +1.908 ns against a limit of +1.910 ns
   (the baseline's +1.921 ns less 0.011 ns of noise). Its worst endpoint is lane 0's
   falling-edge receive capture register fed from `phy_rx_data[33]` (+1.948 ns in the
-  baseline); no cell of the tool's lies on these input paths, which moved by up to
-  40 ps with the other tree and placement of the repair cells.
-- Functional hold WNS at slow: +0.101 ns against a limit of +0.125 ns. The worst
-  endpoints are lane 2's receive statistics `shadow` registers, loaded from their own
-  `counter` bits (+0.747 ns on `shadow[75]` in the baseline). In the tool's block the
-  gated `shadow_clk` tree of that lane reaches `shadow[75]` at 2.780 ns against the
-  counter's 2.262 ns, through leaf nets of 218 and 152 fF. The path has no cell of the
-  tool's, and the difference lies in the clock tree that the stock tree builder made
-  for the tool's netlist; it is not fixed in the tool.
+  baseline).
+- Functional hold WNS at slow: +0.101 ns against a limit of +0.125 ns, on lane 2's
+  receive statistics `shadow[74]` to `shadow[76]`, each loaded from its own `counter`
+  bit. No other endpoint of either block is under +0.125 ns at slow.
+
+Neither path holds a cell or a wire of the tool's. Both were timed again with
+OpenSTA on the judged databases and sign-off's extracted parasitics, SDC and derates,
+the baseline's beside the tool's:
+
+| `phy_rx_data[33]` to `capture[33]`, setup at fast | baseline | tool |
+|---|---|---|
+| clock arrival that the input delay is referred to | 1.150 ns | 1.112 ns |
+| input buffer `input6261` to the register (same cells, same places, 214 µm apart in x) | 24 fF, 0.080 ns | 44 fF, 0.116 ns |
+| capture clock at the register | 5.184 ns | 5.157 ns |
+| setup time (slower data edge in the tool's block) | 0.138 ns | 0.149 ns |
+| slack | +1.948 ns | +1.908 ns |
+
+The 20 fF between the two routes of one unchanged net is the detailed router's layer
+and track choice, and the capture clock differs by 27 ps between the two trees.
+
+| `counter[75]` to `shadow[75]` of lane 2, hold at slow | baseline | tool |
+|---|---|---|
+| launch clock at `counter[75]` | 2.338 ns | 2.262 ns |
+| capture clock at `shadow[75]`, through the gated `shadow_clk` tree | 2.853 ns | 2.780 ns |
+| data path | 0.391 ns to Q, then 0.629 ns in hold buffer `hold27489` | 0.364 ns to Q, wired to D |
+| slack | +0.747 ns | +0.101 ns |
+
+Both trees skew this path alike (0.515 and 0.518 ns). The difference is the hold buffer
+that the stock repair put in front of the baseline's `shadow[75]`. It buffered
+`shadow[75]` to `shadow[79]` of that lane in the baseline and only `shadow[78]` and
+`shadow[79]` in the tool's block. Whether an endpoint gets one depends on its slack in
+the flow's view against the 0.05 ns margin, and on this gated tree that view is far
+from sign-off's. On the tool's block at the fast corner:
+
+| `shadow[75]` of lane 2, hold at fast | flow's view at global route | flow's placement estimate | sign-off |
+|---|---|---|---|
+| launch clock, through 14 buffers of the `rx_clk` register tree | 1.019 ns | 1.057 ns | 0.962 ns |
+| capture clock, through 6 buffers, the clock gate and 5 buffers of `shadow_clk` | 1.116 ns | 1.211 ns | 1.199 ns |
+| last net to the register clock pin | 0.000 ns | 0.013 ns | 0.037 ns |
+| slack | +0.148 ns | +0.084 ns | −0.014 ns |
+
+The global-route view was rebuilt from the stage's database and its guides
+(`read_guides`, `estimate_parasitics -global_routing`). It reads the launch branch
+57 ps late and the gated capture branch 83 ps early, so the repair saw +0.148 ns
+where sign-off reads −0.014 ns, and left the endpoint alone. In the placement estimate
+the long trunk segments of the register tree are 6 to 12 ps slower a level than
+extracted. That estimate gives every clock wire the platform's one clock resistance
+(2.49 Ω/µm, close to Metal2's); the layers that the router gave the trunks were not
+checked. The baseline's fast-corner hold misses of the known issues were not traced
+this way. The reruns take the baseline's tree and global route, so their noise holds the
+detailed router's variation only, not that of the stock repair, whose buffers decide
+the hold row.
 
 Not run: one `make full` from an empty folder (the stages were started by hand as
 separate targets), the reduced block's CI alone on this machine, and a second build of
