@@ -280,9 +280,10 @@ After the first full-size run
        repair sees the skew that sign-off sees
      - partly closed: the record 8 baseline misses hold at the fast corner on 9 endpoints
        by 0.029 ns at most (record 6: 14 endpoints, −0.231 ns), each listed in the README's
-       known issues; the repair had left them at its 0.05 ns margin. On one gated path of
-       the record 8 tool block the flow's global-route view reads 162 ps more hold slack
-       than sign-off (R31), and the flow is not mended
+       known issues; the repair had left them at its 0.05 ns margin. Clock nets routed
+       round the SRAMs at up to seven times their half-perimeter are not in the placement
+       estimate (R31); the repair's view at global route is not yet rebuilt, and the flow
+       is not mended
    * - R19
      - on the full tool block (26 hops under the margin after routing, worst −0.028 ns)
        ``holdfix --routed`` ran its detailed route on one thread, because the Python
@@ -470,12 +471,12 @@ After the first full-size run
        tool's. The unchanged input net from ``phy_rx_data[33]`` was routed with 44 fF
        where the baseline's had 24 fF. The stock hold repair buffered lane 2's
        receive statistics ``shadow[75]`` to ``shadow[79]`` in the baseline and only two
-       of them in the tool's block, where its view at global route read ``shadow[75]``
-       162 ps more favourably than sign-off does. The reruns take the baseline's
+       of them in the tool's block, where sign-off reads ``shadow[75]`` 98 ps below the
+       flow's placement estimate. The reruns take the baseline's
        tree and global route, so the noise does not hold the repair's variation
      - serious
      - none in the tool, which puts nothing on these paths; the flow's view of gated
        clock branches is the fault (R20)
      - open: the paths timed side by side on both judged blocks with sign-off's
-       parasitics, and the global-route view rebuilt from the stage's guides
-       (``runs/link_ctrl/README.md``, record 8 section)
+       parasitics and with the flow's placement estimate (``runs/link_ctrl/README.md``,
+       record 8 section)
