@@ -280,10 +280,10 @@ After the first full-size run
        repair sees the skew that sign-off sees
      - partly closed: the record 8 baseline misses hold at the fast corner on 9 endpoints
        by 0.029 ns at most (record 6: 14 endpoints, −0.231 ns), each listed in the README's
-       known issues; the repair had left them at its 0.05 ns margin. Clock nets routed
-       round the SRAMs at up to seven times their half-perimeter are not in the placement
-       estimate (R31); the repair's view at global route is not yet rebuilt, and the flow
-       is not mended
+       known issues; the repair had left them at its 0.05 ns margin. A fresh global route
+       of the stage's database reads two of them at −0.20 ns, behind a clock net routed
+       round the SRAMs, so the repair timed another route than the stage wrote (R31); the
+       cause is not settled and the flow is not mended
    * - R19
      - on the full tool block (26 hops under the margin after routing, worst −0.028 ns)
        ``holdfix --routed`` ran its detailed route on one thread, because the Python
@@ -478,5 +478,5 @@ After the first full-size run
      - none in the tool, which puts nothing on these paths; the flow's view of gated
        clock branches is the fault (R20)
      - open: the paths timed side by side on both judged blocks with sign-off's
-       parasitics and with the flow's placement estimate (``runs/link_ctrl/README.md``,
-       record 8 section)
+       parasitics, the flow's placement estimate and a fresh global route
+       (``runs/link_ctrl/README.md``, record 8 section)

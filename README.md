@@ -185,11 +185,12 @@ planted faults of `tests/faults/table.csv`.
   pins of lane 0's `u_core_to_tx` storage and lane 3's receive statistics counters, two
   scan-in (`SCD`) pins, and three `out_data` outputs by under 5 ps. The repair at global route
   had left every endpoint at its 0.05 ns margin, so sign-off reads up to 79 ps less on
-  these paths than the flow's view at global route. Many clock nets are routed round the
-  SRAMs at up to seven times their half-perimeter (the longest 2.9 mm for 1.1 mm), which
-  the placement estimate of the repair after the tree cannot see; the view of the repair
-  at global route was not rebuilt, so why it left these endpoints is not settled
-  (`runs/link_ctrl/README.md`, record 8 section). The flow is not mended, and
+  these paths than the flow's view at global route. A fresh global route of the stage's
+  database agrees with sign-off within 15 ps on nine tenths of the endpoints, but reads
+  two of these misses at −0.20 ns, behind a `core_clk` net routed round the SRAMs (2.9 mm
+  for a half-perimeter of 1.1 mm). The route that the repair timed was therefore not the
+  one the stage wrote, and why is not settled (`runs/link_ctrl/README.md`, record 8
+  section). The flow is not mended, and
   the nine baseline endpoints were not traced one by one. Record 6 left 14
   endpoints, the worst −0.231 ns behind a clock gate on a detoured leaf net.
 - The rerun noise covers the detailed router only, since the reruns take the baseline's

@@ -182,30 +182,33 @@ that the stock repair put in front of the baseline's `shadow[75]`. It buffered
 `shadow[79]` in the tool's block. Whether an endpoint gets one depends on its slack in
 the flow's view against the 0.05 ns margin, and on this gated tree that view is far
 from sign-off's. On the tool's block at the fast corner, with the flow's placement
-estimate (the view of the repair after the tree) and with sign-off's extraction, both
-on the final database:
+estimate (the view of the repair after the tree), with a fresh global route of the
+global-route stage's database (the flow's router capacity and wire values, 3 threads),
+and with sign-off's extraction:
 
-| `shadow[75]` of lane 2, hold at fast | flow's placement estimate | sign-off |
-|---|---|---|
-| launch clock, through 14 buffers of the `rx_clk` register tree | 1.057 ns | 0.962 ns |
-| capture clock, through 6 buffers, the clock gate and 5 buffers of `shadow_clk` | 1.211 ns | 1.199 ns |
-| slack | +0.084 ns | −0.014 ns |
+| `shadow[75]` of lane 2, hold at fast | placement estimate | fresh global route | sign-off |
+|---|---|---|---|
+| launch clock, through 14 buffers of the `rx_clk` register tree | 1.057 ns | 1.050 ns | 0.962 ns |
+| capture clock, through 6 buffers, the clock gate and 5 buffers of `shadow_clk` | 1.211 ns | 1.242 ns | 1.199 ns |
+| slack | +0.084 ns | +0.040 ns | −0.014 ns |
 
-The long trunk segments of the register tree are 6 to 12 ps slower a level in the
-estimate than extracted. The placement estimate gives every clock wire the platform's
-one clock resistance (2.49 Ω/µm, close to Metal2's) and a Steiner length, while many
-clock nets are routed round the SRAMs: the longest, `core_clk`'s
-`clknet_6_22_0` and `clknet_6_20_0`, have 8 pins each and 2.9 mm of wire for a
-half-perimeter of about 1.1 mm, mostly on Metal4 and Metal5, and already so in the
-global route's guides. In the baseline the capture clock of lane 0's
-`u_core_to_tx.storage[4][1]`, a fast-corner hold miss, passes through `clknet_6_22_0`,
-and the stage into its leaf buffer takes 0.53 ns at sign-off against 0.05 ns in a
-placement estimate of the global-route database. The
-view of the repair at global route, which routes these detours, was not rebuilt here
-(an attempt from the stage's saved guides gave the placement estimate's loads back), so
-why that repair left the endpoint is not settled. The reruns take the baseline's tree
-and global route, so their noise holds the detailed router's variation only, not that
-of the stock repair, whose buffers decide the hold row.
+The long trunk segments of the register tree are 6 to 12 ps slower a level in both
+estimates than extracted. Many clock nets are routed round the SRAMs: the longest,
+`core_clk`'s `clknet_6_22_0` and `clknet_6_20_0`, have 8 pins each and 2.9 mm of wire
+for a half-perimeter of about 1.1 mm, mostly on Metal4 and Metal5, and already so in the
+global-route stage's guides. The placement estimate cannot see such detours.
+
+The fresh global route of the baseline's stage database agrees with sign-off on most
+endpoints: over the 8,247 hold endpoints under +0.2 ns at sign-off, fast corner, it reads
+a median of 3 ps and a 90th percentile of 15 ps more slack. It is pessimistic where the
+flow's repair was not: lane 0's `u_core_to_tx.storage[2][1]` and `storage[4][1]`, two
+of the baseline's fast-corner hold misses (−0.029 ns at sign-off), read −0.20 ns there,
+with `clknet_6_22_0` at 637 fF (590 fF extracted). The repair at global route had ended
+at +0.050 ns in its own view, and neither these clock buffers nor their sinks moved in
+the legalization after it, so the route that the repair timed was not the one the stage
+wrote. Why is not settled: the repair's own view was not logged. The reruns take the
+baseline's tree and global route, so their noise holds the detailed router's variation
+only, not that of the stock repair, whose buffers decide the hold row.
 
 Not run: one `make full` from an empty folder (the stages were started by hand as
 separate targets), the reduced block's CI alone on this machine, and a second build of
