@@ -280,10 +280,9 @@ After the first full-size run
        repair sees the skew that sign-off sees
      - partly closed: the record 8 baseline misses hold at the fast corner on 9 endpoints
        by 0.029 ns at most (record 6: 14 endpoints, −0.231 ns), each listed in the README's
-       known issues; the repair had left them at its 0.05 ns margin. A fresh global route
-       of the stage's database reads two of them at −0.20 ns, behind a clock net routed
-       round the SRAMs, so the repair timed another route than the stage wrote (R31); the
-       cause is not settled and the flow is not mended
+       known issues. A probe in the global-route stage showed the repair closing one of
+       them to +0.055 ns in its own view, behind a clock net routed round the SRAMs, where
+       sign-off reads −0.029 ns (R31). The flow is not mended
    * - R19
      - on the full tool block (26 hops under the margin after routing, worst −0.028 ns)
        ``holdfix --routed`` ran its detailed route on one thread, because the Python

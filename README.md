@@ -185,12 +185,13 @@ planted faults of `tests/faults/table.csv`.
   pins of lane 0's `u_core_to_tx` storage and lane 3's receive statistics counters, two
   scan-in (`SCD`) pins, and three `out_data` outputs by under 5 ps. The repair at global route
   had left every endpoint at its 0.05 ns margin, so sign-off reads up to 79 ps less on
-  these paths than the flow's view at global route. A fresh global route of the stage's
-  database agrees with sign-off within 15 ps on nine tenths of the endpoints, but reads
-  two of these misses at −0.20 ns, behind a `core_clk` net routed round the SRAMs (2.9 mm
-  for a half-perimeter of 1.1 mm). The route that the repair timed was therefore not the
-  one the stage wrote, and why is not settled (`runs/link_ctrl/README.md`, record 8
-  section). The flow is not mended, and
+  these paths than the flow's view at global route. A probe in the global-route stage
+  showed the repair raising lane 0's `u_core_to_tx.storage[4][1]` from −0.008 to
+  +0.055 ns in its own view, with its detoured `core_clk` net (2.9 mm for a
+  half-perimeter of 1.1 mm, round the SRAMs) already routed, where sign-off reads
+  −0.029 ns. The global route's view of such endpoints moves by more than the margin
+  with the route (`runs/link_ctrl/README.md`, record 8 section). The flow is not mended,
+  and
   the nine baseline endpoints were not traced one by one. Record 6 left 14
   endpoints, the worst −0.231 ns behind a clock gate on a detoured leaf net.
 - The rerun noise covers the detailed router only, since the reruns take the baseline's

@@ -198,17 +198,29 @@ estimates than extracted. Many clock nets are routed round the SRAMs: the longes
 for a half-perimeter of about 1.1 mm, mostly on Metal4 and Metal5, and already so in the
 global-route stage's guides. The placement estimate cannot see such detours.
 
-The fresh global route of the baseline's stage database agrees with sign-off on most
-endpoints: over the 8,247 hold endpoints under +0.2 ns at sign-off, fast corner, it reads
-a median of 3 ps and a 90th percentile of 15 ps more slack. It is pessimistic where the
-flow's repair was not: lane 0's `u_core_to_tx.storage[2][1]` and `storage[4][1]`, two
-of the baseline's fast-corner hold misses (−0.029 ns at sign-off), read −0.20 ns there,
-with `clknet_6_22_0` at 637 fF (590 fF extracted). The repair at global route had ended
-at +0.050 ns in its own view, and neither these clock buffers nor their sinks moved in
-the legalization after it, so the route that the repair timed was not the one the stage
-wrote. Why is not settled: the repair's own view was not logged. The reruns take the
-baseline's tree and global route, so their noise holds the detailed router's variation
-only, not that of the stock repair, whose buffers decide the hold row.
+The baseline's global-route stage was then run again from its tree database with a
+probe in the route hook that reports the fast-corner hold of the missing endpoints in the
+flow's own view, before and after `repair_timing` and after each incremental route (the
+same stage, 4 threads, beside the release run). Lane 0's `u_core_to_tx.storage[4][1]`,
+whose capture clock passes through `clknet_6_22_0`:
+
+| `storage[4][1]` D pin, hold at fast | slack | `clknet_6_22_0` |
+|---|---|---|
+| flow's view before the repair | −0.008 ns | 614 fF |
+| flow's view after the repair and the incremental routes | +0.055 ns | 614 fF |
+| fresh global route of the stage's database | −0.200 ns | 637 fF |
+| sign-off, extracted | −0.029 ns | 590 fF |
+
+So the flow's repair did see the detoured clock net and closed the endpoint to its
+margin in its own view, and sign-off reads 84 ps less, worst from another startpoint
+(`u_replay.q_data[0][1]`). A fresh route of the same database reads far worse still, so
+the global route's view of this endpoint moves by more than the 0.05 ns margin with
+the route itself. Over the 8,247 hold endpoints under +0.2 ns at sign-off, the fresh
+route reads a median of 3 ps and a 90th percentile of 15 ps more slack than sign-off,
+so such gaps are confined to a few endpoints behind long, detoured clock nets. The
+reruns take the baseline's tree and global route, so their noise holds the detailed
+router's variation only, not that of the stock repair, whose buffers decide the hold
+row.
 
 Not run: one `make full` from an empty folder (the stages were started by hand as
 separate targets), the reduced block's CI alone on this machine, and a second build of
