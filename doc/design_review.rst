@@ -248,10 +248,13 @@ After the first full-size run
      - ``OR_K`` is set in the block's flow (10 nets) for the baseline, its reruns and the
        tool's run alike; the baseline runs with seed 0 and the reruns with 2, 3 and 4, and
        the noise is the spread over all four
-     - open: the reduced block shows the variation (``runs/link_ctrl/README.md``), and at
-       full size seeds 2 and 3 routed differently from the baseline from the first
-       iteration, while seed 1 routed exactly as the baseline's seed 0, so the reruns take
-       seeds 2, 3 and 4. The full-size reruns of version 2 are not yet judged
+     - closed: the reduced block shows the variation (``runs/link_ctrl/README.md``), and at
+       full size seed 1 routed exactly as the baseline's seed 0, so the reruns take seeds
+       2, 3 and 4. On freeze record 8 they left 20,017, 19,932 and 19,770 violations after
+       the first iteration against the baseline's 19,933, and the noise of the eight
+       functional figures was measured and judged (setup WNS 0.095 and 0.011 ns, hold WNS
+       0.010 and 0.023 ns, slow and fast). The release run rebuilt the same databases.
+       The noise holds the detailed router's variation only (R31)
    * - R17
      - the flow repaired another view than the one sign-off judges. On the statistics
        read path (``stat_addr[0]`` to ``stat_data[9]``) the flow's last estimate, at global

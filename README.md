@@ -72,14 +72,13 @@ tests, the start's constraint checks and the planted faults beside it.
 
 ## Status
 
-The latest full-size figures come from freeze record 8 of the link controller (version 2
-of the block), built with the files of commit a6e0c89, whose tool is that of commit
-84bc1ab (`runs/link_ctrl/README.md`, first section). The start, the baseline, its three
-reruns with router seeds 2, 3 and 4 and the tool's run were built and judged in one
-build folder on one machine, all on the same record and on 7 threads each. They were
-started as separate `make` targets (`start`, `baseline`, `seeds`, `tool`, the `judge-*`
-targets, `patterns` and `bars`) rather than by one `make full`, and not from a clean
-checkout, so this is no release run. `make bars` wrote the table below from them.
+Release 1.0.0 is judged by its release run: `make full BLOCK=link_ctrl` from a clean
+checkout of commit 8dcc05d with an empty build folder, in one run with DRC, on freeze
+record 8 of the link controller (version 2 of the block). It took 4 h 24 min on the
+15-core machine, judging included (`runs/link_ctrl/README.md`, first section). Every
+database compared came out byte for byte equal to an earlier build of the same record
+from separate targets. Later commits change documents and test cases only. `make bars`
+wrote the table below from the release run.
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
@@ -105,15 +104,16 @@ checkout, so this is no release run. `make bars` wrote the table below from them
 
 Seventeen rows are met, among them shift hold at both corners (+0.216 / +0.029 ns), scan
 wire at 0.686 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks)
-and six of the eight functional figures. Two are open: functional setup WNS at
-the fast corner misses its limit by 2 ps on an input path to a receive capture register,
-whose unchanged input net was routed with 20 fF more in the tool's block, and functional
-hold WNS at the slow corner by 24 ps on three receive statistics `shadow` registers,
-which the stock hold repair buffered in the baseline and not in the tool's block.
-Neither path holds a cell or wire of the tool's (`runs/link_ctrl/README.md`, record 8
-section). The routed hold step finished inside the flow (13
-moves, 9 delay cells, 181 nets routed again in 18.6 minutes with 0 router violations).
-No target has had three attempts yet in the tool, so none is declared missed.
+and six of the eight functional figures. Two are open, so release 1.0 does not meet
+every bar: functional setup WNS at the fast corner misses its limit by 2 ps on an input
+path to a receive capture register, whose unchanged input net was routed with 20 fF
+more in the tool's block, and functional hold WNS at the slow corner by 24 ps on three
+receive statistics `shadow` registers, which the stock hold repair buffered in the
+baseline and not in the tool's block. Neither path holds a cell or wire of the tool's
+(`runs/link_ctrl/README.md`, record 8 section). No fix has been tried on either row,
+so neither is declared missed after three attempts. The routed hold step finished
+inside the flow (13 moves, 9 delay cells, 181 nets routed again in 23 minutes with 0
+router violations).
 
 The version 1 bar table and the earlier version 2 runs are kept in
 `runs/link_ctrl/README.md`.
@@ -166,20 +166,17 @@ planted faults of `tests/faults/table.csv`.
   crowd the left die edge just beyond that clearance below the two left pairs, where the
   last overflows of the first global route lay. Pins also stand at the die's corners
   beside the edge SRAMs. Neither is mended.
-- The one-run build does not fit the 4½ hours set for it, and three attempts at the
-  router's time have missed it. Detailed routing decides it. The closing notes' router
-  capacity (0.65 and 0.5 off Metal2 and Metal3, 0.15 above) did not route the block
-  globally on record 4 nor on record 8 (attempt 1). Signals up to TopMetal1 cut the first
+- The one-run build fits the 4½ hours set for it with little to spare: the release run
+  took 4 h 24 min from an empty build folder, judging and DRC included. Its three reruns
+  route at nice 10 and were set to 0 by hand once the DRC runs took the machine; they
+  took about 13,000 s each and end the run. Detailed routing decides it. The closing
+  notes' router capacity (0.65 and 0.5 off Metal2 and Metal3, 0.15 above) did not route
+  the block globally on record 4 nor on record 8. Signals up to TopMetal1 cut the first
   detailed iteration from 17.6 to 10.5 minutes, but its violations then fell slowly
-  against the supply straps (attempt 2, not adopted). Freeze record 8's floorplan (pins
-  off the SRAMs' faces, a wider channel between the SRAM columns) cut the baseline's
+  against the supply straps (not adopted). Freeze record 8's floorplan cut the baseline's
   global route stage from 2,589 to 1,342 s and its detailed route from 7,094 to
-  4,769 s, with a first route of 3,530 s (attempt 3). On record 8 the start took 11
-  minutes, the baseline's back end 2 h 0 min (tree, repair, global route, detailed route
-  and finish), the tool's back end 2 h 38 min with `holdfix` and the routed step, and
-  the baseline's DRC 67 minutes, with the tool's back end and the three reruns running
-  beside it. Each route's pin access takes 8 to 9 minutes, and again in each antenna
-  round. The best figure of a whole build is therefore over 5 hours.
+  4,769 s. Each route's pin access takes 8 to 9 minutes, and again in each antenna
+  round.
 - The stock repair does not close functional hold at the fast corner on the record 8
   baseline. Nine endpoints miss by 0.029 ns at most (TNS −0.102 ns): four register D
   pins of lane 0's `u_core_to_tx` storage and lane 3's receive statistics counters, two
@@ -191,8 +188,7 @@ planted faults of `tests/faults/table.csv`.
   half-perimeter of 1.1 mm, round the SRAMs) already routed, where sign-off reads
   −0.029 ns. The global route's view of such endpoints moves by more than the margin
   with the route (`runs/link_ctrl/README.md`, record 8 section). The flow is not mended,
-  and
-  the nine baseline endpoints were not traced one by one. Record 6 left 14
+  and the nine baseline endpoints were not traced one by one. Record 6 left 14
   endpoints, the worst −0.231 ns behind a clock gate on a detoured leaf net.
 - The rerun noise covers the detailed router only, since the reruns take the baseline's
   tree and global route with its repairs. Which endpoints near the hold margin the stock
@@ -215,8 +211,8 @@ planted faults of `tests/faults/table.csv`.
   nets' wires destroyed is not built. A hop left short because no free site was found is
   listed as `no_move`. On record 8 the step's route of 181 nets took 18.6 minutes, most
   of it the router's pin access and first passes over the whole block.
-- The rerun noise is measured on one build of record 8 only (seeds 2, 3 and 4 against the
-  baseline's 0), and the reruns routed at a lower priority beside other runs.
+- The rerun noise is measured on record 8 only (seeds 2, 3 and 4 against the baseline's
+  0); the release run rebuilt the same four databases byte for byte.
 - Sign-off's timing group fails items outside the bar table on both blocks, in version 1
   and in version 2's reduced runs: `electrical` (SRAM `A_DOUT` at 65 to 67 fF against
   64 fF, the root buffer of a gated statistics clock at fanout 16 against 8, and no

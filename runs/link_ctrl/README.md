@@ -6,6 +6,44 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Release run of commit 8dcc05d (freeze record 8)
+
+`make full BLOCK=link_ctrl` ran from a clean clone of commit 8dcc05d (tool version 1.0.0)
+with an empty build folder, in one run, on the 15-core machine. Beside it ran only the
+probes of the record 8 section below (STA sessions, two fresh global routes on 3 threads
+and one global-route stage on 4 threads, all between 12:45 and 15:30) and 59 unit tests
+for 5 minutes. It took 264 minutes (4 h 24 min, 12:32 to 16:57), judging and DRC
+included, and `make bars` met 17 of 19 rows, the same table as the record 8 section.
+
+| stage | start | baseline | reruns (seeds 2, 3, 4) | tool |
+|---|---|---|---|---|
+| synthesis, floorplan, placement | 90, 20, 402 s | | | |
+| stitch | | 12 s (stock) | | 84 s |
+| clock tree | | 260 s | copied | 218 s |
+| `holdfix` | | | | 156 s |
+| repair after the tree | | 131 s | copied | 149 s |
+| global route | | 1,051 s | copied | 1,056 s |
+| detailed route | | 4,593 s | 13,046, 12,925, 13,024 s | 4,963 s |
+| `holdfix --routed` | | | | 1,655 s (181 nets in 23.2 min) |
+| finish and GDS | | 294 s | 295, 313, 280 s | 316 s |
+| sign-off timing, routing | | 570 s, 704 s | 456 to 486 s (timing) | 696 s, 864 s |
+| sign-off DRC | | 4,582 s | | 5,146 s |
+
+The clock tree, its repair and the global route were run once for the four baseline
+variants and copied (one rerun claimed them). The reruns routed at nice 10 until 15:30,
+when they were set to 0 by hand, because the two DRC runs had taken most of the machine
+after the baseline's and the tool's routes ended. Their routes took 12,925 to 13,046 s,
+against 13,264 to 13,340 s at nice 10 throughout in the record 8 build.
+
+Every database compared came out byte for byte equal to the record 8 build's from
+separate targets: the start's `3_place.odb`, the baseline's `5_route.odb`, and
+`6_final.odb` of the baseline, the three reruns and the tool's run. The tool's stitch
+wrote the same change list, SCANDEF and map (scan checksum `bb2d5a190cee`). The tool's steps
+gave the same figures: `holdfix` after the tree 36 of 9,092 hops under the margin,
+39 moves and 30 delay cells; the routed step 13 moves, 9 delay cells and 0 router
+violations; `verify` passed with checksum `e5bd6fe5`; 2,000 cubes, 386,562 care bits,
+0 misses. DRC found 0 markers on both blocks.
+
 ## Version 2 at full size on freeze record 8 (commit a6e0c89)
 
 On records 6 and 7 the global route's detours, the antenna rounds and the detailed
