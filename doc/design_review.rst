@@ -469,16 +469,17 @@ After the first full-size run
    * - R31
      - on freeze record 8 the tool's block missed two functional rows: setup WNS at fast
        by 2 ps (+1.908 ns against +1.910 ns) and hold WNS at slow by 24 ps (+0.101 ns
-       against +0.125 ns). Neither path holds a cell or a wire of the
-       tool's. The unchanged input net from ``phy_rx_data[33]`` was routed with 44 fF
-       where the baseline's had 24 fF. The stock hold repair buffered lane 2's
-       receive statistics ``shadow[75]`` to ``shadow[79]`` in the baseline and only two
-       of them in the tool's block, where sign-off reads ``shadow[75]`` 98 ps below the
-       flow's placement estimate. The reruns take the baseline's
-       tree and global route, so the noise does not hold the repair's variation
+       against +0.125 ns). Neither path holds a cell or a wire of the tool's. The
+       unchanged input net from ``phy_rx_data[33]`` was routed with 44 fF where the
+       baseline's had 24 fF. The stock hold repair buffered lane 2's receive statistics
+       ``shadow[75]`` to ``shadow[79]`` in the baseline and only two of them in the tool's
+       block, where sign-off reads ``shadow[75]`` 98 ps below the flow's placement
+       estimate. The reruns take the baseline's tree and global route, so the noise does
+       not hold the repair's variation
      - serious
-     - none in the tool, which puts nothing on these paths; the flow's view of gated
-       clock branches is the fault (R20)
+     - none in the tool, which puts nothing on these paths. The fault is the flow's hold
+       view at global route, which differs from sign-off's by more than the 0.05 ns
+       margin on endpoints behind long clock nets (R20)
      - open: the paths timed side by side on both judged blocks with sign-off's
        parasitics, the flow's placement estimate and a fresh global route
        (``runs/link_ctrl/README.md``, record 8 section)

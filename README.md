@@ -156,6 +156,13 @@ planted faults of `tests/faults/table.csv`.
 
 ## Known issues
 
+- Two bars of release 1.0 are open on the release run: functional setup WNS at fast
+  (+1.908 ns against +1.910 ns) and functional hold WNS at slow (+0.101 ns against
+  +0.125 ns). Neither path holds a cell or wire of the tool's. The first moved with the
+  route of an unchanged input net, the second with the stock hold repair's buffers,
+  whose global-route view differs from sign-off's by more than its margin behind long
+  clock nets. Mending that view changes the baseline too, so it needs a new freeze
+  record and a new build of the start, the baseline and its reruns.
 - The record 8 baseline's worst setup path (−0.487 ns at slow, an internal receive path
   of `rx_clk`) is within a tenth of its clock's period, but 164 nets of up to 12 pins
   still leave the global route more than twice their half-perimeter plus 200 µm long.
