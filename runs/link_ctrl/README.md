@@ -255,10 +255,29 @@ margin in its own view, and sign-off reads 84 ps less, worst from another startp
 the global route's view of this endpoint moves by more than the 0.05 ns margin with
 the route itself. Over the 8,247 hold endpoints under +0.2 ns at sign-off, the fresh
 route reads a median of 3 ps and a 90th percentile of 15 ps more slack than sign-off,
-so such gaps are confined to a few endpoints behind long, detoured clock nets. The
+so most endpoints are timed alike, and those found apart lie behind long clock nets. The
 reruns take the baseline's tree and global route, so their noise holds the detailed
 router's variation only, not that of the stock repair, whose buffers decide the hold
 row.
+
+The baseline's nine fast-corner hold misses at sign-off (the release run's, equal to
+record 8's):
+
+| endpoint | slack | startpoint |
+|---|---|---|
+| lane 0 `u_core_to_tx.storage[2][1]` D | −0.029 ns | lane 0 `u_replay.q_data[0][1]` |
+| lane 0 `u_core_to_tx.storage[4][1]` D | −0.028 ns | lane 0 `u_replay.q_data[0][1]` |
+| lane 3 `u_rx.u_stats.counter[79]` D | −0.019 ns | lane 3 `u_rx.u_stats.counter[77]` |
+| lane 3 `u_rx.u_stats.counter[78]` D | −0.015 ns | lane 3 `u_rx.u_stats.counter[77]` |
+| `out_data[40]` | −0.005 ns | lane 1 `u_frames_to_core.rd_data[8]` |
+| `out_data[57]` | −0.002 ns | lane 1 `u_frames_to_core.rd_data[25]` |
+| lane 0 `u_core_to_tx.storage[4][1]` SCD | −0.002 ns | lane 0 `u_core_to_tx.storage[5][1]` |
+| `out_data[32]` | −0.001 ns | lane 1 `u_frames_to_core.rd_data[0]` |
+| lane 0 `u_core_to_tx.storage[4][2]` SCD | −0.001 ns | lane 0 `u_core_to_tx.storage[6][1]` |
+
+In the probe's view at the end of the stage, `storage[2][1]` read +0.056 ns and lane 3's
+`counter[79]` +0.064 ns. The other endpoints were not probed, and only `storage[4][1]`
+was traced stage by stage.
 
 Not run: one `make full` from an empty folder (the stages were started by hand as
 separate targets), the reduced block's CI alone on this machine, and a second build of
