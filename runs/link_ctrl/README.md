@@ -255,7 +255,7 @@ margin in its own view, and sign-off reads 84 ps less, worst from another startp
 the global route's view of this endpoint moves by more than the 0.05 ns margin with
 the route itself. Over the 8,247 hold endpoints under +0.2 ns at sign-off, the fresh
 route reads a median of 3 ps and a 90th percentile of 15 ps more slack than sign-off,
-so most endpoints are timed alike, and those found apart lie behind long clock nets. The
+so most endpoints are timed alike. The
 reruns take the baseline's tree and global route, so their noise holds the detailed
 router's variation only, not that of the stock repair, whose buffers decide the hold
 row.
