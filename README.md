@@ -188,8 +188,7 @@ planted faults of `tests/faults/table.csv`.
   baseline. Nine endpoints miss by 0.029 ns at most (TNS −0.102 ns): four register D
   pins of lane 0's `u_core_to_tx` storage and lane 3's receive statistics counters, two
   scan-in (`SCD`) pins, and three `out_data` outputs by under 5 ps. The repair at global route
-  had left every endpoint at its 0.05 ns margin, so sign-off reads up to 79 ps less on
-  these paths than the flow's view at global route. A probe in the global-route stage
+  had left every endpoint at its 0.05 ns margin in its own view. A probe in the global-route stage
   showed the repair raising lane 0's `u_core_to_tx.storage[4][1]` from −0.008 to
   +0.055 ns in its own view, with its detoured `core_clk` net (2.9 mm for a
   half-perimeter of 1.1 mm, round the SRAMs) already routed, where sign-off reads
@@ -197,9 +196,11 @@ planted faults of `tests/faults/table.csv`.
   with the route (`runs/link_ctrl/README.md`, record 8 section). The flow is not mended,
   and the nine baseline endpoints were not traced one by one. Record 6 left 14
   endpoints, the worst −0.231 ns behind a clock gate on a detoured leaf net.
-- The rerun noise covers the detailed router only, since the reruns take the baseline's
-  tree and global route with its repairs. Which endpoints near the hold margin the stock
-  repair buffers is not part of it, and that decided the open hold row of record 8.
+- The rerun noise is measured on record 8 only (seeds 2, 3 and 4 against the baseline's
+  0), and the release run rebuilt the same four databases byte for byte. It covers the
+  detailed router only, since the reruns take the baseline's tree and global route with
+  its repairs. Which endpoints near the hold margin the stock repair buffers is not part
+  of it, and that decided the open hold row.
 - The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4.
 - Each antenna round reroutes the whole block, pin access included (about 20 minutes at
   full size). On record 8 the baseline, the tool's block and every rerun needed one
@@ -218,8 +219,6 @@ planted faults of `tests/faults/table.csv`.
   nets' wires destroyed is not built. A hop left short because no free site was found is
   listed as `no_move`. On record 8 the step's route of 181 nets took 18.6 minutes, most
   of it the router's pin access and first passes over the whole block.
-- The rerun noise is measured on record 8 only (seeds 2, 3 and 4 against the baseline's
-  0); the release run rebuilt the same four databases byte for byte.
 - Sign-off's timing group fails items outside the bar table on both blocks, in version 1
   and in version 2's reduced runs: `electrical` (SRAM `A_DOUT` at 65 to 67 fF against
   64 fF, the root buffer of a gated statistics clock at fanout 16 against 8, and no

@@ -38,11 +38,22 @@ against 13,264 to 13,340 s at nice 10 throughout in the record 8 build.
 Every database compared came out byte for byte equal to the record 8 build's from
 separate targets: the start's `3_place.odb`, the baseline's `5_route.odb`, and
 `6_final.odb` of the baseline, the three reruns and the tool's run. The tool's stitch
-wrote the same change list, SCANDEF and map (scan checksum `bb2d5a190cee`). The tool's steps
-gave the same figures: `holdfix` after the tree 36 of 9,092 hops under the margin,
+wrote the same change list, SCANDEF and map (scan checksum `bb2d5a190cee`). The tool's
+steps gave the same figures: `holdfix` after the tree 36 of 9,092 hops under the margin,
 39 moves and 30 delay cells; the routed step 13 moves, 9 delay cells and 0 router
 violations; `verify` passed with checksum `e5bd6fe5`; 2,000 cubes, 386,562 care bits,
 0 misses. DRC found 0 markers on both blocks.
+
+## Reduced block end to end in CI, timed alone (clean clone of commit 19a7597)
+
+`.ci/run` passed on a clean clone with an empty HOME in 1,249 s (20.8 min), with nothing
+else running, over the 20 minutes aimed at. 621 unit tests passed with 2 listed misses,
+the four planted faults were caught, and the reduced tool block passed `verify`, its 200
+cubes and sign-off's checks. The reduced stages: synthesis 26 s, floorplan 13 s,
+placement 150 s, tree 37 s, `holdfix` 17 s, repair 36 s, global route 116 s, detailed
+route 640 s, routed step 30 s, finish 63 s. The detailed route reached 0 violations in
+five iterations, and then one antenna violation sent it through pin access and three
+more iterations. The landing CI of commit 8dcc05d had taken 1,125 s.
 
 ## Version 2 at full size on freeze record 8 (commit a6e0c89)
 
@@ -230,8 +241,8 @@ and with sign-off's extraction:
 | capture clock, through 6 buffers, the clock gate and 5 buffers of `shadow_clk` | 1.211 ns | 1.242 ns | 1.199 ns |
 | slack | +0.084 ns | +0.040 ns | −0.014 ns |
 
-The long trunk segments of the register tree are 6 to 12 ps slower a level in both
-estimates than extracted. Many clock nets are routed round the SRAMs: the longest,
+The long trunk segments of the register tree are 6 to 12 ps slower a level in the
+placement estimate than extracted, and the fresh route also reads the launch 88 ps late. Many clock nets are routed round the SRAMs: the longest,
 `core_clk`'s `clknet_6_22_0` and `clknet_6_20_0`, have 8 pins each and 2.9 mm of wire
 for a half-perimeter of about 1.1 mm, mostly on Metal4 and Metal5, and already so in the
 global-route stage's guides. The placement estimate cannot see such detours.
@@ -255,10 +266,9 @@ margin in its own view, and sign-off reads 84 ps less, worst from another startp
 the global route's view of this endpoint moves by more than the 0.05 ns margin with
 the route itself. Over the 8,247 hold endpoints under +0.2 ns at sign-off, the fresh
 route reads a median of 3 ps and a 90th percentile of 15 ps more slack than sign-off,
-so most endpoints are timed alike. The
-reruns take the baseline's tree and global route, so their noise holds the detailed
-router's variation only, not that of the stock repair, whose buffers decide the hold
-row.
+so most endpoints are timed alike. The reruns take the baseline's tree and global
+route, so their noise holds the detailed router's variation only, not that of the stock
+repair, whose buffers decide the hold row.
 
 The baseline's nine fast-corner hold misses at sign-off (the release run's, equal to
 record 8's):
@@ -279,9 +289,11 @@ In the probe's view at the end of the stage, `storage[2][1]` read +0.056 ns and 
 `counter[79]` +0.064 ns. The other endpoints were not probed, and only `storage[4][1]`
 was traced stage by stage.
 
-Not run: one `make full` from an empty folder (the stages were started by hand as
-separate targets), the reduced block's CI alone on this machine, and a second build of
-record 8. The whole build took from 05:10 to 10:12 (about 5 hours) beside the probe's
+Not run in this build: one `make full` from an empty folder (the stages were started by
+hand as separate targets), the reduced block's CI alone on this machine, and a second
+build of record 8. The release run above has since made the first and the last, and
+CI was timed alone on commit 19a7597 (second section). The whole build took from 05:10
+to 10:12 (about 5 hours) beside the probe's
 runs until 06:10.
 
 ## Version 2 at full size on freeze records 6 and 7 (commits 6997494 and dc3a733)
