@@ -84,7 +84,13 @@ export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(LC_FLOW_DIR)/floorplan/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.05
+# The full block's global-route view of hold, after the repair there, read 83 to 85 ps more slack than
+# sign-off on the endpoints whose capture clocks run round the SRAMs, so its repairs keep 0.10 ns.
+ifeq ($(LC_CONFIG),reduced)
+  export HOLD_SLACK_MARGIN = 0.05
+else
+  export HOLD_SLACK_MARGIN = 0.10
+endif
 export SETUP_SLACK_MARGIN = 0.0
 # Repair slew and capacitance with room to spare, since routed nets can read more than the estimate
 export SLEW_MARGIN = 30
