@@ -270,7 +270,10 @@ After the first full-size run
      - partly closed: on freeze record 8 the baseline's worst functional setup slack at
        slow is an internal receive path at −0.487 ns (TNS −3.12 ns), within a tenth of its
        8.3 ns period, where the flow's last view, after the repair at global route, read
-       +0.001 ns (``runs/link_ctrl/README.md``). The 0.49 ns between the two is not traced
+       +0.001 ns (``runs/link_ctrl/README.md``). A fresh global route of that stage's
+       database reads −0.316 ns on the same endpoint, so a global route of the repaired
+       block already shows most of the 0.49 ns. Why the repair's own view missed it is not
+       found
    * - R20
      - the stock hold repair left 15 functional hold misses at the fast corner that
        sign-off sees (worst −0.066 ns, ``u_tx.phase[2]`` to an SRAM address pin). The

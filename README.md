@@ -164,7 +164,10 @@ planted faults of `tests/faults/table.csv`.
   clock nets. Mending that view changes the baseline too, so it needs a new freeze
   record and a new build of the start, the baseline and its reruns.
 - The record 8 baseline's worst setup path (−0.487 ns at slow, an internal receive path
-  of `rx_clk`) is within a tenth of its clock's period, but 164 nets of up to 12 pins
+  of `rx_clk`) is within a tenth of its clock's period. The repair at global route ended
+  at +0.001 ns in its own view, where a fresh global route of the stage's database reads
+  −0.316 ns on the same endpoint (`runs/link_ctrl/README.md`, record 8 section); which
+  step after the repair moved its nets was not probed. 164 nets of up to 12 pins
   still leave the global route more than twice their half-perimeter plus 200 µm long.
   Most cross a lane's SRAM pair from one face to the other and go round the pair's inner
   end. Sign-off's electrical check fails 34 slew pins at slow (worst 5.64 ns), where

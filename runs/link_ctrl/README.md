@@ -289,6 +289,35 @@ In the probe's view at the end of the stage, `storage[2][1]` read +0.056 ns and 
 `counter[79]` +0.064 ns. The other endpoints were not probed, and only `storage[4][1]`
 was traced stage by stage.
 
+The setup gap of design review R17 was then timed on the same baseline at the slow
+corner. The repair's table at global route ended at +0.001 ns, before the detailed
+placement, antenna diodes and incremental routes that follow it in the stage. A fresh
+global route of the stage's database (the flow's router capacity and wire values, 3
+threads, scan enable held at 0 as sign-off holds it) reads the same worst endpoints as
+sign-off, and most of the gap:
+
+| worst setup slack of each clock at slow | placement estimate | fresh global route | sign-off's extraction |
+|---|---|---|---|
+| `rx_clk` | +0.387 ns | −0.316 ns | −0.487 ns |
+| `tx_clk` | +0.341 ns | −0.372 ns | −0.238 ns |
+| `core_clk` | −0.427 ns | −0.666 ns | −0.317 ns |
+
+The fresh route and sign-off end worst on the same endpoints: lane 3's
+`u_rx.u_stats.counter[15]`, lane 2's `u_tx.crc_acc[8]`, and lane 0's
+`u_core_stats.counter[31]` from the `out_ready[0]` port. The placement estimate ends
+elsewhere for `rx_clk` and `tx_clk` (it reads +0.559 ns at `counter[15]`). The last
+column is OpenSTA on sign-off's database, SPEF and SDC in one session. Sign-off's own
+report agrees on `rx_clk` and reads `counter[31]` at −0.386 ns, and that 69 ps was not
+traced.
+
+On `counter[15]` the fresh route's worst path starts at `frame_seq[1]`, whose Q net it
+loads with 112 fF, and sign-off's at `frame_seq[3]` (72 fF). On both, the one-drive
+gates that follow carry 24 to 64 fF each. So the repair closed setup against a view
+that neither a fresh route nor sign-off reads. The stage reports no slack after its
+last incremental route (`SKIP_REPORT_METRICS`), and which of the steps after the repair
+moved these nets, or whether the incremental route itself reads them short, was not
+probed.
+
 Not run in this build: one `make full` from an empty folder (the stages were started by
 hand as separate targets), the reduced block's CI alone on this machine, and a second
 build of record 8. The release run above has since made the first and the last, and
