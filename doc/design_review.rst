@@ -272,8 +272,9 @@ After the first full-size run
        8.3 ns period, where the flow's last view, after the repair at global route, read
        +0.001 ns (``runs/link_ctrl/README.md``). A fresh global route of that stage's
        database reads −0.316 ns on the same endpoint, so a global route of the repaired
-       block already shows most of the 0.49 ns. Why the repair's own view missed it is not
-       found
+       block already shows most of the 0.49 ns. On record 9 the cause was found: the
+       legalization after the repair moves the path's gates (R32), and the baseline's
+       worst setup slack at slow is −1.130 ns, outside a tenth of the period
    * - R20
      - the stock hold repair left 15 functional hold misses at the fast corner that
        sign-off sees (worst −0.066 ns, ``u_tx.phase[2]`` to an SRAM address pin). The
@@ -288,7 +289,9 @@ After the first full-size run
        by 0.029 ns at most (record 6: 14 endpoints, −0.231 ns), each listed in the README's
        known issues. A probe in the global-route stage showed the repair closing one of
        them to +0.055 ns in its own view, behind a clock net routed round the SRAMs, where
-       sign-off reads −0.029 ns (R31). The flow is not mended
+       sign-off reads −0.029 ns (R31). Freeze record 9 repairs to a 0.10 ns margin, and
+       its baseline and tool block have no fast-corner hold miss (+0.010 and +0.004 ns),
+       at the cost of setup at slow (R32)
    * - R19
      - on the full tool block (26 hops under the margin after routing, worst −0.028 ns)
        ``holdfix --routed`` ran its detailed route on one thread, because the Python
@@ -483,6 +486,23 @@ After the first full-size run
      - none in the tool, which puts nothing on these paths. The fault is the flow's hold
        view at global route, which differs from sign-off's by more than the 0.05 ns
        margin on endpoints behind long clock nets (R20)
-     - open: the paths timed side by side on both judged blocks with sign-off's
-       parasitics, the flow's placement estimate and a fresh global route
-       (``runs/link_ctrl/README.md``, record 8 section)
+     - closed on record 9, whose hold margin of 0.10 ns met both rows (setup WNS at fast
+       +1.920 against +1.905 ns, hold WNS at slow +0.220 against +0.203 ns). The paths were
+       timed side by side on both record 8 blocks with sign-off's parasitics, the flow's
+       placement estimate and a fresh global route (``runs/link_ctrl/README.md``, record 8
+       section)
+   * - R32
+     - on freeze record 9 the tool's block missed setup WNS at slow by 69 ps (−1.380 ns
+       against −1.311 ns) on lane 3's ``frame_seq[1]`` to ``u_rx_check.expected_seq[7]``,
+       where the baseline reads −1.130 ns on the same family of paths. No tool cell lies on
+       it, and the baseline has a scan-in stub on the same Q net. Every detailed placement
+       after the tree and after each repair moved cells by up to 98 to 161 µm, and the
+       gates that ``frame_seq[1]`` and ``frame_seq[2]`` drive went 91 and 110 µm further
+       from them. In the baseline's global-route stage the repair ended at +0.002 ns and
+       the stage, after its legalization, at −1.051 ns on this path, within 80 ps of
+       sign-off. Two more repair rounds ended at −0.064 and −0.499 ns in their own view
+       and at −1.29 and −2.41 ns once legalized
+     - serious
+     - none yet. The next freeze record is to leave the placement room for the cells that
+       the tree and the repairs add, judged first at global route
+     - open: ``runs/link_ctrl/README.md``, record 9 section

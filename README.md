@@ -72,48 +72,52 @@ tests, the start's constraint checks and the planted faults beside it.
 
 ## Status
 
-Release 1.0.0 is judged by its release run: `make full BLOCK=link_ctrl` from a clean
-checkout of commit 8dcc05d with an empty build folder, in one run with DRC, on freeze
-record 8 of the link controller (version 2 of the block). It took 4 h 24 min on the
-15-core machine, judging included (`runs/link_ctrl/README.md`, first section). Every
-database compared came out byte for byte equal to an earlier build of the same record
-from separate targets. Later commits change documents and test cases only. `make bars`
-wrote the table below from the release run.
+Release 1.0.0 is judged by its latest release run: `make full BLOCK=link_ctrl` from a
+clean checkout of commit f1d7c04 with an empty build folder, in one run with DRC, on
+freeze record 9 of the link controller (version 2 of the block). It took 3 h 47 min on
+the 15-core machine, judging included (`runs/link_ctrl/README.md`, first section).
+Later commits change documents only. `make bars` wrote the table below from that run.
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
 | chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.210 ns | — | +0.000 ns | +0.216 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.711 ns | — | +0.000 ns | +0.029 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.487 ns | 0.095 ns | -0.582 ns | -0.153 ns | met |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -3.116 ns | 1.090 ns | -4.206 ns | -0.469 ns | met |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.921 ns | 0.011 ns | +1.910 ns | +1.908 ns | open |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.199 ns | — | +0.000 ns | +0.244 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.649 ns | — | +0.000 ns | +0.042 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.130 ns | 0.181 ns | -1.311 ns | -1.380 ns | open |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -13.363 ns | 1.324 ns | -14.687 ns | -3.495 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.908 ns | 0.003 ns | +1.905 ns | +1.920 ns | met |
 | functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.134 ns | 0.010 ns | +0.125 ns | +0.101 ns | open |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.223 ns | 0.019 ns | +0.203 ns | +0.220 ns | met |
 | functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.029 ns | 0.023 ns | -0.052 ns | -0.017 ns | met |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.102 ns | 0.095 ns | -0.197 ns | -0.046 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,154,133 µm² | — | 1,177,215 µm² | 1,154,124 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 6,539 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 390,017 µm | — | 331,515 µm | 267,699 µm (0.686) | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.010 ns | 0.086 ns | -0.075 ns | +0.004 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.052 ns | -0.052 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,166,064 µm² | — | 1,189,385 µm² | 1,161,905 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 8,130 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 389,365 µm | — | 330,960 µm | 269,795 µm (0.693) | met |
 | patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 386,562 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,437,519 µm wire | — | pass, 0 violations | pass, 0 violations, 3,293,999 µm wire | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,501,307 µm wire | — | pass, 0 violations | pass, 0 violations, 3,340,062 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-Seventeen rows are met, among them shift hold at both corners (+0.216 / +0.029 ns), scan
-wire at 0.686 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks)
-and six of the eight functional figures. Two are open, so release 1.0 does not meet
-every bar: functional setup WNS at the fast corner misses its limit by 2 ps on an input
-path to a receive capture register, whose unchanged input net was routed with 20 fF
-more in the tool's block, and functional hold WNS at the slow corner by 24 ps on three
-receive statistics `shadow` registers, which the stock hold repair buffered in the
-baseline and not in the tool's block. Neither path holds a cell or wire of the tool's
-(`runs/link_ctrl/README.md`, record 8 section). No fix has been tried on either row,
-so neither is declared missed after three attempts. The routed hold step finished
-inside the flow (13 moves, 9 delay cells, 181 nets routed again in 23 minutes with 0
-router violations).
+Eighteen rows are met, among them shift hold at both corners (+0.244 / +0.042 ns), scan
+wire at 0.693 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks)
+and seven of the eight functional figures. One is open, so release 1.0 does not meet
+every bar: functional setup WNS at the slow corner misses its limit by 69 ps. Its path
+runs from lane 3's receive sequence register `frame_seq[1]` into the receive checker, on
+gates that the legalizations after the clock tree and after each repair moved up to 112
+µm further from their drivers, in both blocks alike. The only tool wire on it is a scan-
+in stub that the baseline has too. The routed hold step finished inside the flow (8
+delay cells, 16 nets routed again in 14 minutes with 0 router violations).
+
+The previous release run (commit 8dcc05d, freeze record 8, 4 h 24 min) met 17 of 19
+rows. Its two open rows, setup WNS at fast (+1.908 against +1.910 ns) and hold WNS at
+slow (+0.101 against +0.125 ns), are met on record 9, whose only change is a hold margin
+of 0.10 ns in place of 0.05 ns in the full block's repairs. That margin took the
+baseline's nine fast-corner hold misses away, and the setup WNS at slow of both blocks
+fell (baseline −0.487 to −1.130 ns, tool −0.153 to −1.380 ns). Each record is one draw
+of a back end whose worst paths move by more than the rerun noise, which holds the
+detailed router's variation only.
 
 The version 1 bar table and the earlier version 2 runs are kept in
 `runs/link_ctrl/README.md`.
@@ -156,60 +160,72 @@ planted faults of `tests/faults/table.csv`.
 
 ## Known issues
 
-- Two bars of release 1.0 are open on the release run: functional setup WNS at fast
-  (+1.908 ns against +1.910 ns) and functional hold WNS at slow (+0.101 ns against
-  +0.125 ns). Neither path holds a cell or wire of the tool's. The first moved with the
-  route of an unchanged input net, the second with the stock hold repair's buffers,
-  whose global-route view differs from sign-off's by more than its margin behind long
-  clock nets. Mending that view changes the baseline too, so it needs a new freeze
-  record and a new build of the start, the baseline and its reruns.
+- One bar of release 1.0 is open on the record 9 release run: functional setup WNS at
+  slow (−1.380 ns against −1.311 ns). The path holds no tool cell, and its only tool
+  wire is a scan-in stub that the baseline has too. Its cause is the flow's: every
+  detailed placement after the clock tree and after each repair moved cells by up to 98
+  to 161 µm (107,528 and 118,901 µm in all after the tree and its repair, 48,904 µm
+  after the repair at global route), which moved this path's gates up to 112 µm further
+  from their drivers. A probe repaired the baseline's global-route stage twice more. The
+  repairs ended at −0.064 and −0.499 ns in their own view, and the legalization after
+  each left the worst setup slack at −1.29 and then −2.41 ns
+  (`runs/link_ctrl/README.md`, record 9 section). The next attempt is to give the
+  placement room for the cells that the tree and the repairs add, which needs a new
+  freeze record and a full build. On record 8 the same row was met and two others were
+  open (setup WNS at fast by 2 ps, hold WNS at slow by 24 ps); record 9's hold margin of
+  0.10 ns met those two.
 - The record 8 baseline's worst setup path (−0.487 ns at slow, an internal receive path
-  of `rx_clk`) is within a tenth of its clock's period. The repair at global route ended
-  at +0.001 ns in its own view, where a fresh global route of the stage's database reads
-  −0.316 ns on the same endpoint (`runs/link_ctrl/README.md`, record 8 section); which
-  step after the repair moved its nets was not probed. 164 nets of up to 12 pins
-  still leave the global route more than twice their half-perimeter plus 200 µm long.
-  Most cross a lane's SRAM pair from one face to the other and go round the pair's inner
-  end. Sign-off's electrical check fails 34 slew pins at slow (worst 5.64 ns), where
-  record 6 failed 98.
+  of `rx_clk`) is within a tenth of its clock's period, and record 9's (−1.130 ns, the
+  same family of paths) is not. The repair at global route ended at +0.001 ns in its own
+  view, where a fresh global route of the stage's database reads −0.316 ns on the same
+  endpoint (`runs/link_ctrl/README.md`, record 8 section); which step after the repair
+  moved its nets was not probed on record 8; on record 9 it was the legalization after
+  the repair (first item). 164 nets of up to 12 pins still leave the global route more
+  than twice their half-perimeter plus 200 µm long. Most cross a lane's SRAM pair from
+  one face to the other and go round the pair's inner end. Sign-off's electrical check
+  fails 34 slew pins at slow (worst 5.64 ns), where record 6 failed 98.
 - Pins are kept 10 µm clear of the stretches that the SRAMs face, and on record 8 they
   crowd the left die edge just beyond that clearance below the two left pairs, where the
   last overflows of the first global route lay. Pins also stand at the die's corners
   beside the edge SRAMs. Neither is mended.
-- The one-run build fits the 4½ hours set for it with little to spare: the release run
-  took 4 h 24 min from an empty build folder, judging and DRC included. Its three reruns
-  route at nice 10 and were set to 0 by hand once the DRC runs took the machine; they
-  took about 13,000 s each and end the run. Detailed routing decides it. The closing
-  notes' router capacity (0.65 and 0.5 off Metal2 and Metal3, 0.15 above) did not route
-  the block globally on record 4 nor on record 8. Signals up to TopMetal1 cut the first
-  detailed iteration from 17.6 to 10.5 minutes, but its violations then fell slowly
-  against the supply straps (not adopted). Freeze record 8's floorplan cut the baseline's
-  global route stage from 2,589 to 1,342 s and its detailed route from 7,094 to
-  4,769 s. Each route's pin access takes 8 to 9 minutes, and again in each antenna
-  round.
-- The stock repair does not close functional hold at the fast corner on the record 8
-  baseline. Nine endpoints miss by 0.029 ns at most (TNS −0.102 ns): four register D
-  pins of lane 0's `u_core_to_tx` storage and lane 3's receive statistics counters, two
-  scan-in (`SCD`) pins, and three `out_data` outputs by under 5 ps. The repair at global route
-  had left every endpoint at its 0.05 ns margin in its own view. A probe in the global-route stage
-  showed the repair raising lane 0's `u_core_to_tx.storage[4][1]` from −0.008 to
-  +0.055 ns in its own view, with its detoured `core_clk` net (2.9 mm for a
-  half-perimeter of 1.1 mm, round the SRAMs) already routed, where sign-off reads
-  −0.029 ns. The global route's view of such endpoints moves by more than the margin
-  with the route (`runs/link_ctrl/README.md`, record 8 section). The flow is not mended,
-  and the nine baseline endpoints were not traced one by one. Record 6 left 14
-  endpoints, the worst −0.231 ns behind a clock gate on a detoured leaf net.
-- The rerun noise is measured on record 8 only (seeds 2, 3 and 4 against the baseline's
-  0), and the release run rebuilt the same four databases byte for byte. It covers the
-  detailed router only, since the reruns take the baseline's tree and global route with
-  its repairs. Which endpoints near the hold margin the stock repair buffers is not part
-  of it, and that decided the open hold row.
+- The one-run build fits the 4½ hours set for it: the record 9 release run took 3 h 47
+  min from an empty build folder, judging and DRC included, and record 8's 4 h 24 min.
+  The three reruns route at nice 10 and were set to 0 by hand once the baseline and the
+  tool's block were judged; they took 9,548 to 10,477 s on record 9 and end the run.
+  Detailed routing decides it. The closing notes' router capacity (0.65 and 0.5 off
+  Metal2 and Metal3, 0.15 above) did not route the block globally on record 4 nor on
+  record 8. Signals up to TopMetal1 cut the first detailed iteration from 17.6 to 10.5
+  minutes, but its violations then fell slowly against the supply straps (not adopted).
+  Freeze record 8's floorplan cut the baseline's global route stage from 2,589 to 1,342
+  s and its detailed route from 7,094 to 4,769 s. Each route's pin access takes 8 to 9
+  minutes, and again in each antenna round.
+- With a hold margin of 0.05 ns the stock repair did not close functional hold at the
+  fast corner on the record 8 baseline. Nine endpoints miss by 0.029 ns at most (TNS
+  −0.102 ns): four register D pins of lane 0's `u_core_to_tx` storage and lane 3's
+  receive statistics counters, two scan-in (`SCD`) pins, and three `out_data` outputs by
+  under 5 ps. The repair at global route had left every endpoint at its 0.05 ns margin
+  in its own view. A probe in the global-route stage showed the repair raising lane 0's
+  `u_core_to_tx.storage[4][1]` from −0.008 to +0.055 ns in its own view, with its
+  detoured `core_clk` net (2.9 mm for a half-perimeter of 1.1 mm, round the SRAMs)
+  already routed, where sign-off reads −0.029 ns. The global route's view of such
+  endpoints moves by more than the margin with the route (`runs/link_ctrl/README.md`,
+  record 8 section), and a fresh global route of record 9's stage moved it by up to 0.35
+  ns. Record 9's margin of 0.10 ns left no miss (baseline +0.010 ns, tool +0.004 ns) and
+  cost both blocks setup at slow (first item). Record 6 left 14 endpoints, the worst
+  −0.231 ns behind a clock gate on a detoured leaf net.
+- The rerun noise is measured on records 8 and 9 (seeds 2, 3 and 4 against the
+  baseline's 0); record 8's release run rebuilt the same four databases byte for byte.
+  It covers the detailed router only, since the reruns take the baseline's tree and
+  global route with its repairs. Which endpoints the stock repair buffers, and where the
+  legalizers then push the logic, is not part of it, and that decided record 8's open
+  hold row and record 9's open setup row.
 - The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4.
 - Each antenna round reroutes the whole block, pin access included (about 20 minutes at
   full size). On record 8 the baseline, the tool's block and every rerun needed one
-  round (8 to 26 diodes), where record 5 needed three. Before record 8 most rounds came
-  from input ports in front of the SRAMs; a diode beside each input had left one round
-  on the reduced block, so it was not put into the flow.
+  round (8 to 26 diodes), where record 5 needed three. On record 9 the tool's block and
+  one rerun needed one round (12 and 24 diodes), the baseline and two reruns two. Before
+  record 8 most rounds came from input ports in front of the SRAMs; a diode beside each
+  input had left one round on the reduced block, so it was not put into the flow.
 - `holdfix` stops at `hold.guard_s` (3600 s by default); a margin that makes thousands
   of hops short places a delay cell every few seconds, so such a run stops there.
 - The version 1 bar table in `runs/link_ctrl/README.md` predates the fixes of this
@@ -220,8 +236,9 @@ planted faults of `tests/faults/table.csv`.
   blocks stitched before the tail latch must be stitched again.
 - An ECO route stopped by DRT-1231 stops the routed hold step; the retry with those
   nets' wires destroyed is not built. A hop left short because no free site was found is
-  listed as `no_move`. On record 8 the step's route of 181 nets took 18.6 minutes, most
-  of it the router's pin access and first passes over the whole block.
+  listed as `no_move`. On record 8 the step's route of 181 nets took 18.6 minutes, and
+  on record 9 that of 16 nets 13.9 minutes, most of it the router's pin access and first
+  passes over the whole block.
 - Sign-off's timing group fails items outside the bar table on both blocks, in version 1
   and in version 2's reduced runs: `electrical` (SRAM `A_DOUT` at 65 to 67 fF against
   64 fF, the root buffer of a gated statistics clock at fanout 16 against 8, and no

@@ -6,6 +6,99 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Freeze record 9 at full size (commit f1d7c04)
+
+Record 9 changes one setting of the full block: its repairs after the tree and at global
+route keep 0.10 ns of hold margin in place of 0.05 ns, because the repair at global
+route had left endpoints at +0.055 ns in its own view where sign-off read −0.029 ns
+(record 8 section). `make full BLOCK=link_ctrl` ran from a clean clone of commit f1d7c04
+with an empty build folder, in one run with DRC, from 18:08 to 21:56 (3 h 47 min),
+judging and DRC included. Beside it ran the probes below and STA sessions on record 8's
+databases. The start's `3_place.odb` and both clock trees (`4_1_cts.odb`) came out byte
+for byte equal to record 8's, so the builds part at the repair after the tree.
+
+| stage | start | baseline (its stages run once for the four variants) | reruns | tool |
+|---|---|---|---|---|
+| synthesis, floorplan, placement | 97, 23, 553 s | | | |
+| stitch | | 11 s (stock) | | 95 s |
+| clock tree, `holdfix` | | 329 s | copied | 270 s, 197 s |
+| repair after the tree | | 197 s, 110 hold buffers | copied | 188 s, 25 hold buffers |
+| global route with repair | | 1,336 s, 522 buffers, 392 hold buffers | copied | 1,169 s, 425 buffers, 206 hold buffers |
+| detailed route | | 4,539 s | 9,548, 10,002 and 10,477 s (nice 10 until 21:11) | 3,370 s |
+| `holdfix --routed` | | | | 998 s (8 delay cells, 16 nets in 13.9 min, 0 violations) |
+| finish and GDS | | 200 s | | 204 s |
+| sign-off DRC | | 2,561 s, 0 markers | | 2,688 s, 0 markers |
+
+`make bars` met 18 of 19 rows. Against record 8's release run:
+
+| figure | record 8 baseline | record 8 tool | record 9 baseline | record 9 tool | record 9 limit |
+|---|---|---|---|---|---|
+| setup WNS, slow | −0.487 ns | −0.153 ns | −1.130 ns | −1.380 ns (open) | −1.311 ns |
+| setup TNS, slow | −3.12 ns | −0.47 ns | −13.36 ns | −3.50 ns | −14.69 ns |
+| setup WNS, fast | +1.921 ns | +1.908 ns (open) | +1.908 ns | +1.920 ns | +1.905 ns |
+| hold WNS, slow | +0.134 ns | +0.101 ns (open) | +0.223 ns | +0.220 ns | +0.203 ns |
+| hold WNS / TNS, fast | −0.029 / −0.10 ns | −0.017 / −0.05 ns | +0.010 / 0 ns | +0.004 / 0 ns | −0.075 / −0.052 ns |
+| noise of the four WNS figures | 0.095, 0.011, 0.010, 0.023 ns | | 0.181, 0.003, 0.019, 0.086 ns | | |
+| shift hold, slow / fast | | +0.216 / +0.029 ns | | +0.244 / +0.042 ns | 0 ns |
+| standard-cell area | 1,154,133 µm² | 1,154,124 µm² | 1,166,064 µm² | 1,161,905 µm² | 1,189,385 µm² |
+| cells added on the chain paths | | 6,539 µm² | | 8,130 µm² | 19,225 µm² |
+| scan wire | 390,017 µm | 0.686 | 389,365 µm | 0.693 | 0.85 |
+| rows met | | 17 of 19 | | 18 of 19 | |
+
+Patterns (2,000 cubes, 0 misses), chains, placement, equivalence, routing (0
+violations) and DRC (0 markers on both blocks) are met as on record 8. The stitch wrote
+the same change list, SCANDEF and map as on record 8, so the chain picture of that
+section stands.
+
+Both of record 8's open rows are met here: setup WNS at fast reads +1.920 ns in the
+tool's block against the baseline's +1.908 ns, and hold WNS at slow +0.220 ns against
++0.223 ns. The fast-corner hold misses are gone from both blocks (+0.010 and +0.004 ns,
+against nine baseline misses on record 8). One row is open: setup WNS at slow, −1.380 ns
+in the tool's block against a limit of −1.311 ns (the baseline's −1.130 ns less its
+noise of 0.181 ns).
+
+The worst path of both blocks at slow belongs to the family that decided R17 on record 8:
+lane 3's receive sequence registers `frame_seq` to the statistics counters and
+`u_rx_check.expected_seq`, launched through the gated `seq_clk` branch, whose delay
+buffers make the launch about 0.25 ns late. In the tool's block `frame_seq[1]`, still a
+one-drive flop, drives 135 fF at 0.86 ns of slew, and `nor3_1` and `nand2_1` gates
+further on carry 42 to 63 fF each. The baseline's repair sized `frame_seq[1]` up and its
+worst path starts at `frame_seq[2]`. No cell or wire of the tool's lies on either path
+but the scan-in stub on the `frame_seq[1]` Q net (122 µm to `shadow[103]`), which the
+baseline has too (110 µm to `counter[102]`).
+
+The cause was found in the global-route stage. The baseline's stage was run again from
+its repaired tree database with a hook after the stage's last step (4 threads), which
+reports the flow's own view and then repairs and legalizes twice more:
+
+| view at the end of the global-route stage | setup WNS slow, `core_clk` / `rx_clk` / `tx_clk` | setup TNS, flow's report | hold WNS fast |
+|---|---|---|---|
+| repair's table at its end (before legalization) | +0.002 ns (all clocks) | 0.0 ns | +0.100 ns |
+| stage end (after legalization, incremental routes, diodes) | −0.595 / −1.051 / −0.921 ns | −37.9 ns | +0.097 ns |
+| after a second repair and legalization | −0.124 / −1.122 / −1.292 ns | −44.9 ns | +0.100 ns |
+| after a third | −0.039 / −0.965 / −2.412 ns | −109.1 ns | +0.094 ns |
+| sign-off of the routed baseline | −1.130 ns worst (`rx_clk`) | | +0.010 ns |
+
+The second repair ended at −0.064 ns in its own view and the third at −0.499 ns, and
+the detailed placement after each repair undid it: it moved cells by up to 97
+to 119 µm (30,535 to 48,904 µm in all), and the incremental route then read the worst
+paths 1 to 2 ns worse. The legalizations after the tree and after the repair that follows
+it move cells as far (107,528 µm with at most 99 µm, and 118,901 µm with at most
+161 µm). The `nor2_1` gate that `frame_seq[2]` drives stood 26 µm from it at the start
+and 136 µm away after the three legalizations, and the one that `frame_seq[1]` drives
+moved 91 µm further from its flop, which placement had put 250 µm from its logic. So the worst setup paths are decided by where the legalizers push the
+logic once the tree and the repairs have added their cells, and the stock repair cannot
+close them by running again. Sign-off's worst endpoint reads within 80 ps of the stage
+end's. The hold view, by contrast, stays at its margin through every round.
+
+A fresh global route of the stage's database, repaired and routed afresh once more,
+moved fast-corner hold by up to 0.35 ns on lane 0's and lane 2's `u_core_to_tx`,
+`u_frames_to_core` and `u_replay` registers and lane 2's falling-edge receive registers (fresh route −0.120 / −0.182 ns on
+`core_clk` / `rx_clk`, second fresh route −0.256 ns on `core_clk`), so a repair against a
+fresh route does not settle either.
+
+Not run: a detailed route of the probes' databases, and sign-off of them.
+
 ## Release run of commit 8dcc05d (freeze record 8)
 
 `make full BLOCK=link_ctrl` ran from a clean clone of commit 8dcc05d (tool version 1.0.0)
