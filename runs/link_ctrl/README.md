@@ -414,7 +414,7 @@ probed.
 Not run in this build: one `make full` from an empty folder (the stages were started by
 hand as separate targets), the reduced block's CI alone on this machine, and a second
 build of record 8. The release run above has since made the first and the last, and
-CI was timed alone on commit 19a7597 (second section). The whole build took from 05:10
+CI was timed alone on commit 19a7597 (its own section above). The whole build took from 05:10
 to 10:12 (about 5 hours) beside the probe's
 runs until 06:10.
 
@@ -1148,7 +1148,7 @@ Without `OR_K` the seed changes nothing, as the three identical full-size reruns
 The runs were stopped after the second iteration, since the question was settled.
 Version 2 sets `OR_K` = 10 for the baseline (seed 0), its reruns and the tool's run. The
 reruns first took seeds 1 to 3, and take 2 to 4 since seed 1 was seen to route the full
-block exactly as seed 0 (see the first section).
+block exactly as seed 0 (see the section on one `make full` of commits c41ce6b and 9cdb0fc).
 
 **Timing-driven placement runs.** The version 2 start placed with `GPL_TIMING_DRIVEN = 1`
 without a fault (full size: 1,094 s of global placement beside other runs, +2.8% area
