@@ -503,6 +503,9 @@ After the first full-size run
        sign-off. Two more repair rounds ended at −0.064 and −0.499 ns in their own view
        and at −1.29 and −2.41 ns once legalized
      - serious
-     - none yet. The next freeze record is to leave the placement room for the cells that
-       the tree and the repairs add, judged first at global route
+     - none yet. The tree adds 101,561 µm² in ``sg13g2_buf_16`` alone, because the flow
+       gives the tree builder no buffer list. The next freeze record builds it from
+       ``sg13g2_buf_2`` to ``sg13g2_buf_8``: at global route that halved the tree's area
+       and the legalization's moves, and the baseline's stage ended at −0.123 ns on
+       ``rx_clk`` (record 9: −1.051 ns)
      - open: ``runs/link_ctrl/README.md``, record 9 section

@@ -169,11 +169,15 @@ planted faults of `tests/faults/table.csv`.
   from their drivers. A probe repaired the baseline's global-route stage twice more. The
   repairs ended at −0.064 and −0.499 ns in their own view, and the legalization after
   each left the worst setup slack at −1.29 and then −2.41 ns
-  (`runs/link_ctrl/README.md`, record 9 section). The next attempt is to give the
-  placement room for the cells that the tree and the repairs add, which needs a new
-  freeze record and a full build. On record 8 the same row was met and two others were
-  open (setup WNS at fast by 2 ps, hold WNS at slow by 24 ps); record 9's hold margin of
-  0.10 ns met those two.
+  (`runs/link_ctrl/README.md`, record 9 section). Most of what is legalized is the clock
+  tree: 2,239 `sg13g2_buf_16` (101,561 µm², 10.6% of the start's cell area), since the
+  flow gives the tree builder no buffer list. With `sg13g2_buf_2` to `sg13g2_buf_8` the
+  baseline's tree took 52,812 µm², and its global-route stage ended at −0.366 / −0.123 /
+  −0.201 ns of setup on the three clocks against −0.595 / −1.051 / −0.921 ns, with hold
+  at fast still at its margin. That is the next attempt, as a new freeze record with a
+  full build; it was not routed in detail here. On record 8 the same row was met and two
+  others were open (setup WNS at fast by 2 ps, hold WNS at slow by 24 ps); record 9's
+  hold margin of 0.10 ns met those two.
 - The record 8 baseline's worst setup path (−0.487 ns at slow, an internal receive path
   of `rx_clk`) is within a tenth of its clock's period, and record 9's (−1.130 ns, the
   same family of paths) is not. The repair at global route ended at +0.001 ns in its own

@@ -97,6 +97,33 @@ moved fast-corner hold by up to 0.35 ns on lane 0's and lane 2's `u_core_to_tx`,
 `core_clk` / `rx_clk`, second fresh route −0.256 ns on `core_clk`), so a repair against a
 fresh route does not settle either.
 
+Most of the cells that the legalizers make room for are the clock tree's. The start has
+961,246 µm² of standard cells and the routed baseline 1,166,064 µm²: the tree's 2,239
+buffers add 101,561 µm², all `sg13g2_buf_16` (45 µm² each, leaves driving about 40 fF),
+its dummy loads 10,090 µm² and its delay buffers 5,489 µm², and the hold buffers
+50,818 µm². The tree builder chose `sg13g2_buf_16` as root, sink and characterization
+buffer because the flow gives it no list. The baseline's back end was run again from
+the stock-stitched start to the end of the global-route stage with `CTS_BUF_LIST` set to
+`sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8` (7 threads), and its database timed as above:
+
+| baseline to the end of global route | record 9 | tree of `buf_2` to `buf_8` |
+|---|---|---|
+| tree buffers | 101,561 µm² (`buf_16` only) | 52,812 µm² (`buf_8` at root and sinks) |
+| standard-cell area at the end of the stage | 1,165,939 µm² | 1,109,072 µm² |
+| legalization after the tree: in all, largest move | 107,528 µm, 99 µm | 52,042 µm, 68 µm |
+| repair after the tree: hold buffers, setup WNS / TNS in its view | 110, −0.54 / −7.71 ns | 43, −0.26 / −1.23 ns |
+| repair at global route: setup buffers, hold buffers | 522, 392 | 439, 345 |
+| legalization after that repair: in all, largest move | 48,904 µm, 98 µm | 22,790 µm, 85 µm |
+| stage end, setup WNS slow, `core_clk` / `rx_clk` / `tx_clk` | −0.595 / −1.051 / −0.921 ns | −0.366 / −0.123 / −0.201 ns |
+| stage end, setup TNS (flow's report) | −37.9 ns | −6.2 ns |
+| stage end, hold WNS fast | +0.097 ns | +0.100 ns |
+
+The reset recovery checks of lane 0's falling-edge receive registers read −0.089 ns at
+slow at the end of that stage, where record 9's stage read +0.084 ns. The smaller tree
+was not routed in detail, its skew and insertion delay were not compared, and the tool's
+block was not built with it. It is the next attempt at the open setup row, as a new
+freeze record with a full build.
+
 Not run: a detailed route of the probes' databases, and sign-off of them.
 
 ## Release run of commit 8dcc05d (freeze record 8)
