@@ -292,12 +292,12 @@ planted faults of `tests/faults/table.csv`.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` knows the link controller's port names and builds its bench
   with 8 jobs.
-- CI's time is at the 20 minutes aimed at, sometimes over. At the landing of commit
-  8dcc05d, `.ci/run` passed on a clean checkout with an empty HOME in 1,125 s (18.8 min)
-  with nothing else running. A clean clone of commit 19a7597 passed it in 1,249 s
-  (20.8 min), also alone: 621 unit tests passed with 2 listed misses, 4 of 4 planted
-  faults were caught, and the reduced block took 189 s to place (synthesis, floorplan,
-  placement) and 640 s to route in detail, of which one antenna round for a single
-  violation reran the whole route. Beside full-size runs CI took up to 29 minutes, and
-  the planted faults F02 and F03 hit their 900 s limit once (a clean clone of a6e0c89
-  under full load).
+- CI's time is at the 20 minutes aimed at, sometimes over. A clean clone of commit
+  25ad3fa passed `.ci/run` with an empty HOME in 966 s (16.1 min) with nothing else
+  running: 621 unit tests passed with 2 listed misses, 4 of 4 planted faults were
+  caught, and the reduced block took 145 s to place (synthesis, floorplan, placement)
+  and 467 s to route in detail, one antenna round included. A clean clone of commit
+  19a7597 had taken 1,249 s (20.8 min), also alone, with 640 s of detailed route, and
+  the landing CI of commit 8dcc05d 1,125 s. Beside full-size runs CI took up to 29
+  minutes, and the planted faults F02 and F03 hit their 900 s limit once (a clean clone
+  of a6e0c89 under full load).

@@ -126,6 +126,18 @@ freeze record with a full build.
 
 Not run: a detailed route of the probes' databases, and sign-off of them.
 
+## Reduced block end to end in CI, timed alone (clean clone of commit 25ad3fa)
+
+`.ci/run` passed on a clean clone with an empty HOME in 966 s (16.1 min), with nothing
+else running. 621 unit tests passed with 2 listed misses, the four planted faults were
+caught, and the reduced tool block passed `verify`, its 200 cubes and sign-off's slack,
+structure and crossing checks. The reduced stages: synthesis 20 s, floorplan 11 s,
+placement 114 s, tree 35 s, `holdfix` 20 s, repair 35 s, global route 108 s, detailed
+route 467 s (one antenna round, as on commit 19a7597), routed step 20 s, finish 43 s.
+Freeze record 9 leaves the reduced block's settings as they were, so the time differs
+from the 1,249 s of commit 19a7597 by the machine's state alone; the cause was not
+looked for.
+
 ## Release run of commit 8dcc05d (freeze record 8)
 
 `make full BLOCK=link_ctrl` ran from a clean clone of commit 8dcc05d (tool version 1.0.0)
