@@ -134,9 +134,9 @@ caught, and the reduced tool block passed `verify`, its 200 cubes and sign-off's
 structure and crossing checks. The reduced stages: synthesis 20 s, floorplan 11 s,
 placement 114 s, tree 35 s, `holdfix` 20 s, repair 35 s, global route 108 s, detailed
 route 467 s (one antenna round, as on commit 19a7597), routed step 20 s, finish 43 s.
-Freeze record 9 leaves the reduced block's settings as they were, so the time differs
-from the 1,249 s of commit 19a7597 by the machine's state alone; the cause was not
-looked for.
+Freeze record 9 leaves the reduced block's settings as they were. Why the detailed
+route took 467 s here against 640 s on commit 19a7597 (1,249 s in all) was not looked
+for.
 
 ## Release run of commit 8dcc05d (freeze record 8)
 
