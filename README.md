@@ -106,8 +106,8 @@ and seven of the eight functional figures. One is open, so release 1.0 does not 
 every bar: functional setup WNS at the slow corner misses its limit by 69 ps. Its path
 runs from lane 3's receive sequence register `frame_seq[1]` into the receive checker, on
 gates that the legalizations after the clock tree and after each repair moved up to 112
-µm further from their drivers, in both blocks alike. The only tool wire on it is a scan-
-in stub that the baseline has too. The routed hold step finished inside the flow (8
+µm further from their drivers, in both blocks alike. The only tool wire on it is a
+scan-in stub that the baseline has too. The routed hold step finished inside the flow (8
 delay cells, 16 nets routed again in 14 minutes with 0 router violations).
 
 The previous release run (commit 8dcc05d, freeze record 8, 4 h 24 min) met 17 of 19

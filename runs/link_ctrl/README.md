@@ -79,23 +79,24 @@ reports the flow's own view and then repairs and legalizes twice more:
 | after a third | −0.039 / −0.965 / −2.412 ns | −109.1 ns | +0.094 ns |
 | sign-off of the routed baseline | −1.130 ns worst (`rx_clk`) | | +0.010 ns |
 
-The second repair ended at −0.064 ns in its own view and the third at −0.499 ns, and
-the detailed placement after each repair undid it: it moved cells by up to 97
-to 119 µm (30,535 to 48,904 µm in all), and the incremental route then read the worst
-paths 1 to 2 ns worse. The legalizations after the tree and after the repair that follows
-it move cells as far (107,528 µm with at most 99 µm, and 118,901 µm with at most
-161 µm). The `nor2_1` gate that `frame_seq[2]` drives stood 26 µm from it at the start
-and 136 µm away after the three legalizations, and the one that `frame_seq[1]` drives
-moved 91 µm further from its flop, which placement had put 250 µm from its logic. So the worst setup paths are decided by where the legalizers push the
-logic once the tree and the repairs have added their cells, and the stock repair cannot
-close them by running again. Sign-off's worst endpoint reads within 80 ps of the stage
-end's. The hold view, by contrast, stays at its margin through every round.
+The second repair ended at −0.064 ns in its own view and the third at −0.499 ns, and the
+detailed placement after each repair undid it: it moved cells by up to 97 to 119 µm
+(30,535 to 48,904 µm in all), and the incremental route then read the worst paths 1 to 2
+ns worse. The legalizations after the tree and after the repair that follows it move
+cells as far (107,528 µm with at most 99 µm, and 118,901 µm with at most 161 µm). The
+`nor2_1` gate that `frame_seq[2]` drives stood 26 µm from it at the start and 136 µm
+away after the three legalizations, and the one that `frame_seq[1]` drives moved 91 µm
+further from its flop, which placement had put 250 µm from its logic. So the worst setup
+paths are decided by where the legalizers push the logic once the tree and the repairs
+have added their cells, and the stock repair cannot close them by running again.
+Sign-off's worst endpoint reads within 80 ps of the stage end's. The hold view, by
+contrast, stays at its margin through every round.
 
 A fresh global route of the stage's database, repaired and routed afresh once more,
 moved fast-corner hold by up to 0.35 ns on lane 0's and lane 2's `u_core_to_tx`,
-`u_frames_to_core` and `u_replay` registers and lane 2's falling-edge receive registers (fresh route −0.120 / −0.182 ns on
-`core_clk` / `rx_clk`, second fresh route −0.256 ns on `core_clk`), so a repair against a
-fresh route does not settle either.
+`u_frames_to_core` and `u_replay` registers and lane 2's falling-edge receive registers
+(fresh route −0.120 / −0.182 ns on `core_clk` / `rx_clk`, second fresh route −0.256 ns
+on `core_clk`), so a repair against a fresh route does not settle either.
 
 Most of the cells that the legalizers make room for are the clock tree's. The start has
 961,246 µm² of standard cells and the routed baseline 1,166,064 µm²: the tree's 2,239
@@ -452,10 +453,9 @@ probed.
 
 Not run in this build: one `make full` from an empty folder (the stages were started by
 hand as separate targets), the reduced block's CI alone on this machine, and a second
-build of record 8. The release run above has since made the first and the last, and
-CI was timed alone on commit 19a7597 (its own section above). The whole build took from 05:10
-to 10:12 (about 5 hours) beside the probe's
-runs until 06:10.
+build of record 8. The release run above has since made the first and the last, and CI
+was timed alone on commit 19a7597 (its own section above). The whole build took from
+05:10 to 10:12 (about 5 hours) beside the probe's runs until 06:10.
 
 ## Version 2 at full size on freeze records 6 and 7 (commits 6997494 and dc3a733)
 
