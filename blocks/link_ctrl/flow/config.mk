@@ -133,6 +133,14 @@ export POST_DETAIL_PLACE_TCL = $(LC_FLOW_DIR)/place/post_place.tcl
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Given no buffer list, the tree builder built the full block's tree of 2,239 sg13g2_buf_16
+# (101,561 um2). Legalizing that area after the tree and after each repair moved cells by up to
+# 99 to 161 um, and the setup that the repairs had closed opened again by up to 1 ns at global route.
+# With buf_2 to buf_8 the tree took about half the area and the moves halved. The reduced block keeps
+# the builder's default, which its CI figures were taken with.
+ifneq ($(LC_CONFIG),reduced)
+  export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LC_FLOW_DIR)/cts/pre_cts.tcl
 export POST_CTS_TCL = $(LC_FLOW_DIR)/cts/post_cts.tcl
