@@ -92,6 +92,12 @@ else
   export HOLD_SLACK_MARGIN = 0.10
 endif
 export SETUP_SLACK_MARGIN = 0.0
+# The full block's port paths read up to 0.32 ns less hold slack in sign-off than in the repairs' views,
+# so their registers are repaired with 0.20 ns more hold uncertainty than the SDC's 0.05 ns
+# (timing/port_hold.tcl).
+ifneq ($(LC_CONFIG),reduced)
+  export LC_PORT_HOLD_UNCERTAINTY = 0.25
+endif
 # Repair slew and capacitance with room to spare, since routed nets can read more than the estimate
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20

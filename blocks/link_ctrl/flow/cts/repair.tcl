@@ -6,10 +6,13 @@ erase_non_stage_variables cts
 load_design $::env(LC_CTS_INPUT) 4_1_cts.sdc
 
 # Read the constraints again with the tree built
+# Port budgets count from the register nearest the mean clock arrival, which is chosen when the SDC
+# is read, so the wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(LC_SDC_FILE)
 source [file join $::env(LC_FLOW_DIR) cts free_scan_enable.tcl]
-estimate_parasitics -placement
+source [file join $::env(LC_FLOW_DIR) timing port_hold.tcl]
 
 # Repair SRAM input hold with room for the global-route view
 # There the SRAM data pins see faster edges and the clock pins longer nets, and their hold slack
@@ -18,9 +21,11 @@ estimate_parasitics -placement
 # hold uncertainty on the SRAM clock pins, which is removed before the constraints are written.
 set lc_sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
                       -filter "lib_pin_name == A_CLK"]
-set_clock_uncertainty -hold 0.35 $lc_sram_clocks
-repair_timing_helper
-unset_clock_uncertainty -hold $lc_sram_clocks
+lc_with_port_hold_room {
+  set_clock_uncertainty -hold 0.35 $lc_sram_clocks
+  repair_timing_helper
+  unset_clock_uncertainty -hold $lc_sram_clocks
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -21,3 +21,20 @@ if {[info commands stock_global_route] eq ""} {
     stock_global_route {*}$args
   }
 }
+
+# Repair at global route
+# The constraints come from the tree's stage, whose port budgets count from the register that was
+# nearest the mean clock arrival in the placement estimate. Read them again in this stage's view
+# before each repair, as sign-off reads them on the routed tree.
+source [file join $::env(LC_FLOW_DIR) timing port_hold.tcl]
+if {[info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    set ::clock_tree_built 1
+    source $::env(LC_SDC_FILE)
+    source [file join $::env(LC_FLOW_DIR) cts free_scan_enable.tcl]
+    lc_with_port_hold_room {
+      stock_repair_timing_helper {*}$args
+    }
+  }
+}
