@@ -15,9 +15,19 @@ DRIVER = """
 proc set_global_routing_layer_adjustment {args} {}
 proc set_routing_layers {args} {}
 proc global_route {args} { puts "stock: $args" }
+proc repair_timing_helper {args} { puts "repair: $args" }
+proc unset_case_analysis {args} {}
+proc set_clock_groups {args} {}
+proc get_ports {args} {}
+proc get_clocks {args} {}
 set ::env(LC_ROUTE_ADJUSTMENT) "0.45 0.35 0 0"
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
+set ::env(LC_FLOW_DIR) {FLOW}
+set ::env(LC_SDC_FILE) {SDC}
+set ::env(LC_SCAN_ENABLE_PORT) scan_en
+set ::env(LC_TEST_CLOCK) test_clk
+set ::env(LC_FUNCTIONAL_CLOCKS) "core_clk tx_clk rx_clk"
 proc source_hook {path} { source $path }
 source_hook {HOOK}
 source_hook {HOOK}
@@ -25,12 +35,15 @@ global_route -congestion_iterations 30
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file report.rpt
 global_route -end_incremental -allow_congestion
+repair_timing_helper -verbose
 """
 EXPECTED = [
     "stock: -congestion_iterations 30",
     "stock: -start_incremental",
     "stock: -end_incremental -congestion_report_file report.rpt -allow_congestion",
     "stock: -end_incremental -allow_congestion",
+    "sdc read",
+    "repair: -verbose",
 ]
 
 
@@ -40,7 +53,11 @@ def run_hook(hook, folder):
         pytest.fail("tclsh is not installed")
     print(f"route hook: sourcing {hook.name} twice")
     driver = folder / "driver.tcl"
-    driver.write_text(DRIVER.replace("{HOOK}", "{" + str(hook) + "}"))
+    sdc = folder / "stand_in.sdc"
+    sdc.write_text('puts "sdc read"\n')
+    driver.write_text(DRIVER.replace("{HOOK}", "{" + str(hook) + "}")
+                      .replace("{FLOW}", "{" + str(HOOK.parents[1]) + "}")
+                      .replace("{SDC}", "{" + str(sdc) + "}"))
     result = subprocess.run(["tclsh", str(driver)], capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout.splitlines(), result.stderr
 
