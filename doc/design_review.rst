@@ -274,7 +274,9 @@ After the first full-size run
        database reads −0.316 ns on the same endpoint, so a global route of the repaired
        block already shows most of the 0.49 ns. On record 9 the cause was found: the
        legalization after the repair moves the path's gates (R32), and the baseline's
-       worst setup slack at slow is −1.130 ns, outside a tenth of the period
+       worst setup slack at slow is −1.130 ns, outside a tenth of the period. With the
+       smaller tree of record 10 it is −0.015 ns, and on record 11 −0.105 ns, a replay
+       buffer's output path
    * - R20
      - the stock hold repair left 15 functional hold misses at the fast corner that
        sign-off sees (worst −0.066 ns, ``u_tx.phase[2]`` to an SRAM address pin). The
@@ -291,7 +293,8 @@ After the first full-size run
        them to +0.055 ns in its own view, behind a clock net routed round the SRAMs, where
        sign-off reads −0.029 ns (R31). Freeze record 9 repairs to a 0.10 ns margin, and
        its baseline and tool block have no fast-corner hold miss (+0.010 and +0.004 ns),
-       at the cost of setup at slow (R32)
+       at the cost of setup at slow (R32). Record 10's smaller tree brought a port path
+       back under zero in the tool's block, which record 11 mended (R33)
    * - R19
      - on the full tool block (26 hops under the margin after routing, worst −0.028 ns)
        ``holdfix --routed`` ran its detailed route on one thread, because the Python
@@ -503,9 +506,30 @@ After the first full-size run
        sign-off. Two more repair rounds ended at −0.064 and −0.499 ns in their own view
        and at −1.29 and −2.41 ns once legalized
      - serious
-     - none yet. The tree adds 101,561 µm² in ``sg13g2_buf_16`` alone, because the flow
-       gives the tree builder no buffer list. The next freeze record builds it from
-       ``sg13g2_buf_2`` to ``sg13g2_buf_8``: at global route that halved the tree's area
-       and the legalization's moves, and the baseline's stage ended at −0.123 ns on
-       ``rx_clk`` (record 9: −1.051 ns)
-     - open: ``runs/link_ctrl/README.md``, record 9 section
+     - the tree added 101,561 µm² in ``sg13g2_buf_16`` alone, because the flow gave the
+       tree builder no buffer list. Freeze record 10 builds it from ``sg13g2_buf_2`` to
+       ``sg13g2_buf_8``, which halved the tree's area and the legalization's moves
+     - closed: on record 10 setup WNS at slow was −0.015 ns in the baseline and −0.047 ns
+       in the tool's block, and on record 11 −0.105 and −0.152 ns against a limit of
+       −0.199 ns (``runs/link_ctrl/README.md``, record 10 and 11 sections). The
+       legalizations still move cells up to 162 µm
+   * - R33
+     - on freeze record 10 both blocks' worst hold path at both corners was the input port
+       ``stat_addr[5]`` into ``stat_addr_q[5]``, at +0.015 ns (fast) in the baseline and
+       −0.016 ns in the tool's block, which missed four hold rows by 1 to 17 ps. The
+       global-route view read it at +0.18 ns. The register that times the port budgets,
+       the one nearest the mean clock arrival, had been chosen when the repair after the
+       tree read the SDC with no wires estimated, and sign-off chooses it on the routed
+       tree. The global route also gave the input buffer 93 fF where the router left
+       51 fF. Over the 1,424 port endpoints sign-off read up to 0.15 / 0.41 ns (fast /
+       slow) less hold slack than the global-route view
+     - serious
+     - the repairs read the SDC after the wires are estimated, and the full block's
+       registers with port paths under 0.35 ns of hold slack are repaired with 0.25 ns of
+       hold uncertainty (freeze record 11). Given to every register that ports reach, the
+       room loaded the statistics counters' carry chains and setup fell to −1.89 ns after
+       the tree's repair, so it is limited to those paths
+     - closed on record 11, the release run: hold WNS +0.200 / +0.044 ns in the tool's
+       block against limits of +0.185 / +0.021 ns. The room also delays the other paths
+       into such a register, and three delay cells on a replay buffer's output path set
+       the tool's block's worst setup slack at slow (−0.152 ns, within the noise)

@@ -665,6 +665,23 @@ of 0.31 ns, with 0.04 ns to spare, gives the 0.35 ns. Without it, the repair at 
 route inserted one buffer every few minutes, because each insertion reroutes the design
 incrementally.
 
+Port budgets count from the register nearest each clock's mean arrival, which the SDC
+chooses when it is read. Both repairs read the SDC after the wires are estimated, the one
+at global route again just before it runs, so that the choice is made in the repair's
+own view, as sign-off makes it on the routed tree. Even so, on the full block's freeze
+record 10 the port paths read up to 0.15 ns (fast) and 0.41 ns (slow) less hold slack in
+sign-off than at global route, because the global route gives input buffers longer nets
+than the router does. The full block's repairs therefore give 0.25 ns of hold uncertainty
+to the registers whose port paths read under 0.35 ns of hold slack
+(``flow/timing/port_hold.tcl``, ``LC_PORT_HOLD_UNCERTAINTY``). The uncertainty applies
+to every hold path into such a register, so the replay registers ``q_data``, which also
+capture from a replay buffer, take delay cells on that buffer's path too.
+
+The full block's clock tree is built from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` (``CTS_BUF_LIST``). With no list the tree builder took
+``sg13g2_buf_16`` only (101,561 µm²), and the legalizations after the tree and its repairs
+moved cells up to 161 µm, which reopened setup paths at global route by up to 1 ns.
+
 Wire parasitics in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

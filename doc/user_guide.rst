@@ -251,8 +251,9 @@ falls back to its default.
        are found without them.
    * - ``hold.margin_ns``
      - 0.05
-     - the hold slack that ``holdfix`` aims at on each hop, equal to the flow's
-       ``HOLD_SLACK_MARGIN`` (0.05 ns in the link controller).
+     - the hold slack that ``holdfix`` aims at on each hop. The link controller keeps
+       0.05 ns, the flow's ``HOLD_SLACK_MARGIN`` of its reduced block; the full block's
+       repairs keep 0.10 ns.
    * - ``hold.derate``
      - 0.05
      - early and late derate of cell and net delays, applied only when the SDC sets no

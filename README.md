@@ -72,52 +72,54 @@ tests, the start's constraint checks and the planted faults beside it.
 
 ## Status
 
-Release 1.0.0 is judged by its latest release run: `make full BLOCK=link_ctrl` from a
-clean checkout of commit f1d7c04 with an empty build folder, in one run with DRC, on
-freeze record 9 of the link controller (version 2 of the block). It took 3 h 47 min on
-the 15-core machine, judging included (`runs/link_ctrl/README.md`, first section).
-Later commits change documents only. `make bars` wrote the table below from that run.
+Release 1.0.0 meets every bar on the full-size link controller. Its release run is
+`make full BLOCK=link_ctrl` from a clean checkout of commit e35b68b with an empty build
+folder, in one run with DRC, on freeze record 11 of the link controller (version 2 of
+the block). It took 1 h 55 min on the 15-core machine, judging and DRC included
+(`runs/link_ctrl/README.md`, first section). Later commits change tests and documents
+only. `make bars` wrote the table below from that run.
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
 | chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.199 ns | — | +0.000 ns | +0.244 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.649 ns | — | +0.000 ns | +0.042 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.130 ns | 0.181 ns | -1.311 ns | -1.380 ns | open |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -13.363 ns | 1.324 ns | -14.687 ns | -3.495 ns | met |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.908 ns | 0.003 ns | +1.905 ns | +1.920 ns | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.358 ns | — | +0.000 ns | +0.200 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.646 ns | — | +0.000 ns | +0.049 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.105 ns | 0.094 ns | -0.199 ns | -0.152 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.238 ns | 0.534 ns | -0.772 ns | -0.159 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.912 ns | 0.006 ns | +1.906 ns | +1.917 ns | met |
 | functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.223 ns | 0.019 ns | +0.203 ns | +0.220 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.226 ns | 0.041 ns | +0.185 ns | +0.200 ns | met |
 | functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.010 ns | 0.086 ns | -0.075 ns | +0.004 ns | met |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.052 ns | -0.052 ns | +0.000 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,166,064 µm² | — | 1,189,385 µm² | 1,161,905 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 8,130 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 389,365 µm | — | 330,960 µm | 269,795 µm (0.693) | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.046 ns | 0.025 ns | +0.021 ns | +0.044 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,111,275 µm² | — | 1,133,500 µm² | 1,108,613 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 8,482 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 385,520 µm | — | 327,692 µm | 263,545 µm (0.684) | met |
 | patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 386,562 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,501,307 µm wire | — | pass, 0 violations | pass, 0 violations, 3,340,062 µm wire | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,353,892 µm wire | — | pass, 0 violations | pass, 0 violations, 3,207,715 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-Eighteen rows are met, among them shift hold at both corners (+0.244 / +0.042 ns), scan
-wire at 0.693 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks)
-and seven of the eight functional figures. One is open, so release 1.0 does not meet
-every bar: functional setup WNS at the slow corner misses its limit by 69 ps. Its path
-runs from lane 3's receive sequence register `frame_seq[1]` into the receive checker, on
-gates that the legalizations after the clock tree and after each repair moved up to 112
-µm further from their drivers, in both blocks alike. The only tool wire on it is a
-scan-in stub that the baseline has too. The routed hold step finished inside the flow (8
-delay cells, 16 nets routed again in 14 minutes with 0 router violations).
+All 19 rows are met: shift hold at both corners (+0.200 / +0.049 ns), scan wire at
+0.684 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks) and the
+eight functional figures. The tool's block still has the worst setup slack at slow
+(−0.152 ns against the baseline's −0.105 ns), on a path from lane 0's replay buffer
+output that no tool cell or wire touches, and the rerun noise of 0.094 ns covers it. The
+routed hold step finished inside the flow (7 delay cells, 17 nets routed again in 8.4
+minutes with 0 router violations).
 
-The previous release run (commit 8dcc05d, freeze record 8, 4 h 24 min) met 17 of 19
-rows. Its two open rows, setup WNS at fast (+1.908 against +1.910 ns) and hold WNS at
-slow (+0.101 against +0.125 ns), are met on record 9, whose only change is a hold margin
-of 0.10 ns in place of 0.05 ns in the full block's repairs. That margin took the
-baseline's nine fast-corner hold misses away, and the setup WNS at slow of both blocks
-fell (baseline −0.487 to −1.130 ns, tool −0.153 to −1.380 ns). Each record is one draw
-of a back end whose worst paths move by more than the rerun noise, which holds the
-detailed router's variation only.
+Three records led here, each a full run from a clean checkout. Record 9 (commit f1d7c04)
+met 18 rows and missed setup WNS at slow by 69 ps, because every legalization after the
+clock tree and its repairs moved cells up to 161 µm. Record 10 (commit 7093f2e) built the
+tree from `sg13g2_buf_2` to `sg13g2_buf_8` in place of `sg13g2_buf_16`, which halved the
+tree's area and took setup WNS at slow from −1.380 to −0.047 ns in the tool's block, but
+it met only 14 rows: both blocks' worst hold path, the input port `stat_addr[5]` into its
+register, came out at +0.015 ns in the baseline and −0.016 ns in the tool's block.
+Record 11 repairs port paths in the view that sign-off judges them in, and its
+baseline's hold WNS is +0.226 / +0.046 ns (slow / fast). Each record is one draw of a
+back end whose worst paths move by more than the rerun noise, which holds the detailed
+router's variation only.
 
 The version 1 bar table and the earlier version 2 runs are kept in
 `runs/link_ctrl/README.md`.
@@ -160,69 +162,54 @@ planted faults of `tests/faults/table.csv`.
 
 ## Known issues
 
-- One bar of release 1.0 is open on the record 9 release run: functional setup WNS at
-  slow (−1.380 ns against −1.311 ns). The path holds no tool cell, and its only tool
-  wire is a scan-in stub that the baseline has too. Its cause is the flow's: every
-  detailed placement after the clock tree and after each repair moved cells by up to 98
-  to 161 µm (107,528 and 118,901 µm in all after the tree and its repair, 48,904 µm
-  after the repair at global route), which moved this path's gates up to 112 µm further
-  from their drivers. A probe repaired the baseline's global-route stage twice more. The
-  repairs ended at −0.064 and −0.499 ns in their own view, and the legalization after
-  each left the worst setup slack at −1.29 and then −2.41 ns
-  (`runs/link_ctrl/README.md`, record 9 section). Most of what is legalized is the clock
-  tree: 2,239 `sg13g2_buf_16` (101,561 µm², 10.6% of the start's cell area), since the
-  flow gives the tree builder no buffer list. With `sg13g2_buf_2` to `sg13g2_buf_8` the
-  baseline's tree took 52,812 µm², and its global-route stage ended at −0.366 / −0.123 /
-  −0.201 ns of setup on the three clocks against −0.595 / −1.051 / −0.921 ns, with hold
-  at fast still at its margin. That is the next attempt, as a new freeze record with a
-  full build; it was not routed in detail here. On record 8 the same row was met and two
-  others were open (setup WNS at fast by 2 ps, hold WNS at slow by 24 ps); record 9's
-  hold margin of 0.10 ns met those two.
-- The record 8 baseline's worst setup path (−0.487 ns at slow, an internal receive path
-  of `rx_clk`) is within a tenth of its clock's period, and record 9's (−1.130 ns, the
-  same family of paths) is not. The repair at global route ended at +0.001 ns in its own
-  view, where a fresh global route of the stage's database reads −0.316 ns on the same
-  endpoint (`runs/link_ctrl/README.md`, record 8 section); which step after the repair
-  moved its nets was not probed on record 8; on record 9 it was the legalization after
-  the repair (first item). 164 nets of up to 12 pins still leave the global route more
-  than twice their half-perimeter plus 200 µm long. Most cross a lane's SRAM pair from
-  one face to the other and go round the pair's inner end. Sign-off's electrical check
-  fails 34 slew pins at slow (worst 5.64 ns), where record 6 failed 98.
+- Every bar is met on the record 11 release run, but the functional rows compare two near
+  draws of one back end. Setup WNS at slow is −0.152 ns in the tool's block against the
+  baseline's −0.105 ns, within a noise of 0.094 ns, on a path from lane 0's replay buffer
+  output through three hold delay cells (2.0 ns at slow) into `u_replay.q_data[0][43]`.
+  The repair at global route put them there because record 11 repairs registers with short
+  port paths with 0.20 ns more hold uncertainty, and `q_data` is such a register. On
+  record 10, without that room, the same path had no delay cell and about 2 ns of setup
+  slack. The room applies to every hold path into the register, not to the port path
+  alone; a room on the port paths only (a lower minimum input delay during the repairs)
+  was not tried.
+- The legalizations after the clock tree and after each repair still move cells by up to
+  85 to 162 µm (record 11 baseline: 83,103 µm in all after the repair that follows the
+  tree). With the tree of `sg13g2_buf_2` to `sg13g2_buf_8` (record 10) the moves halved
+  and the baseline's setup WNS at slow rose from −1.130 to −0.015 ns, but the stock repair
+  still cannot close a path that a later legalization reopens (`runs/link_ctrl/README.md`,
+  record 9 section). 164 nets of up to 12 pins left the record 8 global route more than
+  twice their half-perimeter plus 200 µm long, and sign-off's electrical check fails 36
+  slew pins at slow in the record 10 tool block (worst 5.36 ns), where record 6 failed 98.
 - Pins are kept 10 µm clear of the stretches that the SRAMs face, and on record 8 they
   crowd the left die edge just beyond that clearance below the two left pairs, where the
   last overflows of the first global route lay. Pins also stand at the die's corners
   beside the edge SRAMs. Neither is mended.
-- The one-run build fits the 4½ hours set for it: the record 9 release run took 3 h 47
-  min from an empty build folder, judging and DRC included, and record 8's 4 h 24 min.
+- The one-run build took 1 h 55 min on record 11 and 1 h 30 min on record 10 on the
+  present machine, judging and DRC included; records 8 and 9 took 4 h 24 min and 3 h 47
+  min on the machine before it, whose synthesis and placement took about twice as long.
   The three reruns route at nice 10 and were set to 0 by hand once the baseline and the
-  tool's block were judged; they took 9,548 to 10,477 s on record 9 and end the run.
-  Detailed routing decides it. The closing notes' router capacity (0.65 and 0.5 off
-  Metal2 and Metal3, 0.15 above) did not route the block globally on record 4 nor on
-  record 8. Signals up to TopMetal1 cut the first detailed iteration from 17.6 to 10.5
-  minutes, but its violations then fell slowly against the supply straps (not adopted).
-  Freeze record 8's floorplan cut the baseline's global route stage from 2,589 to 1,342
-  s and its detailed route from 7,094 to 4,769 s. Each route's pin access takes 8 to 9
-  minutes, and again in each antenna round.
-- With a hold margin of 0.05 ns the stock repair did not close functional hold at the
-  fast corner on the record 8 baseline. Nine endpoints miss by 0.029 ns at most (TNS
-  −0.102 ns): four register D pins of lane 0's `u_core_to_tx` storage and lane 3's
-  receive statistics counters, two scan-in (`SCD`) pins, and three `out_data` outputs by
-  under 5 ps. The repair at global route had left every endpoint at its 0.05 ns margin
-  in its own view. A probe in the global-route stage showed the repair raising lane 0's
-  `u_core_to_tx.storage[4][1]` from −0.008 to +0.055 ns in its own view, with its
-  detoured `core_clk` net (2.9 mm for a half-perimeter of 1.1 mm, round the SRAMs)
-  already routed, where sign-off reads −0.029 ns. The global route's view of such
-  endpoints moves by more than the margin with the route (`runs/link_ctrl/README.md`,
-  record 8 section), and a fresh global route of record 9's stage moved it by up to 0.35
-  ns. Record 9's margin of 0.10 ns left no miss (baseline +0.010 ns, tool +0.004 ns) and
-  cost both blocks setup at slow (first item). Record 6 left 14 endpoints, the worst
-  −0.231 ns behind a clock gate on a detoured leaf net.
-- The rerun noise is measured on records 8 and 9 (seeds 2, 3 and 4 against the
-  baseline's 0); record 8's release run rebuilt the same four databases byte for byte.
-  It covers the detailed router only, since the reruns take the baseline's tree and
+  tool's block were judged; they took 4,931 to 5,364 s on record 11 and end the run.
+  Detailed routing decides it. The closing notes' router capacity (0.65 and 0.5 off Metal2
+  and Metal3, 0.15 above) did not route the block globally on record 4 nor on record 8.
+  Signals up to TopMetal1 cut the first detailed iteration from 17.6 to 10.5 minutes, but
+  its violations then fell slowly against the supply straps (not adopted).
+- The flow's hold views are optimistic against sign-off. With a margin of 0.05 ns the
+  record 8 baseline missed hold at fast on nine endpoints (worst −0.029 ns), behind clock
+  nets detoured round the SRAMs, and record 9's margin of 0.10 ns cleared them at the cost
+  of setup. On record 10 the port paths read a median 0.05 / 0.11 ns and up to 0.15 / 0.41
+  ns (fast / slow) less hold slack in sign-off than in the global-route view: sign-off
+  chooses the register that times the port budgets on the routed tree, and the global
+  route gave input buffers longer nets than the router did (93 fF against 51 fF on
+  `stat_addr[5]`). Record 11 reads the SDC again in each repair's view and gives registers
+  with short port paths 0.20 ns of hold room (0.25 ns of uncertainty), which left hold at
+  +0.226 / +0.046 ns in its baseline and +0.200 / +0.044 ns in the tool's block. The room
+  is a measured figure of one block, not derived.
+- The rerun noise is measured on records 8 to 11 (seeds 2, 3 and 4 against the baseline's
+  0). It covers the detailed router only, since the reruns take the baseline's tree and
   global route with its repairs. Which endpoints the stock repair buffers, and where the
-  legalizers then push the logic, is not part of it, and that decided record 8's open
-  hold row and record 9's open setup row.
+  legalizers then push the logic, is not part of it, and that decided record 8's open hold
+  row, record 9's open setup row and record 10's hold rows. On record 10 one rerun missed
+  hold at slow itself (−0.009 ns).
 - The router's seeds 0 and 1 give the same route, so the reruns take seeds 2, 3 and 4.
 - Each antenna round reroutes the whole block, pin access included (about 20 minutes at
   full size). On record 8 the baseline, the tool's block and every rerun needed one
@@ -242,7 +229,7 @@ planted faults of `tests/faults/table.csv`.
   nets' wires destroyed is not built. A hop left short because no free site was found is
   listed as `no_move`. On record 8 the step's route of 181 nets took 18.6 minutes, and
   on record 9 that of 16 nets 13.9 minutes, most of it the router's pin access and first
-  passes over the whole block.
+  passes over the whole block. On record 11 it routed 17 nets in 8.4 minutes.
 - Sign-off's timing group fails items outside the bar table on both blocks, in version 1
   and in version 2's reduced runs: `electrical` (SRAM `A_DOUT` at 65 to 67 fF against
   64 fF, the root buffer of a gated statistics clock at fanout 16 against 8, and no
@@ -292,12 +279,8 @@ planted faults of `tests/faults/table.csv`.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` knows the link controller's port names and builds its bench
   with 8 jobs.
-- CI's time is at the 20 minutes aimed at, sometimes over. A clean clone of commit
-  25ad3fa passed `.ci/run` with an empty HOME in 966 s (16.1 min) with nothing else
-  running: 621 unit tests passed with 2 listed misses, 4 of 4 planted faults were
-  caught, and the reduced block took 145 s to place (synthesis, floorplan, placement)
-  and 467 s to route in detail, one antenna round included. A clean clone of commit
-  19a7597 had taken 1,249 s (20.8 min), also alone, with 640 s of detailed route, and
-  the landing CI of commit 8dcc05d 1,125 s. Beside full-size runs CI took up to 29
-  minutes, and the planted faults F02 and F03 hit their 900 s limit once (a clean clone
-  of a6e0c89 under full load).
+- CI's time is within the 20 minutes aimed at on the present machine: clean clones of
+  commits 7093f2e and e35b68b ran `.ci/run` with an empty HOME in 555 s and 521 s beside a
+  full-size run (the second failed two route-hook tests, mended in the next commit). On
+  the machine before it a clean clone of commit 25ad3fa took 966 s alone, and beside
+  full-size runs CI took up to 29 minutes.

@@ -6,6 +6,167 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Freeze record 11 at full size (commit e35b68b), the release run
+
+Record 11 changes how the repairs time the port paths (record 10 section). The repair
+after the tree estimates the wires before it reads the SDC again, so that the register
+that times the port budgets, the one nearest the mean clock arrival, is chosen with
+wires, and the repair at global route reads the SDC again in its own view before it
+runs. In the full block the registers whose paths from input ports read under 0.35 ns
+of hold slack are repaired with 0.25 ns of hold uncertainty in place of the SDC's
+0.05 ns (`blocks/link_ctrl/flow/timing/port_hold.tcl`). The reduced block takes the
+first change only.
+
+`make full BLOCK=link_ctrl` ran from a clean clone of commit e35b68b with an empty build
+folder, in one run with DRC, in 1 h 55 min 24 s, judging and DRC included. The three
+reruns were set from nice 10 to 0 at 02:24, once the baseline and the tool's block were
+judged. The stitch wrote the same scan checksum (`bb2d5a190cee`) as on records 8 to 10,
+so the chain picture `full_r8_tool_chains.png` stands.
+
+| stage | start | baseline (its stages run once for the four variants) | reruns | tool |
+|---|---|---|---|---|
+| synthesis, floorplan, placement | 38, 12, 252 s | | | |
+| stitch | | 6 s (stock) | | |
+| clock tree, `holdfix` | | 173 s | copied | 145 s, 99 s |
+| repair after the tree | | 104 s, 12 buffers, 14 hold buffers (room on 134 registers) | copied | 101 s, 7 buffers, 34 hold buffers (132 registers) |
+| global route with repair | | 547 s, 414 buffers, 101 hold buffers (room on 37 registers) | copied | 607 s, 417 buffers, 241 hold buffers (33 registers) |
+| detailed route | | 1,759 s | 4,931 to 5,364 s | 1,619 s |
+| `holdfix --routed` | | | | 624 s (7 delay cells, 17 nets in 8.4 min, 0 violations) |
+| finish and GDS | | 166 s | | 172 s |
+| sign-off DRC | | 1,626 s, 0 markers | | 1,754 s, 0 markers |
+
+`make bars` met all 19 rows:
+
+| figure | record 10 baseline | record 10 tool | record 11 baseline | record 11 noise | record 11 limit | record 11 tool |
+|---|---|---|---|---|---|---|
+| setup WNS, slow | −0.015 ns | −0.047 ns (open) | −0.105 ns | 0.094 ns | −0.199 ns | −0.152 ns |
+| setup TNS, slow | −0.015 ns | −0.079 ns | −0.238 ns | 0.534 ns | −0.772 ns | −0.159 ns |
+| setup WNS, fast | +1.921 ns | +1.928 ns | +1.912 ns | 0.006 ns | +1.906 ns | +1.917 ns |
+| hold WNS, slow | +0.016 ns | −0.010 ns (open) | +0.226 ns | 0.041 ns | +0.185 ns | +0.200 ns |
+| hold TNS, slow | 0 | −0.018 ns (open) | 0 | 0 | 0 | 0 |
+| hold WNS, fast | +0.015 ns | −0.016 ns (open) | +0.046 ns | 0.025 ns | +0.021 ns | +0.044 ns |
+| hold TNS, fast | 0 | −0.016 ns (open) | 0 | 0 | 0 | 0 |
+| shift hold, slow / fast | | +0.210 / +0.038 ns | | | 0 ns | +0.200 / +0.049 ns |
+| standard-cell area | 1,109,132 µm² | 1,106,330 µm² | 1,111,275 µm² | | 1,133,500 µm² | 1,108,613 µm² |
+| cells added on the chain paths | | 7,327 µm² | | | 19,225 µm² | 8,482 µm² |
+| scan wire | 388,145 µm | 0.675 | 385,520 µm | | 0.85 | 0.684 |
+| rows met | | 14 of 19 | | | | 19 of 19 |
+
+Patterns (2,000 cubes, 386,562 care bits, 0 misses), chains (64 of 140 to 141 cells),
+placement, equivalence, routing (0 violations) and DRC (0 markers on both blocks) are
+met. The four variants' WNS figures, from sign-off's timing group:
+
+| variant | setup slow | setup fast | hold slow | hold fast |
+|---|---|---|---|---|
+| baseline (seed 0) | −0.105 ns | +1.912 ns | +0.226 ns | +0.046 ns |
+| rerun, seed 2 | −0.078 ns | +1.917 ns | +0.240 ns | +0.039 ns |
+| rerun, seed 3 | −0.094 ns | +1.918 ns | +0.218 ns | +0.033 ns |
+| rerun, seed 4 | −0.011 ns | +1.915 ns | +0.199 ns | +0.021 ns |
+| tool | −0.152 ns | +1.917 ns | +0.200 ns | +0.044 ns |
+
+`stat_addr[5]`, record 10's worst hold path in both blocks, read +0.54 ns at fast in the
+baseline's global-route view after the repair, where record 10's read +0.18 ns. Hold at
+both corners rose in both blocks, most at slow (+0.016 to +0.226 ns in the baseline).
+
+Setup at slow fell. The worst path of both blocks runs from a replay buffer's output
+into `u_replay.q_data` (lane 3 in the baseline, lane 0 in the tool's block), and in the
+tool's block it passes three hold delay cells (`sg13g2_dlygate4sd3_1`, 2.0 ns at slow)
+that the repair at global route inserted, because `q_data` is a register with short
+port paths and takes the room. The same path in record 10's tool block had no delay
+cell. The room applies to every hold path into such a register, so it also delays the
+SRAM's path into it. No tool cell or wire lies on the path, and the rerun noise (0.094
+ns) covers the difference to the baseline (0.047 ns).
+
+Not run: a room on the port paths alone, which would leave the SRAM paths into `q_data`
+as they were.
+
+## Freeze record 10 at full size (commit 7093f2e)
+
+Record 10 gives the full block's tree builder a buffer list, `sg13g2_buf_2 sg13g2_buf_4
+sg13g2_buf_8` (record 9 section). `make full BLOCK=link_ctrl` ran from a clean clone of
+commit 7093f2e with an empty build folder, in one run with DRC, in 89 min 47 s, judging
+and DRC included. It ran on a new machine of 15 cores, which took 45 s for synthesis and
+210 s for placement against record 9's 97 s and 553 s, so stage times are not comparable
+with earlier sections. The stitch wrote the same scan checksum (`bb2d5a190cee`) as on
+records 8 and 9. Beside the run, CI ran once on the same commit (passed, 555 s).
+
+| stage | start | baseline (its stages run once for the four variants) | reruns | tool |
+|---|---|---|---|---|
+| synthesis, floorplan, placement | 45, 11, 210 s | | | |
+| stitch | | 5 s (stock) | | |
+| clock tree, `holdfix` | | 170 s | copied | 152 s, 100 s |
+| repair after the tree | | 99 s, 12 buffers, 43 hold buffers | copied | 88 s, 7 buffers, 32 hold buffers |
+| global route with repair | | 511 s, 439 buffers, 345 hold buffers | copied | 617 s, 426 buffers, 1 hold buffer |
+| detailed route | | 1,553 s | 3,956 to 3,990 s (nice 10 until 00:33) | 1,455 s |
+| `holdfix --routed` | | | | 57 s (0 hops under its 0.05 ns margin, worst 0.053 ns, nothing changed) |
+| finish and GDS | | 145 s | | 138 s |
+| sign-off DRC | | 1,367 s, 0 markers | | 1,377 s, 0 markers |
+
+`make bars` met 14 of 19 rows:
+
+| figure | record 9 baseline | record 9 tool | record 10 baseline | record 10 noise | record 10 limit | record 10 tool |
+|---|---|---|---|---|---|---|
+| setup WNS, slow | −1.130 ns | −1.380 ns | −0.015 ns | 0.032 ns | −0.047 ns | −0.047 ns (open, by 0.6 ps) |
+| setup TNS, slow | −13.36 ns | −3.50 ns | −0.015 ns | 0.079 ns | −0.094 ns | −0.079 ns |
+| setup WNS, fast | +1.908 ns | +1.920 ns | +1.921 ns | 0.012 ns | +1.909 ns | +1.928 ns |
+| hold WNS, slow | +0.223 ns | +0.220 ns | +0.016 ns | 0.025 ns | −0.009 ns | −0.010 ns (open, by 1.3 ps) |
+| hold TNS, slow | 0 | 0 | 0 | 0.009 ns | −0.009 ns | −0.018 ns (open) |
+| hold WNS, fast | +0.010 ns | +0.004 ns | +0.015 ns | 0.013 ns | +0.001 ns | −0.016 ns (open) |
+| hold TNS, fast | 0 | 0 | 0 | 0 | 0 | −0.016 ns (open) |
+| shift hold, slow / fast | | +0.244 / +0.042 ns | | | 0 ns | +0.210 / +0.038 ns |
+| standard-cell area | 1,166,064 µm² | 1,161,905 µm² | 1,109,132 µm² | | 1,131,314 µm² | 1,106,330 µm² |
+| cells added on the chain paths | | 8,130 µm² | | | 19,225 µm² | 7,327 µm² |
+| scan wire | 389,365 µm | 0.693 | 388,145 µm | | 0.85 | 0.675 |
+
+Patterns (2,000 cubes, 0 misses), chains, placement, equivalence, routing (0 violations)
+and DRC (0 markers on both blocks) are met.
+
+The buffer list did what the probe had shown. Setup at slow went from −1.130 to
+−0.015 ns in the baseline and from −1.380 to −0.047 ns in the tool's block, and setup TNS
+at slow from −13.4 to −0.015 ns and from −3.5 to −0.079 ns. The worst setup paths of
+both blocks now start at SRAM outputs: lane 3's replay buffer `A_DOUT[33]` into
+`u_replay.q_data[0][33]` in the baseline, and lane 0's transmit buffer `A_DOUT[7]`
+through an `a221oi_1` that drives 56 fF at 1.15 ns of slew into `u_tx.b_word[7]` in the
+tool's block. The global-route view read that path at +0.10 ns. No tool cell or wire lies
+on it.
+
+The smaller tree left less hold slack at the end. Hold WNS at slow fell from +0.223 to
++0.016 ns in the baseline, and one of its three reruns reads −0.009 ns. Both blocks'
+worst hold path at every corner is the same: the input port `stat_addr[5]` through its
+input buffer into `stat_addr_q[5]`, at +0.015 / +0.016 ns (fast / slow) in the baseline
+and −0.016 / −0.010 ns in the tool's block. Its input delay counts from the register
+nearest the mean clock arrival, which sign-off chooses on the routed tree
+(`g_lane[0].u_lane.u_core_to_tx.storage[2][29]`). The flow had chosen it when the repair
+after the tree read the SDC, before any wire was estimated
+(`g_lane[2].u_lane.u_core_stats.counter[36]`, 0.11 ns later at fast), and kept it
+through global route. The global-route view also gave the input buffer 93 fF of load
+where the router left 51 fF. So the global-route view read this path at +0.18 ns (fast)
+and +0.54 ns (slow), and no repair touched it. With the SDC read again in that view the
+path reads +0.11 / +0.31 ns.
+
+The gap holds across the port paths. The 1,424 endpoints that input ports reach were
+timed in the tool's global-route database, with the SDC read again, and in sign-off's
+routed view:
+
+| corner | sign-off minus global-route view, median | 5th percentile | worst |
+|---|---|---|---|
+| fast | −0.05 ns | −0.12 ns | −0.15 ns |
+| slow | −0.11 ns | −0.31 ns | −0.41 ns |
+
+For setup at slow the global-route view is pessimistic over the 1,805 worst endpoints
+(median +0.21 ns), except on the SRAM-output paths that end worst in sign-off, which read
+within 0.05 ns of it and up to 0.20 ns worse on `b_word[7]` and `b_word[1]`.
+
+Record 11 reads the SDC after the wires are estimated in both repairs, and repairs the
+full block's registers with short port paths with 0.20 ns more hold uncertainty. Given to
+every register that a port reaches (872 clock pins), that extra uncertainty loaded the
+statistics counters' carry chains with hold buffers, and the repair after the tree ended
+at −1.89 ns of setup instead of −0.26 ns on record 10's baseline tree. Limited to the
+registers whose port paths read under 0.35 ns (134 clock pins), the same repair inserted
+14 hold buffers and ended at −0.26 ns.
+
+Not run: sign-off of the probes, and a detailed route of the record 11 repair alone.
+
 ## Freeze record 9 at full size (commit f1d7c04)
 
 Record 9 changes one setting of the full block: its repairs after the tree and at global
