@@ -204,6 +204,14 @@ planted faults of `tests/faults/table.csv`.
   with short port paths 0.20 ns of hold room (0.25 ns of uncertainty), which left hold at
   +0.226 / +0.046 ns in its baseline and +0.200 / +0.044 ns in the tool's block. The room
   is a measured figure of one block, not derived.
+- The comments of `config.mk` and `flow/timing/port_hold.tcl` give the gap of the
+  `stat_addr[5]` path (0.13 / 0.32 ns, fast / slow) as the largest of the port paths,
+  where over all 1,424 port endpoints it was 0.15 / 0.41 ns. Both files are frozen with
+  record 11, the release run's settings, so the wording waits for the next record. The
+  three lines that read the SDC again with the tree built stand in three hooks
+  (`post_cts.tcl`, `repair.tcl`, `pre_global_route.tcl`) rather than in one procedure.
+  `lc_with_port_hold_room` does not remove its uncertainty when the repair inside it
+  stops with an error; the stage stops there too, so no database is written with it.
 - The rerun noise is measured on records 8 to 11 (seeds 2, 3 and 4 against the baseline's
   0). It covers the detailed router only, since the reruns take the baseline's tree and
   global route with its repairs. Which endpoints the stock repair buffers, and where the
