@@ -103,9 +103,10 @@ only. `make bars` wrote the table below from that run.
 
 All 19 rows are met: shift hold at both corners (+0.200 / +0.049 ns), scan wire at
 0.684 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks) and the
-eight functional figures. The tool's block still has the worst setup slack at slow
-(−0.152 ns against the baseline's −0.105 ns), on a path from lane 0's replay buffer
-output that no tool cell or wire touches, and the rerun noise of 0.094 ns covers it. The
+eight functional figures. The tool's block reads less setup slack at slow than the
+baseline (−0.152 against −0.105 ns), within the rerun noise of 0.094 ns, on a path from
+lane 0's replay buffer output that no tool cell or wire touches. Three hold delay cells of
+the flow's repair lie on it (first known issue). The
 routed hold step finished inside the flow (7 delay cells, 17 nets routed again in 8.4
 minutes with 0 router violations).
 
@@ -116,8 +117,9 @@ tree from `sg13g2_buf_2` to `sg13g2_buf_8` in place of `sg13g2_buf_16`, which ha
 tree's area and took setup WNS at slow from −1.380 to −0.047 ns in the tool's block, but
 it met only 14 rows: both blocks' worst hold path, the input port `stat_addr[5]` into its
 register, came out at +0.015 ns in the baseline and −0.016 ns in the tool's block.
-Record 11 repairs port paths in the view that sign-off judges them in, and its
-baseline's hold WNS is +0.226 / +0.046 ns (slow / fast). Each record is one draw of a
+Record 11 reads the SDC's port budgets in each repair's own view and gives registers
+with short port paths 0.20 ns of hold room, and its baseline's hold WNS is +0.226 /
++0.046 ns (slow / fast). Each record is one draw of a
 back end whose worst paths move by more than the rerun noise, which holds the detailed
 router's variation only.
 
