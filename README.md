@@ -289,8 +289,10 @@ planted faults of `tests/faults/table.csv`.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` knows the link controller's port names and builds its bench
   with 8 jobs.
-- CI's time is within the 20 minutes aimed at on the present machine: clean clones of
-  commits 7093f2e and e35b68b ran `.ci/run` with an empty HOME in 555 s and 521 s beside a
-  full-size run (the second failed two route-hook tests, mended in the next commit). On
-  the machine before it a clean clone of commit 25ad3fa took 966 s alone, and beside
-  full-size runs CI took up to 29 minutes.
+- CI's time is within the 20 minutes aimed at on the present machine. Clean clones of
+  commits 60da8ed and 96a5a26 passed `.ci/run` with an empty HOME and nothing else running
+  in 555 s and 515 s (633 unit tests passed with 2 listed misses on 96a5a26, 4 of 4
+  planted faults caught, the reduced block's detailed route 255 s). Beside full-size runs,
+  clones of 7093f2e and e35b68b took 555 s and 521 s (the second failed two route-hook
+  tests, mended in the next commit). On the machine before it a clean clone of commit
+  25ad3fa took 966 s alone, and beside full-size runs CI took up to 29 minutes.

@@ -80,6 +80,18 @@ ns) covers the difference to the baseline (0.047 ns).
 Not run: a room on the port paths alone, which would leave the SRAM paths into `q_data`
 as they were.
 
+## Reduced block end to end in CI, timed alone (clean clones of commits 60da8ed and 96a5a26)
+
+`.ci/run` passed on clean clones with an empty HOME and nothing else running, in 555 s
+on commit 60da8ed and 515 s on commit 96a5a26, which adds the port hold test: 633 unit
+tests passed with 2 listed misses, the four planted faults were caught, and the reduced
+tool block passed `verify`, its 200 cubes (30,721 care bits, 0 misses) and sign-off's
+slack, structure and crossing checks. On 96a5a26 the reduced block took 49 s to place and
+255 s to route in detail. Freeze record 11 changes the reduced flow only in when the SDC
+is read again, and CI on commit e35b68b, beside the record 11 full run, failed the two
+route-hook tests whose driver lacked the new repair wrapper's stand-ins (mended in
+61f2fdf).
+
 ## Freeze record 10 at full size (commit 7093f2e)
 
 Record 10 gives the full block's tree builder a buffer list, `sg13g2_buf_2 sg13g2_buf_4
