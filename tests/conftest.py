@@ -200,6 +200,17 @@ def run_openroad_python(script, args, cwd, timeout=600):
     return result
 
 
+def run_tclsh(text, folder, timeout=60):
+    """Run a Tcl script in tclsh from a file, and return its status, output lines and errors.
+
+    A file, because tclsh reading standard input carries on after an error."""
+    require_tool("tclsh")
+    driver = Path(folder) / "driver.tcl"
+    driver.write_text(text)
+    result = subprocess.run(["tclsh", str(driver)], capture_output=True, text=True, timeout=timeout)
+    return result.returncode, result.stdout.splitlines(), result.stderr
+
+
 def plan_chains(plan):
     return sorted(plan.chains, key=lambda chain: chain.index)
 

@@ -1,10 +1,9 @@
 # Hold room for input ports in the link controller's repairs
 
-import shutil
-import subprocess
 from pathlib import Path
 
 import pytest
+from conftest import run_tclsh
 
 ROOT = Path(__file__).resolve().parents[1]
 PORT_HOLD = ROOT / "blocks" / "link_ctrl" / "flow" / "timing" / "port_hold.tcl"
@@ -175,15 +174,10 @@ SCRIPT_ONLY = ["script: local=caller", "after: touched=yes"]
 
 
 def run_tcl(port_hold, folder, body):
-    # Run the driver as a script file, since tclsh reading standard input carries on after an error.
-    if shutil.which("tclsh") is None:
-        pytest.fail("tclsh is not installed; the port hold procs cannot be run")
-    driver = folder / "driver.tcl"
-    driver.write_text(STAND_INS.replace("{PORT_HOLD}", "{" + str(port_hold) + "}") + body)
-    result = subprocess.run(["tclsh", str(driver)], capture_output=True, text=True, timeout=60)
-    print(f"port hold: {port_hold.name} ran, status {result.returncode}, "
-          f"{len(result.stdout.splitlines())} lines")
-    return result.returncode, result.stdout.splitlines(), result.stderr
+    status, lines, errors = run_tclsh(
+        STAND_INS.replace("{PORT_HOLD}", "{" + str(port_hold) + "}") + body, folder)
+    print(f"port hold: {port_hold.name} ran, status {status}, {len(lines)} lines")
+    return status, lines, errors
 
 
 def run_capture(port_hold, folder):

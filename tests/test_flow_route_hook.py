@@ -1,10 +1,8 @@
 # Global route hook of the link controller
 
-import shutil
-import subprocess
 from pathlib import Path
 
-import pytest
+from conftest import run_tclsh
 
 ROOT = Path(__file__).resolve().parents[1]
 HOOK = ROOT / "blocks" / "link_ctrl" / "flow" / "route" / "pre_global_route.tcl"
@@ -48,18 +46,12 @@ EXPECTED = [
 
 
 def run_hook(hook, folder):
-    # Run the driver as a script file, since tclsh reading standard input carries on after an error.
-    if shutil.which("tclsh") is None:
-        pytest.fail("tclsh is not installed")
     print(f"route hook: sourcing {hook.name} twice")
-    driver = folder / "driver.tcl"
     sdc = folder / "stand_in.sdc"
     sdc.write_text('puts "sdc read"\n')
-    driver.write_text(DRIVER.replace("{HOOK}", "{" + str(hook) + "}")
-                      .replace("{FLOW}", "{" + str(HOOK.parents[1]) + "}")
-                      .replace("{SDC}", "{" + str(sdc) + "}"))
-    result = subprocess.run(["tclsh", str(driver)], capture_output=True, text=True, timeout=60)
-    return result.returncode, result.stdout.splitlines(), result.stderr
+    return run_tclsh(DRIVER.replace("{HOOK}", "{" + str(hook) + "}")
+                     .replace("{FLOW}", "{" + str(HOOK.parents[1]) + "}")
+                     .replace("{SDC}", "{" + str(sdc) + "}"), folder)
 
 
 def test_incremental_routes_allow_congestion(tmp_path):
