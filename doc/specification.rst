@@ -163,7 +163,8 @@ may hold ``$FLOW_HOME`` and ``$PDK_ROOT``.
      - largest share of scan cells that one reason may leave out (default 0.02)
    * - ``membership.exclude``
      - list of tables
-     - ``{pattern, reason}``: instances excluded by the block, with the reason printed
+     - ``{pattern, reason, count}``: sequential instances excluded by the block, with the
+       reason printed and the exact number of cells that the pattern must match
    * - ``membership.segments``
      - list of tables
      - ``{pattern}``: fixed ordered runs besides synchronizers, in name order
@@ -297,9 +298,15 @@ these reasons, printed with the instance and its master:
      - excluded by ``membership.exclude``; the configuration's reason is printed
 
 Nothing is left out silently. A classification that fits none of these stops the step.
-The step also stops when one reason leaves out more than ``membership.max_excluded_share``
-of the scan cells, because a constraint slip such as a reset bypass left free in the
-shift SDC would otherwise drop a whole domain while every later bar still passes.
+Configured exclusions are classified first, whether or not the cell was swapped for a
+scan flop, because a block holds such cells (secret key storage, for example) back from
+``scan_replace`` as well. Each entry must match exactly its ``count`` of sequential cells,
+and the step stops with both figures when it does not. The step also stops when any other
+reason leaves out more than ``membership.max_excluded_share`` of the scan cells, because a
+constraint slip such as a reset bypass left free in the shift SDC would otherwise drop a
+whole domain while every later bar still passes. Configured exclusions and
+``no_scan_equivalent`` are outside that share, so a key store larger than the share never
+widens what the other reasons may leave out.
 Synchronizer first stages are found structurally: a scan cell whose D input comes
 straight from a cell of another shift tree's functional clock, or, for a reset
 synchronizer, a scan cell whose D input is a constant and drives the D input of a cell

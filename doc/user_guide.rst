@@ -178,7 +178,7 @@ the chain count. This is the reduced one, with one SRAM view of each corner show
 
    [membership]
    exclude = [
-     {pattern = "u_decompressor.*", reason = "decompressor state"},
+     {pattern = "u_decompressor.*", reason = "decompressor state", count = 64},
    ]
 
 A relative path is taken from the root of the ouidah-scan checkout, not from your
@@ -300,7 +300,11 @@ The patterns of ``membership.exclude`` and ``membership.segments`` are globs, in
 They are matched against the instance names as the database holds them, where ORFS keeps
 the escapes of bus brackets (``g_lane\[0\].u_lane.u_rx.descrambler\[3\]$_DFF_NN0_``). In a
 TOML basic string the backslash must be doubled, so a literal string is easier:
-``{pattern = 'g_lane\[0\].u_lane.u_sync*', reason = "kept by the lane"}``.
+``{pattern = 'g_lane\[0\].u_lane.u_sync*', reason = "kept by the lane", count = 4}``.
+The ``count`` is the exact number of sequential cells that the pattern must match. A
+netlist change that moves it stops the stitch with both figures, so you update the count
+knowingly. Cells that a configured entry leaves out do not count toward
+``max_excluded_share``, which then still guards every other reason.
 
 Flow settings
 -------------

@@ -49,8 +49,8 @@ REPLACED = {
 }
 
 ENTRY_KEYS = {
-    "membership.exclude": {"pattern": True, "reason": True},
-    "membership.segments": {"pattern": True},
+    "membership.exclude": {"pattern": str, "reason": str, "count": int},
+    "membership.segments": {"pattern": str},
 }
 
 
@@ -68,6 +68,7 @@ class Section(dict):
 class Exclude:
     pattern: str
     reason: str
+    count: int
 
 
 @dataclass
@@ -153,10 +154,14 @@ def check_type(key, kind, value):
             for name in fields:
                 if name not in item:
                     raise InputError(f"config {key}[{position}].{name}: missing")
-                if not isinstance(item[name], str) or not item[name]:
+                given = item[name]
+                if fields[name] is int:
+                    if isinstance(given, bool) or not isinstance(given, int) or given < 1:
+                        raise InputError(f"config {key}[{position}].{name}: expected a positive integer")
+                elif not isinstance(given, str) or not given:
                     raise InputError(f"config {key}[{position}].{name}: expected a string")
             if key == "membership.exclude":
-                entries.append(Exclude(item["pattern"], item["reason"]))
+                entries.append(Exclude(item["pattern"], item["reason"], item["count"]))
             else:
                 entries.append(SegmentRule(item["pattern"]))
         return entries

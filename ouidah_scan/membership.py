@@ -33,11 +33,13 @@ def is_first_stage(cell):
 
 def fact_reason(cell, rules):
     """The first reason that leaves a cell out, with its detail, or None."""
-    if not cell.scan or cell.pins is None:
-        return "no_scan_equivalent", "master has no test_cell with scan pins"
+    # Configured exclusions come first, scan cell or not, since a block holds such cells back
+    # from scan_replace too and their stated count must see every one.
     for pattern, regex, reason in rules:
         if regex.match(cell.name):
             return "config", f"{reason} (pattern {pattern})"
+    if not cell.scan or cell.pins is None:
+        return "no_scan_equivalent", "master has no test_cell with scan pins"
     if cell.dont_touch:
         return "dont_touch", "instance is dont-touch"
     if cell.dont_touch_net:
@@ -150,11 +152,21 @@ def classify(design, config):
             candidates[name].segment = segment
             candidates[name].segment_position = position
 
-    # stop when one reason leaves out too much
+    # check each configured exclusion against its stated count
     exclusions.sort(key=lambda item: item.instance)
+    found = [0] * len(rules)
+    for item in exclusions:
+        if item.reason == "config":
+            found[next(index for index, rule in enumerate(rules) if rule[1].match(item.instance))] += 1
+    for entry, count in zip(config.membership.exclude, found):
+        if count != entry.count:
+            raise StepError(f"configured exclusion {entry.pattern} ({entry.reason}) matches {count} "
+                            f"sequential cells, the configuration states {entry.count}")
+
+    # stop when one other reason leaves out too much
     limit = config.membership.max_excluded_share
     for reason in REASONS:
-        if reason == "no_scan_equivalent":
+        if reason in ("no_scan_equivalent", "config"):
             continue
         count = sum(1 for item in exclusions if item.reason == reason)
         if count and scan_count and count > limit * scan_count:

@@ -161,8 +161,11 @@ def config_text(chains=2, share=None, exclude=(), segments=(), slow=(SLOW_LIB,),
     ]
     if share is not None:
         lines.append(f"max_excluded_share = {share}")
-    lines.append("exclude = [" + ", ".join(
-        f"{{pattern = {json.dumps(p)}, reason = {json.dumps(r)}}}" for p, r in exclude) + "]")
+    def excluded(pattern, reason, *count):
+        text = f"pattern = {json.dumps(pattern)}, reason = {json.dumps(reason)}"
+        return "{" + text + "".join(f", count = {number}" for number in count) + "}"
+
+    lines.append("exclude = [" + ", ".join(excluded(*entry) for entry in exclude) + "]")
     lines.append("segments = [" + ", ".join(
         f"{{pattern = {json.dumps(p)}}}" for p in segments) + "]")
     lines += ["", "[order]", "guard_s = 120.0", ""]

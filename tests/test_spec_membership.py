@@ -49,7 +49,7 @@ CONFIG_REASON = "observed directly by the debug port"
 def classified(make_config):
     membership = need("ouidah_scan.membership")
     design = design_of(crafted_cells(), chains=2)
-    config = make_config(chains=2, share=0.5, exclude=[("u_dbg.*", CONFIG_REASON)])
+    config = make_config(chains=2, share=0.5, exclude=[("u_dbg.*", CONFIG_REASON, 1)])
     members, exclusions = membership.classify(design, config)
     for exclusion in exclusions:
         print(f"excluded {exclusion.instance} {exclusion.master} {exclusion.reason} "
