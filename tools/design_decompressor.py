@@ -15,13 +15,23 @@ ROOT = Path(__file__).resolve().parent.parent
 # Candidates that all load every cube at the bar's care-bit share are told apart at this one.
 HARD_FRACTION = 0.75
 
+# Chain counts of the crypto engine, from its scan flop count at about 100 cells a chain
+CE_FULL_CHAINS = 40
+CE_REDUCED_CHAINS = 6
+
 # Each block configuration: channels, chains, ring stages, feedback taps, the
 # nominal chain length used to rate candidates, and the output file.
 CONFIGS = {
-    "full": dict(name="link_ctrl_full", channels=4, chains=64, length=64, taps=7,
-                 chain_length=100, seed=64, out="blocks/link_ctrl/dft/full.json"),
-    "reduced": dict(name="link_ctrl_reduced", channels=2, chains=8, length=16, taps=5,
-                    chain_length=75, seed=16, out="blocks/link_ctrl/dft/reduced.json"),
+    ("link_ctrl", "full"): dict(name="link_ctrl_full", channels=4, chains=64, length=64, taps=7,
+                                chain_length=100, seed=64, out="blocks/link_ctrl/dft/full.json"),
+    ("link_ctrl", "reduced"): dict(name="link_ctrl_reduced", channels=2, chains=8, length=16, taps=5,
+                                   chain_length=75, seed=16, out="blocks/link_ctrl/dft/reduced.json"),
+    ("crypto_engine", "full"): dict(name="crypto_engine_full", channels=3, chains=CE_FULL_CHAINS, length=48,
+                                    taps=7, chain_length=100, seed=48,
+                                    out="blocks/crypto_engine/dft/full.json"),
+    ("crypto_engine", "reduced"): dict(name="crypto_engine_reduced", channels=2, chains=CE_REDUCED_CHAINS,
+                                       length=24, taps=5, chain_length=100, seed=24,
+                                       out="blocks/crypto_engine/dft/reduced.json"),
 }
 
 
@@ -379,21 +389,23 @@ def write_json(description, path, command):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="design_decompressor.py")
-    parser.add_argument("config", nargs="+", choices=sorted(CONFIGS))
+    parser.add_argument("config", nargs="+", choices=["full", "reduced"])
+    parser.add_argument("--block", default="link_ctrl", choices=sorted({block for block, _ in CONFIGS}))
     parser.add_argument("--candidates", type=int, default=8)
     parser.add_argument("--rate-cubes", type=int, default=400)
     parser.add_argument("--out-dir", help="write here instead of the block's dft folder")
     args = parser.parse_args(argv)
 
     for name in args.config:
-        config = CONFIGS[name]
+        config = CONFIGS[args.block, name]
         print(f"== {name}: {config['channels']} channels, {config['chains']} chains, "
               f"{config['length']}-stage ring, seed {config['seed']}", flush=True)
         description, separation, rate = design(config, args.candidates, args.rate_cubes,
                                                log=lambda text: print("  " + text, flush=True))
         out = Path(args.out_dir) / Path(config["out"]).name if args.out_dir else ROOT / config["out"]
         out.parent.mkdir(parents=True, exist_ok=True)
-        command = (f"tools/design_decompressor.py {name} --candidates {args.candidates} "
+        block = "" if args.block == "link_ctrl" else f" --block {args.block}"
+        command = (f"tools/design_decompressor.py {name}{block} --candidates {args.candidates} "
                    f"--rate-cubes {args.rate_cubes}; do not edit")
         write_json(description, out, command)
         print(f"  wrote {out}")

@@ -9,10 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import patterns  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-CONFIGS = {
-    "full": ("blocks/link_ctrl/dft/full.json", "blocks/link_ctrl/rtl/generated/full"),
-    "reduced": ("blocks/link_ctrl/dft/reduced.json", "blocks/link_ctrl/rtl/generated/reduced"),
-}
+CONFIGS = ("full", "reduced")
+# Module name prefix of each block
+PREFIXES = {"link_ctrl": "lc", "crypto_engine": "ce"}
 
 
 def banner(source):
@@ -40,19 +39,19 @@ def xor(terms):
     return " ^ ".join(terms)
 
 
-def decompressor_rtl(decompressor, source):
+def decompressor_rtl(decompressor, source, prefix):
     length, channels, chains = decompressor.length, decompressor.channels, decompressor.chains
     out = [banner(source)]
     out.append(f"// Ring generator with the characteristic polynomial "
                f"{decompressor.polynomial or 'given by its taps'}\n\n")
-    out.append(header("lc_decompressor", decompressor, [
+    out.append(header(f"{prefix}_decompressor", decompressor, [
         "input  logic test_clk",
         "input  logic rst_n",
         "input  logic scan_en",
         f"input  logic [{channels - 1}:0] scan_in",
         f"output logic [{chains - 1}:0] chain_head_data",
     ]))
-    out.append(size_check("lc_decompressor", decompressor) + "\n")
+    out.append(size_check(f"{prefix}_decompressor", decompressor) + "\n")
     out.append(f"  logic [{length - 1}:0] ring;\n")
     out.append(f"  logic [{length - 1}:0] ring_next;\n\n")
 
@@ -80,14 +79,14 @@ def decompressor_rtl(decompressor, source):
     return "".join(out)
 
 
-def compactor_rtl(decompressor, source):
+def compactor_rtl(decompressor, source, prefix):
     channels, chains = decompressor.channels, decompressor.chains
     out = [banner(source), "\n"]
-    out.append(header("lc_compactor", decompressor, [
+    out.append(header(f"{prefix}_compactor", decompressor, [
         f"input  logic [{chains - 1}:0] chain_tail",
         f"output logic [{channels - 1}:0] scan_out",
     ]))
-    out.append(size_check("lc_compactor", decompressor) + "\n")
+    out.append(size_check(f"{prefix}_compactor", decompressor) + "\n")
     out.append("  // XOR trees\n")
     for output, row in enumerate(decompressor.compactor):
         out.append(f"  assign scan_out[{output}] = {xor(f'chain_tail[{k}]' for k in row)};\n")
@@ -95,16 +94,16 @@ def compactor_rtl(decompressor, source):
     return "".join(out)
 
 
-def scan_ports_rtl(decompressor, source):
+def scan_ports_rtl(decompressor, source, prefix):
     chains = decompressor.chains
     out = [banner(source)]
     out.append("// Chain head and tail pins as kit cells, so that the stitcher finds them by\n"
                "// name. The tail buffers are tied low until the chains are stitched.\n\n")
-    out.append(header("lc_scan_ports", decompressor, [
+    out.append(header(f"{prefix}_scan_ports", decompressor, [
         f"input  logic [{chains - 1}:0] head_in",
         f"output logic [{chains - 1}:0] tail_out",
     ]))
-    out.append(size_check("lc_scan_ports", decompressor) + "\n")
+    out.append(size_check(f"{prefix}_scan_ports", decompressor) + "\n")
     out.append("  // head nets drive nothing until the chains are stitched\n")
     out.append("  /* verilator lint_off UNUSEDSIGNAL */\n")
     for chain in range(chains):
@@ -128,7 +127,7 @@ def shown(path):
         return str(path)
 
 
-def render(json_path):
+def render(json_path, prefix="lc"):
     decompressor = patterns.Decompressor.load(json_path)
     path = Path(json_path).resolve()
     try:
@@ -136,15 +135,16 @@ def render(json_path):
     except ValueError:
         source = path.name
     return {
-        "lc_decompressor.sv": decompressor_rtl(decompressor, source),
-        "lc_compactor.sv": compactor_rtl(decompressor, source),
-        "lc_scan_ports.sv": scan_ports_rtl(decompressor, source),
+        f"{prefix}_decompressor.sv": decompressor_rtl(decompressor, source, prefix),
+        f"{prefix}_compactor.sv": compactor_rtl(decompressor, source, prefix),
+        f"{prefix}_scan_ports.sv": scan_ports_rtl(decompressor, source, prefix),
     }
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="gen_decompressor.py")
-    parser.add_argument("config", nargs="*", help=f"one of {sorted(CONFIGS)} (all by default)")
+    parser.add_argument("config", nargs="*", help=f"one of {list(CONFIGS)} (all by default)")
+    parser.add_argument("--block", default="link_ctrl", choices=sorted(PREFIXES))
     parser.add_argument("--json", help="decompressor description, instead of a configuration")
     parser.add_argument("--out", help="output folder, with --json")
     parser.add_argument("--check", action="store_true",
@@ -157,16 +157,16 @@ def main(argv=None):
             parser.error("--json needs --out and no configuration")
         jobs.append((Path(args.json), Path(args.out)))
     else:
-        for name in args.config or sorted(CONFIGS):
+        for name in args.config or CONFIGS:
             if name not in CONFIGS:
                 parser.error(f"unknown configuration {name}")
-            json_path, out_dir = CONFIGS[name]
-            jobs.append((ROOT / json_path, ROOT / out_dir))
+            folder = ROOT / "blocks" / args.block
+            jobs.append((folder / "dft" / f"{name}.json", folder / "rtl" / "generated" / name))
 
     stale = 0
     for json_path, out_dir in jobs:
         try:
-            files = render(json_path)
+            files = render(json_path, PREFIXES[args.block])
         except patterns.PatternError as error:
             print(f"gen_decompressor: error: {error}", file=sys.stderr)
             return 2
