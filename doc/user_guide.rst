@@ -239,12 +239,13 @@ falls back to its default.
    * - ``membership.max_excluded_share``
      - 0.02
      - the largest share of the scan cells that one exclusion reason may leave out before
-       ``stitch`` stops. Your own exclusions (reason ``config``) count as well, so raise
-       it when you leave out a large part of the block on purpose.
+       ``stitch`` stops. Your own exclusions (reason ``config``) are checked against their
+       stated counts instead and do not count toward it.
    * - ``membership.exclude``
      - none
-     - ``{pattern, reason}`` entries for instances that you keep out of the chains. The
-       reason is printed in the report.
+     - ``{pattern, reason, count}`` entries for instances that you keep out of the chains,
+       with the exact number of sequential cells each matches. The reason is printed in
+       the report.
    * - ``membership.segments``
      - none
      - ``{pattern}`` entries for fixed runs of cells, kept in name order. Synchronizers
@@ -406,14 +407,12 @@ slip shows here first.
      - what to do
    * - ``no_scan_equivalent``
      - the master has no ``test_cell`` in Liberty: SRAMs, latches, flops that
-       ``scan_replace`` did not swap (dont-touch flops, the decompressor)
-     - expected for the decompressor, and in the link controller for the two
-       ``u_debug`` status registers, which the flow keeps dont-touch (``LC_DONT_TOUCH``).
-       Any other flop was not swapped: check ``scan_replace`` and its dont-touch list.
+       ``scan_replace`` did not swap (dont-touch flops)
+     - expected in the link controller for the ``u_debug`` status registers, which the
+       flow keeps dont-touch (``LC_DONT_TOUCH``). Any other flop was not swapped: check ``scan_replace`` and its dont-touch list.
    * - ``config``
-     - matched by ``membership.exclude``, with your reason and pattern as the detail. A
-       cell without a scan equivalent is counted under ``no_scan_equivalent`` even when a
-       pattern matches it, so the link controller's decompressor flops are listed there.
+     - matched by ``membership.exclude``, with your reason and pattern as the detail,
+       whether or not the cell was swapped for a scan flop (the decompressor, a key store)
      - nothing
    * - ``dont_touch``
      - the instance is dont-touch

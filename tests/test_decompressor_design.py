@@ -54,7 +54,7 @@ def test_separation_finds_shifted_copies():
 
 @pytest.mark.parametrize("name", CONFIGS)
 def test_committed_ring_has_its_primitive_polynomial(name):
-    data = json.loads((ROOT / design.CONFIGS[name]["out"]).read_text())
+    data = json.loads((ROOT / design.CONFIGS["link_ctrl", name]["out"]).read_text())
     assert data["generated_by"].startswith("tools/design_decompressor.py")
     decompressor = patterns.Decompressor.from_dict(data)
     poly = parse_poly(decompressor.polynomial)
@@ -68,7 +68,7 @@ def test_committed_ring_has_its_primitive_polynomial(name):
 @pytest.mark.parametrize("name", CONFIGS)
 def test_committed_description_is_what_the_tool_writes(name, tmp_path):
     assert design.main([name, "--out-dir", str(tmp_path)]) == 0
-    committed = ROOT / design.CONFIGS[name]["out"]
+    committed = ROOT / design.CONFIGS["link_ctrl", name]["out"]
     written = tmp_path / committed.name
     assert json.loads(written.read_text()) == json.loads(committed.read_text())
 

@@ -23,6 +23,7 @@ PATTERNS = [
     "signoff/{block}_*.toml",
     "signoff/{block}.*.toml",
 ]
+SHARED_FLOW = "flow/**"
 NOT_FROZEN = {
     "blocks/{block}/tb/**": "testbench, which checks the block and does not change what is built",
     "blocks/{block}/dft/scan_*.toml": "the stitcher's input configuration (chain ends, cells, hold margin), not part of the block",
@@ -62,8 +63,12 @@ def pattern_regex(pattern):
     return re.compile(text + r"\Z")
 
 
-def expand(block):
+def expand(block, root=ROOT):
     patterns = [p.format(block=block) for p in PATTERNS]
+    # A block whose settings take the shared hooks freezes them too
+    settings = root / "blocks" / block / "flow" / "config.mk"
+    if settings.exists() and "BLOCK_FLOW_DIR" in settings.read_text():
+        patterns.append(SHARED_FLOW)
     not_frozen = {p.format(block=block): reason for p, reason in NOT_FROZEN.items()}
     return patterns, not_frozen
 
@@ -78,7 +83,7 @@ def fixed_prefix(pattern):
 
 
 def frozen_files(root, block):
-    patterns, not_frozen = expand(block)
+    patterns, not_frozen = expand(block, root)
     wanted = [pattern_regex(p) for p in patterns]
     unwanted = [pattern_regex(p) for p in not_frozen]
     found = set()
@@ -160,7 +165,7 @@ def read_manifest(root, block):
 
 def record(root, block, note):
     path = manifest_path(root, block)
-    patterns, not_frozen = expand(block)
+    patterns, not_frozen = expand(block, root)
     versions = []
     if path.exists():
         previous = read_manifest(root, block)
@@ -182,7 +187,7 @@ def record(root, block, note):
 def check(root, block):
     manifest = read_manifest(root, block)
     version = manifest["version"]
-    patterns, _ = expand(block)
+    patterns, _ = expand(block, root)
     if manifest["patterns"] != patterns:
         raise FreezeError(f"the frozen patterns differ from version {version}'s; record a new version "
                           "with new figures (tools/freeze.py record)")
