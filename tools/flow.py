@@ -20,6 +20,7 @@ if "FLOW_HOME" not in os.environ:
 FLOW_HOME = Path(os.environ["FLOW_HOME"])
 PLATFORM_DIR = FLOW_HOME / "platforms" / "ihp-sg13g2"
 VIEWS_DIR = BUILD / "views" / "ihp-sg13g2"
+SHARED_FLOW = ROOT / "flow"
 # The router seeds its generator with OR_SEED, and seed 0 gave the same route as seed 1, so the
 # reruns of the baseline (seed 0) take 2, 3 and 4.
 SEEDS = (2, 3, 4)
@@ -121,12 +122,27 @@ class Block:
     def results(self, variant):
         return self.folder(variant) / "results"
 
+    def flow_dirs(self):
+        # The block's own settings and hooks, and the shared hooks where its settings take them
+        flow = self.block_dir / "flow"
+        shared = "BLOCK_FLOW_DIR" in (flow / "config.mk").read_text()
+        return [flow, SHARED_FLOW] if shared else [flow]
+
+    def flow_script(self, *parts):
+        # A block's own copy of a hook first, then the shared one
+        for folder in self.flow_dirs():
+            if folder.joinpath(*parts).exists():
+                return folder.joinpath(*parts)
+        raise RuntimeError(f"no {'/'.join(parts)} for {self.name}")
+
     def settings_hash(self, stage):
         # The settings files and the hook folder of the stage.
         flow = self.block_dir / "flow"
-        paths = [p for p in flow.glob("config*.mk")] + files_under(flow / "timing")
-        for folder in STAGE_HOOKS.get(stage, []):
-            paths += files_under(flow / folder)
+        paths = [p for p in flow.glob("config*.mk")]
+        for folder in self.flow_dirs():
+            paths += files_under(folder / "timing")
+            for hooks in STAGE_HOOKS.get(stage, []):
+                paths += files_under(folder / hooks)
         return tree_hash(paths)
 
     def sources_hash(self):
@@ -318,7 +334,7 @@ def stitch_stock(block):
     def run():
         shutil.copy2(start_place, results / "3_place_start.odb")
         shutil.copy2(block.results("start") / "3_place.sdc", results / "3_place.sdc")
-        script = block.block_dir / "flow" / "dft" / "stock_stitch.py"
+        script = block.flow_script("dft", "stock_stitch.py")
         block.make("baseline", ["run"], {"RUN_SCRIPT": script, "RUN_LOG_NAME_STEM": "3_6_stock_stitch"},
                    log_name="stitch")
 
@@ -351,8 +367,9 @@ def backend(block, variant, seed=None, hold_command=None, routed_command=None, l
         if name == "cts_repair":
             cts_input = "4_1_cts_hold.odb" if hold_command else "4_1_cts.odb"
             run = (lambda cts_input=cts_input: block.make(
-                variant, ["run"], {"RUN_SCRIPT": block.block_dir / "flow" / "cts" / "repair.tcl",
-                                   "RUN_LOG_NAME_STEM": "4_2_cts_repair", "LC_CTS_INPUT": cts_input},
+                variant, ["run"], {"RUN_SCRIPT": block.flow_script("cts", "repair.tcl"),
+                                   "RUN_LOG_NAME_STEM": "4_2_cts_repair", "LC_CTS_INPUT": cts_input,
+                                   "BLOCK_CTS_INPUT": cts_input},
                 log_name=name))
         elif name == "cts":
             def run(targets=targets, name=name):
@@ -477,8 +494,9 @@ def judge(block, variant, groups):
         extra = ["-D", "stage=3_place", "-D", "scan=none"]
     elif variant.startswith("tool"):
         extra = ["-D", "scan=tool"]
-    config = ROOT / "signoff" / ("link_ctrl.toml" if block.config == "full" else f"link_ctrl_{block.config}.toml")
-    if block.name != "link_ctrl" or not config.exists():
+    config = ROOT / "signoff" / (f"{block.name}.toml" if block.config == "full"
+                                 else f"{block.name}_{block.config}.toml")
+    if not config.exists():
         raise RuntimeError(f"no signoff configuration for {block.name} {block.config}")
 
     # Run the groups side by side, since DRC alone takes over an hour at full size.
