@@ -11,12 +11,20 @@ module lc_peer #(
   output logic [33:0] to_dut,
   input  int          corrupt_ppm,
   input  int          drop_ppm,
+  input  int          bad_idles,
+  input  int          skip_frames,
+  input  int          refuse_frames,
   output logic        up,
   output int          accepted,
   output int          naks_sent,
   output int          retrains,
   output int          acks_received,
-  output int          short_trainings
+  output int          short_trainings,
+  output int          bad_idles_sent,
+  output int          frames_skipped,
+  output int          frames_refused,
+  output int          frames_ahead,
+  output int          naks_transmitted
 );
 
   localparam logic [7:0] IDLE = 8'h0f, TS1 = 8'h33, TS2 = 8'h55, SOF = 8'h96, ACK = 8'ha9, NAK = 8'hc6;
@@ -83,6 +91,11 @@ module lc_peer #(
     retrains = 0;
     acks_received = 0;
     short_trainings = 0;
+    bad_idles_sent = 0;
+    frames_skipped = 0;
+    frames_refused = 0;
+    frames_ahead = 0;
+    naks_transmitted = 0;
   end
 
   // length of the last run of TS1 and of TS2 words received
@@ -100,6 +113,11 @@ module lc_peer #(
   task automatic frame_done(input bit good);
     logic [7:0] behind;
     behind = expected - frame_seq;
+    // refuse in-order frames on request, which sends a NAK
+    if (good && frame_seq == expected && frames_refused < refuse_frames) begin
+      good = 0;
+      frames_refused++;
+    end
     if (good && frame_seq == expected) begin
       for (int i = 0; i < 4; i++) echo.push_back(payload[i]);
       expected++;
@@ -192,6 +210,7 @@ module lc_peer #(
   // transmit: training, DLLPs, frames from the echo queue
   int position = 0;
   logic [31:0] frame_crc_tx;
+  logic [7:0] far_expected = 0;
 
   task automatic next_word(output logic [1:0] sync, output logic [31:0] word);
     sync = 2'b10;
@@ -228,6 +247,7 @@ module lc_peer #(
           in_frame = 0;
           position = 0;
           timer = 0;
+          far_expected = 0;
         end
       end
       default: begin
@@ -241,6 +261,7 @@ module lc_peer #(
         if (position == 0 && ack_pending) begin
           ack_pending = 0;
           word = control(ack_nak ? NAK : ACK, ack_seq);
+          if (ack_nak) naks_transmitted++;
         end else begin
           if (position == 0 && replay_request) begin
             replay_request = 0;
@@ -249,6 +270,11 @@ module lc_peer #(
           if (position == 0 && send_seq == next_seq && echo.size() >= 4 && 8'(next_seq - acked - 1) < WINDOW) begin
             for (int i = 0; i < 4; i++) store[next_seq][i] = echo.pop_front();
             next_seq++;
+            // leave a new frame out on its first pass, so the far end sees a gap
+            if (frames_skipped < skip_frames) begin
+              send_seq++;
+              frames_skipped++;
+            end
           end
           if (position == 0 && send_seq != next_seq) begin
             word = control(SOF, send_seq);
@@ -263,11 +289,20 @@ module lc_peer #(
             sync = 2'b01;
             word = ~frame_crc_tx;
             position = 0;
+            // count the frames that a clean far end receives ahead of its expected number
+            if (send_seq == far_expected) far_expected++;
+            else if (8'(far_expected - send_seq) > 128) frames_ahead++;
             send_seq++;
           end
         end
       end
     endcase
+
+    // break the CRC-16 of IDLE words on request
+    if (state == LINK_UP && sync == 2'b10 && word == control(IDLE, 8'h00) && bad_idles_sent < bad_idles) begin
+      word[0] = !word[0];
+      bad_idles_sent++;
+    end
   endtask
 
   always @(posedge rx_clk) begin
