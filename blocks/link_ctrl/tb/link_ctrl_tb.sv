@@ -16,6 +16,11 @@ module link_ctrl_tb;
   localparam int STAT_W = 16;
 `endif
   localparam int PHY_W = 34;
+`ifdef LINK_CTRL_DROP
+  localparam bit DROP = 1'b1;
+`else
+  localparam bit DROP = 1'b0;
+`endif
 
   // run settings
   string test = "workload";
@@ -94,7 +99,21 @@ module link_ctrl_tb;
   int peer_retrains [LANES];
   int peer_acks [LANES];
   int peer_short [LANES];
+  int peer_bad_idles [LANES];
+  int peer_skip_frames [LANES];
+  int peer_refuse_frames [LANES];
+  int peer_bad_idles_sent [LANES];
+  int peer_skipped [LANES];
+  int peer_refused [LANES];
+  int peer_ahead [LANES];
+  int peer_naks_sent [LANES];
   int channel_corrupt = 0, channel_drop = 0;
+
+  initial for (int l = 0; l < LANES; l++) begin
+    peer_bad_idles[l] = 0;
+    peer_skip_frames[l] = 0;
+    peer_refuse_frames[l] = 0;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_peer
     lc_peer #(.LANE(lane)) u_peer (
@@ -109,7 +128,15 @@ module link_ctrl_tb;
       .naks_sent  (peer_naks[lane]),
       .retrains   (peer_retrains[lane]),
       .acks_received(peer_acks[lane]),
-      .short_trainings(peer_short[lane])
+      .short_trainings(peer_short[lane]),
+      .bad_idles  (peer_bad_idles[lane]),
+      .skip_frames(peer_skip_frames[lane]),
+      .refuse_frames(peer_refuse_frames[lane]),
+      .bad_idles_sent(peer_bad_idles_sent[lane]),
+      .frames_skipped(peer_skipped[lane]),
+      .frames_refused(peer_refused[lane]),
+      .frames_ahead(peer_ahead[lane]),
+      .naks_transmitted(peer_naks_sent[lane])
     );
   end
 
@@ -214,6 +241,20 @@ module link_ctrl_tb;
     if (!core_rst_n && !stat_busy) fail("stat_busy low during the core reset");
   end
 
+  // count link-down events on status, cleared with the core statistics
+  int link_downs [LANES];
+  logic [LANES-1:0] status_before = '0;
+
+  initial for (int l = 0; l < LANES; l++) link_downs[l] = 0;
+
+  always @(posedge core_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!core_rst_n) link_downs[l] = 0;
+      else if (status_before[l] && !status[l]) link_downs[l]++;
+    end
+    status_before <= status[LANES-1:0];
+  end
+
   // statistics access
   task automatic snapshot();
     int wait_cycles = 0;
@@ -304,9 +345,80 @@ module link_ctrl_tb;
     endcase
   endtask
 
-  // statistics map: core 0-3, tx 8-13, rx 16-23, replays 24
+  // statistics map: core 0-3, tx 8-13, rx 16-23, replays 24. The drop removes 2, 3, 12 and 13
+  // and adds link-down events at 4 and receive errors at 26 to 28.
   localparam int CORE_IN = 0, CORE_OUT = 1, TX_SENT = 8, TX_REPLAYED = 9, RX_GOOD = 16, RX_CRC = 17,
-                 RX_ABORT = 18, REPLAYS = 24;
+                 RX_ABORT = 18, RX_DROPPED = 20, RX_DLLPS = 21, RX_INVALID = 23, REPLAYS = 24;
+  localparam int LINK_DOWNS = 4, BAD_CONTROL = 26, SEQ_GAPS = 27, RX_NAKS = 28;
+  localparam int STAT_MAX = (1 << STAT_W) - 1;
+
+  function automatic bit in_drop_map(input int index);
+    return index inside {CORE_IN, CORE_OUT, LINK_DOWNS, [8:11], [16:28]};
+  endfunction
+
+  // check that every index outside the drop's map reads zero, the removed counters among them
+  task automatic expect_unmapped_zero();
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < 32; i++)
+        if (!in_drop_map(i)) expect_stat(l, i, 0);
+  endtask
+
+  // check the error counters against the bench's own counts and the counters that contain them
+  task automatic check_link_errors();
+    int value [32];
+    for (int l = 0; l < LANES; l++) begin
+      foreach (value[i]) if (in_drop_map(i)) read_stat(l, i, value[i]);
+      $display("%0t lane %0d: link downs %0d, bad control words %0d, sequence gaps %0d, NAKs received %0d",
+               $time, l, value[LINK_DOWNS], value[BAD_CONTROL], value[SEQ_GAPS], value[RX_NAKS]);
+      if (value[LINK_DOWNS] != link_downs[l])
+        fail($sformatf("lane %0d: %0d link downs counted, %0d seen", l, value[LINK_DOWNS], link_downs[l]));
+      if (value[BAD_CONTROL] > value[RX_INVALID]) fail($sformatf("lane %0d: more bad control words than invalid words", l));
+      if (value[SEQ_GAPS] > value[RX_DROPPED]) fail($sformatf("lane %0d: more sequence gaps than frames dropped", l));
+      if (value[RX_NAKS] > value[RX_DLLPS]) fail($sformatf("lane %0d: more NAKs than ACKs and NAKs", l));
+      if (value[RX_NAKS] > peer_naks_sent[l])
+        fail($sformatf("lane %0d: %0d NAKs received, %0d sent", l, value[RX_NAKS], peer_naks_sent[l]));
+    end
+  endtask
+
+  // make errors on a clean link: IDLE words with a broken CRC-16, frames that the peer leaves
+  // out on their first pass, and frames that it refuses
+  task automatic inject_link_errors();
+    int bad_words, waited = 0;
+    bit done = 0;
+    bad_words = STAT_W == 8 ? 300 : 40;
+    for (int l = 0; l < LANES; l++) begin
+      peer_bad_idles[l] = bad_words + l;
+      peer_skip_frames[l] = 1 + l % 2;
+      peer_refuse_frames[l] = 1;
+    end
+    send_frames(frames_b);
+    wait_delivered(60000);
+    while (!done) begin
+      @(posedge core_clk);
+      done = 1;
+      for (int l = 0; l < LANES; l++)
+        if (peer_bad_idles_sent[l] != peer_bad_idles[l] || peer_skipped[l] != peer_skip_frames[l]
+            || peer_refused[l] != peer_refuse_frames[l]) done = 0;
+      if (++waited > 20000) begin
+        fail("injected errors not all sent");
+        return;
+      end
+    end
+    repeat (50) @(posedge core_clk);
+    snapshot();
+    for (int l = 0; l < LANES; l++) begin
+      int bad_expected;
+      bad_expected = peer_bad_idles[l] < STAT_MAX ? peer_bad_idles[l] : STAT_MAX;
+      expect_stat(l, BAD_CONTROL, bad_expected);
+      if (peer_bad_idles[l] >= STAT_MAX) expect_stat(l, RX_INVALID, STAT_MAX);
+      expect_stat(l, SEQ_GAPS, peer_ahead[l]);
+      expect_stat(l, RX_NAKS, peer_naks_sent[l]);
+      if (peer_ahead[l] == 0 || peer_naks_sent[l] == 0)
+        fail($sformatf("lane %0d: %0d frames ahead and %0d NAKs made no error to count", l, peer_ahead[l], peer_naks_sent[l]));
+      $display("%0t lane %0d: %0d bad control words, %0d sequence gaps, %0d NAKs counted as sent", $time, l,
+               bad_expected, peer_ahead[l], peer_naks_sent[l]);
+    end
+  endtask
 
   // run control
   initial begin
@@ -373,22 +485,32 @@ module link_ctrl_tb;
         int acks;
         expect_stat(l, 0, frames_a);
         expect_stat(l, 1, frames_a);
-        expect_stat(l, 3, 0);
+        if (!DROP) expect_stat(l, 3, 0);
         expect_stat(l, 8, frames_a);
         expect_stat(l, 9, 0);
         expect_stat(l, 11, 0);
-        expect_stat(l, 13, 1);
+        if (!DROP) expect_stat(l, 13, 1);
         expect_stat(l, 16, frames_a);
         for (int i = 17; i <= 20; i++) expect_stat(l, i, 0);
         expect_stat(l, 22, 0);
         expect_stat(l, 24, 0);
         expect_stat(l, 25, 0);
-        read_stat(l, 2, acks);
+        if (DROP) begin
+          expect_stat(l, LINK_DOWNS, 0);
+          expect_stat(l, BAD_CONTROL, 0);
+          expect_stat(l, SEQ_GAPS, 0);
+          expect_stat(l, RX_NAKS, 0);
+          read_stat(l, RX_DLLPS, acks);
+        end else read_stat(l, 2, acks);
         if (acks == 0) fail($sformatf("lane %0d counted no ACK", l));
-        expect_stat(l, 21, acks);
+        if (!DROP) expect_stat(l, 21, acks);
         expect_stat(l, 10, peer_acks[l]);
       end
       $display("%0t statistics of the clean run checked", $time);
+      if (DROP) begin
+        inject_link_errors();
+        $display("%0t injected link errors checked", $time);
+      end
     end
 
     if (reset_domain != "") begin
@@ -456,6 +578,14 @@ module link_ctrl_tb;
                replays, replayed, peer_naks[0]);
       if (crc + aborted == 0) fail("no receive error counted under a lossy channel");
       if (replays == 0 || replayed == 0) fail("no replay under a lossy channel");
+    end
+
+    // check the drop's map and its error counters at the end of every run
+    if (DROP) begin
+      snapshot();
+      expect_unmapped_zero();
+      check_link_errors();
+      $display("%0t statistics map of the drop checked", $time);
     end
 
     // training lengths are only certain on a clean link
