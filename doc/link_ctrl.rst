@@ -798,3 +798,246 @@ on receive, the clock gates, the dont-touch cells and the decompressor.
    * - counter width
      - 16
      - 8
+
+Netlist drop variant
+--------------------
+
+The netlist drop is a second variant of the block for field debug of a marginal lane. The
+release counts several kinds of link error in one counter, lets its error counters wrap,
+and keeps no count of how often a lane went down. The drop adds per-lane error counters
+for these and removes four statistics that other counters already give or that wrap too
+fast to be read. The top module, its ports, the clocks and the resets are unchanged.
+
+The drop is built from the released RTL with five modules taken from
+``blocks/link_drop/rtl`` in place of the files of the same name in
+``blocks/link_ctrl/rtl``: ``link_ctrl``, ``lc_lane``, ``lc_rx_path``, ``lc_tx_path`` and
+``lc_stat_bank``. Every other module is the released one.
+
+Error counters
+~~~~~~~~~~~~~~
+
+The drop adds four counters to every lane. Each is copied by ``stat_snapshot`` like the
+others and read through ``stat_addr`` and ``stat_data``.
+
+* Link-down events (core). The counter advances each time ``core_up`` falls, whatever
+  took the lane down: a TS1 from the far end, or a reset of the tx or rx domain. A core
+  reset clears it together with the other core counters, so the fall that the core reset
+  itself causes is not counted. ``core_up`` falls asynchronously with the lane reset, so
+  it passes a two-flop synchronizer (``u_up_sync``) and an edge register (``up_before``)
+  before it is counted.
+* Bad control words (rx). These are words with the control sync header whose CRC-16
+  fails. They are counted only while the lane is up, because the descrambler restarts
+  from zero at every link reset and garbles the words that arrive before it has locked.
+  Index 23 still counts them as invalid words, along with invalid sync headers.
+* Sequence gaps (rx). These are frames with a good CRC that arrive ahead of the expected
+  sequence number, each a sign that a frame was lost on the way. Index 20 still counts
+  them together with duplicates.
+* NAKs received (rx). Index 21 counts ACKs and NAKs together, so the ACKs received are
+  index 21 minus this counter.
+
+The four new counters and the existing error counters 17, 18 and 23 saturate at all ones
+(65,535, reduced 255), so that a burst of errors never reads as a small count. The other
+counters wrap as before.
+
+The drop removes the core's counts of received ACKs and NAKs (2 and 3), which index 21 and
+the new NAK counter give. They were taken behind the DLLP FIFO and left out the DLLPs
+dropped there, which index 22 counts. It also removes two transmit counters. The count of
+IDLE words (12) advances on every transmit cycle of an idle link, so it wrapped every
+0.54 ms (65,536 cycles of 8.3 ns), and every 2.1 µs in the reduced block. You can judge
+the link load from the frames sent (8) between two snapshots. The count of completed
+trainings (13) is replaced by the link-down count, which a tx reset does not clear.
+
+.. list-table:: Statistics map, differences from the release
+   :header-rows: 1
+   :widths: 10 12 39 39
+
+   * - index
+     - domain
+     - release
+     - drop
+   * - 2, 3
+     - core
+     - ACKs received, NAKs received
+     - removed, read 0
+   * - 4
+     - core
+     - unused, reads 0
+     - link-down events, saturating
+   * - 12, 13
+     - tx
+     - IDLE words while up, training starts
+     - removed, read 0
+   * - 17, 18, 23
+     - rx
+     - frames with a bad CRC, frames cut short, invalid words, wrapping
+     - the same counts, saturating
+   * - 26, 27, 28
+     - rx
+     - unused, read 0
+     - bad control words, sequence gaps, NAKs received, saturating
+
+The core's new counter has a snapshot bank of its own (``u_core_errors``), so each lane
+has eleven clock gates instead of ten. The three receive counters are appended to the
+receive bank ``u_rx.u_stats``, whose snapshot the crossing plan already covers.
+
+Flop counts
+~~~~~~~~~~~
+
+The counts below come from Yosys generic synthesis with the kit's typical Liberty. The
+flops of ``u_debug`` and ``u_decompressor`` are left out (5 and 64, reduced 2 and 16).
+Added and removed flops were found by comparing the register names of the two netlists,
+and they agree with the difference of the domain totals.
+
+.. list-table:: Flops by clock domain, full block
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - domain
+     - release
+     - drop
+     - added
+     - removed
+   * - core
+     - 3,002
+     - 2,886
+     - 140
+     - 256
+   * - tx
+     - 2,155
+     - 1,899
+     - 0
+     - 256
+   * - rx, rising edge
+     - 3,167
+     - 3,551
+     - 384
+     - 0
+   * - rx, falling edge
+     - 640
+     - 640
+     - 0
+     - 0
+   * - total
+     - 8,964
+     - 8,976
+     - 524
+     - 512
+
+.. list-table:: Flops by clock domain, reduced block
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - domain
+     - release
+     - drop
+     - added
+     - removed
+   * - core
+     - 536
+     - 523
+     - 19
+     - 32
+   * - tx
+     - 688
+     - 656
+     - 0
+     - 32
+   * - rx, rising edge
+     - 533
+     - 581
+     - 48
+     - 0
+   * - rx, falling edge
+     - 160
+     - 160
+     - 0
+     - 0
+   * - total
+     - 1,917
+     - 1,920
+     - 67
+     - 64
+
+A lane adds 35 core flops (a 16-bit counter and its snapshot, two synchronizer stages and
+the edge register) and 96 rx flops (three counters and their snapshots), and removes 64
+core and 64 tx flops. The counts were taken from the repository root as follows. For the
+release, leave out the second line. For the reduced block, read ``design_reduced.json``
+and add ``-D LINK_CTRL_REDUCED`` to ``read_slang``.
+
+.. code-block:: sh
+
+   FILES=$(python3 -c "import json; print(' '.join(json.load(open('blocks/link_ctrl/design.json'))['files']))")
+   FILES=$(for f in $FILES; do d=blocks/link_drop/rtl/${f##*/}; [ -f $d ] && echo $d || echo $f; done)
+   KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+   yosys -p "
+     read_liberty -lib $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+     read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+     read_liberty -lib $KIT/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+     read_slang $(echo $FILES)
+     synth -flatten -top link_ctrl
+     dfflibmap -liberty $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+     stat
+     cd link_ctrl
+     select -count u_clkmux_core %co*:+[X,CLK,GCLK] t:sg13g2_dfrbpq_1 %i
+     select -count u_clkmux_tx %co*:+[X,CLK,GCLK] t:sg13g2_dfrbpq_1 %i
+     select -count u_clkmux_rx %co*:+[X,CLK,GCLK] t:sg13g2_dfrbpq_1 %i
+     select -count u_clkmux_rx %co*:+[X,CLK,GCLK,A,Y] t:sg13g2_dfrbpq_1 %i u_clkmux_rx %co*:+[X,CLK,GCLK] %d
+   " | grep -E "sg13g2_dfrbp|objects"
+
+The ``stat`` table gives the flops of every kind. The four selections give the core, tx,
+rx rising-edge and rx falling-edge flops in that order. Each follows a clock from its
+mux through the clock gates, and the last one also through the inverters of the
+falling-edge flops.
+
+Register names
+~~~~~~~~~~~~~~
+
+The netlist drop matches surviving scan cells by register name, so every register that
+the drop keeps has the name it has in the release. The added registers have new names
+(``u_core_errors``, ``u_up_sync``, ``up_before``, and bits 128 and up of
+``u_rx.u_stats.counter`` and ``u_rx.u_stats.shadow``). The removed ones are the upper
+halves of ``u_core_stats`` and the upper third of ``u_tx.u_stats``, so no surviving bit
+is renumbered.
+
+The counters 17, 18 and 23 gain an enable: bits 16 to 47 and 112 to 127 of
+``u_rx.u_stats.counter`` (reduced 8 to 23 and 56 to 63), 192 flops in the full block and
+24 in the reduced one. Synthesis infers them as ``$_DFFE_PN0P_`` instead of
+``$_DFF_PN0_``, and the ORFS flow puts that type into the instance name, for example
+``g_lane[0].u_lane.u_rx.u_stats.counter[16]$_DFFE_PN0P_``. The register name before the
+``$`` is unchanged. The kit has no flop with an enable, so the mapped cell stays
+``sg13g2_dfrbpq_1`` and the enable becomes a multiplexer on D.
+
+Note that synthesis keeps one register for the top bit of each FIFO's Gray pointer and
+its binary count, and which of the two names it keeps can change between two netlists.
+In ORFS synthesis of the full block, lane 0's ``u_frames_to_core.wr_bin[3]`` of the
+release is ``wr_gray[3]`` in the drop, and in the reduced block ``u_ack_to_tx.rd_gray[2]``
+is ``rd_bin[2]``. A tool that matches registers by name must treat such a pair as one
+register.
+
+Constraints and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop adds no port, clock or reset, and its new registers read signals of their own
+domain, so the released SDC applies as it is. The one register that samples the
+asynchronous fall of ``core_up`` is the first stage of a synchronizer named ``sync_meta``,
+so the rule that no scan chain ends on such a stage covers it.
+
+Testbench
+~~~~~~~~~
+
+``make -C blocks/link_ctrl/tb smoke VARIANT=drop`` builds the drop with the define
+``LINK_CTRL_DROP`` in a folder of its own (``CONFIG=reduced`` for the reduced block) and
+runs the same nine runs. ``VARIANT=release`` is the default and runs the released checks
+unchanged. The drop's runs check the following in addition:
+
+* In ``workload`` the new counters read zero after the clean traffic. Then each peer breaks
+  the CRC-16 of 40 + i IDLE words on lane i (300 in the reduced block), leaves out 1 + (i
+  mod 2) frames on their first pass and refuses one frame, during 100 more frames a lane.
+  Counters 26, 27 and 28 must equal the peer's own counts of the bad words, of the frames
+  that reached the DUT ahead of sequence, and of the NAK words it sent. In the reduced
+  block counters 26 and 23 must read 255.
+* Every run ends with a snapshot, after which every index outside the drop's map must
+  read 0 (2, 3, 12 and 13 among them). The link-down count must equal the falls of
+  ``status`` that the bench saw since the last core reset, which is one a lane after a tx
+  or rx reset and none after a core reset. Counters 26, 27 and 28 must not exceed 23, 20 and 21, and 28 must not
+  exceed the NAK words the peer sent.
