@@ -50,7 +50,7 @@ module ce_host_regs (
 
   // decode
   logic is_ctrl, is_key, is_iv, is_data_in, is_data_last, is_data_out, is_tag;
-  logic core_up, taken, write, read;
+  logic taken, write, read;
 
   assign is_ctrl = host_addr == ADDR_CTRL;
   assign is_key = host_addr[4:2] == 3'b001;
@@ -60,14 +60,14 @@ module ce_host_regs (
   assign is_data_out = host_addr[4:2] == 3'b100;
   assign is_tag = host_addr[4:2] == 3'b101;
 
-  // hold back the accesses that need the core while either domain is in reset
-  assign core_up = pipe_rst_n && core_ready;
-
+  // Hold back the accesses that need the core while core_ready is low. An access taken in
+  // the two cycles before a reset assertion reaches core_ready belongs to the operation
+  // that the reset ends, and gating with the reset itself would put it on a data path.
   always_comb begin
     host_ready = rst_n;
-    if (host_we && is_ctrl && host_wdata[0]) host_ready = rst_n && core_up;
-    if (host_we && is_data_last) host_ready = rst_n && core_up && in_ready;
-    if (!host_we && is_data_out) host_ready = rst_n && core_up && out_valid;
+    if (host_we && is_ctrl && host_wdata[0]) host_ready = rst_n && core_ready;
+    if (host_we && is_data_last) host_ready = rst_n && core_ready && in_ready;
+    if (!host_we && is_data_out) host_ready = rst_n && core_ready && out_valid;
   end
 
   assign taken = host_req && host_ready;
