@@ -24,13 +24,15 @@ module ce_aes
 
   if (!COLUMN_SERIAL) begin : g_round
     // one round a cycle: 16 S-boxes on the state, 4 in the key schedule
-    logic [127:0] substituted, schedule_in, schedule_out;
+    logic [127:0] round_in, substituted, schedule_in, round_key_now;
 
-    assign substituted = shift_rows(sub_bytes(state));
-    assign schedule_in = start ? key : round_key;
-    assign schedule_out = next_round_key(schedule_in, start ? 8'h01 : rcon);
+    // Add the key at the input of round 1 rather than when the block is loaded, so that
+    // neither the state nor the round key register ever holds the key itself.
+    assign round_in = round == 4'd1 ? state ^ key : state;
+    assign substituted = shift_rows(sub_bytes(round_in));
+    assign schedule_in = round == 4'd1 ? key : round_key;
+    assign round_key_now = next_round_key(schedule_in, rcon);
 
-    // The round key register starts from round 1, so the key itself stays in the key store.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state <= '0;
@@ -47,21 +49,20 @@ module ce_aes
         running <= 1'b0;
         valid <= 1'b0;
       end else if (start) begin
-        state <= block ^ key;
-        round_key <= schedule_out;
-        rcon <= 8'h02;
+        state <= block;
         round <= 4'd1;
+        rcon <= 8'h01;
         running <= 1'b1;
         valid <= 1'b0;
       end else if (running) begin
         if (round == 4'd10) begin
-          state <= substituted ^ round_key;
+          state <= substituted ^ round_key_now;
           round_key <= '0;
           running <= 1'b0;
           valid <= 1'b1;
         end else begin
-          state <= mix_columns(substituted) ^ round_key;
-          round_key <= schedule_out;
+          state <= mix_columns(substituted) ^ round_key_now;
+          round_key <= round_key_now;
           rcon <= xtime(rcon);
           round <= round + 4'd1;
         end
@@ -74,6 +75,21 @@ module ce_aes
     logic [2:0] step;
     logic [31:0] key_temp, key_word, last_word, new_word;
     logic [31:0] sbox_in, sbox_out, column;
+    logic [127:0] shifted_key;
+    logic [31:0] key_column;
+
+    // round 1 adds the key, shifted by rows like the state, at the S-box input
+    assign shifted_key = shift_rows(key);
+
+    always_comb begin
+      case (step)
+        3'd1: key_column = shifted_key[127:96];
+        3'd2: key_column = shifted_key[95:64];
+        3'd3: key_column = shifted_key[63:32];
+        default: key_column = shifted_key[31:0];
+      endcase
+      if (round != 4'd1) key_column = '0;
+    end
 
     // round 1 reads the old key words from the key store, later rounds from round_key
     always_comb begin
@@ -88,7 +104,7 @@ module ce_aes
 
     assign last_word = round == 4'd1 ? key[31:0] : round_key[31:0];
     assign new_word = key_word ^ (step == 3'd1 ? key_temp : round_key[31:0]);
-    assign sbox_in = step == 3'd0 ? rot_word(last_word) : state[127:96];
+    assign sbox_in = step == 3'd0 ? rot_word(last_word) : state[127:96] ^ key_column;
     assign sbox_out = sub_word(sbox_in);
     assign column = (round == 4'd10 ? sbox_out : mix_column(sbox_out)) ^ new_word;
 
@@ -112,7 +128,7 @@ module ce_aes
         running <= 1'b0;
         valid <= 1'b0;
       end else if (start) begin
-        state <= block ^ key;
+        state <= block;
         round <= 4'd1;
         step <= '0;
         rcon <= 8'h01;
