@@ -25,12 +25,13 @@ module ce_aes
   if (!COLUMN_SERIAL) begin : g_round
     // one round a cycle: 16 S-boxes on the state, 4 in the key schedule
     logic [127:0] round_in, substituted, schedule_in, round_key_now;
+    logic first_round;
 
     // Add the key at the input of round 1 rather than when the block is loaded, so that
     // neither the state nor the round key register ever holds the key itself.
-    assign round_in = round == 4'd1 ? state ^ key : state;
+    assign round_in = first_round ? state ^ key : state;
     assign substituted = shift_rows(sub_bytes(round_in));
-    assign schedule_in = round == 4'd1 ? key : round_key;
+    assign schedule_in = first_round ? key : round_key;
     assign round_key_now = next_round_key(schedule_in, rcon);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -38,6 +39,7 @@ module ce_aes
         state <= '0;
         round_key <= '0;
         round <= '0;
+        first_round <= 1'b0;
         rcon <= '0;
         running <= 1'b0;
         valid <= 1'b0;
@@ -45,16 +47,19 @@ module ce_aes
         state <= '0;
         round_key <= '0;
         round <= '0;
+        first_round <= 1'b0;
         rcon <= '0;
         running <= 1'b0;
         valid <= 1'b0;
       end else if (start) begin
         state <= block;
         round <= 4'd1;
+        first_round <= 1'b1;
         rcon <= 8'h01;
         running <= 1'b1;
         valid <= 1'b0;
       end else if (running) begin
+        first_round <= 1'b0;
         if (round == 4'd10) begin
           state <= substituted ^ round_key_now;
           round_key <= '0;
