@@ -16,8 +16,8 @@ ROOT = Path(__file__).resolve().parent.parent
 HARD_FRACTION = 0.75
 
 # Chain counts of the crypto engine, from its scan flop count at about 100 cells a chain
-CE_FULL_CHAINS = 40
-CE_REDUCED_CHAINS = 6
+CE_FULL_CHAINS = 27
+CE_REDUCED_CHAINS = 22
 
 # Each block configuration: channels, chains, ring stages, feedback taps, the
 # nominal chain length used to rate candidates, and the output file.

@@ -74,9 +74,9 @@ export BLOCK_SCAN_EXCLUDE ?= u_decompressor.* u_compactor.* u_key_store.*
 
 # Chain ends for the stock stitcher
 ifeq ($(CE_CONFIG),reduced)
-  export BLOCK_CHAINS ?= 6
+  export BLOCK_CHAINS ?= 22
 else
-  export BLOCK_CHAINS ?= 40
+  export BLOCK_CHAINS ?= 27
 endif
 export BLOCK_HEAD_INST ?= u_scan_ports.scan_head_{index}
 export BLOCK_TAIL_INST ?= u_scan_ports.scan_tail_{index}

@@ -7,7 +7,7 @@ module crypto_engine #(
   parameter bit REDUCED = 1'b0,
 `endif
   localparam int CHANNELS = REDUCED ? 2 : 3,
-  localparam int CHAINS = REDUCED ? 6 : 40
+  localparam int CHAINS = REDUCED ? 22 : 27
 ) (
   input  logic                core_clk,
   input  logic                host_clk,
