@@ -1,6 +1,7 @@
 """Netlist drop: keep the previous order and rebalance."""
 
 import heapq
+import re
 
 from . import membership
 from .distance import HopCost
@@ -11,6 +12,10 @@ from .plan import NewCells, assemble, check
 from .rules import edge_rank
 
 NEIGHBOURS = 8
+
+# Yosys ends a flop's name with its inferred cell type ($_DFF_PN0_, $_DFFE_PN0P_)
+CELL_TYPE = re.compile(r"\$_[A-Z]+(?:_[A-Z0-9]+)?_\Z")
+ESCAPE = re.compile(r"\\(.)")
 
 
 def lower_bound(removal_runs, insertions, survivors, targets):
@@ -26,6 +31,28 @@ def lower_bound(removal_runs, insertions, survivors, targets):
     over = sum(1 for kept, target in zip(sorted(survivors, reverse=True),
                                          sorted(targets, reverse=True)) if kept > target)
     return insertions + max(removal_runs, over, min(insertions, 1))
+
+
+def register_name(instance):
+    """Instance name without the escapes of the database and the cell type suffix."""
+    return CELL_TYPE.sub("", ESCAPE.sub(r"\1", instance))
+
+
+def by_register(names, where):
+    found = {}
+    for name in names:
+        key = register_name(name)
+        if key in found:
+            raise InputError(f"{where} cells {found[key]} and {name} are the same register {key}")
+        found[key] = name
+    return found
+
+
+def match_registers(previous, current, where="database"):
+    """Previous name to current name of every register that both sides hold."""
+    before = by_register(previous, "previous map")
+    after = by_register(current, where)
+    return {name: after[key] for key, name in before.items() if key in after}
 
 
 def removed_runs(before, kept):
@@ -243,6 +270,13 @@ def rebalance(previous, design, config, taken=(), log=None):
                          f"but the configuration has {count}")
     costs = Costs(design, config)
 
+    # match survivors by register name, and compare hops under their new names
+    matched = match_registers([name for names in before.values() for name in names], facts)
+    before = {index: [matched.get(name, name) for name in names] for index, names in before.items()}
+    renamed = [{"previous": name, "new": new_name} for name, new_name in matched.items()
+               if name != new_name]
+    log(f"matched {len(matched)} surviving registers, {len(renamed)} of them renamed")
+
     # splice out cells that are gone
     chains = {index: [facts[name] for name in names if name in facts]
               for index, names in before.items()}
@@ -319,6 +353,8 @@ def rebalance(previous, design, config, taken=(), log=None):
     check(plan, design)
     names = {index: [cell.name for cell in cells] for index, cells in chains.items()}
     changed = len(hops_of(names) - hops_of(before))
-    plan.report.update({"changed_hops": changed, "lower_bound": bound})
+    plan.report.update({"changed_hops": changed, "lower_bound": bound,
+                        "matching": {"survivors": len(kept), "removed": removals,
+                                     "inserted": insertions, "renamed": renamed}})
     log(f"changed hops {changed}, lower bound {bound}")
     return plan, changed

@@ -550,6 +550,10 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
         parts.append(f"measured scan wire {data['measured_wire_um']} um")
     if "changed_hops" in data:
         parts.append(f"changed hops {data['changed_hops']}, lower bound {data.get('lower_bound')}")
+    if "matching" in data:
+        matching = data["matching"]
+        parts.append(f"survivors {matching['survivors']} ({len(matching['renamed'])} renamed), "
+                     f"removed {matching['removed']}, inserted {matching['inserted']}")
     if "parasitics" in data:
         parts.append(f"parasitics {data['parasitics']}")
     parts += ["", "Chains", table(
@@ -579,6 +583,12 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
             parts.append(table(["chain", "from", "to", "length_um"],
                                [[hop["chain"], hop["from"], hop["to"], f"{hop['length_um']:.1f}"]
                                 for hop in long["hops"]]))
+    if "matching" in data:
+        renamed = data["matching"]["renamed"]
+        parts += ["", f"Renamed survivors ({len(renamed)})"]
+        if renamed:
+            parts.append(table(["previous", "new"], [[item["previous"], item["new"]]
+                                                     for item in renamed]))
     parts += ["", f"New cells ({len(data['new_cells'])})"]
     if data["new_cells"]:
         parts.append(table(["instance", "master", "x_um", "y_um"],
