@@ -6,12 +6,16 @@ import re
 from . import membership
 from .distance import HopCost
 from .errors import InputError, StepError
-from .model import Namer, Plan
+from .model import Namer, Plan, ScanCell
 from .partition import chain_lengths
 from .plan import NewCells, assemble, check
 from .rules import edge_rank
 
 NEIGHBOURS = 8
+STRETCH = 2.0
+STRETCH_CELLS = 8
+EPSILON = 1e-6
+CAUSES = ("insertion", "removal", "rebalance", "reorder", "open_group")
 
 # Yosys ends a flop's name with its inferred cell type ($_DFF_PN0_, $_DFFE_PN0P_)
 CELL_TYPE = re.compile(r"\$_[A-Z]+(?:_[A-Z0-9]+)?_\Z")
@@ -66,19 +70,76 @@ def removed_runs(before, kept):
     return runs
 
 
-def previous_chains(previous):
-    """Chain index to instance names in shift order, from a map file, rows or a plan."""
+def load_previous(previous):
+    """Chains in shift order, and the map's path and checksum, from a map file, rows or a plan."""
+    from .writers import checksum, read_map
+
     if hasattr(previous, "chains") and not hasattr(previous, "rows"):
-        return {chain.index: [element.name for element in chain.elements
-                              if element.kind == "cell"] for chain in previous.chains}
-    rows = previous.rows if hasattr(previous, "rows") else previous
+        chains = {chain.index: [element.name for element in chain.elements
+                                if element.kind == "cell"] for chain in previous.chains}
+        return chains, {"path": None, "checksum": checksum(previous)}
+    source = {"path": None, "checksum": None}
+    rows = previous
     if isinstance(previous, str):
-        from .writers import read_map
-        rows = read_map(previous).rows
+        loaded = read_map(previous)
+        rows = loaded.rows
+        source = {"path": previous, "checksum": loaded.header["checksum"]}
+    elif hasattr(previous, "rows"):
+        rows = previous.rows
+        source["checksum"] = previous.header.get("checksum")
     chains = {}
     for row in sorted(rows, key=lambda item: (int(item["chain"]), int(item["position"]))):
         chains.setdefault(int(row["chain"]), []).append(row["instance"])
-    return chains
+    return chains, source
+
+
+def previous_chains(previous):
+    """Chain index to instance names in shift order, from a map file, rows or a plan."""
+    return load_previous(previous)[0]
+
+
+def chain_hops(index, names):
+    """Hops of one chain as name pairs, its head and tail pins as head:INDEX and tail:INDEX."""
+    points = [f"head:{index}"] + list(names) + [f"tail:{index}"]
+    return set(zip(points, points[1:]))
+
+
+def hop_entry(index, hop):
+    launch, capture = hop
+    return {"chain": index, "from": "head" if launch == f"head:{index}" else launch,
+            "to": "tail" if capture == f"tail:{index}" else capture}
+
+
+def hop_key(entry):
+    """Name pair of a hop given as a report entry."""
+    index = entry["chain"]
+    return (f"head:{index}" if entry["from"] == "head" else entry["from"],
+            f"tail:{index}" if entry["to"] == "tail" else entry["to"])
+
+
+def changed_entries(chains, before):
+    """Report entries of the hops of chains that the previous chains did not have, in order."""
+    old = hops_of(before)
+    entries = []
+    for index in sorted(chains):
+        points = [f"head:{index}"] + list(chains[index]) + [f"tail:{index}"]
+        entries += [hop_entry(index, hop) for hop in zip(points, points[1:]) if hop not in old]
+    return entries
+
+
+class Ledger:
+    """The step that last made each hop of the chains."""
+
+    def __init__(self, before):
+        self.hops = {index: chain_hops(index, names) for index, names in before.items()}
+        self.causes = {}
+
+    def record(self, cause, chains, *indices):
+        old = set().union(*(self.hops[index] for index in indices))
+        for index in indices:
+            self.hops[index] = chain_hops(index, [cell.name for cell in chains[index]])
+        for hop in set().union(*(self.hops[index] for index in indices)) - old:
+            self.causes[hop] = cause
 
 
 def group(cell):
@@ -92,6 +153,7 @@ class Costs:
         self.hop = HopCost(design, config)
         self.heads = {head.index: head for head in design.heads}
         self.tails = {tail.index: tail for tail in design.tails}
+        self.long_hop_um = config.report.long_hop_um
 
     def link(self, before, after):
         return self.hop.cost(before, after)
@@ -106,6 +168,16 @@ class Costs:
         before, after = self.ends(index, cells, position)
         return (self.link(before, block[0]) + self.link(block[-1], after)
                 - self.link(before, after))
+
+    def long(self, before, after):
+        """1 for a hop between two cells whose centres lie further apart than the threshold."""
+        if not (isinstance(before, ScanCell) and isinstance(after, ScanCell)):
+            return 0
+        return int(abs(before.x - after.x) + abs(before.y - after.y) > self.long_hop_um)
+
+    def long_added(self, index, cells, position, block):
+        before, after = self.ends(index, cells, position)
+        return self.long(before, block[0]) + self.long(block[-1], after) - self.long(before, after)
 
     def removal(self, index, cells, position):
         before = cells[position - 1] if position > 0 else self.heads[index]
@@ -135,14 +207,20 @@ def legal_spots(cells, block, same_group_only):
     return spots
 
 
-def best_insertion(costs, chains, block, indices=None, same_group_only=True):
+def best_insertion(costs, chains, block, indices=None, same_group_only=True, avoid_long=False):
+    """Cheapest insertion as (cost, chain, position), or None.
+
+    With avoid_long, a point that adds a hop over report.long_hop_um is taken only where
+    every legal point adds one."""
     best = None
+    rank = None
     for index in indices if indices is not None else sorted(chains):
         cells = chains[index]
         for position in legal_spots(cells, block, same_group_only):
             cost = costs.insertion(index, cells, position, block)
-            if best is None or cost < best[0]:
-                best = (cost, index, position)
+            mine = (avoid_long and costs.long_added(index, cells, position, block) > 0, cost)
+            if best is None or mine < rank:
+                best, rank = (cost, index, position), mine
     return best
 
 
@@ -250,20 +328,112 @@ def open_group(costs, chains, source, target):
 
 def hops_of(chains):
     pairs = set()
-    for index, cells in chains.items():
-        names = [f"head:{index}"] + list(cells) + [f"tail:{index}"]
-        pairs.update(zip(names, names[1:]))
+    for index, names in chains.items():
+        pairs |= chain_hops(index, names)
     return pairs
+
+
+# Stretched hops
+
+def stretched(costs, index, cells, kept):
+    """Kept hops of a chain longer than twice its mean hop, longest first, as (wire, slot).
+
+    Slot s is the hop into cell s, and the last slot the hop to the tail pin."""
+    points = [costs.heads[index]] + cells + [costs.tails[index]]
+    names = [f"head:{index}"] + [cell.name for cell in cells] + [f"tail:{index}"]
+    wires = [costs.hop.wire(a, b) for a, b in zip(points, points[1:])]
+    limit = STRETCH * sum(wires) / len(wires)
+    return sorted(((wire, slot) for slot, wire in enumerate(wires)
+                   if wire > limit and (names[slot], names[slot + 1]) in kept), reverse=True)
+
+
+def stretches(cells, slot):
+    """Runs of cells that end at a hop's launch or start at its capture, shortest first."""
+    runs = []
+    for size in range(1, STRETCH_CELLS + 1):
+        if slot - size >= 0:
+            runs.append((slot - size, slot - 1))
+        if slot + size <= len(cells):
+            runs.append((slot, slot + size - 1))
+    return runs
+
+
+def whole_run(cells, first, last):
+    """True for a run of one group that cuts no segment."""
+    if len({group(cell) for cell in cells[first:last + 1]}) != 1:
+        return False
+    for inside, outside in ((first, first - 1), (last, last + 1)):
+        if 0 <= outside < len(cells) and cells[inside].segment is not None \
+                and cells[inside].segment == cells[outside].segment:
+            return False
+    return True
+
+
+def local_fix(costs, index, cells, slot, wire):
+    """The chain with a run of cells at a stretched hop moved elsewhere in it, or None.
+
+    Such a move makes three new hops, the fewest of any reorder inside one chain. It is
+    taken only when it lowers the chain's cost and each new hop is shorter than the
+    stretched one."""
+    head, tail = costs.heads[index], costs.tails[index]
+    best = None
+    for first, last in stretches(cells, slot):
+        if not whole_run(cells, first, last):
+            continue
+        run = cells[first:last + 1]
+        rest = cells[:first] + cells[last + 1:]
+        before = rest[first - 1] if first > 0 else head
+        after = rest[first] if first < len(rest) else tail
+        if isinstance(before, ScanCell) and isinstance(after, ScanCell) and \
+                edge_rank(before.edge) > edge_rank(after.edge):
+            continue
+        if costs.hop.wire(before, after) >= wire:
+            continue
+        gain = costs.link(before, run[0]) + costs.link(run[-1], after) - costs.link(before, after)
+        for spot in legal_spots(rest, run, True):
+            if spot == first:
+                continue
+            left = rest[spot - 1] if spot > 0 else head
+            right = rest[spot] if spot < len(rest) else tail
+            if costs.hop.wire(left, run[0]) >= wire or costs.hop.wire(run[-1], right) >= wire:
+                continue
+            order = rest[:spot] + run + rest[spot:]
+            if membership.is_first_stage(order[-1]):
+                continue
+            delta = (costs.link(left, run[0]) + costs.link(run[-1], right)
+                     - costs.link(left, right) - gain)
+            if delta < -EPSILON and (best is None or delta < best[0]):
+                best = (delta, order)
+    return None if best is None else best[1]
+
+
+def reorder_stretched(costs, chains, kept, ledger):
+    """Move cells at kept hops that the new placement stretched; returns moves and hops left."""
+    moves = 0
+    for index in sorted(chains):
+        for _ in range(len(chains[index])):
+            found = (local_fix(costs, index, chains[index], slot, wire)
+                     for wire, slot in stretched(costs, index, chains[index], kept))
+            order = next((item for item in found if item is not None), None)
+            if order is None:
+                break
+            chains[index] = order
+            ledger.record("reorder", chains, index)
+            moves += 1
+    left = sum(len(stretched(costs, index, chains[index], kept)) for index in chains)
+    return moves, left
 
 
 def rebalance(previous, design, config, taken=(), log=None):
     """Plan that keeps the previous order, with the changed hops it needs."""
+    from .writers import long_hops
+
     log = log or (lambda message: None)
     design.check_ports()
     new = NewCells(config)
     members, exclusions = membership.classify(design, config)
     facts = {cell.name: cell for cell in members}
-    before = previous_chains(previous)
+    before, source = load_previous(previous)
     count = design.chains
     if sorted(before) != list(range(count)):
         raise InputError(f"previous map has chains {sorted(before)[:3]}... "
@@ -276,10 +446,12 @@ def rebalance(previous, design, config, taken=(), log=None):
     renamed = [{"previous": name, "new": new_name} for name, new_name in matched.items()
                if name != new_name]
     log(f"matched {len(matched)} surviving registers, {len(renamed)} of them renamed")
+    ledger = Ledger(before)
 
     # splice out cells that are gone
     chains = {index: [facts[name] for name in names if name in facts]
               for index, names in before.items()}
+    ledger.record("removal", chains, *chains)
     kept = {cell.name for cells in chains.values() for cell in cells}
     removals = sum(len(names) for names in before.values()) - len(kept)
     survivors = [len(chains[index]) for index in sorted(chains)]
@@ -291,13 +463,14 @@ def rebalance(previous, design, config, taken=(), log=None):
         blocks.setdefault(cell.segment or cell.name, []).append(cell)
     for name in sorted(blocks):
         block = sorted(blocks[name], key=lambda cell: cell.segment_position or 0)
-        found = best_insertion(costs, chains, block)
+        found = best_insertion(costs, chains, block, avoid_long=True)
         if found is None:
-            found = best_insertion(costs, chains, block, same_group_only=False)
+            found = best_insertion(costs, chains, block, same_group_only=False, avoid_long=True)
         if found is None:
             raise StepError(f"no legal place for new cell {block[0].name}")
         _, index, position = found
         chains[index][position:position] = block
+        ledger.record("insertion", chains, index)
     insertions = len(arriving)
     log(f"spliced out {removals} cells, inserted {insertions}")
 
@@ -318,8 +491,8 @@ def rebalance(previous, design, config, taken=(), log=None):
                             f"{len(surplus)} chains stay over their target")
         path = shortest_moves(costs, chains, surplus, deficit)
         if path is None:
-            source = min(surplus)
-            sx, sy = centre(chains[source])
+            source_index = min(surplus)
+            sx, sy = centre(chains[source_index])
 
             def apart(index):
                 if not chains[index]:
@@ -327,10 +500,17 @@ def rebalance(previous, design, config, taken=(), log=None):
                 x, y = centre(chains[index])
                 return abs(x - sx) + abs(y - sy)
 
-            open_group(costs, chains, source, min(deficit, key=apart))
+            target = min(deficit, key=apart)
+            open_group(costs, chains, source_index, target)
+            ledger.record("open_group", chains, source_index, target)
             continue
-        for source, target, key in path:
-            apply_move(costs, chains, source, target, key)
+        for source_index, target, key in path:
+            apply_move(costs, chains, source_index, target, key)
+            ledger.record("rebalance", chains, source_index, target)
+
+    # reorder kept hops that the new placement stretched
+    moves, left = reorder_stretched(costs, chains, hops_of(before), ledger)
+    log(f"reordered {moves} stretched hops, {left} left")
 
     # keep first stages off the chain ends
     for index, cells in chains.items():
@@ -340,10 +520,13 @@ def rebalance(previous, design, config, taken=(), log=None):
                 if group(cells[position]) == group(cells[-1]) and movable(cells[position]) \
                         and cells[position].segment != cells[-1].segment:
                     cells.append(cells.pop(position))
+                    ledger.record("rebalance", chains, index)
                     break
 
-    bound = lower_bound(removed_runs(before, kept), insertions, survivors,
-                        [targets[index] for index in sorted(chains)])
+    removal_runs = removed_runs(before, kept)
+    target_list = [targets[index] for index in sorted(chains)]
+    bound = lower_bound(removal_runs, insertions, survivors, target_list)
+    over = lower_bound(0, 0, survivors, target_list)
     plan = Plan(design=design.design, chains=[], members=[cell.name for cell in members],
                 exclusions=exclusions, cells=facts,
                 segments=membership.segment_table(members),
@@ -351,10 +534,35 @@ def rebalance(previous, design, config, taken=(), log=None):
                 enable_net=config.scan.enable)
     assemble(plan, chains, design, config, new, Namer(taken), costs.hop)
     check(plan, design)
+
+    # name the cause of every changed hop
     names = {index: [cell.name for cell in cells] for index, cells in chains.items()}
-    changed = len(hops_of(names) - hops_of(before))
-    plan.report.update({"changed_hops": changed, "lower_bound": bound,
-                        "matching": {"survivors": len(kept), "removed": removals,
-                                     "inserted": insertions, "renamed": renamed}})
+    entries = changed_entries(names, before)
+    for entry in entries:
+        cause = ledger.causes.get(hop_key(entry))
+        if cause is None:
+            raise StepError(f"changed hop {entry['from']} -> {entry['to']} of chain "
+                            f"{entry['chain']} has no recorded cause")
+        entry["cause"] = cause
+    changed = len(entries)
+    by_cause = {cause: sum(1 for entry in entries if entry["cause"] == cause) for cause in CAUSES}
+    added = sum(1 for entry in entries if entry["from"] in facts and entry["to"] in facts
+                and costs.long(facts[entry["from"]], facts[entry["to"]]))
+    long = long_hops(plan, costs.long_hop_um)
+
+    plan.report.update({
+        "changed_hops": changed, "lower_bound": bound,
+        "lower_bound_terms": {"insertions": insertions, "removal_runs": removal_runs,
+                              "chains_over_target": over},
+        "previous_map": source,
+        "matching": {"survivors": len(kept), "removed": removals, "inserted": insertions,
+                     "renamed": renamed},
+        "changed_hops_by_cause": by_cause,
+        "changed_hop_list": entries,
+        "stretched_hops": {"reordered": moves, "left": left},
+        "long_hops_added": added,
+    })
     log(f"changed hops {changed}, lower bound {bound}")
+    log(f"{long['count']} hops over {costs.long_hop_um:g} um, longest {long['longest_um']:.1f} um, "
+        f"{added} of them new")
     return plan, changed

@@ -550,10 +550,23 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
         parts.append(f"measured scan wire {data['measured_wire_um']} um")
     if "changed_hops" in data:
         parts.append(f"changed hops {data['changed_hops']}, lower bound {data.get('lower_bound')}")
+    if "lower_bound_terms" in data:
+        terms = data["lower_bound_terms"]
+        parts.append(f"lower bound from {terms['insertions']} insertions, "
+                     f"{terms['removal_runs']} removed runs and {terms['chains_over_target']} "
+                     f"chains over their target")
     if "matching" in data:
         matching = data["matching"]
         parts.append(f"survivors {matching['survivors']} ({len(matching['renamed'])} renamed), "
                      f"removed {matching['removed']}, inserted {matching['inserted']}")
+    if "changed_hops_by_cause" in data:
+        parts.append("changed hops by cause: " + ", ".join(
+            f"{cause} {number}" for cause, number in data["changed_hops_by_cause"].items()))
+    if "stretched_hops" in data:
+        parts.append(f"stretched hops reordered {data['stretched_hops']['reordered']}, "
+                     f"left {data['stretched_hops']['left']}")
+    if "long_hops_added" in data:
+        parts.append(f"long hops made by the drop {data['long_hops_added']}")
     if "parasitics" in data:
         parts.append(f"parasitics {data['parasitics']}")
     parts += ["", "Chains", table(
@@ -583,6 +596,13 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
             parts.append(table(["chain", "from", "to", "length_um"],
                                [[hop["chain"], hop["from"], hop["to"], f"{hop['length_um']:.1f}"]
                                 for hop in long["hops"]]))
+    if "changed_hop_list" in data:
+        listed = data["changed_hop_list"]
+        parts += ["", f"Changed hops ({len(listed)})"]
+        if listed:
+            parts.append(table(["chain", "from", "to", "cause"],
+                               [[item["chain"], item["from"], item["to"], item["cause"]]
+                                for item in listed]))
     if "matching" in data:
         renamed = data["matching"]["renamed"]
         parts += ["", f"Renamed survivors ({len(renamed)})"]
