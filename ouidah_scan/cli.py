@@ -37,6 +37,7 @@ def build_parser():
     holdfix.add_argument("--map", required=True)
     holdfix.add_argument("--routed", action="store_true")
     holdfix.add_argument("--spef", nargs=2, metavar=("SLOW", "FAST"))
+    holdfix.add_argument("--previous-map", dest="previous_map")
 
     verify = steps.add_parser("verify", help="trace the chains and compare them with a map")
     verify.add_argument("--config", required=True)
@@ -209,8 +210,9 @@ def run_verify(args, log):
 def run_holdfix(args, log):
     config = load_config(args.config)
     require_cells(config)
-    if not os.path.isfile(args.map):
-        raise InputError(f"{args.map} not found")
+    for path in [args.map] + ([args.previous_map] if args.previous_map else []):
+        if not os.path.isfile(path):
+            raise InputError(f"{path} not found")
     prepare_outputs(args)
     holdfix = _step_module("holdfix")
     input_sha256 = sha256(args.db)
@@ -218,7 +220,7 @@ def run_holdfix(args, log):
     log(f"read {args.db}")
     spef = {"slow": args.spef[0], "fast": args.spef[1]} if args.spef else None
     holdfix.run(design, config, args.map, args.out_dir, routed=args.routed, spef=spef,
-                input_sha256=input_sha256, log=log)
+                input_sha256=input_sha256, log=log, previous_map=args.previous_map)
     write_database(design, args.out_db, log)
     return 0
 

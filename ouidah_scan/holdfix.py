@@ -8,7 +8,7 @@ import time
 from dataclasses import dataclass
 from pathlib import Path
 
-from . import apply, rules, verify
+from . import apply, drop, rules, verify
 from .errors import InputError, StepError
 from .model import LATCH_KINDS, Edit, Namer
 from .timing import ShiftTiming, scan_cone_ports, setting
@@ -43,6 +43,34 @@ class HoldModel:
         return launch_arrival - capture_arrival + self.offset + self.per_um * distance
 
 
+def outcome(after, before, margin):
+    """0 for a move that meets the margin, 1 for one that only improves its chains, else None.
+
+    These are the two ways in which try_reorder accepts a timed move."""
+    if after >= margin - EPSILON:
+        return 0
+    if after > before + EPSILON:
+        return 1
+    return None
+
+
+def hop_changes(old, new, previous_hops):
+    """Hops that a move makes, as report entries, and how many hops of the previous order it breaks.
+
+    old and new give the cell names of each chain that the move touches."""
+    lost = drop.hops_of(old) - drop.hops_of(new)
+    return drop.changed_entries(new, old), len(lost & previous_hops)
+
+
+def choose(measured):
+    """The timed move to keep, from (outcome, broken, wire, rank, ...) entries, or None.
+
+    The best outcome comes first, then the fewest hops of the previous order broken, then
+    the least added wire, and rank keeps the order of try_reorder on a tie."""
+    kept = [entry for entry in measured if entry[0] is not None]
+    return min(kept, key=lambda entry: entry[:4]) if kept else None
+
+
 def fit_model(points):
     """Least-squares fit of (distance, slack - skew) with a slope that is not negative."""
     if not points:
@@ -59,7 +87,8 @@ def fit_model(points):
 
 
 class HoldFix:
-    def __init__(self, design, config, map_path, routed=False, spef=None, log=print):
+    def __init__(self, design, config, map_path, routed=False, spef=None, log=print,
+                 previous_map=None):
         self.design = design
         self.block = design.getBlock()
         self.config = config
@@ -83,6 +112,8 @@ class HoldFix:
         self.report_dir = None
         self._slack_cache = {}
         self._places = {}
+        self.previous_map = previous_map
+        self.previous_hops = None
 
     # set-up
 
@@ -102,6 +133,7 @@ class HoldFix:
         header, _ = verify._read_map(self.map_path)
         if header.get("checksum") != checksum:
             raise InputError(f"map checksum {header.get('checksum')} does not match the database {checksum}")
+        self.input_checksum = header.get("checksum")
 
         # stop before any edit on chains that break the clocking rules, such as a fall-ending
         # chain stitched without its tail latch, because the final check would refuse them
@@ -111,10 +143,35 @@ class HoldFix:
                             + "; ".join(broken[:5]))
         self.chains = {chain.index: chain for chain in chains}
         self.tail_pins = {chain.index: chain.tail_pin for chain in chains}
+        if self.previous_map:
+            self._read_previous()
         self.namer = Namer([inst.getName() for inst in self.block.getInsts()] +
                            [net.getName() for net in self.block.getNets()])
         self._check_arrivals()
         self._check_other_endpoints()
+
+    def _read_previous(self):
+        """Hops of the previous map's order, its survivors under this database's names."""
+        from . import writers
+
+        loaded = writers.read_map(self.previous_map)
+        before, source = drop.load_previous(loaded)
+        if sorted(before) != sorted(self.chains):
+            raise InputError(f"previous map has chains {sorted(before)[:3]}... "
+                             f"but the database has {len(self.chains)}")
+        names = [element.name for chain in self.chains.values() for element in chain.cells]
+        matched = drop.match_registers([name for names in before.values() for name in names], names)
+        self.previous_hops = drop.hops_of({index: [matched.get(name, name) for name in names]
+                                           for index, names in before.items()})
+        self.previous_source = {"path": self.previous_map, "checksum": source["checksum"]}
+        kept = len(self.previous_hops & drop.hops_of(self._cell_names(self.chains)))
+        self.log(f"previous map {self.previous_map}: {len(matched)} registers matched, "
+                 f"{kept} of its {len(self.previous_hops)} hops still in the chains")
+
+    def _cell_names(self, sequences):
+        """Cell names of each chain, from chains or element lists."""
+        return {index: [element.name for element in getattr(elements, "elements", elements)
+                        if element.kind == "cell"] for index, elements in sequences.items()}
 
     def _segments(self):
         """Segment of each fixed cell, from membership on the database snapshot."""
@@ -574,6 +631,8 @@ class HoldFix:
             if predicted >= self.margin:
                 found.append((wire, name, sequences, predicted))
         found.sort(key=lambda item: item[0])
+        if self.previous_hops is not None:
+            return self._reorder_keeping(hop, found)
 
         # check legality on the cheapest few only, because it walks the nets
         candidates = []
@@ -607,6 +666,76 @@ class HoldFix:
                 self.chains[index].elements = elements
             self._apply(back)
         return None
+
+    def _reorder_keeping(self, hop, found):
+        """try_reorder with a previous map: time each candidate, then keep the best.
+
+        The candidates are the cheapest few legal moves by wire, as without a previous map,
+        and the few that break the fewest hops of the previous order. Each is judged against
+        the worst slack of its own chains before the move, which is never lower than the
+        shared figure that try_reorder uses."""
+        index = {id(item): rank for rank, item in enumerate(found)}
+        changes = {id(item): hop_changes(self._cell_names({number: self.chains[number]
+                                                           for number in item[2]}),
+                                         self._cell_names(item[2]), self.previous_hops)
+                   for item in found}
+        legal = {}
+
+        def first_legal(items):
+            chosen = []
+            for item in items:
+                if id(item) not in legal:
+                    legal[id(item)] = self._legal(item[2])
+                if legal[id(item)]:
+                    chosen.append(item)
+                if len(chosen) == TRIES:
+                    break
+            return chosen
+
+        keeping = sorted(found, key=lambda item: (changes[id(item)][1], index[id(item)]))
+        candidates = {id(item): item for item in first_legal(found) + first_legal(keeping)}
+
+        # time each candidate and put its chains back
+        measured = []
+        for item in sorted(candidates.values(), key=lambda item: index[id(item)]):
+            wire, name, sequences, predicted = item
+            old = {number: list(self.chains[number].elements) for number in sequences}
+            before = self._affected_slack(old)
+            self._apply(self._edits_for(sequences))
+            for number, elements in sequences.items():
+                self.chains[number].elements = list(elements)
+            after = self._affected_slack(sequences)
+            for number in sequences:
+                self._slack_cache.pop(number, None)
+            back = self._edits_for(old)
+            for number, elements in old.items():
+                self.chains[number].elements = elements
+            self._apply(back)
+            measured.append((outcome(after, before, self.margin), changes[id(item)][1], wire,
+                             index[id(item)], item))
+        best = choose(measured)
+        if best is None:
+            return None
+
+        # make the chosen move again
+        wire, name, sequences, predicted = best[4]
+        created, broken = changes[id(best[4])]
+        forward = self._edits_for(sequences)
+        self._apply(forward)
+        for number, elements in sequences.items():
+            self.chains[number].elements = list(elements)
+        after = self._affected_slack(sequences)
+        for number in sequences:
+            self._slack_cache.pop(number, None)
+        self.edits.extend(forward)
+        self.moves.append({"chain": hop.chain, "hop": [hop.launch, hop.capture], "move": name,
+                           "predicted_ns": round(predicted, 4), "measured_ns": round(after, 4),
+                           "added_wire_um": round(wire, 2), "created_hops": created,
+                           "broken_previous_hops": broken})
+        self.log(f"chain {hop.chain} hop {hop.launch} -> {hop.capture}: {name}, "
+                 f"predicted {predicted:.3f} ns, timed {after:.3f} ns, "
+                 f"{broken} previous hops broken of {len(measured)} timed moves")
+        return name
 
     def try_delay(self, hop):
         """Insert the shortest delay cell that meets the margin on the hop."""
@@ -665,6 +794,8 @@ class HoldFix:
         self.new_cells.append({"instance": name, "master": master, "x_um": round(x, 3), "y_um": round(y, 3)})
         self.moves.append({"chain": hop.chain, "hop": [hop.launch, hop.capture], "move": f"delay {master}",
                            "measured_ns": round(after, 4)})
+        if self.previous_hops is not None:
+            self.moves[-1].update({"created_hops": [], "broken_previous_hops": 0})
         self.log(f"chain {hop.chain} hop {hop.launch} -> {hop.capture}: delay cell {name} ({master}), "
                  f"timed {after:.3f} ns")
         return name, None if after >= self.margin - EPSILON else "no_move"
@@ -949,7 +1080,8 @@ class HoldFix:
         return "no_move"
 
 
-def run(design, config, map_path, out_dir, routed=False, spef=None, input_sha256="", log=print):
+def run(design, config, map_path, out_dir, routed=False, spef=None, input_sha256="", log=print,
+        previous_map=None):
     """Repair shift hold and write the step's outputs; the caller writes the database."""
     from . import model, writers
 
@@ -957,7 +1089,8 @@ def run(design, config, map_path, out_dir, routed=False, spef=None, input_sha256
     base = Path(out_dir) / step
     Path(out_dir).mkdir(parents=True, exist_ok=True)
 
-    fixer = HoldFix(design, config, map_path, routed=routed, spef=spef, log=log)
+    fixer = HoldFix(design, config, map_path, routed=routed, spef=spef, log=log,
+                    previous_map=previous_map)
     fixer.report_dir = Path(out_dir)
     fixer.prepare()
     log(f"traced {len(fixer.chains)} chains, worst other shift hold "
@@ -998,6 +1131,9 @@ def run(design, config, map_path, out_dir, routed=False, spef=None, input_sha256
         "moves": fixer.moves,
         "parasitics": parasitics_source(fixer.timer.parasitics, spef),
     }
+    if previous_map:
+        extra["previous_map"] = fixer.previous_source
+        extra["input_checksum"] = fixer.input_checksum
     if routed:
         extra["removed_fill"] = len(fixer.removed_fill)
         extra["routed_eco"] = fixer.eco
