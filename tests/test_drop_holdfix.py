@@ -1,6 +1,7 @@
 # holdfix with a previous map, on the shift test block
 
 import json
+import subprocess
 import sys
 from pathlib import Path
 
@@ -162,6 +163,36 @@ def test_missing_previous_map_is_refused(block):
     result, out_dir = holdfix(block, "missing", "--previous-map", folder / "no.map.csv")
     assert result.returncode == 2
     assert f"ouidah-scan: error: {folder / 'no.map.csv'} not found" in result.stdout
+
+
+def test_drop_hops_attributes_holdfix_moves(block):
+    # The skew changes no scan connection, so a drop stitch of this block keeps every hop;
+    # its report is written here as that stitch would write it.
+    folder, _, map_path = block
+    result, out_dir = holdfix(block, "counted", "--previous-map", map_path)
+    assert result.returncode == 0
+    loaded = writers.read_map(str(map_path))
+    stitch = {"step": "stitch", "checksum": loaded.header["checksum"],
+              "previous_map": {"path": str(map_path), "checksum": loaded.header["checksum"]},
+              "changed_hops": 0, "lower_bound": 0,
+              "lower_bound_terms": {"insertions": 0, "removal_runs": 0, "chains_over_target": 0},
+              "matching": {"survivors": len(loaded.rows), "removed": 0, "inserted": 0,
+                           "renamed": []},
+              "changed_hop_list": []}
+    stitch_report = folder / "stitch.report.json"
+    stitch_report.write_text(json.dumps(stitch))
+    out = folder / "drop_hops.json"
+    counted = subprocess.run([sys.executable, str(harness.ROOT / "tools" / "drop_hops.py"),
+                              "--previous-map", map_path, "--map", out_dir / "holdfix.map.csv",
+                              "--stitch-report", stitch_report,
+                              "--holdfix-report", out_dir / "holdfix.report.json", "--out", out],
+                             capture_output=True, text=True, timeout=120)
+    print(counted.stdout, counted.stderr)
+    assert counted.returncode == 0
+    data = json.loads(out.read_text())
+    assert data["changed_hops"] == 3 and data["lower_bound"] == 0
+    assert data["changed_hops_by_cause"]["hold_move"] == 3
+    assert all(entry["step"] == "holdfix" for entry in data["changed_hop_list"])
 
 
 # Choice among timed moves
