@@ -417,29 +417,277 @@ mostly clock nets with a non-default rule.
 Netlist drop
 ------------
 
+After a netlist drop you stitch the new netlist with the final map of the block before
+the drop (the map of its last step, after ``holdfix`` and its routed step), so that the
+chains change as little as the drop requires:
+
+.. code-block:: text
+
+   bin/ouidah-scan stitch   --config CFG.toml --db NEW_PLACED.odb --out-db OUT.odb
+                            --out-dir DIR --previous-map PREVIOUS_FINAL.map.csv
+   bin/ouidah-scan holdfix  --config CFG.toml --db IN.odb --out-db OUT.odb --out-dir DIR
+                            --map MAP.csv [--routed] --previous-map PREVIOUS_FINAL.map.csv
+
 ``stitch --previous-map`` takes the new netlist's placed database before any stitching
 and refuses a stitched one, as plain ``stitch`` does, because it cannot remove the
-previous chains' latches. It matches surviving cells by instance name. Removed cells are
-spliced out, new cells go to their cheapest insertion point in a chain of their group, and
-lengths are restored to within one by moving cells at group boundaries between chains
-along the cheapest path of moves. A changed hop is a hop of the new chains, head and
-tail pins included, that the previous chains did not have. The report gives the changed
-hops against the lower bound I + max(R, E, min(I, 1)), where I is the number of
-inserted cells, R the number of runs of consecutive removed cells in the previous
-chains, and E the number of chains that keep more surviving cells than their target
-length when the longer targets go to the chains with the most survivors. Each inserted
-cell brings the hop into it, and each old cell or tail pin whose predecessor changes
-brings one more: the one after a removed run, the first cell to leave a chain over its
-target, and the one after a run of inserted cells. These can coincide, so only the
-largest count is certain.
+previous chains' latches. It keeps the previous order and works in these steps:
 
-When existing group boundaries give no path of moves to equal lengths (cells of one set
-of groups must enter chains that hold only other groups), rebalancing opens a new group
-in a chain, in legal edge order and with its lockup latch, and counts that cost in the
-path search. After rebalancing, a hop of the kept order whose estimated wire has grown
-beyond twice the mean hop of its chain is reordered locally, with the fewest changes,
-because the new placement may have moved the logic around it. The drop flow places the
-new netlist with surviving cells started at their previous locations.
+1. Surviving cells are matched to the previous map's cells by register name (below).
+   Cells of the map that match no member of the new netlist are spliced out.
+2. Each new cell, or each new segment as one block, goes to its cheapest legal point in
+   a chain of its tree and edge, in name order. A point that adds a hop over
+   ``report.long_hop_um`` is taken only when every legal point adds one. A point adds
+   such a hop when the hops that it makes between two scan cells hold more hops over the
+   threshold than the hop that it splits, with lengths measured between cell centres as
+   in the report's ``long_hops``. Only where no chain holds the group does the cell go
+   to the cheapest point of any chain in legal edge order.
+3. Lengths are restored to within one by moving cells at group boundaries between chains
+   along the cheapest path of moves. The longer targets go to the chains that hold the
+   most cells at that point. When existing group boundaries give no path of moves
+   (cells of one set of groups must enter chains that hold only other groups),
+   rebalancing opens a new group in a chain, in legal edge order and with its lockup
+   latch, and counts that cost in the path search.
+4. A hop of the kept order (a hop that the previous chains had) whose estimated wire is
+   more than twice the mean hop of its chain is stretched, because the new placement
+   may have moved the logic around it. The mean is taken over every hop of the chain
+   from its head pin to its tail pin, with latches skipped. Each stretched hop, longest
+   first, is mended by moving a run of 1 to 8 consecutive cells of one group that ends
+   at its launch cell or starts at its capture cell to another legal point of the same
+   chain, which changes exactly three hops, the fewest that any reorder inside one chain
+   can change. The run must not cut a segment, and the chain must keep its edge order
+   and must not end on a synchronizer's first stage. The move is taken only when it
+   lowers the chain's hop cost and each of the three hops that it makes is shorter than
+   the stretched hop, and among such moves the one that lowers the cost most is taken.
+   The stretched hops are then found again. A stretched hop that no move mends is left
+   and counted.
+5. A chain that ends on a synchronizer's first stage takes the nearest movable cell of
+   the same group behind it, as a fresh stitch does.
+
+Given the start it was made on and its own map, the step gives the same chains and
+checksum with 0 changed hops. The drop flow places the new netlist with surviving cells
+started at their previous locations.
+
+Matching
+~~~~~~~~
+
+A cell's register name is its instance name with each backslash escape of the database
+removed (``\[`` becomes ``[``) and then the cell type suffix that Yosys appends removed.
+That suffix is a final ``$_TYPE_`` or ``$_TYPE_CODE_``, where ``TYPE`` is upper-case
+letters and ``CODE`` upper-case letters and digits (regular expression
+``\$_[A-Z]+(?:_[A-Z0-9]+)?_\Z``). A register that gains an enable therefore survives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - instance
+     - register name
+   * - ``g_lane\[0\].u_lane.u_ack_to_tx.rd_bin\[0\]$_DFF_PN0_``
+     - ``g_lane[0].u_lane.u_ack_to_tx.rd_bin[0]``
+   * - ``g_lane\[0\].u_lane.u_ack_to_tx.rd_bin\[0\]$_DFFE_PN0P_``
+     - ``g_lane[0].u_lane.u_ack_to_tx.rd_bin[0]``
+   * - ``g_lane[0].u_lane.mem_half$_DFFE_PP_``
+     - ``g_lane[0].u_lane.mem_half``
+
+A previous cell survives when exactly one member of the new netlist has its register
+name, and it then takes that member's instance name. Maps hold scan cells only, so
+combinational instances, which synthesis numbers, are never matched. The match must be
+one to one. Two cells of the previous map with one register name, or two members of the
+new netlist with one register name, are refused with exit 2 and the message
+``previous map cells A and B are the same register R`` or ``database cells A and B are
+the same register R``.
+
+Changed hops
+~~~~~~~~~~~~
+
+A changed hop is a hop of the new chains, head and tail pins included, that the
+previous chains did not have, with each survivor under its new name. Latches and delay
+cells are skipped, so a hop joins two scan cells, a head pin and a cell, or a cell and a
+tail pin, in that direction. The lower bound is I + max(R, E, min(I, 1)), where I is the
+number of inserted cells, R the number of runs of consecutive removed cells in the
+previous chains, and E the number of chains that keep more surviving cells than their
+target length when the longer targets go to the chains with the most survivors. Each
+inserted cell brings the hop into it, and each old cell or tail pin whose predecessor
+changes brings one more: the one after a removed run, the first cell to leave a chain
+over its target, and the one after a run of inserted cells. These can coincide, so only
+the largest count is certain.
+
+Every changed hop carries the cause of the step that last made it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - cause
+     - step
+   * - ``removal``
+     - splicing out removed cells (the hop across a removed run)
+   * - ``insertion``
+     - inserting a new cell or segment
+   * - ``rebalance``
+     - a move between chains that restores lengths, or the move that keeps a
+       synchronizer's first stage off a chain's end
+   * - ``open_group``
+     - a move that opens a new group in a chain
+   * - ``reorder``
+     - a move that mends a stretched hop
+   * - ``hold_move``
+     - a reorder by ``holdfix`` or ``holdfix --routed`` (``tools/drop_hops.py`` only)
+
+A hop that a later step breaks and another makes again takes the later step's cause.
+
+Report of the drop
+~~~~~~~~~~~~~~~~~~
+
+``stitch --previous-map`` writes ``DIR/stitch.report.json`` with the keys of every stitch
+report and these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - key
+     - content
+   * - ``changed_hops``
+     - number of changed hops
+   * - ``lower_bound``
+     - the lower bound
+   * - ``lower_bound_terms``
+     - ``insertions`` (I), ``removal_runs`` (R) and ``chains_over_target`` (E)
+   * - ``previous_map``
+     - ``path`` and ``checksum`` (from its header) of the previous map
+   * - ``matching``
+     - ``survivors``, ``removed`` and ``inserted`` cell counts, and ``renamed``, one
+       ``{previous, new}`` entry for each survivor whose instance name changed
+   * - ``changed_hops_by_cause``
+     - the number of changed hops of each stitch cause, all five listed
+   * - ``changed_hop_list``
+     - one entry for each changed hop in chain and shift order: ``chain``, ``from`` and
+       ``to`` (instance names, ``head`` for the head pin and ``tail`` for the tail pin)
+       and ``cause``
+   * - ``stretched_hops``
+     - ``reordered``, the moves of step 4, and ``left``, the stretched hops that remain
+   * - ``long_hops_added``
+     - changed hops between two scan cells longer than ``report.long_hop_um``
+
+The report's ``long_hops`` gives the count and the longest of the hops over
+``report.long_hop_um`` in the drop's chains, as for any stitch. ``stitch.report.txt``
+adds the same figures, a table of changed hops and a table of renamed survivors. The
+progress lines end with ``changed hops N, lower bound B`` and ``N hops over T um,
+longest L um, K of them new``.
+
+holdfix after a drop
+~~~~~~~~~~~~~~~~~~~~
+
+Give ``holdfix`` and ``holdfix --routed`` the same ``--previous-map`` as the drop's
+stitch. Survivors are matched as above, and the map must have the database's chain
+count (``previous map has chains ... but the database has N`` otherwise). A missing
+file is refused with ``PATH not found``. Every check of ``holdfix`` stays as it is, and
+so do the delay cells. Only the choice among the reorders of one short hop changes.
+Without the option ``holdfix`` chooses as before, and its database, change list, map,
+SCANDEF and report are the same as before, byte for byte apart from the run times in the
+routed report.
+
+With the option, the reorders of a short hop whose predicted slack meets the margin are
+taken in two orders: by added wire, as without the option, and by the number of hops
+of the previous map's order that each breaks (a hop the chains hold before the move and
+not after it), then by added wire. The first three legal moves of each order are timed
+one by one, each put back after timing. A timed move's outcome is ``met`` when its
+chains' worst hop slack reaches the margin (within 1 ps) and ``improved`` when it
+misses the margin but exceeds, by more than 1 ps, the worst hop slack of the same
+chains before the move. Any other move is dropped. Moves of the same outcome have equal
+hold benefit. The step keeps the move with the best outcome (``met`` before
+``improved``), then the fewest previous hops broken, then the least added wire, then the
+earlier in the wire order, and makes it again. Without the option the step judges its
+moves against the worst hop slack over the chains of all three timed moves. For a move
+that it would also time, the figure over the move's own chains is never lower, so no
+check is loosened.
+
+With the option, the holdfix report adds ``previous_map`` (``path`` and ``checksum``)
+and ``input_checksum`` (the checksum of ``--map``), and each entry of ``moves`` adds
+``created_hops`` (the hops that the move made, as entries of ``chain``, ``from`` and
+``to``) and ``broken_previous_hops``. Delay cells make no hop, so their entries list
+none.
+
+Changed hops on the final map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop is judged by the hops it delivers, so you count them on the drop's final map
+against the previous final map with ``tools/drop_hops.py``:
+
+.. code-block:: text
+
+   python3 tools/drop_hops.py --previous-map PREVIOUS_FINAL.map.csv --map FINAL.map.csv
+       --stitch-report DIR/stitch.report.json --holdfix-report HOLD/holdfix.report.json
+       [--holdfix-report ROUTED/holdfix_routed.report.json] [--fresh-map FRESH.map.csv]
+       --out drop_hops.json
+
+``--map`` is the map of the drop run's last step, and the holdfix reports are those of
+that run's ``holdfix`` and ``holdfix --routed`` steps, each given ``--previous-map``.
+``--fresh-map`` is the map of a plain ``stitch`` of the same start, for comparison. The
+tool prints its progress, the counts and the causes, and writes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - key
+     - content
+   * - ``previous_map``, ``final_map``
+     - ``path``, ``step`` and ``checksum`` of each map
+   * - ``reports``
+     - ``path``, ``step`` and ``checksum`` of each report, in flow order
+   * - ``matching``
+     - ``survivors``, ``removed``, ``inserted`` and ``renamed``, from the two maps
+   * - ``changed_hops``
+     - changed hops of the final map against the previous final map
+   * - ``lower_bound``, ``lower_bound_terms``
+     - the lower bound and its terms I, R and E, from the two maps
+   * - ``over_bound``
+     - ``changed_hops`` minus ``lower_bound``
+   * - ``changed_hops_by_cause``
+     - the number of changed hops of each of the six causes
+   * - ``changed_hop_list``
+     - each changed hop as ``chain``, ``from``, ``to``, ``cause`` and ``step`` (the step
+       whose report names it: ``stitch``, ``holdfix`` or ``holdfix_routed``)
+   * - ``stitch_changed_hops``
+     - ``changed_hops`` of the stitch report, counted before ``holdfix``
+   * - ``fresh_stitch``
+     - ``path`` and ``changed_hops`` of the fresh stitch's map, or null
+   * - ``long_hops``
+     - ``threshold_um``, ``count`` and ``longest_um`` of the stitch report, or null
+
+A changed hop takes the cause of the last report entry that made it, in the order of
+the stitch report's ``changed_hop_list``, then the ``created_hops`` of each holdfix move
+in step and move order. A changed hop that no entry names stops the tool with exit 1 and
+``drop_hops: error: N changed hops have no cause in the reports: ...``, and no output is
+written. Refused input stops it with exit 2 and a line beginning ``drop_hops: error:``.
+It refuses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - refused when
+   * - any file
+     - it is missing or unreadable, a map is malformed, or a report is not JSON
+   * - stitch report
+     - it lacks a key of ``stitch --previous-map`` listed above, or its previous map
+       has another checksum than ``--previous-map``
+   * - holdfix report
+     - it lacks ``previous_map`` or ``input_checksum``, a move lists no
+       ``created_hops``, its previous map has another checksum than ``--previous-map``,
+       or its ``input_checksum`` is not the checksum of the report before it in flow order
+   * - final map
+     - its checksum is not that of the last report, or it has another chain count than
+       the previous map
+   * - both maps
+     - their survivor, removed, inserted and renamed counts or their lower bound and its
+       terms differ from the stitch report's, or a report's hop names a cell that the
+       final map does not hold
+   * - fresh map
+     - it does not hold exactly the final map's cells in as many chains
 
 Output formats
 --------------
