@@ -55,7 +55,7 @@ def outcome(after, before, margin):
 
 
 def hop_changes(old, new, previous_hops):
-    """Hops that a move makes, as report entries, and how many hops of the previous order it breaks.
+    """Hops that a move makes, as report entries, and how many previous hops it breaks.
 
     old and new give the cell names of each chain that the move touches."""
     lost = drop.hops_of(old) - drop.hops_of(new)
@@ -159,10 +159,11 @@ class HoldFix:
         if sorted(before) != sorted(self.chains):
             raise InputError(f"previous map has chains {sorted(before)[:3]}... "
                              f"but the database has {len(self.chains)}")
-        names = [element.name for chain in self.chains.values() for element in chain.cells]
-        matched = drop.match_registers([name for names in before.values() for name in names], names)
-        self.previous_hops = drop.hops_of({index: [matched.get(name, name) for name in names]
-                                           for index, names in before.items()})
+        current = [element.name for chain in self.chains.values() for element in chain.cells]
+        matched = drop.match_registers([name for chain in before.values() for name in chain],
+                                       current)
+        self.previous_hops = drop.hops_of({index: [matched.get(name, name) for name in chain]
+                                           for index, chain in before.items()})
         self.previous_source = {"path": self.previous_map, "checksum": source["checksum"]}
         kept = len(self.previous_hops & drop.hops_of(self._cell_names(self.chains)))
         self.log(f"previous map {self.previous_map}: {len(matched)} registers matched, "
@@ -672,8 +673,8 @@ class HoldFix:
 
         The candidates are the cheapest few legal moves by wire, as without a previous map,
         and the few that break the fewest hops of the previous order. Each is judged against
-        the worst slack of its own chains before the move, which is never lower than the
-        shared figure that try_reorder uses."""
+        the worst slack of its own chains before the move. For a move that try_reorder would
+        also time, that is never lower than the figure over all its candidates' chains."""
         index = {id(item): rank for rank, item in enumerate(found)}
         changes = {id(item): hop_changes(self._cell_names({number: self.chains[number]
                                                            for number in item[2]}),
@@ -734,7 +735,7 @@ class HoldFix:
                            "broken_previous_hops": broken})
         self.log(f"chain {hop.chain} hop {hop.launch} -> {hop.capture}: {name}, "
                  f"predicted {predicted:.3f} ns, timed {after:.3f} ns, "
-                 f"{broken} previous hops broken of {len(measured)} timed moves")
+                 f"{broken} previous hops broken, {len(measured)} moves timed")
         return name
 
     def try_delay(self, hop):

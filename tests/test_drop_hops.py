@@ -124,7 +124,8 @@ def test_changed_hops_are_counted_on_the_final_map(run):
     data = json.loads(run["paths"]["out"].read_text())
     changed = hops(order_of(run["fixed"])) - hops(renamed_before(run))
     assert data["changed_hops"] == len(changed)
-    assert {need("ouidah_scan.drop").hop_key(entry) for entry in data["changed_hop_list"]} == changed
+    drop = need("ouidah_scan.drop")
+    assert {drop.hop_key(entry) for entry in data["changed_hop_list"]} == changed
     stitch = json.loads(run["paths"]["stitch_report"].read_text())
     assert data["stitch_changed_hops"] == stitch["changed_hops"]
     assert data["lower_bound"] == stitch["lower_bound"]

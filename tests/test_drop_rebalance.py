@@ -58,7 +58,8 @@ def line_cells(prefix, y, xs, tree="core_clk", edge="rise"):
 # Causes
 
 def test_removal_and_insertion_are_named(make_config):
-    cells = line_cells("u_a.c", 75, range(20, 380, 40)) + line_cells("u_b.c", 225, range(20, 380, 40))
+    cells = (line_cells("u_a.c", 75, range(20, 380, 40))
+             + line_cells("u_b.c", 225, range(20, 380, 40)))
     before = {0: [entry["name"] for entry in cells[:9]], 1: [entry["name"] for entry in cells[9:]]}
     gone = before[0][4]
     added = cell("u_a.new_reg", x=80, y=80)
@@ -229,7 +230,8 @@ def test_text_report_lists_changed_hops(make_config, tmp_path):
     writers = need("ouidah_scan.writers")
     cells, before = stretched_case()
     gone = before[0][6]
-    entries = [entry for entry in cells if entry["name"] != gone] + [cell("u_a.new_reg", x=85, y=80)]
+    entries = [entry for entry in cells if entry["name"] != gone]
+    entries.append(cell("u_a.new_reg", x=85, y=80))
     plan, _ = drop_of(rows(before), entries, 2, make_config)
     writers.write_report(plan, str(tmp_path), "stitch", long_hop_um=200.0)
     text = (tmp_path / "stitch.report.txt").read_text()

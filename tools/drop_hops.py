@@ -231,9 +231,11 @@ def count(args):
         say(f"a fresh stitch changes {fresh_changed} hops")
     if "long_hops" in stitch:
         long = stitch["long_hops"]
-        result["long_hops"] = {key: long.get(key) for key in ("threshold_um", "count", "longest_um")}
+        result["long_hops"] = {key: long.get(key)
+                               for key in ("threshold_um", "count", "longest_um")}
         say(f"the drop's stitch has {long.get('count')} hops over {long.get('threshold_um')} um, "
-            f"longest {long.get('longest_um')} um, {stitch.get('long_hops_added')} made by the drop")
+            f"longest {long.get('longest_um')} um, {stitch.get('long_hops_added')} made by "
+            f"the drop")
     return result
 
 
@@ -247,7 +249,8 @@ def main(argv=None):
                         help="stitch.report.json of the drop's stitch --previous-map")
     parser.add_argument("--holdfix-report", action="append", default=[],
                         help="holdfix or holdfix_routed report.json of the drop's run; repeat")
-    parser.add_argument("--fresh-map", help="map of a stitch of the same start without a previous map")
+    parser.add_argument("--fresh-map",
+                        help="map of a stitch of the same start without a previous map")
     parser.add_argument("--out", required=True, help="JSON file to write")
     args = parser.parse_args(argv)
     try:
