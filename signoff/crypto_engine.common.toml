@@ -58,8 +58,8 @@ reason = "the entropy source's bit, asynchronous to every clock, into the two-fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.wr_gray", "*.rd_gray"]
-reason = "FIFO pointers in Gray code into two-flop synchronizers"
+from = ["*.wr_gray", "*.rd_gray", "*.wr_bin[$fifo_top]", "*.rd_bin[$fifo_top]"]
+reason = "FIFO pointers in Gray code into two-flop synchronizers; the top bit of a Gray pointer equals that of its binary count, and synthesis keeps either register"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -73,5 +73,5 @@ reason = "FIFO slots, read only once the synchronized write pointer shows them w
 
 [[crossing]]
 scheme = "other"
-from = ["u_key_store.*", "u_host_regs.*config_q", "u_host_regs.*decrypt*", "u_core.tag"]
+from = ["u_key_store.*", "u_host_regs.*config_q", "u_host_regs.aad_bytes", "u_host_regs.text_bytes", "u_host_regs.*decrypt*", "u_core.tag"]
 reason = "quasi-static key, IV, length, direction and tag registers, written only while the other domain does not read them; the synchronized start and done toggles order each write before its use"

@@ -11,6 +11,8 @@ variant = "baseline"
 scan = "stock"
 # Judge the start, which has no routed database, with -D stage=3_place
 stage = "6_final"
+# Top pointer bit of a block FIFO of depth 2
+fifo_top = "1"
 
 [files]
 synth = "build/crypto_engine/reduced/start/results/1_2_yosys.v"

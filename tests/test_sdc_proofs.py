@@ -7,7 +7,8 @@ from pathlib import Path
 import pytest
 
 LIBERTY = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-SDC = Path(__file__).resolve().parent.parent / "blocks/link_ctrl/sdc/link_ctrl.sdc"
+BLOCKS = Path(__file__).resolve().parent.parent / "blocks"
+SDCS = [BLOCKS / "link_ctrl/sdc/link_ctrl.sdc", BLOCKS / "crypto_engine/sdc/crypto_engine.sdc"]
 
 
 def next_states():
@@ -49,8 +50,9 @@ def test_proof_sees_a_function_that_uses_d_in_shift():
     assert evaluate("D", inputs) != inputs["SCD"]
 
 
-def test_sdc_false_paths_only_scan_flop_data_pins_in_shift_mode():
-    text = SDC.read_text()
+@pytest.mark.parametrize("sdc", SDCS, ids=lambda path: path.stem)
+def test_sdc_false_paths_only_scan_flop_data_pins_in_shift_mode(sdc):
+    text = sdc.read_text()
     shift = text[text.index("  # Shift: test_clk through every clock mux"):]
     assert 'ref_name =~ sg13g2_sdf*' in shift and 'lib_pin_name == D' in shift
     assert "set_false_path -to $scan_d" in shift

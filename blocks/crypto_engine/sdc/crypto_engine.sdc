@@ -30,7 +30,7 @@ if {[file exists $signoff_sdc]} {
 }
 
 # Periods in ns; clk_period is the core clock, which the flow also reads for ABC
-set clk_period 5.0
+set clk_period 6.6
 set host_period 10.0
 set test_period 20.0
 
