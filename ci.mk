@@ -1,20 +1,30 @@
 # Continuous integration: unit tests, the reduced block end to end, planted faults
 
 CI_CORES ?= 12
+# Two reduced blocks route at once in CI
+CI_BLOCK_CORES ?= 7
+CI_BLOCKS = link_ctrl crypto_engine
 REDUCED_TOOL = build/$(BLOCK)/reduced/tool
 
-.PHONY: ci ci-freeze ci-unit ci-block ci-tool-checks ci-patterns ci-slack ci-logic ci-start ci-start-logic \
-  ci-faults ci-constraints model
+.PHONY: ci ci-freeze ci-unit ci-block ci-blocks ci-tool-checks ci-patterns ci-slack ci-logic ci-start ci-start-logic \
+  ci-faults ci-constraints ci-reset-bypass model
 
 # The reduced block takes longest, so the unit tests, the start's checks and the planted faults run
 # beside it at a lower priority. The faults wait for the reduced start, since the constraint fault is
 # judged on it.
 ci: ci-freeze
-	$(MAKE) -j 4 ci-block ci-unit ci-start ci-faults
+	$(MAKE) -j 5 ci-blocks ci-unit ci-start ci-faults ci-reset-bypass
 
 # frozen block sources and settings, against their recorded version
 ci-freeze:
-	python3 tools/freeze.py check --block $(BLOCK)
+	for block in $(CI_BLOCKS); do python3 tools/freeze.py check --block $$block || exit 1; done
+
+# each block's reduced configuration end to end, side by side
+ci-blocks:
+	$(MAKE) -j 2 $(addprefix ci-block-,$(CI_BLOCKS))
+
+ci-block-%:
+	$(MAKE) ci-block BLOCK=$* CI_CORES=$(CI_BLOCK_CORES)
 
 ci-unit:
 	nice -n 10 python3 -m pytest -q -n 8 -p no:cacheprovider tests
@@ -31,8 +41,8 @@ ci-patterns:
 	$(MAKE) patterns CFG=reduced
 
 ci-slack:
-	signoff run signoff/$(BLOCK)_reduced.toml -D variant=tool -D scan=tool --only slack --out build/signoff/ci_reduced_slack
-	python3 tools/shift_hold.py build/signoff/ci_reduced_slack/report.json
+	signoff run signoff/$(BLOCK)_reduced.toml -D variant=tool -D scan=tool --only slack --out build/signoff/ci_$(BLOCK)_slack
+	python3 tools/shift_hold.py build/signoff/ci_$(BLOCK)_slack/report.json
 
 ci-logic:
 	signoff run signoff/$(BLOCK)_reduced.toml -D variant=tool -D scan=tool --only structure,crossings \
@@ -61,3 +71,23 @@ ci-constraints:
 	bin/ouidah-scan stitch --config blocks/$(BLOCK)/dft/scan_reduced.toml \
 	  --db build/$(BLOCK)/reduced/start/results/3_place.odb \
 	  --out-db build/ci_constraints/stitched.odb --out-dir build/ci_constraints
+
+# A reset bypass left free in the crypto engine's shift constraints frees every flop's clear, and
+# the stitch must stop on the excluded share although the key store's configured exclusion is over
+# it.
+RESET_BYPASS = build/ci_reset_bypass
+ci-reset-bypass:
+	$(MAKE) start BLOCK=crypto_engine CFG=reduced FLOW_CORES=$(CI_BLOCK_CORES)
+	mkdir -p $(RESET_BYPASS)
+	sed '/set_case_analysis 1 \[get_ports scan_rst_n\]/d' blocks/crypto_engine/sdc/crypto_engine.sdc \
+	  > $(RESET_BYPASS)/free_reset.sdc
+	test $$(diff blocks/crypto_engine/sdc/crypto_engine.sdc $(RESET_BYPASS)/free_reset.sdc | grep -c '^<') -eq 1
+	sed 's|^file = .*|file = "$(RESET_BYPASS)/free_reset.sdc"|' blocks/crypto_engine/dft/scan_reduced.toml \
+	  > $(RESET_BYPASS)/scan_reduced.toml
+	bin/ouidah-scan stitch --config $(RESET_BYPASS)/scan_reduced.toml \
+	  --db build/crypto_engine/reduced/start/results/3_place.odb \
+	  --out-db $(RESET_BYPASS)/stitched.odb --out-dir $(RESET_BYPASS) > $(RESET_BYPASS)/stitch.log 2>&1; \
+	  status=$$?; tail -3 $(RESET_BYPASS)/stitch.log; test $$status -eq 1
+	grep -q "reason async_not_held leaves out" $(RESET_BYPASS)/stitch.log
+	test ! -e $(RESET_BYPASS)/stitched.odb
+	echo "ci: reset bypass stopped on the share"
