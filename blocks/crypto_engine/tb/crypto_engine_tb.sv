@@ -1,0 +1,955 @@
+// Crypto engine smoke testbench
+
+`timescale 1ns/1ps
+
+import ce_gcm_model::*;
+import ce_register_map::*;
+
+// The tests live in a class, because Verilator inlines module tasks at every call and the
+// bench came to a single function of 143,000 lines that took 18 minutes to compile.
+class ce_bench;
+
+  virtual ce_host_port port;
+  int stall_pct = 20;
+
+  function new(input virtual ce_host_port port);
+    this.port = port;
+  endfunction
+
+  // errors, counted with those of the port checks
+
+  function automatic void fail(input string text);
+    port.fail(text);
+    if (port.errors >= 20) finish_run();
+  endfunction
+
+  function automatic void give_up(input string text);
+    port.fail(text);
+    finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    if (port.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors, first: %s", port.errors, port.first_error);
+    $finish;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // host accesses, each begun just after a rising edge of host_clk
+
+  // read data, taken at one rising edge and sampled at the next
+  bit read_pending = 0;
+  logic [31:0] read_results [$];
+  longint host_cycle = 0;
+
+  // entropy bits sampled up to the edge that took the last read
+  logic [63:0] entropy_at_read;
+
+  task automatic tick();
+    @(port.edge_sampled);
+    host_cycle++;
+    if (read_pending) read_results.push_back(port.host_rdata);
+    read_pending = 0;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) tick();
+  endtask
+
+  task automatic maybe_stall();
+    if (chance(stall_pct)) idle($urandom_range(6, 1));
+  endtask
+
+  function automatic bit gated(input bit write, input logic [4:0] addr, input logic [31:0] data);
+    if (write) return (addr == CTRL && data[START]) || addr == DATA_IN3;
+    return addr >= DATA_OUT0 && addr <= DATA_OUT3;
+  endfunction
+
+  // hand the port inputs to the module, which drives the device with them
+  function automatic void drive(input bit request, input bit write, input logic [4:0] addr, input logic [31:0] data);
+    port.host_req = request;
+    port.host_we = write;
+    port.host_addr = addr;
+    port.host_wdata = data;
+    ->port.driven;
+  endfunction
+
+  function automatic void set_reset(input string domain, input bit value);
+    if (domain == "core") port.core_rst_n = value;
+    else port.host_rst_n = value;
+    ->port.driven;
+  endfunction
+
+  // Present one access 1 ns after an edge and keep it presented until it is taken, then return the
+  // edges it waited. Driving the inputs away from the edges keeps them clear of the device's sampling.
+  task automatic present(input bit write, input logic [4:0] addr, input logic [31:0] data, output int waited);
+    bit settled = port.host_rst_n && port.host_released_edges > 4;
+
+    #1;
+    drive(1'b1, write, addr, write ? data : $urandom());
+    waited = 0;
+    forever begin
+      tick();
+      if (port.ready_at_edge) break;
+      if (++waited > 200_000) give_up($sformatf("access to 0x%02x never taken", addr));
+    end
+    read_pending = !write;
+    entropy_at_read = port.entropy_history;
+    #1;
+    drive(1'b0, 1'b0, 5'($urandom()), $urandom());
+
+    // only START, DATA_IN3 and DATA_OUT may wait once the host domain is out of reset
+    if (waited != 0 && settled && !gated(write, addr, data))
+      fail($sformatf("%s of 0x%02x waited %0d edges", write ? "write" : "read", addr, waited));
+  endtask
+
+  task automatic collect(input int count, output logic [31:0] values [$]);
+    while (read_results.size() < count) begin
+      if (!read_pending) give_up("bench: waiting for read data of no read");
+      tick();
+    end
+    values = {};
+    repeat (count) values.push_back(read_results.pop_front());
+  endtask
+
+  task automatic write_reg(input logic [4:0] addr, input logic [31:0] data);
+    int waited;
+    maybe_stall();
+    present(1'b1, addr, data, waited);
+  endtask
+
+  task automatic read_reg(input logic [4:0] addr, output logic [31:0] value);
+    int waited;
+    logic [31:0] values [$];
+    maybe_stall();
+    present(1'b0, addr, 'x, waited);
+    collect(1, values);
+    value = values[0];
+  endtask
+
+  task automatic expect_reg(input logic [4:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    read_reg(addr, value);
+    if (value !== expected) fail($sformatf("%s reads %08x, expected %08x", name, value, expected));
+  endtask
+
+  // status
+
+  logic [31:0] status_value;
+
+  task automatic read_status();
+    read_reg(STATUS, status_value);
+  endtask
+
+  function automatic string status_text(input logic [31:0] value);
+    return $sformatf("busy %b done %b key_valid %b in_full %b out_valid %b aborted %b core_ready %b irq_en %b%s",
+                     value[BUSY], value[DONE], value[KEY_VALID], value[IN_FULL], value[OUT_VALID], value[ABORTED],
+                     value[CORE_READY], value[IRQ_ENABLED], value[31:8] != 0 ? $sformatf(" high %06x", value[31:8]) : "");
+  endfunction
+
+  // compare the STATUS bits under mask with expected, and bits 31:8 with zero
+  task automatic expect_status(input logic [7:0] mask, input logic [7:0] expected, input string where);
+    read_status();
+    if ((status_value[7:0] & mask) !== (expected & mask) || status_value[31:8] !== '0)
+      fail($sformatf("STATUS %s: %s, expected %s under mask %02x", where, status_text(status_value),
+                     status_text({24'h0, expected}), mask));
+  endtask
+
+  task automatic wait_status(input logic [7:0] mask, input logic [7:0] expected, input int limit, input string what);
+    int polls = 0;
+    forever begin
+      read_status();
+      if ((status_value[7:0] & mask) == (expected & mask)) return;
+      if (++polls > limit) give_up($sformatf("%s: STATUS still %s", what, status_text(status_value)));
+      idle($urandom_range(8, 1));
+    end
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    wait_status(8'h41, 8'h40, 2000, what);
+  endtask
+
+  // expected device state
+
+  logic [127:0] device_key = '0;
+  bit key_written = 0;
+  logic [95:0] device_iv = '0;
+  int device_aad_bytes = 0, device_text_bytes = 0;
+  bit irq_enable = 0;
+  bit device_done = 0;
+
+  // after a host reset the device is as after power-up
+  function automatic void forget_device();
+    device_key = '0;
+    key_written = 0;
+    device_iv = '0;
+    device_aad_bytes = 0;
+    device_text_bytes = 0;
+    irq_enable = 0;
+    device_done = 0;
+  endfunction
+
+  function automatic logic [31:0] word_of(input logic [127:0] block, input int index);
+    return block[127 - 32*index -: 32];
+  endfunction
+
+  function automatic logic [31:0] iv_word(input int index);
+    return device_iv[95 - 32*index -: 32];
+  endfunction
+
+  // a random order of count indices
+  function automatic void shuffled(input int count, output int order [$]);
+    order = {};
+    for (int i = 0; i < count; i++) order.insert($urandom_range(i), i);
+  endfunction
+
+  // the four words of a block, word 3 last, since it pushes or pops the block
+  function automatic void block_order(output int order [$]);
+    shuffled(3, order);
+    order.push_back(3);
+  endfunction
+
+  task automatic load_key(input logic [127:0] key);
+    int order [$];
+    shuffled(4, order);
+    foreach (order[i]) write_reg(KEY0 + 5'(order[i]), word_of(key, order[i]));
+    device_key = key;
+    key_written = 1;
+  endtask
+
+  task automatic load_iv(input logic [95:0] iv);
+    int order [$];
+    shuffled(3, order);
+    device_iv = iv;
+    foreach (order[i]) write_reg(IV0 + 5'(order[i]), iv_word(order[i]));
+  endtask
+
+  task automatic load_lengths(input int aad_bytes, input int text_bytes);
+    write_reg(AAD_BYTES, aad_bytes);
+    write_reg(TEXT_BYTES, text_bytes);
+    device_aad_bytes = aad_bytes;
+    device_text_bytes = text_bytes;
+  endtask
+
+  task automatic write_ctrl(input bit start, input bit decrypt_bit, input bit done_clear);
+    write_reg(CTRL, {28'h0, done_clear, irq_enable, decrypt_bit, start});
+  endtask
+
+  // clear done, after which irq falls and the tag reads zero
+  task automatic clear_done(input string where);
+    write_ctrl(1'b0, 1'b0, 1'b1);
+    device_done = 0;
+    idle(2);
+    if (port.irq !== 1'b0) fail($sformatf("irq still high after DONE_CLEAR %s", where));
+    expect_status(8'h83, {irq_enable, 7'b0}, $sformatf("after DONE_CLEAR %s", where));
+    expect_reg(TAG0 + 5'($urandom_range(3)), '0, $sformatf("TAG after DONE_CLEAR %s", where));
+  endtask
+
+  // read back IV and lengths, and check that KEY, CTRL and DATA_IN read zero
+  task automatic check_config(input string where);
+    for (int i = 0; i < 3; i++) expect_reg(IV0 + 5'(i), iv_word(i), $sformatf("IV%0d %s", i, where));
+    expect_reg(AAD_BYTES, device_aad_bytes, $sformatf("AAD_BYTES %s", where));
+    expect_reg(TEXT_BYTES, device_text_bytes, $sformatf("TEXT_BYTES %s", where));
+    for (int i = 0; i < 4; i++) expect_reg(KEY0 + 5'(i), '0, $sformatf("KEY%0d %s", i, where));
+    for (int i = 0; i < 4; i++) expect_reg(DATA_IN0 + 5'(i), '0, $sformatf("DATA_IN%0d %s", i, where));
+    expect_reg(CTRL, '0, $sformatf("CTRL %s", where));
+  endtask
+
+  // the current operation
+
+  byte_string_t aad, text, expected_text;
+  logic [127:0] expected_tag;
+  bit decrypt = 0;
+  int aad_blocks, text_blocks, in_blocks, pushed, popped;
+  logic [127:0] in_words [$];
+
+  // input blocks: the AAD, then the text, each padded with random bytes that the engine must ignore
+  function automatic logic [127:0] padded_block(input byte_string_t source, input int index);
+    logic [127:0] block = random_block();
+    for (int i = 0; i < 16 && 16*index + i < source.size(); i++) block[127 - 8*i -: 8] = source[16*index + i];
+    return block;
+  endfunction
+
+  // set up an operation on the device's key and IV, with its results from the model
+  function automatic void prepare(input byte_string_t new_aad, input byte_string_t new_text, input bit new_decrypt);
+    aad = new_aad;
+    text = new_text;
+    decrypt = new_decrypt;
+    gcm_reference::gcm(device_key, device_iv, aad, text, decrypt, expected_text, expected_tag);
+    aad_blocks = gcm_reference::block_count(aad.size());
+    text_blocks = gcm_reference::block_count(text.size());
+    in_blocks = aad_blocks + text_blocks;
+    in_words = {};
+    for (int i = 0; i < aad_blocks; i++) in_words.push_back(padded_block(aad, i));
+    for (int i = 0; i < text_blocks; i++) in_words.push_back(padded_block(text, i));
+    pushed = 0;
+    popped = 0;
+  endfunction
+
+  // push the next input block and return how long DATA_IN3 waited
+  task automatic push_block(output int waited);
+    int order [$];
+    block_order(order);
+    for (int i = 0; i < 3; i++) write_reg(DATA_IN0 + 5'(order[i]), word_of(in_words[pushed], order[i]));
+    maybe_stall();
+    present(1'b1, DATA_IN3, word_of(in_words[pushed], 3), waited);
+    pushed++;
+  endtask
+
+  // pop one output block with its four reads back to back, check it, and return the longest wait
+  task automatic pop_block(output int waited);
+    int order [$];
+    logic [31:0] values [$];
+    logic [127:0] expected;
+    int waits;
+
+    block_order(order);
+    waited = 0;
+    foreach (order[i]) begin
+      present(1'b0, DATA_OUT0 + 5'(order[i]), 'x, waits);
+      if (waits > waited) waited = waits;
+    end
+    collect(4, values);
+
+    // bytes past the end of the text read as zero
+    expected = gcm_reference::block_of(expected_text, popped);
+    foreach (order[i])
+      if (values[i] !== word_of(expected, order[i]))
+        fail($sformatf("output block %0d word %0d is %08x, expected %08x", popped, order[i], values[i],
+                       word_of(expected, order[i])));
+    popped++;
+  endtask
+
+  // accesses that must change nothing while the engine is busy
+  task automatic disturb_busy();
+    int index = $urandom_range(2);
+    case ($urandom_range(6))
+      0: write_reg(KEY0 + 5'($urandom_range(3)), $urandom());
+      1: begin
+        write_reg(IV0 + 5'(index), $urandom());
+        expect_reg(IV0 + 5'(index), iv_word(index), "IV written while busy");
+      end
+      2: begin
+        write_reg(AAD_BYTES + 5'(index % 2), $urandom_range(400));
+        expect_reg(AAD_BYTES + 5'(index % 2), index % 2 ? device_text_bytes : device_aad_bytes,
+                   "length written while busy");
+      end
+      3: write_ctrl(1'b1, !decrypt, 1'b0);
+      4: write_reg(chance(50) ? 5'h0b : 5'h19, $urandom());
+      5: expect_reg(TAG0 + 5'($urandom_range(3)), '0, "TAG while busy");
+      default: begin
+        read_status();
+        if (!status_value[BUSY] || status_value[DONE])
+          fail($sformatf("STATUS with input blocks still to push: %s", status_text(status_value)));
+      end
+    endcase
+  endtask
+
+  // Push and pop until every block has gone through. Guided runs act on STATUS. The others rely on
+  // host_ready and keep at most three text blocks pushed and not popped, so that a push cannot wait
+  // for ever behind a full output FIFO.
+  task automatic stream(input bit guided);
+    longint last_progress = host_cycle;
+    int text_pushed, waited;
+
+    while (pushed < in_blocks || popped < text_blocks) begin
+      if (host_cycle - last_progress > 20_000)
+        give_up($sformatf("no progress: %0d of %0d blocks pushed, %0d of %0d popped", pushed, in_blocks, popped,
+                          text_blocks));
+      text_pushed = pushed > aad_blocks ? pushed - aad_blocks : 0;
+      if (pushed < in_blocks && chance(8)) disturb_busy();
+
+      if (guided) begin
+        bit can_push, can_pop;
+        read_status();
+        if (pushed < in_blocks && (!status_value[BUSY] || status_value[DONE]))
+          fail($sformatf("STATUS with input blocks still to push: %s", status_text(status_value)));
+        if (status_value[OUT_VALID] && popped >= text_pushed)
+          fail($sformatf("out_valid with %0d blocks popped of %0d pushed", popped, text_pushed));
+        can_push = pushed < in_blocks && !status_value[IN_FULL];
+        can_pop = popped < text_blocks && status_value[OUT_VALID];
+        if (can_push && (!can_pop || chance(50))) begin
+          push_block(waited);
+          if (waited != 0) fail($sformatf("DATA_IN3 of block %0d waited although STATUS.in_full was 0", pushed - 1));
+          last_progress = host_cycle;
+        end else if (can_pop) begin
+          pop_block(waited);
+          if (waited != 0) fail($sformatf("read of output block %0d waited although STATUS.out_valid was 1", popped - 1));
+          last_progress = host_cycle;
+        end else idle($urandom_range(10, 1));
+      end else begin
+        bit room = pushed < aad_blocks || (pushed < in_blocks && text_pushed - popped < 3);
+        if (room && (popped >= text_pushed || chance(60))) push_block(waited);
+        else pop_block(waited);
+        last_progress = host_cycle;
+      end
+      maybe_stall();
+    end
+  endtask
+
+  // wait for the end of the operation, on irq or on STATUS, and check the tag, STATUS and irq
+  task automatic finish_operation(input string name);
+    logic [31:0] values [$];
+    int order [$];
+    int waited;
+
+    if (irq_enable && chance(50)) begin
+      int cycles = 0;
+      while (!port.irq) begin
+        tick();
+        if (++cycles > 100_000) give_up($sformatf("%s: irq never rose", name));
+      end
+    end
+    wait_status(8'h03, 8'h02, 20_000, $sformatf("%s: waiting for done", name));
+    device_done = 1;
+    expect_status(8'hff, {irq_enable, 7'b1000110}, $sformatf("after %s", name));
+
+    shuffled(4, order);
+    foreach (order[i]) present(1'b0, TAG0 + 5'(order[i]), 'x, waited);
+    collect(4, values);
+    foreach (order[i])
+      if (values[i] !== word_of(expected_tag, order[i]))
+        fail($sformatf("%s: TAG%0d is %08x, expected %08x", name, order[i], values[i], word_of(expected_tag, order[i])));
+
+    if (port.irq !== irq_enable) fail($sformatf("%s: irq is %b with done set and irq_en %b", name, port.irq, irq_enable));
+  endtask
+
+  task automatic start_operation();
+    write_ctrl(1'b1, decrypt, 1'b0);
+    device_done = 0;
+  endtask
+
+  task automatic run_operation(input string name, input byte_string_t new_aad, input byte_string_t new_text,
+                               input bit new_decrypt);
+    bit guided = chance(50);
+
+    load_lengths(new_aad.size(), new_text.size());
+    prepare(new_aad, new_text, new_decrypt);
+    start_operation();
+    stream(guided);
+    finish_operation(name);
+    $display("%0t %s: %0s, AAD %0d bytes, text %0d bytes, %0s, core %.2f ns: tag %032x checked", $time, name,
+             decrypt ? "decrypt" : "encrypt", aad.size(), text.size(), guided ? "guided by STATUS" : "on host_ready",
+             port.core_ns, expected_tag);
+
+    // clear done, or leave it for the next START
+    if (chance(50)) clear_done($sformatf("of %s", name));
+  endtask
+
+  // random operations
+
+  function automatic int random_length();
+    case ($urandom_range(9))
+      0: return 0;
+      1: return $urandom_range(16, 1);
+      2: return 16 * $urandom_range(4, 1);
+      3: return 16 * $urandom_range(4, 1) + (chance(50) ? 1 : -1);
+      default: return $urandom_range(300);
+    endcase
+  endfunction
+
+  function automatic byte_string_t random_bytes(input int count);
+    byte_string_t bytes = new[count];
+    foreach (bytes[i]) bytes[i] = 8'($urandom());
+    return bytes;
+  endfunction
+
+  function automatic logic [127:0] random_block();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic logic [95:0] random_iv();
+    return {$urandom(), $urandom(), $urandom()};
+  endfunction
+
+  task automatic random_operation(input string name);
+    if (!key_written || chance(60)) load_key(random_block());
+    load_iv(random_iv());
+
+    // change the irq enable now and then, which irq follows while done is set
+    if (chance(20)) begin
+      irq_enable = !irq_enable;
+      write_ctrl(1'b0, 1'b0, 1'b0);
+      idle(2);
+      read_status();
+      if (status_value[IRQ_ENABLED] !== irq_enable || status_value[DONE] !== device_done ||
+          port.irq !== (irq_enable && device_done))
+        fail($sformatf("irq %b after setting irq_en to %b: %s", port.irq, irq_enable, status_text(status_value)));
+    end
+    run_operation(name, random_bytes(random_length()), random_bytes(random_length()), chance(50));
+  endtask
+
+  // the published vectors, each checked against its typed-in result as well as the model
+  task automatic published_operations();
+    vector_t vectors [4];
+    gcm_reference::published_vectors(vectors);
+    foreach (vectors[v]) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        bit backwards = direction != 0;
+        string name = $sformatf("%s %s", vectors[v].name, backwards ? "decrypt" : "encrypt");
+        load_key(vectors[v].key);
+        load_iv(vectors[v].iv);
+        run_operation(name, gcm_reference::from_hex(vectors[v].aad),
+                      gcm_reference::from_hex(backwards ? vectors[v].ciphertext : vectors[v].plaintext), backwards);
+        if (gcm_reference::to_hex(expected_text) != (backwards ? vectors[v].plaintext : vectors[v].ciphertext) ||
+            expected_tag !== vectors[v].tag)
+          fail($sformatf("%s: the model disagrees with the published vector", name));
+      end
+    end
+  endtask
+
+  // registers
+
+  // ENTROPY must hold the bits sampled at the last 32 edges, newest in bit 0, a few edges late
+  task automatic check_entropy();
+    logic [31:0] values [2];
+    int offset [2];
+    for (int i = 0; i < 2; i++) begin
+      if (i > 0) idle(64);
+      read_reg(ENTROPY, values[i]);
+      offset[i] = -1;
+      for (int late = 6; late >= 0; late--) if (values[i] === entropy_at_read[late +: 32]) offset[i] = late;
+    end
+    if (values[0] === values[1]) fail($sformatf("ENTROPY stuck at %08x", values[0]));
+    else if (offset[0] < 0 || offset[1] != offset[0])
+      fail($sformatf("ENTROPY reads %08x and %08x, which are not the bits sampled at the edges before", values[0],
+                     values[1]));
+    else $display("%0t ENTROPY moved from %08x to %08x, the bits sampled %0d edges before each read", $time, values[0],
+                  values[1], offset[0]);
+  endtask
+
+  // unmapped words read zero and ignore writes
+  task automatic check_unmapped();
+    logic [4:0] unmapped [$] = '{5'h0b, 5'h19, 5'h1a, 5'h1b, 5'h1c, 5'h1d, 5'h1e, 5'h1f};
+    foreach (unmapped[i]) begin
+      write_reg(unmapped[i], $urandom());
+      expect_reg(unmapped[i], '0, $sformatf("unmapped word 0x%02x", unmapped[i]));
+    end
+    check_config("after writes to unmapped words");
+    $display("%0t unmapped words, KEY, CTRL, DATA_IN, IV and lengths read back as expected", $time);
+  endtask
+
+  // resets
+
+  // assert a reset at a random point of the host cycle, then carry on at the next rising edge
+  task automatic assert_reset(input string domain);
+    #(0.01 * port.host_ns * $urandom_range(95, 5));
+    set_reset(domain, 1'b0);
+    tick();
+  endtask
+
+  task automatic release_reset(input string domain);
+    #(0.01 * port.host_ns * $urandom_range(95, 5));
+    set_reset(domain, 1'b1);
+    tick();
+  endtask
+
+  // STATUS, registers and tag after a reset, once the core is ready again
+  task automatic check_after_reset(input string domain, input bit aborted);
+    string where = $sformatf("after the %s reset", domain);
+    wait_core_ready(where);
+    expect_status(8'hff, {irq_enable, 1'b1, aborted, 1'b0, 1'b0, key_written, device_done, 1'b0}, where);
+    check_config(where);
+    expect_reg(TAG0, device_done ? word_of(expected_tag, 0) : '0, $sformatf("TAG0 %s", where));
+    if (port.irq !== (irq_enable && device_done)) fail($sformatf("irq is %b %s", port.irq, where));
+    $display("%0t STATUS, registers, tag and irq checked %s", $time, where);
+  endtask
+
+  // a reset while idle, then a full operation
+  task automatic reset_idle(input string domain);
+    irq_enable = chance(50);
+    random_operation("operation before the reset");
+    $display("%0t %s reset while idle, done %b", $time, domain, device_done);
+    assert_reset(domain);
+
+    // every access but START, DATA_IN3 and DATA_OUT goes on during the core reset
+    if (domain == "core") begin
+      idle(6);
+      expect_status(8'h67, {5'b0, 1'b1, device_done, 1'b0}, "during the core reset");
+      check_config("during the core reset");
+    end else idle(8);
+    release_reset(domain);
+
+    // STATUS reads zero after a host reset until the core is ready again
+    if (domain == "host") begin
+      forget_device();
+      expect_status(8'hbf, 8'h00, "after the host reset");
+    end
+    check_after_reset(domain, 1'b0);
+
+    // a host reset forgets the key, so START is ignored until it is loaded again
+    if (domain == "host") begin
+      write_ctrl(1'b1, 1'b0, 1'b0);
+      idle(20);
+      expect_status(8'h07, 8'h00, "after START without a key");
+      load_key(random_block());
+      load_iv(random_iv());
+    end
+    run_operation($sformatf("operation after the %s reset", domain), random_bytes(random_length()),
+                  random_bytes(20 + $urandom_range(100)), chance(50));
+  endtask
+
+  // a reset with output blocks waiting and the input FIFO partly full, then a full operation
+  task automatic reset_mid(input string domain);
+    int full_reads = 0;
+    int waited;
+
+    irq_enable = chance(50);
+    load_key(random_block());
+    load_iv(random_iv());
+    load_lengths(24, 16 * 48);
+    prepare(random_bytes(24), random_bytes(16 * 48), chance(50));
+    start_operation();
+
+    // push without popping until the input FIFO stays full, then pop one block so that it has room
+    while (full_reads < 3) begin
+      read_status();
+      if (status_value[IN_FULL]) begin
+        full_reads++;
+        idle(50);
+      end else begin
+        full_reads = 0;
+        if (pushed == in_blocks) give_up("every block was pushed without the FIFOs filling");
+        push_block(waited);
+        if (waited != 0) fail("DATA_IN3 waited although STATUS.in_full was 0");
+      end
+    end
+    pop_block(waited);
+    idle(100);
+    expect_status(8'h33, 8'h11, $sformatf("before the %s reset", domain));
+    $display("%0t %0d blocks pushed and 1 popped, output blocks waiting: %s reset", $time, pushed, domain);
+
+    assert_reset(domain);
+    idle(8 + $urandom_range(8));
+    release_reset(domain);
+
+    // the FIFOs are empty, and stale blocks would spoil the next operation
+    if (domain == "host") forget_device();
+    check_after_reset(domain, domain == "core");
+    $display("%0t %s reset ended the operation and emptied both FIFOs", $time, domain);
+
+    if (domain == "host") begin
+      load_key(random_block());
+      load_iv(random_iv());
+    end
+    run_operation($sformatf("operation after the %s reset", domain), random_bytes(random_length()),
+                  random_bytes(16 + $urandom_range(200)), chance(50));
+  endtask
+
+  // an access presented in the first host cycle after a reset ends, which must wait or complete, never be lost
+  task automatic reset_first(input string domain, input string access);
+    logic [127:0] new_key = random_block();
+    logic [31:0] words [3];
+    logic [31:0] last_word = $urandom();
+    logic [31:0] values [$];
+    int waited;
+
+    // a known key, IV and lengths, done clear, and words in DATA_IN0 to DATA_IN2
+    load_key(random_block());
+    load_iv(random_iv());
+    load_lengths(0, 33);
+    clear_done("before the reset");
+    foreach (words[i]) begin
+      words[i] = $urandom();
+      write_reg(DATA_IN0 + 5'(i), words[i]);
+    end
+
+    assert_reset(domain);
+    idle(8 + $urandom_range(8));
+
+    // release just after a rising edge, with the access presented for the next one
+    #0.5;
+    set_reset(domain, 1'b1);
+    case (access)
+      "STATUS": present(1'b0, STATUS, 'x, waited);
+      "KEY": present(1'b1, KEY0 + 5'(2), word_of(new_key, 2), waited);
+      "DATA_IN3": present(1'b1, DATA_IN3, last_word, waited);
+      default: present(1'b1, CTRL, {28'h0, 1'b0, irq_enable, 1'b0, 1'b1}, waited);
+    endcase
+    $display("%0t %s presented at the first edge after the %s reset, taken after %0d waits", $time, access, domain,
+             waited);
+
+    // the host domain is still in reset at that edge, and so is the core for the gated accesses
+    if (waited == 0 && (domain == "host" || access == "DATA_IN3" || access == "START"))
+      fail($sformatf("%s taken at the first edge after the %s reset", access, domain));
+    if (waited != 0 && domain == "core" && (access == "STATUS" || access == "KEY"))
+      fail($sformatf("%s waited %0d edges after the core reset", access, waited));
+    if (domain == "host") begin
+      forget_device();
+      words = '{0, 0, 0};
+    end
+
+    case (access)
+      // STATUS as the reset left it
+      "STATUS": begin
+        collect(1, values);
+        if ((values[0] & 32'hffff_ffbf) !== {24'h0, irq_enable, 1'b0, 1'b0, 2'b0, key_written, 2'b0})
+          fail($sformatf("STATUS at the first edge after the %s reset: %s", domain, status_text(values[0])));
+        if (domain == "core" && values[0][CORE_READY]) fail("core_ready at the first edge after the core reset");
+        wait_core_ready($sformatf("after the %s reset", domain));
+        if (domain == "host") begin
+          load_key(random_block());
+          load_iv(random_iv());
+        end
+        run_operation($sformatf("operation after the %s reset", domain), random_bytes(random_length()),
+                      random_bytes(random_length()), chance(50));
+      end
+
+      // the word written is part of the key; the others are kept through a core reset, or written now
+      "KEY": begin
+        if (domain == "host") begin
+          expect_status(8'h04, 8'h00, "with one key word written after the host reset");
+          for (int i = 0; i < 4; i++) if (i != 2) write_reg(KEY0 + 5'(i), word_of(new_key, i));
+        end else new_key = {device_key[127:64], word_of(new_key, 2), device_key[31:0]};
+        device_key = new_key;
+        key_written = 1;
+        wait_core_ready($sformatf("after the %s reset", domain));
+        run_operation($sformatf("operation after the %s reset", domain), random_bytes(random_length()),
+                      random_bytes(random_length()), chance(50));
+      end
+
+      // the block pushed is the first AAD block of the next operation
+      "DATA_IN3": begin
+        byte_string_t first_block = new[16];
+        foreach (first_block[i]) first_block[i] = i < 12 ? words[i / 4][31 - 8*(i % 4) -: 8] : last_word[31 - 8*(i - 12) -: 8];
+        wait_core_ready($sformatf("after the %s reset", domain));
+        if (domain == "host") load_key(random_block());
+        load_iv(random_iv());
+        load_lengths(16, 40);
+        prepare(first_block, random_bytes(40), chance(50));
+        pushed = 1;
+        start_operation();
+        stream(chance(50));
+        finish_operation($sformatf("operation on the block pushed after the %s reset", domain));
+        $display("%0t operation on the block pushed after the %s reset: tag %032x checked", $time, domain, expected_tag);
+      end
+
+      // START is ignored without a key after a host reset, and begins an operation after a core reset
+      default: begin
+        if (domain == "host") begin
+          idle(20);
+          expect_status(8'h07, 8'h00, "after START without a key");
+          load_key(random_block());
+          load_iv(random_iv());
+          run_operation("operation after the host reset", random_bytes(random_length()), random_bytes(random_length()),
+                        chance(50));
+        end else begin
+          byte_string_t no_aad;
+          prepare(no_aad, random_bytes(33), 1'b0);
+          device_done = 0;
+          expect_status(8'h23, 8'h01, "after START at the first edge after the core reset");
+          stream(chance(50));
+          finish_operation("operation started after the core reset");
+          $display("%0t operation started at the first edge after the core reset: tag %032x checked", $time, expected_tag);
+        end
+      end
+    endcase
+  endtask
+
+  // tests
+
+  task automatic run(input string test, input int operations);
+    // power-up reset, released in either order
+    repeat (6) @(posedge port.core_clk);
+    if (chance(50)) begin
+      set_reset("core", 1'b1);
+      #(3.7);
+      set_reset("host", 1'b1);
+    end else begin
+      set_reset("host", 1'b1);
+      #(3.7);
+      set_reset("core", 1'b1);
+    end
+    tick();
+    wait_core_ready("after power-up");
+    expect_status(8'hff, 8'h40, "after power-up");
+    check_config("after power-up");
+    $display("%0t out of reset", $time);
+
+    case (test)
+      "vectors": begin
+        stall_pct = 0;
+        published_operations();
+        stall_pct = 30;
+        published_operations();
+        check_unmapped();
+        check_entropy();
+      end
+      "random": begin
+        for (int i = 0; i < operations; i++) begin
+          stall_pct = $urandom_range(3) * 15;
+          random_operation($sformatf("operation %0d", i));
+        end
+        check_config("after the last operation");
+        check_entropy();
+      end
+      "reset_core", "reset_host": repeat (4) reset_idle(test.substr(6, test.len() - 1));
+      "reset_core_mid", "reset_host_mid": repeat (4) reset_mid(test.substr(6, test.len() - 5));
+      "reset_first": begin
+        string accesses [4] = '{"STATUS", "KEY", "DATA_IN3", "START"};
+        repeat (2) foreach (accesses[i]) begin
+          reset_first("core", accesses[i]);
+          reset_first("host", accesses[i]);
+        end
+      end
+      "drift": begin
+        for (int i = 0; i < operations; i++) begin
+          stall_pct = $urandom_range(2) * 20;
+          random_operation($sformatf("operation %0d", i));
+        end
+      end
+      default: give_up($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  endtask
+
+endclass
+
+module crypto_engine_tb;
+
+`ifdef CRYPTO_ENGINE_REDUCED
+  localparam int CHANNELS = 2;
+  localparam string CONFIG = "reduced";
+`else
+  localparam int CHANNELS = 3;
+  localparam string CONFIG = "full";
+`endif
+
+  ce_host_port port ();
+
+  // run settings
+  string test = "vectors";
+  int operations = 200;
+  int seed;
+  bit drift = 0;
+
+  // clocks: the host at 10 ns, the core set by the test
+  logic test_clk = 0;
+
+  initial begin
+    #(0.1 * $urandom_range(97, 1));
+    forever #(port.host_ns / 2) port.host_clk = !port.host_clk;
+  end
+
+  initial forever #(port.core_ns / 2) port.core_clk = !port.core_clk;
+
+  initial forever #12.5 test_clk = !test_clk;
+
+  // sweep the core period between 5 and 20 ns, 2 to 0.5 times the host rate, with some jitter
+  initial begin
+    real step = 0.25;
+    forever begin
+      #(200);
+      if (drift) begin
+        port.core_ns += step + 0.01 * ($urandom_range(20) - 10.0);
+        if (port.core_ns > 20.0) begin
+          port.core_ns = 20.0;
+          step = -step;
+        end
+        if (port.core_ns < 5.0) begin
+          port.core_ns = 5.0;
+          step = -step;
+        end
+      end
+    end
+  end
+
+  // Toggle the entropy bit at random times, 50 ps off the 0.1 ns grid of the host clock edges, so
+  // that the bench knows which value each edge sampled.
+  initial begin
+    #0.05;
+    forever begin
+      #(0.1 * $urandom_range(400, 15));
+      port.entropy_in = $urandom_range(1) != 0;
+    end
+  end
+
+  // device, in functional mode with the scan inputs moving
+  logic [CHANNELS-1:0] scan_in = '0;
+  logic [CHANNELS-1:0] scan_out;
+
+  always @(posedge test_clk) scan_in <= CHANNELS'($urandom());
+
+  // Copy what the class drives into plain variables when it says so. Driven by the class straight
+  // through the interface, the device under Verilator 5.046 missed changes (its decode of host_addr
+  // read 0 for 0x0f while host_addr was 0x0f).
+  logic core_rst_n = 0, host_rst_n = 0, host_req = 0, host_we = 0;
+  logic [4:0] host_addr = '0;
+  logic [31:0] host_wdata = '0;
+
+  always @(port.driven) begin
+    core_rst_n = port.core_rst_n;
+    host_rst_n = port.host_rst_n;
+    host_req = port.host_req;
+    host_we = port.host_we;
+    host_addr = port.host_addr;
+    host_wdata = port.host_wdata;
+  end
+
+  crypto_engine dut (
+    .core_clk  (port.core_clk),
+    .host_clk  (port.host_clk),
+    .test_clk  (test_clk),
+    .core_rst_n(core_rst_n),
+    .host_rst_n(host_rst_n),
+    .test_mode (1'b0),
+    .scan_en   (1'b0),
+    .scan_rst_n(1'b1),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .host_req  (host_req),
+    .host_we   (host_we),
+    .host_addr (host_addr),
+    .host_wdata(host_wdata),
+    .host_ready(port.host_ready),
+    .host_rdata(port.host_rdata),
+    .irq       (port.irq),
+    .entropy_in(port.entropy_in)
+  );
+
+  // run control
+  initial begin
+    ce_bench bench;
+    int mismatches;
+
+    // each test has a seed of its own unless +seed is given
+    void'($value$plusargs("test=%s", test));
+    seed = 1;
+    foreach (test[i]) seed = seed * 31 + test[i];
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test)
+      "vectors": port.core_ns = 7.3;
+      "random": port.core_ns = 5.0 + 0.01 * $urandom_range(1500);
+      "drift": begin
+        operations = 300;
+        drift = 1;
+        port.core_ns = 12.5;
+      end
+      default: port.core_ns = 6.1 + 0.01 * $urandom_range(700);
+    endcase
+    void'($value$plusargs("operations=%d", operations));
+    $timeformat(-9, 1, " ns", 0);
+    $display("run %s, %s configuration, seed %0d: host %.1f ns, core %.2f ns", test, CONFIG, seed, port.host_ns,
+             port.core_ns);
+    if (drift) $display("core period drifting between 5 and 20 ns");
+
+    // check the model before it checks the device
+    bench = new(port);
+    mismatches = gcm_reference::self_check();
+    if (mismatches != 0) bench.give_up("the reference model fails the published vectors");
+    bench.run(test, operations);
+  end
+
+  // watchdog
+  initial begin
+    #(100ms);
+    port.fail("watchdog");
+    $display("BENCH FAIL: %0d errors, first: %s", port.errors, port.first_error);
+    $finish;
+  end
+
+endmodule
