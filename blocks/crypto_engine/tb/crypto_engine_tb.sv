@@ -16,23 +16,22 @@ class ce_bench;
     this.port = port;
   endfunction
 
-  // errors, counted with those of the port checks
+  // errors, counted with those of the port checks; the module prints the verdict when the run ends
 
   function automatic void fail(input string text);
     port.fail(text);
-    if (port.errors >= 20) finish_run();
   endfunction
 
-  function automatic void give_up(input string text);
+  // end the run, and wait so that this process prints nothing more
+  task automatic finish_run();
+    $finish;
+    #1;
+  endtask
+
+  task automatic give_up(input string text);
     port.fail(text);
     finish_run();
-  endfunction
-
-  function automatic void finish_run();
-    if (port.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors, first: %s", port.errors, port.first_error);
-    $finish;
-  endfunction
+  endtask
 
   function automatic bit chance(input int percent);
     return $urandom_range(99) < percent;
@@ -50,6 +49,7 @@ class ce_bench;
 
   task automatic tick();
     @(port.edge_sampled);
+    if (port.errors >= 20) finish_run();
     host_cycle++;
     if (read_pending) read_results.push_back(port.host_rdata);
     read_pending = 0;
@@ -604,21 +604,23 @@ class ce_bench;
     prepare(random_bytes(24), random_bytes(16 * 48), chance(50));
     start_operation();
 
-    // push without popping until the input FIFO stays full, then pop one block so that it has room
+    // Push without popping until the input FIFO stays full with output waiting, then pop one block so
+    // that the input FIFO has room. Full for 6 us means a stalled core, since the reduced core at
+    // 20 ns takes 1 us a block.
     while (full_reads < 3) begin
       read_status();
-      if (status_value[IN_FULL]) begin
-        full_reads++;
-        idle(50);
-      end else begin
+      if (!status_value[IN_FULL]) begin
         full_reads = 0;
         if (pushed == in_blocks) give_up("every block was pushed without the FIFOs filling");
         push_block(waited);
         if (waited != 0) fail("DATA_IN3 waited although STATUS.in_full was 0");
+      end else begin
+        full_reads = status_value[OUT_VALID] ? full_reads + 1 : 0;
+        idle(200);
       end
     end
     pop_block(waited);
-    idle(100);
+    idle(300);
     expect_status(8'h33, 8'h11, $sformatf("before the %s reset", domain));
     $display("%0t %0d blocks pushed and 1 popped, output blocks waiting: %s reset", $time, pushed, domain);
 
@@ -948,8 +950,12 @@ module crypto_engine_tb;
   initial begin
     #(100ms);
     port.fail("watchdog");
-    $display("BENCH FAIL: %0d errors, first: %s", port.errors, port.first_error);
     $finish;
+  end
+
+  final begin
+    if (port.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors, first: %s", port.errors, port.first_error);
   end
 
 endmodule
