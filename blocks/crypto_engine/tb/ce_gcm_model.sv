@@ -235,7 +235,7 @@ package ce_gcm_model;
         for (int direction = 0; direction < 2; direction++) begin
           bit decrypt = direction != 0;
           string expected = decrypt ? vectors[v].plaintext : vectors[v].ciphertext;
-          string name = $sformatf("GCM %s %s", vectors[v].name, decrypt ? "decrypt" : "encrypt");
+          string name = $sformatf("GCM %s %0s", vectors[v].name, decrypt ? "decrypt" : "encrypt");
 
           gcm(vectors[v].key, vectors[v].iv, from_hex(vectors[v].aad),
               from_hex(decrypt ? vectors[v].ciphertext : vectors[v].plaintext), decrypt, out, tag);

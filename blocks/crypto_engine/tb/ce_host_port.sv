@@ -65,7 +65,7 @@ interface ce_host_port;
   always @(posedge host_clk) begin
     // nothing is taken while the host domain is in reset, nor at the first edge after its release
     if (host_ready && (!host_rst_n || host_released_edges == 0))
-      fail($sformatf("host_ready high %s", host_rst_n ? "at the first edge after the host reset" : "during the host reset"));
+      fail($sformatf("host_ready high %0s", host_rst_n ? "at the first edge after the host reset" : "during the host reset"));
     if (!host_rst_n) host_released_edges = 0;
     else if (host_released_edges < 1000) host_released_edges++;
 

@@ -103,7 +103,7 @@ class ce_bench;
 
     // only START, DATA_IN3 and DATA_OUT may wait once the host domain is out of reset
     if (waited != 0 && settled && !gated(write, addr, data))
-      fail($sformatf("%s of 0x%02x waited %0d edges", write ? "write" : "read", addr, waited));
+      fail($sformatf("%0s of 0x%02x waited %0d edges", write ? "write" : "read", addr, waited));
   endtask
 
   task automatic collect(input int count, output logic [31:0] values [$]);
@@ -348,14 +348,14 @@ class ce_bench;
     endcase
   endtask
 
-  // Push and pop until every block has gone through. Guided runs act on STATUS. The others rely on
-  // host_ready and keep at most three text blocks pushed and not popped, so that a push cannot wait
-  // for ever behind a full output FIFO.
-  task automatic stream(input bit guided);
+  // Push and pop until every block has gone through, or until host cycle stop_cycle if it is not 0.
+  // Guided runs act on STATUS. The others rely on host_ready and keep at most three text blocks pushed
+  // and not popped, so that a push cannot wait for ever behind a full output FIFO.
+  task automatic stream(input bit guided, input longint stop_cycle = 0);
     longint last_progress = host_cycle;
     int text_pushed, waited;
 
-    while (pushed < in_blocks || popped < text_blocks) begin
+    while ((pushed < in_blocks || popped < text_blocks) && (stop_cycle == 0 || host_cycle < stop_cycle)) begin
       if (host_cycle - last_progress > 20_000)
         give_up($sformatf("no progress: %0d of %0d blocks pushed, %0d of %0d popped", pushed, in_blocks, popped,
                           text_blocks));
@@ -489,7 +489,7 @@ class ce_bench;
     foreach (vectors[v]) begin
       for (int direction = 0; direction < 2; direction++) begin
         bit backwards = direction != 0;
-        string name = $sformatf("%s %s", vectors[v].name, backwards ? "decrypt" : "encrypt");
+        string name = $sformatf("%s %0s", vectors[v].name, backwards ? "decrypt" : "encrypt");
         load_key(vectors[v].key);
         load_iv(vectors[v].iv);
         run_operation(name, gcm_reference::from_hex(vectors[v].aad),
@@ -534,15 +534,18 @@ class ce_bench;
 
   // resets
 
-  // assert a reset at a random point of the host cycle, then carry on at the next rising edge
+  // Assert or release a reset at a random point of the host cycle, then carry on at the next rising
+  // edge. The point lies 50 ps off the 0.1 ns grid of the host edges, so it never falls on one.
   task automatic assert_reset(input string domain);
-    #(0.01 * port.host_ns * $urandom_range(95, 5));
+    tick();
+    #(0.1 * $urandom_range(93, 3) + 0.05);
     set_reset(domain, 1'b0);
     tick();
   endtask
 
   task automatic release_reset(input string domain);
-    #(0.01 * port.host_ns * $urandom_range(95, 5));
+    tick();
+    #(0.1 * $urandom_range(93, 3) + 0.05);
     set_reset(domain, 1'b1);
     tick();
   endtask
@@ -590,6 +593,44 @@ class ce_bench;
     end
     run_operation($sformatf("operation after the %s reset", domain), random_bytes(random_length()),
                   random_bytes(20 + $urandom_range(100)), chance(50));
+  endtask
+
+  // A reset at a random point of an operation, then a full operation. An operation that had all its
+  // blocks may have finished before the core reset reached the host, and then it must have its tag.
+  task automatic reset_anywhere(input string domain);
+    longint started;
+    bit finished;
+
+    irq_enable = chance(50);
+    load_key(random_block());
+    load_iv(random_iv());
+    load_lengths($urandom_range(64), $urandom_range(160));
+    prepare(random_bytes(device_aad_bytes), random_bytes(device_text_bytes), chance(50));
+    start_operation();
+    started = host_cycle;
+    stream(chance(50), started + $urandom_range(400, 1));
+    $display("%0t %s reset %0d host cycles into an operation, %0d of %0d blocks pushed, %0d of %0d popped", $time,
+             domain, host_cycle - started, pushed, in_blocks, popped, text_blocks);
+
+    assert_reset(domain);
+    idle(8 + $urandom_range(8));
+    release_reset(domain);
+
+    if (domain == "host") forget_device();
+    wait_core_ready($sformatf("after the %s reset", domain));
+    read_status();
+    finished = domain == "core" && status_value[DONE];
+    if (finished && pushed < in_blocks) fail("done after a core reset although input blocks were missing");
+    device_done = finished;
+    check_after_reset(domain, domain == "core" && !finished);
+    $display("%0t operation %0s by the %s reset", $time, finished ? "finished before it was seen" : "ended", domain);
+
+    if (domain == "host") begin
+      load_key(random_block());
+      load_iv(random_iv());
+    end
+    run_operation($sformatf("operation after the %s reset", domain), random_bytes(random_length()),
+                  random_bytes(random_length()), chance(50));
   endtask
 
   // a reset with output blocks waiting and the input FIFO partly full, then a full operation
@@ -756,6 +797,8 @@ class ce_bench;
   task automatic run(input string test, input int operations);
     // power-up reset, released in either order
     repeat (6) @(posedge port.core_clk);
+    tick();
+    #0.35;
     if (chance(50)) begin
       set_reset("core", 1'b1);
       #(3.7);
@@ -789,7 +832,10 @@ class ce_bench;
         check_entropy();
       end
       "reset_core", "reset_host": repeat (4) reset_idle(test.substr(6, test.len() - 1));
-      "reset_core_mid", "reset_host_mid": repeat (4) reset_mid(test.substr(6, test.len() - 5));
+      "reset_core_mid", "reset_host_mid": begin
+        repeat (3) reset_mid(test.substr(6, test.len() - 5));
+        repeat (8) reset_anywhere(test.substr(6, test.len() - 5));
+      end
       "reset_first": begin
         string accesses [4] = '{"STATUS", "KEY", "DATA_IN3", "START"};
         repeat (2) foreach (accesses[i]) begin
