@@ -32,13 +32,13 @@ package ce_gcm_model;
       return product;
     endfunction
 
-    // build the S-box from its definition (FIPS 197 section 5.1.1) instead of typing it in
+    // compute the S-box (FIPS 197 section 5.1.1)
     static function automatic void build_sbox();
       for (int x = 0; x < 256; x++) begin
         logic [7:0] inverse = 8'h01, power = 8'(x);
         logic [7:0] result;
 
-        // raise x to the power 254, which is its inverse and maps 0 to 0
+        // invert as x^254
         for (int bit_index = 0; bit_index < 8; bit_index++) begin
           if (bit_index != 0) inverse = gf_multiply(inverse, power);
           power = gf_multiply(power, power);
@@ -61,7 +61,7 @@ package ce_gcm_model;
       return {sbox(word[31:24]), sbox(word[23:16]), sbox(word[15:8]), sbox(word[7:0])};
     endfunction
 
-    // byte 0 of a block is bits 127:120, and state[r][c] is byte r + 4c
+    // byte 0 in bits 127:120, state[r][c] as byte r + 4c
     static function automatic logic [127:0] aes_encrypt(input logic [127:0] key, input logic [127:0] block);
       logic [31:0] schedule [44];
       logic [7:0] rcon = 8'h01;
@@ -111,7 +111,7 @@ package ce_gcm_model;
 
     // GCM, NIST SP 800-38D
 
-    // multiplication in GF(2^128), Algorithm 1 of section 6.3, with bit 0 as the leftmost bit
+    // multiply in GF(2^128), Algorithm 1 of section 6.3
     static function automatic logic [127:0] gf128_multiply(input logic [127:0] x, input logic [127:0] y);
       logic [127:0] z = '0, v = y;
       for (int i = 0; i < 128; i++) begin
@@ -125,7 +125,7 @@ package ce_gcm_model;
       return {block[127:32], block[31:0] + 32'd1};
     endfunction
 
-    // one block of a byte string, zero past its end
+    // take one zero-padded block
     static function automatic logic [127:0] block_of(input byte_string_t text, input int index);
       logic [127:0] block = '0;
       for (int i = 0; i < 16; i++)
@@ -137,7 +137,7 @@ package ce_gcm_model;
       return (bytes + 15) / 16;
     endfunction
 
-    // GCM-AE (section 7.1) or, with decrypt set, GCM-AD (section 7.2) without its tag compare
+    // GCM-AE (section 7.1), or GCM-AD (section 7.2) without the tag compare
     static function automatic void gcm(input logic [127:0] key, input logic [95:0] iv, input byte_string_t aad,
                                 input byte_string_t text_in, input bit decrypt,
                                 output byte_string_t text_out, output logic [127:0] tag);
@@ -207,7 +207,7 @@ package ce_gcm_model;
                      128'h5bc94fbc3221a5db94fae95ae7121a47};
     endfunction
 
-    // check the model on the published figures, and return the number of mismatches
+    // count mismatches on the published vectors
     static function automatic int self_check();
       vector_t vectors [4];
       int mismatches = 0;
@@ -220,7 +220,7 @@ package ce_gcm_model;
         mismatches++;
       end else $display("model: FIPS 197 C.1 matches");
 
-      // H of test case 2 is given too
+      // H of test case 2
       block = aes_encrypt('0, '0);
       if (block !== 128'h66e94bd4ef8a2c3b884cfa59ca342b2e) begin
         $display("ERROR model: H of GCM test case 2 is %032x", block);

@@ -49,13 +49,12 @@ interface ce_host_port;
     return !host_we && host_addr >= DATA_OUT0 && host_addr <= DATA_OUT3;
   endfunction
 
-  // host reset counted in host edges since its release, core reset in host edges since it began
+  // reset edge counters
   int host_released_edges = 1000;
   int core_reset_edges = 0;
 
-  // what the last rising edge saw, for the bench class, with the entropy bits sampled there (newest in
-  // bit 0). The class must not read host_ready itself: Verilator then re-triggers on every evaluation
-  // of that combinational output and never settles.
+  // Sample each rising edge for the bench class. The class must not read host_ready itself, because the
+  // simulator then re-triggers on every evaluation of that combinational output and never settles.
   bit ready_at_edge = 0;
   bit read_taken = 0;
   logic [63:0] entropy_history = '0;
@@ -63,13 +62,13 @@ interface ce_host_port;
   event driven;
 
   always @(posedge host_clk) begin
-    // nothing is taken while the host domain is in reset, nor at the first edge after its release
+    // check no access during the host reset
     if (host_ready && (!host_rst_n || host_released_edges == 0))
       fail($sformatf("host_ready high %0s", host_rst_n ? "at the first edge after the host reset" : "during the host reset"));
     if (!host_rst_n) host_released_edges = 0;
     else if (host_released_edges < 1000) host_released_edges++;
 
-    // START, DATA_IN3 and DATA_OUT wait once the host sees the core reset, two host cycles after it begins
+    // check gated accesses during the core reset
     if (host_req && host_ready && core_reset_edges > 2 && gated_access())
       fail($sformatf("access to 0x%02x taken during the core reset", host_addr));
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
@@ -84,8 +83,7 @@ interface ce_host_port;
     ->edge_sampled;
   end
 
-  // read data is launched on the falling edge and holds until the next one, and is zero after an edge
-  // that took no read
+  // check the read data window
   bit window_open = 0;
   logic [31:0] window_value;
 
@@ -99,11 +97,11 @@ interface ce_host_port;
       fail($sformatf("host_rdata is %08x after an edge that took no read", host_rdata));
   end
 
-  // both outputs come from falling-edge registers
+  // check the falling-edge outputs
   always @(host_rdata) if (host_clk && host_rst_n) fail("host_rdata changed while host_clk was high");
   always @(irq) if (host_clk && host_rst_n) fail("irq changed while host_clk was high");
 
-  // access log, with +log_accesses
+  // log accesses with +log_accesses
   bit log_accesses = 0;
   bit read_logged = 0;
   logic [4:0] read_address;

@@ -16,13 +16,13 @@ class ce_bench;
     this.port = port;
   endfunction
 
-  // errors, counted with those of the port checks; the module prints the verdict when the run ends
+  // errors, shared with the port checks
 
   function automatic void fail(input string text);
     port.fail(text);
   endfunction
 
-  // end the run, and wait so that this process prints nothing more
+  // Wait after $finish, so that this process prints nothing after the error that ended the run.
   task automatic finish_run();
     $finish;
     #1;
@@ -37,14 +37,14 @@ class ce_bench;
     return $urandom_range(99) < percent;
   endfunction
 
-  // host accesses, each begun just after a rising edge of host_clk
+  // host accesses
 
-  // read data, taken at one rising edge and sampled at the next
+  // read data
   bit read_pending = 0;
   logic [31:0] read_results [$];
   longint host_cycle = 0;
 
-  // entropy bits sampled up to the edge that took the last read
+  // entropy history at the last read
   logic [63:0] entropy_at_read;
 
   task automatic tick();
@@ -68,7 +68,7 @@ class ce_bench;
     return addr >= DATA_OUT0 && addr <= DATA_OUT3;
   endfunction
 
-  // hand the port inputs to the module, which drives the device with them
+  // hand inputs to the module
   function automatic void drive(input bit request, input bit write, input logic [4:0] addr, input logic [31:0] data);
     port.host_req = request;
     port.host_we = write;
@@ -101,7 +101,7 @@ class ce_bench;
     #1;
     drive(1'b0, 1'b0, 5'($urandom()), $urandom());
 
-    // only START, DATA_IN3 and DATA_OUT may wait once the host domain is out of reset
+    // check that only gated accesses waited
     if (waited != 0 && settled && !gated(write, addr, data))
       fail($sformatf("%0s of 0x%02x waited %0d edges", write ? "write" : "read", addr, waited));
   endtask
@@ -150,7 +150,7 @@ class ce_bench;
                      value[CORE_READY], value[IRQ_ENABLED], value[31:8] != 0 ? $sformatf(" high %06x", value[31:8]) : "");
   endfunction
 
-  // compare the STATUS bits under mask with expected, and bits 31:8 with zero
+  // compare STATUS under a mask
   task automatic expect_status(input logic [7:0] mask, input logic [7:0] expected, input string where);
     read_status();
     if ((status_value[7:0] & mask) !== (expected & mask) || status_value[31:8] !== '0)
@@ -181,7 +181,7 @@ class ce_bench;
   bit irq_enable = 0;
   bit device_done = 0;
 
-  // after a host reset the device is as after power-up
+  // forget after a host reset
   function automatic void forget_device();
     device_key = '0;
     key_written = 0;
@@ -200,13 +200,13 @@ class ce_bench;
     return device_iv[95 - 32*index -: 32];
   endfunction
 
-  // a random order of count indices
+  // shuffle indices
   function automatic void shuffled(input int count, output int order [$]);
     order = {};
     for (int i = 0; i < count; i++) order.insert($urandom_range(i), i);
   endfunction
 
-  // the four words of a block, word 3 last, since it pushes or pops the block
+  // order block words, word 3 last
   function automatic void block_order(output int order [$]);
     shuffled(3, order);
     order.push_back(3);
@@ -238,7 +238,7 @@ class ce_bench;
     write_reg(CTRL, {28'h0, done_clear, irq_enable, decrypt_bit, start});
   endtask
 
-  // clear done, after which irq falls and the tag reads zero
+  // clear done
   task automatic clear_done(input string where);
     write_ctrl(1'b0, 1'b0, 1'b1);
     device_done = 0;
@@ -248,7 +248,7 @@ class ce_bench;
     expect_reg(TAG0 + 5'($urandom_range(3)), '0, $sformatf("TAG after DONE_CLEAR %s", where));
   endtask
 
-  // read back IV and lengths, and check that KEY, CTRL and DATA_IN read zero
+  // read back configuration
   task automatic check_config(input string where);
     for (int i = 0; i < 3; i++) expect_reg(IV0 + 5'(i), iv_word(i), $sformatf("IV%0d %s", i, where));
     expect_reg(AAD_BYTES, device_aad_bytes, $sformatf("AAD_BYTES %s", where));
@@ -266,14 +266,14 @@ class ce_bench;
   int aad_blocks, text_blocks, in_blocks, pushed, popped;
   logic [127:0] in_words [$];
 
-  // input blocks: the AAD, then the text, each padded with random bytes that the engine must ignore
+  // pad blocks with random bytes
   function automatic logic [127:0] padded_block(input byte_string_t source, input int index);
     logic [127:0] block = random_block();
     for (int i = 0; i < 16 && 16*index + i < source.size(); i++) block[127 - 8*i -: 8] = source[16*index + i];
     return block;
   endfunction
 
-  // set up an operation on the device's key and IV, with its results from the model
+  // prepare an operation from the model
   function automatic void prepare(input byte_string_t new_aad, input byte_string_t new_text, input bit new_decrypt);
     aad = new_aad;
     text = new_text;
@@ -289,7 +289,7 @@ class ce_bench;
     popped = 0;
   endfunction
 
-  // push the next input block and return how long DATA_IN3 waited
+  // push one input block
   task automatic push_block(output int waited);
     int order [$];
     block_order(order);
@@ -299,7 +299,7 @@ class ce_bench;
     pushed++;
   endtask
 
-  // pop one output block with its four reads back to back, check it, and return the longest wait
+  // pop and check one output block
   task automatic pop_block(output int waited);
     int order [$];
     logic [31:0] values [$];
@@ -314,7 +314,7 @@ class ce_bench;
     end
     collect(4, values);
 
-    // bytes past the end of the text read as zero
+    // compare, tail bytes zero
     expected = gcm_reference::block_of(expected_text, popped);
     foreach (order[i])
       if (values[i] !== word_of(expected, order[i]))
@@ -323,7 +323,7 @@ class ce_bench;
     popped++;
   endtask
 
-  // accesses that must change nothing while the engine is busy
+  // disturb a busy engine
   task automatic disturb_busy();
     int index = $urandom_range(2);
     case ($urandom_range(6))
@@ -348,9 +348,9 @@ class ce_bench;
     endcase
   endtask
 
-  // Push and pop until every block has gone through, or until host cycle stop_cycle if it is not 0.
-  // Guided runs act on STATUS. The others rely on host_ready and keep at most three text blocks pushed
-  // and not popped, so that a push cannot wait for ever behind a full output FIFO.
+  // Push and pop until every block is through, or until stop_cycle. Guided runs act on STATUS. The
+  // others wait on host_ready and keep at most three text blocks outstanding, so that no push waits
+  // for ever behind a full output FIFO.
   task automatic stream(input bit guided, input longint stop_cycle = 0);
     longint last_progress = host_cycle;
     int text_pushed, waited;
@@ -390,7 +390,7 @@ class ce_bench;
     end
   endtask
 
-  // wait for the end of the operation, on irq or on STATUS, and check the tag, STATUS and irq
+  // wait for done and check the tag
   task automatic finish_operation(input string name);
     logic [31:0] values [$];
     int order [$];
@@ -435,7 +435,7 @@ class ce_bench;
              decrypt ? "decrypt" : "encrypt", aad.size(), text.size(), guided ? "guided by STATUS" : "on host_ready",
              port.core_ns, expected_tag);
 
-    // clear done, or leave it for the next START
+    // clear done, or leave it to START
     if (chance(50)) clear_done($sformatf("of %s", name));
   endtask
 
@@ -469,7 +469,7 @@ class ce_bench;
     if (!key_written || chance(60)) load_key(random_block());
     load_iv(random_iv());
 
-    // change the irq enable now and then, which irq follows while done is set
+    // toggle the irq enable
     if (chance(20)) begin
       irq_enable = !irq_enable;
       write_ctrl(1'b0, 1'b0, 1'b0);
@@ -482,7 +482,7 @@ class ce_bench;
     run_operation(name, random_bytes(random_length()), random_bytes(random_length()), chance(50));
   endtask
 
-  // the published vectors, each checked against its typed-in result as well as the model
+  // run the published vectors
   task automatic published_operations();
     vector_t vectors [4];
     gcm_reference::published_vectors(vectors);
@@ -503,7 +503,7 @@ class ce_bench;
 
   // registers
 
-  // ENTROPY must hold the bits sampled at the last 32 edges, newest in bit 0, a few edges late
+  // match ENTROPY to the sampled bits
   task automatic check_entropy();
     logic [31:0] values [2];
     int offset [2];
@@ -521,7 +521,7 @@ class ce_bench;
                   values[1], offset[0]);
   endtask
 
-  // unmapped words read zero and ignore writes
+  // check unmapped words
   task automatic check_unmapped();
     logic [4:0] unmapped [$] = '{5'h0b, 5'h19, 5'h1a, 5'h1b, 5'h1c, 5'h1d, 5'h1e, 5'h1f};
     foreach (unmapped[i]) begin
@@ -550,7 +550,7 @@ class ce_bench;
     tick();
   endtask
 
-  // STATUS, registers and tag after a reset, once the core is ready again
+  // check state after a reset
   task automatic check_after_reset(input string domain, input bit aborted);
     string where = $sformatf("after the %s reset", domain);
     wait_core_ready(where);
@@ -561,14 +561,14 @@ class ce_bench;
     $display("%0t STATUS, registers, tag and irq checked %s", $time, where);
   endtask
 
-  // a reset while idle, then a full operation
+  // reset while idle
   task automatic reset_idle(input string domain);
     irq_enable = chance(50);
     random_operation("operation before the reset");
     $display("%0t %s reset while idle, done %b", $time, domain, device_done);
     assert_reset(domain);
 
-    // every access but START, DATA_IN3 and DATA_OUT goes on during the core reset
+    // access during the core reset
     if (domain == "core") begin
       idle(6);
       expect_status(8'h67, {5'b0, 1'b1, device_done, 1'b0}, "during the core reset");
@@ -576,14 +576,14 @@ class ce_bench;
     end else idle(8);
     release_reset(domain);
 
-    // STATUS reads zero after a host reset until the core is ready again
+    // read STATUS zero until core_ready
     if (domain == "host") begin
       forget_device();
       expect_status(8'hbf, 8'h00, "after the host reset");
     end
     check_after_reset(domain, 1'b0);
 
-    // a host reset forgets the key, so START is ignored until it is loaded again
+    // start without a key
     if (domain == "host") begin
       write_ctrl(1'b1, 1'b0, 1'b0);
       idle(20);
@@ -595,8 +595,8 @@ class ce_bench;
                   random_bytes(20 + $urandom_range(100)), chance(50));
   endtask
 
-  // A reset at a random point of an operation, then a full operation. An operation that had all its
-  // blocks may have finished before the core reset reached the host, and then it must have its tag.
+  // Reset at a random point of an operation. An operation with all its blocks in may finish before the
+  // host sees a core reset, and must then have its tag.
   task automatic reset_anywhere(input string domain);
     longint started;
     bit finished;
@@ -633,7 +633,7 @@ class ce_bench;
                   random_bytes(random_length()), chance(50));
   endtask
 
-  // a reset with output blocks waiting and the input FIFO partly full, then a full operation
+  // reset in mid-traffic
   task automatic reset_mid(input string domain);
     int full_reads = 0;
     int waited;
@@ -669,7 +669,7 @@ class ce_bench;
     idle(8 + $urandom_range(8));
     release_reset(domain);
 
-    // the FIFOs are empty, and stale blocks would spoil the next operation
+    // check empty FIFOs by the next operation
     if (domain == "host") forget_device();
     check_after_reset(domain, domain == "core");
     $display("%0t %s reset ended the operation and emptied both FIFOs", $time, domain);
@@ -682,7 +682,7 @@ class ce_bench;
                   random_bytes(16 + $urandom_range(200)), chance(50));
   endtask
 
-  // an access presented in the first host cycle after a reset ends, which must wait or complete, never be lost
+  // access at the first edge after a reset
   task automatic reset_first(input string domain, input string access);
     logic [127:0] new_key = random_block();
     logic [31:0] words [3];
@@ -690,7 +690,7 @@ class ce_bench;
     logic [31:0] values [$];
     int waited;
 
-    // a known key, IV and lengths, done clear, and words in DATA_IN0 to DATA_IN2
+    // load known state
     load_key(random_block());
     load_iv(random_iv());
     load_lengths(0, 33);
@@ -703,7 +703,7 @@ class ce_bench;
     assert_reset(domain);
     idle(8 + $urandom_range(8));
 
-    // release just after a rising edge, with the access presented for the next one
+    // release with the access presented
     #0.5;
     set_reset(domain, 1'b1);
     case (access)
@@ -715,7 +715,7 @@ class ce_bench;
     $display("%0t %s presented at the first edge after the %s reset, taken after %0d waits", $time, access, domain,
              waited);
 
-    // the host domain is still in reset at that edge, and so is the core for the gated accesses
+    // check the first edge
     if (waited == 0 && (domain == "host" || access == "DATA_IN3" || access == "START"))
       fail($sformatf("%s taken at the first edge after the %s reset", access, domain));
     if (waited != 0 && domain == "core" && (access == "STATUS" || access == "KEY"))
@@ -726,7 +726,7 @@ class ce_bench;
     end
 
     case (access)
-      // STATUS as the reset left it
+      // read STATUS as left
       "STATUS": begin
         collect(1, values);
         if ((values[0] & 32'hffff_ffbf) !== {24'h0, irq_enable, 1'b0, 1'b0, 2'b0, key_written, 2'b0})
@@ -741,7 +741,7 @@ class ce_bench;
                       random_bytes(random_length()), chance(50));
       end
 
-      // the word written is part of the key; the others are kept through a core reset, or written now
+      // use the word in the key
       "KEY": begin
         if (domain == "host") begin
           expect_status(8'h04, 8'h00, "with one key word written after the host reset");
@@ -754,7 +754,7 @@ class ce_bench;
                       random_bytes(random_length()), chance(50));
       end
 
-      // the block pushed is the first AAD block of the next operation
+      // use the block as AAD
       "DATA_IN3": begin
         byte_string_t first_block = new[16];
         foreach (first_block[i]) first_block[i] = i < 12 ? words[i / 4][31 - 8*(i % 4) -: 8] : last_word[31 - 8*(i - 12) -: 8];
@@ -770,7 +770,7 @@ class ce_bench;
         $display("%0t operation on the block pushed after the %s reset: tag %032x checked", $time, domain, expected_tag);
       end
 
-      // START is ignored without a key after a host reset, and begins an operation after a core reset
+      // ignore or run the START
       default: begin
         if (domain == "host") begin
           idle(20);
@@ -795,7 +795,7 @@ class ce_bench;
   // tests
 
   task automatic run(input string test, input int operations);
-    // power-up reset, released in either order
+    // release power-up resets
     repeat (6) @(posedge port.core_clk);
     tick();
     #0.35;
@@ -874,7 +874,7 @@ module crypto_engine_tb;
   int seed;
   bit drift = 0;
 
-  // clocks: the host at 10 ns, the core set by the test
+  // clocks
   logic test_clk = 0;
 
   initial begin
@@ -886,7 +886,7 @@ module crypto_engine_tb;
 
   initial forever #12.5 test_clk = !test_clk;
 
-  // sweep the core period between 5 and 20 ns, 2 to 0.5 times the host rate, with some jitter
+  // sweep the core period from 5 to 20 ns
   initial begin
     real step = 0.25;
     forever begin
@@ -915,7 +915,7 @@ module crypto_engine_tb;
     end
   end
 
-  // device, in functional mode with the scan inputs moving
+  // device in functional mode
   logic [CHANNELS-1:0] scan_in = '0;
   logic [CHANNELS-1:0] scan_out;
 
@@ -963,7 +963,7 @@ module crypto_engine_tb;
     ce_bench bench;
     int mismatches;
 
-    // each test has a seed of its own unless +seed is given
+    // seed from the test name
     void'($value$plusargs("test=%s", test));
     seed = 1;
     foreach (test[i]) seed = seed * 31 + test[i];
@@ -985,7 +985,7 @@ module crypto_engine_tb;
              port.core_ns);
     if (drift) $display("core period drifting between 5 and 20 ns");
 
-    // check the model before it checks the device
+    // check the model first
     bench = new(port);
     mismatches = gcm_reference::self_check();
     if (mismatches != 0) bench.give_up("the reference model fails the published vectors");
