@@ -1,0 +1,31 @@
+# Link controller netlist drop, ORFS settings on ihp-sg13g2
+
+DROP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DROP_BLOCK_DIR := $(abspath $(DROP_FLOW_DIR)/..)
+
+# The link controller's settings (its reduced file has already included them)
+ifndef LC_FLOW_DIR
+  include $(DROP_FLOW_DIR)/../../link_ctrl/flow/config.mk
+endif
+
+# The drop is placed over the start of this block (tools/flow.py passes DROP_PREVIOUS_ODB)
+export DROP_PREVIOUS_BLOCK = link_ctrl
+
+# Sources
+# The link controller's RTL, with each module that the drop changes taken from the drop's own folder
+DROP_RTL := $(sort $(wildcard $(DROP_BLOCK_DIR)/rtl/*.sv))
+export VERILOG_FILES = $(filter-out $(addprefix $(LC_BLOCK_DIR)/rtl/,$(notdir $(DROP_RTL))), \
+                         $(sort $(wildcard $(LC_BLOCK_DIR)/rtl/*.sv))) \
+                       $(DROP_RTL) \
+                       $(sort $(wildcard $(LC_BLOCK_DIR)/rtl/generated/$(LC_CONFIG)/*.sv))
+
+# Floorplan
+# The link controller sizes its core from the cell area, which the drop changes. The drop keeps the
+# previous start's die, core, SRAM places, blockage and pins instead.
+export PRE_FLOORPLAN_TCL = $(DROP_FLOW_DIR)/floorplan/pre_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DROP_FLOW_DIR)/floorplan/previous_floorplan.tcl
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(DROP_FLOW_DIR)/place/seed.tcl
+export POST_GLOBAL_PLACE_TCL = $(DROP_FLOW_DIR)/place/release.tcl
+export POST_DETAIL_PLACE_TCL = $(DROP_FLOW_DIR)/place/post_place.tcl
