@@ -7,6 +7,7 @@ import contextlib
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -46,6 +47,12 @@ BACKEND_STAGES = [
     ("gds", ["do-gds"], ["6_final.gds"]),
 ]
 
+
+# Netlist drop: the seed file that tools/drop_seed.py writes before placement, and the survivors it renamed
+DROP_SEEDS = "drop_seeds.csv"
+DROP_RENAMED = "drop_renamed.csv"
+INCLUDED_SETTINGS = re.compile(r"(?:^|/)([\w.-]+)/flow/config\w*\.mk")
+PREVIOUS_BLOCK = re.compile(r"^\s*(?:export\s+)?DROP_PREVIOUS_BLOCK\s*[:?]?=\s*(\S+)", re.M)
 
 STAGE_HOOKS = {"floorplan": ["floorplan"], "place": ["place"], "stitch": ["dft"], "cts": ["cts"], "cts_repair": ["cts"],
                "grt": ["route"], "route": ["route"]}
@@ -122,11 +129,44 @@ class Block:
     def results(self, variant):
         return self.folder(variant) / "results"
 
+    def settings_files(self):
+        return sorted((self.block_dir / "flow").glob("config*.mk"))
+
+    def included_flow_dirs(self):
+        # Flow folders of other blocks whose settings this block's settings include
+        own = self.block_dir / "flow"
+        found = []
+        for path in self.settings_files():
+            for line in path.read_text().splitlines():
+                words = line.split()
+                if not words or words[0] not in ("include", "-include", "sinclude"):
+                    continue
+                for match in INCLUDED_SETTINGS.finditer(line):
+                    folder = ROOT / "blocks" / match.group(1) / "flow"
+                    if folder.is_dir() and folder != own and folder not in found:
+                        found.append(folder)
+        return found
+
     def flow_dirs(self):
-        # The block's own settings and hooks, and the shared hooks where its settings take them
+        # The block's own settings and hooks, those of the blocks it includes, and the shared hooks where
+        # its settings take them
         flow = self.block_dir / "flow"
-        shared = "BLOCK_FLOW_DIR" in (flow / "config.mk").read_text()
-        return [flow, SHARED_FLOW] if shared else [flow]
+        folders = [flow] + self.included_flow_dirs()
+        shared = any("BLOCK_FLOW_DIR" in (folder / "config.mk").read_text() for folder in folders)
+        return folders + [SHARED_FLOW] if shared else folders
+
+    def previous_start(self):
+        # The placed start that a netlist drop is seeded from, or None for other blocks
+        names = {match for path in self.settings_files() for match in PREVIOUS_BLOCK.findall(path.read_text())}
+        if not names:
+            return None
+        if len(names) > 1:
+            raise RuntimeError(f"{self.name} names more than one previous block: {', '.join(sorted(names))}")
+        path = BUILD / names.pop() / self.config / "start" / "results" / "3_place.odb"
+        if not path.exists():
+            shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+            raise RuntimeError(f"no previous start {shown}: build that block's start first")
+        return path
 
     def flow_script(self, *parts):
         # A block's own copy of a hook first, then the shared one
@@ -136,9 +176,10 @@ class Block:
         raise RuntimeError(f"no {'/'.join(parts)} for {self.name}")
 
     def settings_hash(self, stage):
-        # The settings files and the hook folder of the stage.
-        flow = self.block_dir / "flow"
-        paths = [p for p in flow.glob("config*.mk")]
+        # The settings files and the hook folder of the stage, the included blocks' too.
+        paths = self.settings_files()
+        for folder in self.included_flow_dirs():
+            paths += folder.glob("config*.mk")
         for folder in self.flow_dirs():
             paths += files_under(folder / "timing")
             for hooks in STAGE_HOOKS.get(stage, []):
@@ -146,8 +187,10 @@ class Block:
         return tree_hash(paths)
 
     def sources_hash(self):
-        paths = files_under(self.block_dir / "rtl", {".sv", ".v", ".svh", ".vh"})
-        paths += files_under(self.block_dir / "sdc")
+        paths = []
+        for block_dir in [self.block_dir] + [folder.parent for folder in self.included_flow_dirs()]:
+            paths += files_under(block_dir / "rtl", {".sv", ".v", ".svh", ".vh"})
+            paths += files_under(block_dir / "sdc")
         if self.sdc:
             paths.append(self.sdc)
         if not paths:
@@ -313,17 +356,69 @@ def prepare_views(block):
 
 def start(block):
     prepare_views(block)
+    previous_start = block.previous_start()
     previous = None
     for name, targets, outputs in START_STAGES:
         inputs = {"tools": tool_hash(), "settings": block.settings_hash(name), "previous": previous,
                   "views": tree_hash(VIEWS_DIR.glob("*.lib"))}
         if name == "synth":
             inputs["sources"] = block.sources_hash()
+        variables = {}
+        # A netlist drop takes its floorplan from the previous start and is placed from its seeds.
+        if previous_start and name in ("floorplan", "place"):
+            inputs["previous_start"] = file_hash(previous_start)
+            variables["DROP_PREVIOUS_ODB"] = previous_start
+        if previous_start and name == "place":
+            inputs["drop_seeds"] = drop_seeds(block, previous_start)
+            variables["DROP_SEED_FILE"] = block.results("start") / DROP_SEEDS
         stage = Stage(block, "start", name, inputs, outputs,
-                      lambda targets=targets, name=name: block.make("start", targets, log_name=name))
+                      lambda targets=targets, name=name, variables=variables:
+                      block.make("start", targets, variables, log_name=name))
         stage()
         previous = stage.output_hash()
     return previous
+
+
+def drop_seeds(block, previous_start):
+    # The seed file, written from the drop's floorplan before placement
+    results = block.results("start")
+    floorplan = results / "2_floorplan.odb"
+    script = ROOT / "tools" / "drop_seed.py"
+
+    def run():
+        command = ["openroad", "-python", "-exit", script, "--previous", previous_start, "--db", floorplan,
+                   "--seeds", results / DROP_SEEDS, "--renamed", results / DROP_RENAMED]
+        out = block.folder("start") / "logs" / "seed.log"
+        with open(out, "w") as handle:
+            status = subprocess.run([str(part) for part in command], cwd=ROOT, stdout=handle,
+                                    stderr=subprocess.STDOUT)
+        print("\n".join(line for line in out.read_text().splitlines() if line.startswith("drop_seed:")), flush=True)
+        if status.returncode != 0:
+            raise RuntimeError(f"start: seeds not written, see {out.relative_to(ROOT)}")
+
+    inputs = {"tools": tool_hash(), "previous_start": file_hash(previous_start), "floorplan": file_hash(floorplan),
+              "seeder": tree_hash([script]), "stitcher": stitcher_hash()}
+    stage = Stage(block, "start", "seed", inputs, [DROP_SEEDS, DROP_RENAMED], run)
+    stage()
+    return stage.output_hash()
+
+
+def fresh(block):
+    # The drop's netlist placed without seeds on the same floorplan, the reference for the survivors' moves
+    start(block)
+    source = block.results("start")
+    results = block.results("fresh")
+    floorplan = {name: file_hash(source / name) for name in ("2_floorplan.odb", "2_floorplan.sdc")}
+
+    def run():
+        results.mkdir(parents=True, exist_ok=True)
+        for name in floorplan:
+            shutil.copy2(source / name, results / name)
+        block.make("fresh", ["do-place"], {"DROP_SEED_FILE": "none"}, log_name="place")
+
+    inputs = {"tools": tool_hash(), "settings": block.settings_hash("place"), "previous": floorplan,
+              "views": tree_hash(VIEWS_DIR.glob("*.lib")), "drop_seeds": None}
+    Stage(block, "fresh", "place", inputs, ["3_place.odb", "3_place.sdc"], run)()
 
 
 def stitch_stock(block):
@@ -522,7 +617,8 @@ def judge(block, variant, groups):
 
 def main():
     parser = argparse.ArgumentParser(description="Run block flow stages with content-hash stamps.")
-    parser.add_argument("command", choices=["start", "stitch", "baseline", "seeds", "backend", "views", "judge"])
+    parser.add_argument("command", choices=["start", "fresh", "stitch", "baseline", "seeds", "backend", "views",
+                                            "judge"])
     parser.add_argument("--block", default="link_ctrl")
     parser.add_argument("--block-dir", help="block folder, if not blocks/BLOCK")
     parser.add_argument("--config", default="full")
@@ -547,6 +643,10 @@ def main():
             prepare_views(block)
         elif args.command == "start":
             start(block)
+        elif args.command == "fresh":
+            if block.previous_start() is None:
+                parser.error(f"{args.block} names no previous block (DROP_PREVIOUS_BLOCK)")
+            fresh(block)
         elif args.command == "stitch":
             start(block)
             stitch_stock(block)
