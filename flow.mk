@@ -7,7 +7,7 @@ FLOW := python3 tools/flow.py --block $(BLOCK) --config $(CFG) --cores $(FLOW_CO
 SEED_JUDGES = judge-seed2 judge-seed3 judge-seed4
 
 .PHONY: start stitch baseline seeds judge-start judge-baseline judge-seeds tool patterns judge-tool bars full \
-  full-baseline full-seeds full-tool $(SEED_JUDGES)
+  full-baseline full-seeds full-tool drop $(SEED_JUDGES)
 
 start:
 	$(FLOW) start
@@ -89,3 +89,13 @@ full-seeds:
 
 full-tool: tool
 	$(MAKE) -k -j 2 judge-tool patterns
+
+# Netlist drop (BLOCK=link_drop): the previous block's start, the drop's seeded start, a fresh placement of the
+# drop on the same floorplan, and how far the survivors moved in each
+PREVIOUS_BLOCK = $$(sed -n 's/^export DROP_PREVIOUS_BLOCK = //p' blocks/$(BLOCK)/flow/config.mk)
+drop:
+	python3 tools/flow.py start --block $(PREVIOUS_BLOCK) --config $(CFG) --cores $(FLOW_CORES)
+	$(FLOW) fresh
+	openroad -python -exit tools/drop_movement.py --previous build/$(PREVIOUS_BLOCK)/$(CFG)/start/results/3_place.odb \
+	  --seeded build/$(BLOCK)/$(CFG)/start/results/3_place.odb --fresh build/$(BLOCK)/$(CFG)/fresh/results/3_place.odb \
+	  --json build/$(BLOCK)/$(CFG)/movement.json

@@ -166,7 +166,7 @@ def main(argv=None):
         current_db, current_block = open_block(args.db)
         if previous_block.getDbUnitsPerMicron() != current_block.getDbUnitsPerMicron():
             raise Refused("the two databases have different database units")
-        log(f"read {args.previous} and {args.db}")
+        log(f"read {Path(args.previous).name} of the previous start and {Path(args.db).name} of the drop")
 
         # Seeds hold only on the floorplan they came from
         differences = floorplan_differences(floorplan(previous_block), floorplan(current_block))
