@@ -10,6 +10,9 @@ if { [$previous_block getDbUnitsPerMicron] != $dbu } {
 }
 
 # Place every SRAM as the previous start has it
+# Copy each one's location and orientation as they are. place_macro aligned the pins to the tracks in
+# the previous full start and moved one SRAM 0.42 um right, 0.1 um past the core's edge. Asked for that
+# place again, it refuses it (MPL-0034).
 set placed 0
 foreach old [$previous_block getInsts] {
   if { ![[$old getMaster] isBlock] } {
@@ -20,9 +23,14 @@ foreach old [$previous_block getInsts] {
   if { $inst == "NULL" || [[$inst getMaster] getName] != [[$old getMaster] getName] } {
     utl::error FLW 912 "SRAM $name of the previous start is not in the drop with the same master."
   }
-  set box [$old getBBox]
-  place_macro -macro_name $name -location [list [expr { [$box xMin] / double($dbu) }] \
-    [expr { [$box yMin] / double($dbu) }]] -orientation [$old getOrient]
+  $inst setOrient [$old getOrient]
+  $inst setLocation {*}[$old getLocation]
+  $inst setPlacementStatus [$old getPlacementStatus]
+  set box [$inst getBBox]
+  set old_box [$old getBBox]
+  if { [$box xMin] != [$old_box xMin] || [$box yMin] != [$old_box yMin] } {
+    utl::error FLW 920 "SRAM $name did not take its previous place."
+  }
   incr placed
 }
 foreach inst [$block getInsts] {
