@@ -9,7 +9,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from drop_seed import InputError, Refused, match_registers, open_block, read_placement, scan_masters  # noqa: E402
+from drop_seed import (InputError, Refused, floorplan, floorplan_differences, match_registers, open_block,  # noqa: E402
+                       read_placement, scan_masters)
 
 
 def log(message):
@@ -72,7 +73,8 @@ def main(argv=None):
             databases.append(open_block(path))
             scan, macros = read_placement(databases[-1][1], masters)
             figures[name] = dict(summary(displacements(previous_scan, scan)), database=path,
-                                 macros_moved=macro_moves(previous_macros, macros))
+                                 macros_moved=macro_moves(previous_macros, macros),
+                                 floorplan=floorplan_differences(floorplan(databases[0][1]), floorplan(databases[-1][1])))
             log(f"{name}: {figures[name]['survivors']} survivors measured")
     except (InputError, Refused) as error:
         print(f"drop_movement: refused: {error}", file=sys.stderr, flush=True)
@@ -82,11 +84,12 @@ def main(argv=None):
         json.dump(figures, handle, indent=2)
         handle.write("\n")
     print(f"{'placement':<10} {'survivors':>9} {'median um':>10} {'95% um':>9} {'largest um':>11} "
-          f"{'unmoved':>8} {'macros moved':>13}")
+          f"{'unmoved':>8} {'macros moved':>13}  floorplan")
     for name in placements:
         row = figures[name]
         print(f"{name:<10} {row['survivors']:>9} {row['median_um']:>10.2f} {row['p95_um']:>9.2f} "
-              f"{row['max_um']:>11.2f} {row['unmoved']:>8} {row['macros_moved']:>13}")
+              f"{row['max_um']:>11.2f} {row['unmoved']:>8} {row['macros_moved']:>13}  "
+              f"{'; '.join(row['floorplan']) or 'same'}")
     log(f"wrote {args.json}")
     return 0
 
