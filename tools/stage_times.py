@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-ORDER = ["synth", "floorplan", "place", "stitch", "cts", "holdfix", "cts_repair", "grt", "route", "routed_hook",
+ORDER = ["synth", "floorplan", "seed", "place", "stitch", "cts", "holdfix", "cts_repair", "grt", "route", "routed_hook",
          "finish", "gds"]
 
 
