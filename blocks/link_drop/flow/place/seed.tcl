@@ -17,7 +17,7 @@ if { $::env(DROP_SEED_FILE) != "none" } {
   # release it for repair and legalization (release.tcl). On the reduced block this kept the survivors a
   # median 0 um and at most 19 um from their places, with no overflow at global route. With -incremental
   # they were released for the last Nesterov iterations and moved a median 26 um (95% within 65 um), not
-  # far from a fresh placement's 36 um, and the routed wire grew by 12%. With -skip_initial_place the
+  # far from a fresh placement's 36 um, and the global route was 12% longer. With -skip_initial_place the
   # stock -force_center_initial_place starts every cell at the core's centre, the seeds too.
   set macros 0
   while { [gets $seeds line] >= 0 } {

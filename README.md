@@ -14,6 +14,7 @@ The repository also holds the test blocks, their decompressors and their flows.
 | `ouidah_scan/` | the tool (Python); `bin/ouidah-scan` runs it |
 | `tcl/` | change-list replay |
 | `blocks/link_ctrl/` | link controller test block: RTL, bench, SDC, decompressor descriptions, flow settings |
+| `blocks/link_drop/` | netlist drop of the link controller: the RTL modules it changes and its flow settings |
 | `tools/` | flow driver, decompressor design and RTL generator, pattern checker, shift bench, meters, planted faults |
 | `model/` | Murphi models of the link controller's replay protocol |
 | `signoff/` | sign-off configurations of the test blocks |
@@ -46,6 +47,7 @@ Block flows, from committed files:
     make tool CFG=reduced         # ouidah-scan on the same start and back end
     make full BLOCK=link_ctrl     # start, baseline, seed reruns, the tool, judging, bar table
     make model                    # Murphi models of the replay protocol (outside CI)
+    make drop BLOCK=link_drop     # the drop placed over the link controller's start
 
 `make full` first runs the stock stitch on the start (`make stitch`), then the baseline's
 back end, its three reruns with other router seeds and the tool's run side by side. The
@@ -60,6 +62,16 @@ crossings only, and the reruns for timing. `make bars` writes `build/BLOCK/CFG/b
 from the judged runs, and `tools/stage_times.py` prints each stage's time from the stamps.
 A block's sources and settings are frozen in `blocks/BLOCK/freeze.json`
 (`tools/freeze.py`), which `make ci` checks first.
+
+`make drop BLOCK=link_drop` builds the link controller's start if it is not current, then
+places the drop on that start's die, core, SRAM places, blockage and pins. Before
+placement `tools/drop_seed.py` matches the scan cells of both netlists by register name,
+and each survivor is held at its previous place while the rest is placed around it. The
+drop is also placed without seeds (`build/link_drop/CFG/fresh`), and
+`tools/drop_movement.py` writes how far the survivors moved in each placement to
+`build/link_drop/CFG/movement.json`. The drop's stages are keyed on the previous start's
+database and on the link controller's flow files, so a change to either places the drop
+again. The figures are in `runs/link_drop/README.md`.
 
 ## Testing
 
@@ -263,7 +275,8 @@ planted faults of `tests/faults/table.csv`.
   against a limit of 24 (3 times the lower bound) in `tests/test_core_dev_core.py`
   (listed strict xfail). It has not run on a block after a real drop; on a synthetic
   6,400-cell case with 30 removals and 64 insertions in one spot it changed 765 hops. The
-  drop flow's incremental placement (second review S1) is not built.
+  drop flow now holds the surviving scan cells at their previous places (median move 0 µm,
+  largest 19.1 µm at full size), but the drop has not yet been stitched, routed or judged.
 - Q_N is never used as a scan output, so every map parity is 0: the snapshot carries no
   Q_N net.
 - A chain that ends on a falling-edge cell now ends in a tail latch (design review R25),
