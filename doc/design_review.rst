@@ -178,7 +178,12 @@ Second review
      - the drop flow starts surviving cells at their previous locations, and
        ``--previous`` reorders hops that have grown long, with the fewest changes that
        keep the wire bar
-     - open: not built yet (second release)
+     - partly closed: the drop's placement holds matched scan cells at their previous
+       places (full size: median 0 µm, largest 19.1 µm, against 58.6 and 797.9 µm in a
+       fresh placement, ``runs/link_drop/README.md``), and ``--previous-map`` reorders a
+       kept hop that has grown past twice its chain's mean
+       (``tests/test_drop_rebalance.py``). The drop has not been stitched, routed or
+       judged at full size
    * - S2
      - after a drop that adds 128 core flops, core and transmit chains must pass 26
        cells to receive chains, but new cells may only join a chain of their group and
@@ -533,3 +538,77 @@ After the first full-size run
        block against limits of +0.185 / +0.021 ns. The room also delays the other paths
        into such a register, and three delay cells on a replay buffer's output path set
        the tool's block's worst setup slack at slow (−0.152 ns, within the noise)
+
+Second release
+--------------
+
+The plan for the crypto engine and the netlist drop was reviewed the same way before
+either was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R34
+     - survivors of a drop were matched by instance name. Synthesis numbers combinational
+       instances, so after 128 added flops a gate name such as ``_41099_`` names another
+       gate, and a 32-bit register that gains an enable changes its cell-type suffix
+       (``$_DFF_PN0_`` to ``$_DFFE_PN0P_``) and counts as 32 removals and 32 insertions
+     - serious
+     - scan cells are matched by register name with the database's escapes and the
+       cell-type suffix removed, one to one, and only they and the macros seed the drop's
+       placement; every match that changed its suffix is listed in the report
+     - closed for the stitch and the placement: ``tests/test_drop_matching.py`` (a
+       register that gains an enable keeps its place, two cells of one register refused)
+       and ``tests/test_drop_seed.py``. The full-size drop start matched 8,451 survivors,
+       192 of them with a changed suffix (``runs/link_drop/README.md``)
+   * - R35
+     - changed hops were counted on the stitch, before the clock tree. The drop's tree is
+       built again and ``holdfix`` reorders under the new arrivals (about a dozen reorders
+       on the release run, each reversal of k cells changing k + 1 hops), so the figure
+       described chains that are never delivered
+     - serious
+     - ``tools/drop_hops.py`` counts changed hops on the drop's final map against the
+       previous final map and gives each one cause from the stitch's and ``holdfix``'s
+       reports; ``holdfix --previous-map`` prefers, among moves of equal outcome, the one
+       that breaks the fewest kept hops
+     - closed for the method: ``tests/test_drop_hops.py`` and
+       ``tests/test_drop_holdfix.py``. Open at full size until the drop's run
+   * - R36
+     - the plan's bound, removals + 2 × insertions + 3 × the excess cells, counted each
+       cell where runs cost one hop. With 64 removed and 128 inserted single registers it
+       gives 320 where 130 changed hops suffice, so a result twice the optimum read as
+       under the bound
+     - minor
+     - the bound is I + max(R, E, min(I, 1)), as the specification gives it
+     - closed: ``tests/test_spec_drop.py`` and ``tests/test_drop_hops.py`` recompute it.
+       On synthetic drops of 6,400 cells the stitch still gives about 600 changed hops
+       against a bound of about 94 (known issues)
+   * - R37
+     - the crypto engine's key store (128 flops, 4.8% of its 2,692 scan flops) exceeds the
+       2% exclusion share, and raising the one share for it would let a reset bypass drop
+       a domain unseen (R5). If only the tool leaves the key out, the stock stitcher chains
+       it and the baseline carries more cells and wire
+     - serious
+     - each configured exclusion states its exact count, is classified first and sits
+       outside the share, and the flow holds the same cells back from ``scan_replace`` so
+       that both stitchers leave them out
+     - closed: ``tests/test_spec_exclusion_count.py`` (34 cases, 16 planted faults
+       caught) and ``make ci-reset-bypass``, where scan_rst_n left free in the reduced
+       crypto engine's shift constraints stops the stitch on ``async_not_held``
+   * - R38
+     - the drop needs the previous start and the previous tool run's final map, which are
+       build products, and recording the drop's RTL as the link controller's next version
+       would take the released RTL out of the checkout
+     - serious
+     - the released block and the drop are two frozen variants side by side
+       (``blocks/link_ctrl`` and ``blocks/link_drop``, which holds only the modules it
+       changes), and the drop's target builds the previous tool run first
+     - partly closed: the drop's RTL, bench, flow and ``make drop`` (the previous start,
+       the drop's seeded and fresh starts) are in. The target that also builds the
+       previous tool run and the drop's baseline, reruns and tool run is not
