@@ -9,12 +9,16 @@ from .errors import InputError, StepError
 from .model import Namer, Plan, ScanCell
 from .partition import chain_lengths
 from .plan import NewCells, assemble, check
-from .rules import edge_rank
+from .rules import edge_rank, hop_rule
 
 NEIGHBOURS = 8
 STRETCH = 2.0
 STRETCH_CELLS = 8
 EPSILON = 1e-6
+ROOM_HOPS = 2
+REORDER_HOPS = 3
+WIRE_SHARE = 0.045
+WEIGHTS = 3
 CAUSES = ("insertion", "removal", "rebalance", "reorder", "open_group")
 
 # Yosys ends a flop's name with its inferred cell type ($_DFF_PN0_, $_DFFE_PN0P_)
@@ -141,6 +145,11 @@ class Ledger:
         for hop in set().union(*(self.hops[index] for index in indices)) - old:
             self.causes[hop] = cause
 
+    def copy(self):
+        other = Ledger({})
+        other.hops, other.causes = dict(self.hops), dict(self.causes)
+        return other
+
 
 def group(cell):
     return (cell.edge, cell.tree)
@@ -154,9 +163,14 @@ class Costs:
         self.heads = {head.index: head for head in design.heads}
         self.tails = {tail.index: tail for tail in design.tails}
         self.long_hop_um = config.report.long_hop_um
+        self.links = {}
 
     def link(self, before, after):
-        return self.hop.cost(before, after)
+        key = (id(before), id(after))
+        found = self.links.get(key)
+        if found is None:
+            found = self.links[key] = self.hop.cost(before, after)
+        return found
 
     def ends(self, index, cells, position):
         """Nodes on either side of an insertion at position."""
@@ -207,21 +221,34 @@ def legal_spots(cells, block, same_group_only):
     return spots
 
 
-def best_insertion(costs, chains, block, indices=None, same_group_only=True, avoid_long=False):
-    """Cheapest insertion as (cost, chain, position), or None.
+def legal_spot(cells, block, position):
+    return position in legal_spots(cells, block, False)
 
-    With avoid_long, a point that adds a hop over report.long_hop_um is taken only where
-    every legal point adds one."""
-    best = None
-    rank = None
-    for index in indices if indices is not None else sorted(chains):
+
+def best_insertion(costs, chains, block, same_group_only=True, roomy=()):
+    """Cheapest insertion point, and the cheapest in a chain of roomy, each as (adds a long
+    hop, cost, chain, position) or None. A point that adds a hop over report.long_hop_um
+    ranks behind every point that adds none."""
+    best = near = None
+    for index in sorted(chains):
         cells = chains[index]
         for position in legal_spots(cells, block, same_group_only):
-            cost = costs.insertion(index, cells, position, block)
-            mine = (avoid_long and costs.long_added(index, cells, position, block) > 0, cost)
-            if best is None or mine < rank:
-                best, rank = (cost, index, position), mine
-    return best
+            found = (costs.long_added(index, cells, position, block) > 0,
+                     costs.insertion(index, cells, position, block), index, position)
+            if best is None or found < best:
+                best = found
+            if index in roomy and (near is None or found < near):
+                near = found
+    return best, near
+
+
+def chain_wire(costs, chains):
+    """Estimated wire of the chains from head pin to tail pin, with latches left out."""
+    total = 0.0
+    for index, cells in chains.items():
+        points = [costs.heads[index]] + cells + [costs.tails[index]]
+        total += sum(costs.hop.wire(a, b) for a, b in zip(points, points[1:]))
+    return total
 
 
 def movable(cell):
@@ -236,28 +263,6 @@ def near_spots(cells, cell, key, count=4):
     for _, position in ranked[:count]:
         spots.update((position, position + 1))
     return spots
-
-
-def best_move(costs, chains, source, target, key, candidates=12):
-    """Cheapest move of one cell of a group from one chain to another."""
-    cells = chains[source]
-    goal = [cell for cell in chains[target] if group(cell) == key]
-    if not goal:
-        return None
-    gx, gy = centre(goal)
-    ranked = sorted((abs(cell.x - gx) + abs(cell.y - gy), position)
-                    for position, cell in enumerate(cells)
-                    if group(cell) == key and movable(cell))
-    best = None
-    for _, position in ranked[:candidates]:
-        cell = cells[position]
-        gain = costs.removal(source, cells, position)
-        legal = set(legal_spots(chains[target], [cell], True))
-        for spot in near_spots(chains[target], cell, key) & legal:
-            cost = costs.insertion(target, chains[target], spot, [cell]) - gain
-            if best is None or cost < best[0]:
-                best = (cost, position, spot)
-    return best
 
 
 def centre(cells):
@@ -280,50 +285,359 @@ def neighbours(chains):
     return table
 
 
-def shortest_moves(costs, chains, surplus, deficit):
-    """Cheapest path of moves from a chain over target to one under it."""
-    table = neighbours(chains)
-    queue = [(0.0, source, []) for source in surplus]
-    heapq.heapify(queue)
-    settled = set()
-    while queue:
-        cost, index, path = heapq.heappop(queue)
-        if index in settled:
-            continue
-        settled.add(index)
-        if index in deficit:
-            return path
-        for other, key in table.get(index, []):
-            if other in settled:
+def sizes(count):
+    """Run sizes to try for a move of count cells, halving from count to 1."""
+    found = []
+    while count >= 1:
+        found.append(count)
+        count = count // 2 if count > 1 else 0
+    return found
+
+
+class Move:
+    """A run of cells moved from one chain to another, with what it changes."""
+
+    def __init__(self, source, first, last, target, spot, changes):
+        self.source, self.first, self.last = source, first, last
+        self.target, self.spot = target, spot
+        self.long, self.hops, self.lockups, self.cost = changes
+
+    def size(self):
+        return self.last - self.first + 1
+
+    def rank(self, weight):
+        return (self.long, (self.hops + self.lockups) * weight + self.cost)
+
+    def step(self, weight):
+        """The move's share of a path's rank, never negative."""
+        long, cost = self.rank(weight)
+        return (max(long, 0), max(cost, 0.0))
+
+
+class Balance:
+    """Moves between chains that bring each chain to its target length.
+
+    A move is ranked by the hops over report.long_hop_um that it adds, then by its changed
+    hops and lockup latches, each weighed as weight um of wire, plus its cost. Changed hops
+    are counted against the previous chains, so a cell that rejoins a neighbour of the
+    previous order costs none. Inserted cells stay where they were inserted, and a survivor
+    moves at most once until no move is left without moving one again."""
+
+    def __init__(self, costs, chains, targets, old, ledger, arrived, weight):
+        self.costs = costs
+        self.chains = chains
+        self.targets = targets
+        self.old = old
+        self.ledger = ledger
+        self.arrived = set(arrived)
+        self.weight = weight
+        self.moved = set()
+        self.once = True
+        self.version = {index: 0 for index in chains}
+        self.cache = {}
+        self.partners = {}
+        for launch, capture in old:
+            self.partners.setdefault(launch, set()).add((capture, 0))
+            self.partners.setdefault(capture, set()).add((launch, 1))
+        self.runs_moved = []
+        self.paths = self.opened = 0
+
+    def spare(self, index):
+        return len(self.chains[index]) - self.targets[index]
+
+    def free(self, cell):
+        if not movable(cell) or cell.name in self.arrived:
+            return False
+        return not self.once or cell.name not in self.moved
+
+    def node(self, index, position):
+        cells = self.chains[index]
+        if position < 0:
+            return self.costs.heads[index], f"head:{index}"
+        if position >= len(cells):
+            return self.costs.tails[index], f"tail:{index}"
+        return cells[position], cells[position].name
+
+    def judge(self, hops):
+        """Long hops, changed hops, lockups and cost of hops given as node pairs."""
+        long = changed = lockups = 0
+        cost = 0.0
+        for (launch, launch_name), (capture, capture_name) in hops:
+            changed += (launch_name, capture_name) not in self.old
+            long += self.costs.long(launch, capture)
+            if isinstance(launch, ScanCell) and isinstance(capture, ScanCell):
+                lockups += hop_rule(launch, capture) == "lockup"
+            cost += self.costs.link(launch, capture)
+        return long, changed, lockups, cost
+
+    def move(self, source, first, last, target, spot):
+        head, tail = self.node(source, first), self.node(source, last)
+        before, after = self.node(source, first - 1), self.node(source, last + 1)
+        left, right = self.node(target, spot - 1), self.node(target, spot)
+        made = self.judge([(before, after), (left, head), (tail, right)])
+        broken = self.judge([(before, head), (tail, after), (left, right)])
+        return Move(source, first, last, target, spot,
+                    [a - b for a, b in zip(made, broken)])
+
+    def better(self, move, best):
+        return best is None or move.rank(self.weight) < best.rank(self.weight)
+
+    def runs(self, source, key, size):
+        """First positions of the runs of free cells of a group."""
+        found, length = [], 0
+        for position, cell in enumerate(self.chains[source]):
+            length = length + 1 if group(cell) == key and self.free(cell) else 0
+            if length >= size:
+                found.append(position - size + 1)
+        return found
+
+    def candidates(self, source, target, key, size, count=12):
+        """Runs of a group that may leave a chain for another, with their spots there."""
+        cells, goal = self.chains[source], self.chains[target]
+        members = [cell for cell in goal if group(cell) == key]
+        starts = self.runs(source, key, size)
+        if not members or not starts:
+            return []
+        gx, gy = centre(members)
+        chosen = set(starts)
+        if size == 1:
+            ranked = sorted((abs(cells[first].x - gx) + abs(cells[first].y - gy), first)
+                            for first in starts)
+            chosen = {first for _, first in ranked[:count]}
+
+        # a run whose end was a neighbour of a cell of the goal may rejoin it
+        where = {cell.name: position for position, cell in enumerate(goal)}
+        joins = {}
+        for first in starts:
+            for partner, side in self.partners.get(cells[first].name, ()):
+                if side == 1 and partner in where:
+                    joins.setdefault(first, set()).add(where[partner] + 1)
+            for partner, side in self.partners.get(cells[first + size - 1].name, ()):
+                if side == 0 and partner in where:
+                    joins.setdefault(first, set()).add(where[partner])
+
+        legal = set(legal_spots(goal, [cells[starts[0]]], True))
+        found = []
+        for first in chosen | set(joins):
+            spots = near_spots(goal, cells[first], key) | joins.get(first, set())
+            if size > 1:
+                spots |= near_spots(goal, cells[first + size - 1], key)
+            found += [(first, spot) for spot in sorted(spots & legal)]
+        return found
+
+    def best(self, source, target, key, size=1):
+        stamp = (self.version[source], self.version[target])
+        cached = self.cache.get((source, target, key, size))
+        if cached is not None and cached[0] == stamp:
+            return cached[1]
+        best = None
+        for first, spot in self.candidates(source, target, key, size):
+            move = self.move(source, first, first + size - 1, target, spot)
+            if self.better(move, best):
+                best = move
+        self.cache[(source, target, key, size)] = (stamp, best)
+        return best
+
+    def apply(self, move, cause="rebalance"):
+        run = self.chains[move.source][move.first:move.last + 1]
+        del self.chains[move.source][move.first:move.last + 1]
+        self.chains[move.target][move.spot:move.spot] = run
+        self.moved.update(cell.name for cell in run)
+        self.runs_moved.append(len(run))
+        self.version[move.source] += 1
+        self.version[move.target] += 1
+        self.ledger.record(cause, self.chains, move.source, move.target)
+
+    def path(self, surplus, deficit):
+        """Lowest-ranked path of single-cell moves from a chain over target to one under it."""
+        table = neighbours(self.chains)
+        queue = [((0, 0.0), index, []) for index in sorted(surplus)]
+        heapq.heapify(queue)
+        settled = set()
+        while queue:
+            rank, index, path = heapq.heappop(queue)
+            if index in settled:
                 continue
-            move = best_move(costs, chains, index, other, key)
-            if move is not None:
-                heapq.heappush(queue, (cost + max(move[0], 0.0), other,
-                                       path + [(index, other, key)]))
-    return None
+            settled.add(index)
+            if index in deficit:
+                return path
+            for other, key in table.get(index, []):
+                if other in settled:
+                    continue
+                move = self.best(index, other, key)
+                if move is not None:
+                    long, cost = move.step(self.weight)
+                    heapq.heappush(queue, ((rank[0] + long, rank[1] + cost), other,
+                                           path + [(index, other, key)]))
+        return None
 
+    def sized(self, source, target, key, count):
+        """The move of a run of at most count cells with the lowest rank per cell moved."""
+        best = best_rank = None
+        for size in sizes(count):
+            move = self.best(source, target, key, size)
+            if move is None:
+                continue
+            long, cost = move.rank(self.weight)
+            if best is None or (long, cost / size) < best_rank:
+                best, best_rank = move, (long, cost / size)
+        return best
 
-def apply_move(costs, chains, source, target, key):
-    move = best_move(costs, chains, source, target, key)
-    cell = chains[source].pop(move[1])
-    chains[target].insert(move[2], cell)
+    def follow(self, path):
+        """Carry as many cells along a path as its ends need, each step a run."""
+        first, last = path[0][0], path[-1][1]
+        count = min(self.spare(first), -self.spare(last))
+        for source, target, key in path:
+            move = self.sized(source, target, key, count)
+            if move is None:
+                return
+            self.apply(move)
+            count = move.size()
 
+    def reaching(self, deficit):
+        """Chains from which a path of moves leads to a chain under target."""
+        back = {}
+        for index, entries in neighbours(self.chains).items():
+            for other, key in entries:
+                if self.best(index, other, key) is not None:
+                    back.setdefault(other, set()).add(index)
+        found = set(deficit)
+        queue = list(deficit)
+        while queue:
+            for other in back.get(queue.pop(), ()):
+                if other not in found:
+                    found.add(other)
+                    queue.append(other)
+        return found
 
-def open_group(costs, chains, source, target):
-    """Move the cheapest cell of a chain over target into another chain as a new run."""
-    best = None
-    cells = chains[source]
-    for position, cell in enumerate(cells):
-        if not movable(cell):
-            continue
-        gain = costs.removal(source, cells, position)
-        found = best_insertion(costs, chains, [cell], [target], same_group_only=False)
-        if found is not None and (best is None or found[0] - gain < best[0]):
-            best = (found[0] - gain, position, found[2])
-    if best is None:
-        raise StepError(f"cannot move a cell from chain {source} to chain {target}")
-    cell = chains[source].pop(best[1])
-    chains[target].insert(best[2], cell)
+    def openings(self, surplus, goals, pitch):
+        """Single-cell moves from the chains over target into a nearby chain of goals that
+        does not hold the cell's group, beside a cell of that chain."""
+        grid = {}
+        for index, cells in self.chains.items():
+            for position, cell in enumerate(cells):
+                grid.setdefault((int(cell.x // pitch), int(cell.y // pitch)), []).append(
+                    (index, position))
+        holds = {index: {group(cell) for cell in cells} for index, cells in self.chains.items()}
+        legal = {}
+        for source in sorted(surplus):
+            for position, cell in enumerate(self.chains[source]):
+                if not self.free(cell):
+                    continue
+                column, row = int(cell.x // pitch), int(cell.y // pitch)
+                for dx, dy in ((dx, dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)):
+                    for target, other in grid.get((column + dx, row + dy), ()):
+                        if target not in goals or group(cell) in holds[target]:
+                            continue
+                        if (target, cell.edge) not in legal:
+                            legal[(target, cell.edge)] = set(
+                                legal_spots(self.chains[target], [cell], False))
+                        for spot in {other, other + 1} & legal[(target, cell.edge)]:
+                            yield self.move(source, position, position, target, spot)
+
+    def widen(self, move, count):
+        """The lowest-ranked run of at most count cells that starts or ends at a move's cell
+        and goes to the same spot."""
+        cells = self.chains[move.source]
+        best = move
+        for size in sizes(count):
+            for first in (move.first, move.first - size + 1):
+                run = cells[max(first, 0):first + size]
+                if first < 0 or len(run) != size or any(
+                        group(cell) != group(cells[move.first]) or not self.free(cell)
+                        for cell in run):
+                    continue
+                if not legal_spot(self.chains[move.target], run, move.spot):
+                    continue
+                wide = self.move(move.source, first, first + size - 1, move.target, move.spot)
+                long, cost = wide.rank(self.weight)
+                if (long, cost / size) < (best.long, best.rank(self.weight)[1] / best.size()):
+                    best = wide
+        return best
+
+    def open_group(self, surplus, deficit, nearest=4, widest=8):
+        """Move a run from a chain over target into a chain that does not hold its group,
+        in legal edge order, beside a nearby cell of a chain that leads to one under
+        target, or else into one of the nearest chains under target."""
+        goals = self.reaching(deficit) - set(surplus)
+        found = []
+        for move in self.openings(surplus, goals, self.costs.long_hop_um / 4):
+            # a chain at its target must pass the cells on, which costs about three hops more
+            long, cost = move.rank(self.weight)
+            found.append(((long, cost + (0 if move.target in deficit else 3 * self.weight)),
+                          len(found), move))
+        best = best_rank = None
+        for rank, _, move in sorted(found)[:widest]:
+            room = -self.spare(move.target)
+            wide = self.widen(move, min(self.spare(move.source), room) if room > 0
+                              else self.spare(move.source))
+            if best is None or rank < best_rank:
+                best, best_rank = wide, rank
+        if best is None or best.long > 0:
+            for source in sorted(surplus):
+                for target in self.nearest(source, deficit)[:nearest]:
+                    move = self.into(source, target)
+                    if move is not None and (best is None or move.rank(self.weight)
+                                             < best.rank(self.weight)):
+                        best = move
+        if best is None and self.once:
+            # every free survivor of the chains over target has moved once already
+            self.once = False
+            self.cache.clear()
+            return
+        if best is None:
+            raise StepError(f"cannot move a cell from chain {min(surplus)} to a chain under "
+                            "its target")
+        self.apply(best, "open_group")
+        self.opened += 1
+
+    def nearest(self, source, indices):
+        sx, sy = centre(self.chains[source])
+
+        def apart(index):
+            if not self.chains[index]:
+                return 0.0
+            x, y = centre(self.chains[index])
+            return abs(x - sx) + abs(y - sy)
+
+        return sorted(indices, key=lambda index: (apart(index), index))
+
+    def into(self, source, target, count=16):
+        """The lowest-ranked single cell of a chain moved to any legal point of another."""
+        cells, goal = self.chains[source], self.chains[target]
+        if goal:
+            gx, gy = centre(goal)
+        else:
+            gx, gy = self.costs.heads[target].x, self.costs.heads[target].y
+        ranked = sorted((abs(cell.x - gx) + abs(cell.y - gy), position)
+                        for position, cell in enumerate(cells) if self.free(cell))
+        best = None
+        for _, position in ranked[:count]:
+            for spot in legal_spots(goal, [cells[position]], False):
+                move = self.move(source, position, position, target, spot)
+                if self.better(move, best):
+                    best = move
+        return best
+
+    def run(self):
+        """Move cells until no chain is over its target."""
+        # bound the rounds, so that moves that never shorten a long chain cannot loop forever
+        rounds = 4 * sum(max(0, self.spare(index)) for index in self.chains) + len(self.chains)
+        while True:
+            surplus = {index for index in self.chains if self.spare(index) > 0}
+            deficit = {index for index in self.chains if self.spare(index) < 0}
+            if not surplus:
+                return
+            rounds -= 1
+            if rounds < 0:
+                raise StepError("rebalancing after the drop does not converge: "
+                                f"{len(surplus)} chains stay over their target")
+            path = self.path(surplus, deficit)
+            if path is None:
+                self.open_group(surplus, deficit)
+                continue
+            self.paths += 1
+            self.follow(path)
 
 
 def hops_of(chains):
@@ -369,7 +683,7 @@ def whole_run(cells, first, last):
     return True
 
 
-def local_fix(costs, index, cells, slot, wire):
+def local_fix(costs, index, cells, slot, wire, least=EPSILON):
     """The chain with a run of cells at a stretched hop moved elsewhere in it, or None.
 
     Such a move makes three new hops, the fewest of any reorder inside one chain. It is
@@ -402,17 +716,17 @@ def local_fix(costs, index, cells, slot, wire):
                 continue
             delta = (costs.link(left, run[0]) + costs.link(run[-1], right)
                      - costs.link(left, right) - gain)
-            if delta < -EPSILON and (best is None or delta < best[0]):
+            if delta < -least and (best is None or delta < best[0]):
                 best = (delta, order)
     return None if best is None else best[1]
 
 
-def reorder_stretched(costs, chains, kept, ledger):
+def reorder_stretched(costs, chains, kept, ledger, least=EPSILON):
     """Move cells at kept hops that the new placement stretched; returns moves and hops left."""
     moves = 0
     for index in sorted(chains):
         for _ in range(len(chains[index])):
-            found = (local_fix(costs, index, chains[index], slot, wire)
+            found = (local_fix(costs, index, chains[index], slot, wire, least)
                      for wire, slot in stretched(costs, index, chains[index], kept))
             order = next((item for item in found if item is not None), None)
             if order is None:
@@ -457,18 +771,29 @@ def rebalance(previous, design, config, taken=(), log=None):
     survivors = [len(chains[index]) for index in sorted(chains)]
 
     # insert new cells, segments as one block, at the cheapest point of their group
+    weight = chain_wire(costs, chains) / sum(len(cells) + 1 for cells in chains.values())
     arriving = [cell for cell in members if cell.name not in kept]
     blocks = {}
     for cell in arriving:
         blocks.setdefault(cell.segment or cell.name, []).append(cell)
+    base, extra = divmod(len(members), count)
     for name in sorted(blocks):
         block = sorted(blocks[name], key=lambda cell: cell.segment_position or 0)
-        found = best_insertion(costs, chains, block, avoid_long=True)
+        longer = sum(1 for cells in chains.values() if len(cells) > base)
+        roomy = {index for index, cells in chains.items()
+                 if len(cells) + len(block) <= base
+                 or (len(cells) + len(block) == base + 1 and longer < extra)}
+        found, near = best_insertion(costs, chains, block, roomy=roomy)
         if found is None:
-            found = best_insertion(costs, chains, block, same_group_only=False, avoid_long=True)
+            found, near = best_insertion(costs, chains, block, False, roomy)
         if found is None:
             raise StepError(f"no legal place for new cell {block[0].name}")
-        _, index, position = found
+
+        # a chain with room saves a later move when it costs little more
+        if near is not None and near[0] <= found[0] and \
+                near[1] <= found[1] + ROOM_HOPS * weight:
+            found = near
+        _, _, index, position = found
         chains[index][position:position] = block
         ledger.record("insertion", chains, index)
     insertions = len(arriving)
@@ -478,38 +803,24 @@ def rebalance(previous, design, config, taken=(), log=None):
     lengths = {index: len(cells) for index, cells in chains.items()}
     ranked = sorted(chains, key=lambda index: (-lengths[index], index))
     targets = dict(zip(ranked, chain_lengths(len(members), count)))
-    # bound the rounds, so that moves that never shorten a long chain cannot loop forever
-    rounds = sum(max(0, len(chains[index]) - targets[index]) for index in chains) + count
-    while True:
-        surplus = {index for index in chains if len(chains[index]) > targets[index]}
-        deficit = {index for index in chains if len(chains[index]) < targets[index]}
-        if not surplus:
+    inserted = chain_wire(costs, chains)
+    for attempt in range(WEIGHTS):
+        moving = {index: list(cells) for index, cells in chains.items()}
+        balance = Balance(costs, moving, targets, hops_of(before), ledger.copy(),
+                          [cell.name for cell in arriving], weight)
+        balance.run()
+        added = chain_wire(costs, moving) - inserted
+        log(f"rebalanced along {balance.paths} paths, {len(balance.runs_moved)} runs of "
+            f"{sum(balance.runs_moved)} cells moved, {balance.opened} groups opened, "
+            f"{added:.0f} um added with a hop weighed as {weight:.1f} um")
+        if added <= WIRE_SHARE * inserted or attempt == WEIGHTS - 1:
             break
-        rounds -= 1
-        if rounds < 0:
-            raise StepError("rebalancing after the drop does not converge: "
-                            f"{len(surplus)} chains stay over their target")
-        path = shortest_moves(costs, chains, surplus, deficit)
-        if path is None:
-            source_index = min(surplus)
-            sx, sy = centre(chains[source_index])
-
-            def apart(index):
-                if not chains[index]:
-                    return 0.0
-                x, y = centre(chains[index])
-                return abs(x - sx) + abs(y - sy)
-
-            target = min(deficit, key=apart)
-            open_group(costs, chains, source_index, target)
-            ledger.record("open_group", chains, source_index, target)
-            continue
-        for source_index, target, key in path:
-            apply_move(costs, chains, source_index, target, key)
-            ledger.record("rebalance", chains, source_index, target)
+        weight /= 2
+    chains, ledger = moving, balance.ledger
 
     # reorder kept hops that the new placement stretched
-    moves, left = reorder_stretched(costs, chains, hops_of(before), ledger)
+    moves, left = reorder_stretched(costs, chains, hops_of(before), ledger,
+                                    REORDER_HOPS * weight)
     log(f"reordered {moves} stretched hops, {left} left")
 
     # keep first stages off the chain ends
