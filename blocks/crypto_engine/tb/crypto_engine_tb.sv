@@ -875,6 +875,7 @@ module crypto_engine_tb;
   bit drift = 0;
 
   // clocks
+  // test_clk stays low in functional mode, where the specification gives it no period.
   logic test_clk = 0;
 
   initial begin
@@ -883,8 +884,6 @@ module crypto_engine_tb;
   end
 
   initial forever #(port.core_ns / 2) port.core_clk = !port.core_clk;
-
-  initial forever #12.5 test_clk = !test_clk;
 
   // sweep the core period from 5 to 20 ns
   initial begin
@@ -919,7 +918,7 @@ module crypto_engine_tb;
   logic [CHANNELS-1:0] scan_in = '0;
   logic [CHANNELS-1:0] scan_out;
 
-  always @(posedge test_clk) scan_in <= CHANNELS'($urandom());
+  always @(posedge port.host_clk) scan_in <= CHANNELS'($urandom());
 
   // Copy what the class drives into plain variables when it says so. Driven by the class straight
   // through the interface, the device under Verilator 5.046 missed changes (its decode of host_addr
