@@ -1,0 +1,125 @@
+# Crypto engine runs
+
+The crypto engine (`blocks/crypto_engine`, `doc/crypto_engine.rst`) is the second test
+block: AES-128-GCM with one AES round a core cycle, a 16-bit GHASH digit, a host register
+interface on its own clock with falling-edge read data, two asynchronous block FIFOs, a key
+store held out of scan and an entropy sampler of dont-touch cells beside a hard blockage.
+It has no SRAMs. Its sources and settings were frozen as version 1 (commit df7c77a) before
+the tool ran on it, and the tool was not changed for it after that.
+
+## Version 1, first full run
+
+`make full BLOCK=crypto_engine` ran from a clean clone of commit df7c77a with an empty build
+folder, from 06:59:23 to 08:55:57 (1 h 57 min), DRC and judging included. The three reruns routed at nice 10 beside the baseline and the
+tool's run, and were set to 0 by hand at 08:26, once both were judged. The machine was shared
+with reduced runs of the link controller drop and a CI run, so the stage times below are
+long for its size.
+
+Core clock. A baseline back end at 6.2 ns (scratch build, not kept) stalled at −0.42 to
+−0.46 ns after the tree's repair, on the AES round's result registers, so the block was
+frozen at 6.6 ns. The baseline's worst setup path at slow is then an internal register path
+with +0.081 ns of slack, 1.2% of the period.
+
+### Start
+
+| figure | value |
+|---|---|
+| cells after placement | 35,033 (475,231 µm² of standard cells) |
+| utilization | 66.9% |
+| flops | 2,870: 2,692 scan cells, 128 in the key store, 48 in the decompressor, 2 in the entropy sampler |
+| core | 843.8 × 846.7 µm with a 60 × 60 µm hard blockage |
+| sign-off on the start | structure 7 of 7, crossings 12 of 12, early constraint checks pass (sdc 24 of 24, constrained 19 of 19, exceptions 2 of 2) |
+
+The stock stitcher's search chose `max_length` 102 with a cap of 27 chains: 12 host and 15
+core chains of 96 to 102 cells. The tool built 27 chains of 99 or 100 cells, with one lockup
+latch, 26 head latches (one chain starts on the 33 falling-edge cells and needs none) and no
+delay cell: `holdfix` after the tree and after routing found no hop under the 0.05 ns margin
+(worst hop +0.073 and +0.113 ns). Its stitch excluded exactly the configured cells:
+
+    u_key_store  config  128  secret key storage, kept out of scan so that no shift can read the key
+    u_decompressor  config  48  decompressor state
+    u_entropy  no_scan_equivalent  2
+
+### Bar table
+
+`make bars` wrote this table. All 19 rows are met.
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 27 chains, longest minus shortest at most 1 (verify) | 27 chains of 96 to 102 | — | 27 chains, spread ≤ 1 | 27 chains of 99 to 100 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -0.643 ns | — | +0.000 ns | +0.083 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.328 ns | — | +0.000 ns | +0.048 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.081 ns | 0.014 ns | +0.067 ns | +0.068 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.207 ns | 0.022 ns | +1.185 ns | +1.227 ns | met |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.372 ns | 0.010 ns | +0.362 ns | +0.381 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.116 ns | 0.008 ns | +0.108 ns | +0.109 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 508,019 µm² | — | 518,180 µm² | 508,725 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,505 µm² (2% of the start's 475,231 µm²) | 1,076 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 106,794 µm | — | 90,775 µm | 62,774 µm (0.588) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 209,622 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,646,989 µm wire | — | pass, 0 violations | pass, 0 violations, 1,604,695 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+
+The tool's worst setup path at slow (+0.068 ns, 1 ps inside the limit) runs from
+`u_core.bytes_left[17]` to `u_core.u_aes.round_key[44]` and holds no tool cell. The
+baseline's runs from `u_core.u_aes.g_round.first_round` to `u_core.u_aes.result[111]`
+(+0.081 ns). The cells added on the tool's chain paths are its 27 latches with their ties
+(1,027 µm²), two buffers and three delay cells that the flow's hold repair placed
+(1,076 µm² in all); the baseline's chain paths carry 11 buffers (243 µm²).
+
+### Sign-off's timing group on the baseline
+
+The timing group fails on the baseline, and on the tool's block, on items outside the bar
+table, the same kinds as on the link controller:
+
+| item | baseline | tool | cause |
+|---|---|---|---|
+| slack, shift hold and output setup | −0.643 / −0.328 ns hold, −0.321 ns output setup | pass | the stock stitcher's chains; shift mode is the tool's job |
+| clocks, port skew in shift mode | 1.35 / 0.57 ns (slow / fast) | 1.26 / 0.53 ns | three decompressor ring registers clocked from test_clk's own tree, far from the mean of the port registers |
+| electrical, port buffers | `scan_out[0..2]` | the same | the compactor's XOR drives the scan outputs with no buffer |
+| electrical, fanout | pass | `clkbuf_0_test_clk_regs` 16 against 8 | the tree builder's root buffer of test_clk, which clocks the decompressor and the tool's 27 latches |
+| constrained, crossings in func | test_clk to core and host | the same | the decompressor's paths to the chain heads, which the SDC separates by clock groups |
+
+## Noise
+
+The noise is each figure's spread over the baseline and its reruns with router seeds 2, 3
+and 4, which take the baseline's tree and global route. Every total was 0.
+
+| variant | setup WNS slow | setup WNS fast | hold WNS slow | hold WNS fast |
+|---|---|---|---|---|
+| baseline (seed 0) | +0.081 ns | +1.207 ns | +0.372 ns | +0.116 ns |
+| seed 2 | +0.079 ns | +1.228 ns | +0.373 ns | +0.118 ns |
+| seed 3 | +0.072 ns | +1.214 ns | +0.365 ns | +0.115 ns |
+| seed 4 | +0.086 ns | +1.216 ns | +0.363 ns | +0.110 ns |
+| noise | 0.014 ns | 0.022 ns | 0.010 ns | 0.008 ns |
+| tool | +0.068 ns | +1.227 ns | +0.381 ns | +0.109 ns |
+
+## Stage times
+
+`tools/stage_times.py --block crypto_engine --config full`. The reruns' tree and global
+route were run once and copied; their routes ran at nice 10 for their first hour.
+
+| stage | start | baseline | tool | reruns |
+|---|---|---|---|---|
+| synthesis | 34 s | | | |
+| floorplan | 10 s | | | |
+| placement | 329 s | | | |
+| stitch | | 4 s | 17 s | |
+| clock tree | | 56 s | 52 s | copied |
+| holdfix | | | 19 s | |
+| repair after the tree | | 118 s | 94 s | copied |
+| global route with repair | | 524 s | 528 s | copied |
+| detailed route | | 1,838 s | 2,206 s | 5,436 to 5,694 s |
+| routed holdfix | | | 78 s | |
+| finish and GDS | | 162 s | 112 s | 101 to 233 s |
+
+The picture `full_v1_tool_chains.png` shows the tool's chains over the start's placement, with
+the blockage shaded. The long hops (5 over 200 µm, longest 718.5 µm) join the falling-edge
+`host_rdata` registers, which sit at their output pins on the die's edge and must all stand at
+the chains' fronts.
