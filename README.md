@@ -15,10 +15,12 @@ The repository also holds the test blocks, their decompressors and their flows.
 | `tcl/` | change-list replay |
 | `blocks/link_ctrl/` | link controller test block: RTL, bench, SDC, decompressor descriptions, flow settings |
 | `blocks/link_drop/` | netlist drop of the link controller: the RTL modules it changes and its flow settings |
+| `blocks/crypto_engine/` | crypto engine test block (AES-128-GCM): RTL, bench, SDC, decompressor descriptions, flow settings |
+| `flow/` | ORFS hooks shared by the blocks whose settings take them (the crypto engine; the link controller keeps its own frozen copies) |
 | `tools/` | flow driver, decompressor design and RTL generator, pattern checker, shift bench, meters, planted faults |
 | `model/` | Murphi models of the link controller's replay protocol |
 | `signoff/` | sign-off configurations of the test blocks |
-| `doc/` | user guide (`doc/user_guide.rst`), specification, internals, design review, link controller |
+| `doc/` | user guide (`doc/user_guide.rst`), specification, internals, design review, link controller, crypto engine |
 | `runs/` | run records |
 | `tests/` | unit and integration tests, with `tests/cases/` |
 
@@ -79,10 +81,57 @@ The test command is
 
     make ci
 
-It checks the freeze, then runs the reduced link controller end to end, with the unit
-tests, the start's constraint checks and the planted faults beside it.
+It checks both blocks' freezes, then runs the reduced link controller and the reduced
+crypto engine end to end side by side, with the unit tests, the start's constraint checks,
+a reset bypass left free in the crypto engine's shift constraints (the stitch must stop on
+the excluded share) and the planted faults beside them.
 
 ## Status
+
+Two blocks are judged. The link controller meets every bar of release 1.0.0 (below), and
+the crypto engine, the second release's new block, meets all 19 rows on its first full run
+(next section). The second release also asks for the link controller after a netlist drop:
+its RTL, bench and seeded placement are built, and its stitch, back end and bars are open
+(known issues). The version stays 1.0.0 until the drop meets its bars.
+
+### Crypto engine
+
+`make full BLOCK=crypto_engine` from a clean clone of commit df7c77a (freeze version 1 of the
+block, which the tool was not tuned on) with an empty build folder took 1 h 57 min
+(`runs/crypto_engine/README.md`). The three reruns were set from nice 10 to 0 by hand once the
+baseline and the tool's block were judged. Later commits change the bench, CI, documents and
+the drop's code, and none changes the crypto engine's frozen files or the tool's stitch of it
+(the link controller's full stitch, checksum bb2d5a190cee, is byte for byte the release's).
+`make bars` wrote:
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 27 chains, longest minus shortest at most 1 (verify) | 27 chains of 96 to 102 | — | 27 chains, spread ≤ 1 | 27 chains of 99 to 100 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -0.643 ns | — | +0.000 ns | +0.083 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.328 ns | — | +0.000 ns | +0.048 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.081 ns | 0.014 ns | +0.067 ns | +0.068 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.207 ns | 0.022 ns | +1.185 ns | +1.227 ns | met |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.372 ns | 0.010 ns | +0.362 ns | +0.381 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.116 ns | 0.008 ns | +0.108 ns | +0.109 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 508,019 µm² | — | 518,180 µm² | 508,725 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,505 µm² (2% of the start's 475,231 µm²) | 1,076 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 106,794 µm | — | 90,775 µm | 62,774 µm (0.588) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 209,622 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,646,989 µm wire | — | pass, 0 violations | pass, 0 violations, 1,604,695 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+
+The functional rows are all within the noise of the three reruns, setup WNS at slow by 1 ps,
+on a path that holds no tool cell. The tool needed no delay cell on the crypto engine:
+ordering alone left every hop above the 0.05 ns margin after the tree (worst +0.073 ns) and
+after routing (+0.113 ns).
+
+### Link controller
 
 Release 1.0.0 meets every bar on the full-size link controller. Its release run is
 `make full BLOCK=link_ctrl` from a clean checkout of commit e35b68b with an empty build
@@ -138,7 +187,7 @@ router's variation only.
 The version 1 bar table and the earlier version 2 runs are kept in
 `runs/link_ctrl/README.md`.
 
-### Version 2
+#### Version 2
 
 Version 2 registers the statistics address before the counter multiplexer, narrows
 `stat_data` to its 16 bits, and changes the flow so that it repairs the view that sign-off
@@ -168,13 +217,46 @@ another domain, and a reset synchronizer's first stage loads a constant. The too
 finds them by their structure too (commit after 68ea208, `tests/test_reset_synchronizer.py`);
 the reduced block has not been rebuilt with that fix here, CI rebuilds it.
 
-CI (`make ci`) runs the freeze check, the unit tests, the reduced link controller from
-synthesis through stitch, clock tree, `holdfix`, routing and `verify`, 200 cubes on the
-routed netlist, sign-off's slack check (shift hold included), its structure and crossing
-checks on the tool block and the start, sign-off's early constraint checks and the
-planted faults of `tests/faults/table.csv`.
+CI (`make ci`) runs both freeze checks, the unit tests, the reduced link controller and the
+reduced crypto engine each from synthesis through stitch, clock tree, `holdfix`, routing and
+`verify`, 200 cubes on each routed netlist, sign-off's slack check (shift hold included)
+and its structure and crossing checks on each tool block, the link controller start's
+checks, sign-off's early constraint checks, the free reset bypass on the crypto engine and
+the planted faults of `tests/faults/table.csv`.
 
 ## Known issues
+
+- The crypto engine's functional setup WNS at slow is met by 1 ps (+0.068 ns against a
+  limit of +0.067 ns, the baseline's +0.081 ns less a noise of 0.014 ns) on its first and
+  only full run. Its worst path (`u_core.bytes_left[17]` to `u_core.u_aes.round_key[44]`)
+  holds no tool cell, so the margin is the back end's draw, not the tool's.
+- The crypto engine synthesizes to 23,087 cells with 2,692 scan flops, against the plan's
+  estimates of about 24,000 cells and 4,000 to 5,000 scan flops, and its reduced
+  configuration to 11,114 cells with 2,200 scan flops against about 3,000 cells and 500 to
+  700, because both keep the whole 128-bit GCM state (1,152 flops). Neither was padded or
+  cut. The chains follow the counts (27 and 22 of about 100 cells).
+- The reduced crypto engine misses functional setup at slow in CI (−0.094 ns): its
+  column-serial AES round is a longer path than the full block's, which set the shared
+  6.6 ns core clock. The item is on `signoff/pending`, and the reduced block is no bar.
+  Its global-route repair ran 925 s in CI beside full-size runs, most of CI's length.
+- Sign-off's timing group fails on the crypto engine's baseline and tool block on the same
+  kinds of item as on the link controller: the decompressor ring's port skew in shift mode
+  (1.35 / 0.57 ns against 0.4 ns), no buffer at `scan_out[0..2]`, and no bound on the
+  decompressor's paths to the chain heads in functional mode, which the SDC separates by
+  clock groups. The tool's block also has the test clock tree's root buffer
+  (`clkbuf_0_test_clk_regs`) at fanout 16 against 8: it clocks the decompressor and the
+  tool's 27 latches, and the tree builder left it so. On the baseline the stock chains miss
+  shift hold (−0.643 / −0.328 ns) and shift output setup (−0.321 ns).
+- The crypto engine's round key register, AES state, H and hash are scanned. They hold
+  values derived from the key while an operation runs, so a scan dump taken then can reveal
+  a round key, from which the key follows. Only the key store is out of scan.
+- Five hops over 200 µm remain in the crypto engine's stitch (longest 718.5 µm), all
+  joining the falling-edge `host_rdata` registers at their output pins on the die's edge,
+  which must form the chains' fall runs.
+- The shared hooks under `flow/` are copies of the link controller's frozen hooks with
+  `BLOCK_*` settings, the SDC read again through one procedure and the port hold room
+  removed on an error too. The link controller keeps its own copies until its next freeze
+  record.
 
 - Every bar is met on the record 11 release run, but the functional rows compare two near
   draws of one back end. Setup WNS at slow is −0.152 ns in the tool's block against the
@@ -218,7 +300,7 @@ planted faults of `tests/faults/table.csv`.
   with short port paths 0.20 ns of hold room (0.25 ns of uncertainty), which left hold at
   +0.226 / +0.046 ns in its baseline and +0.200 / +0.044 ns in the tool's block. The room
   is a measured figure of one block, not derived.
-- The comments of `config.mk` and `flow/timing/port_hold.tcl` give the gap of the
+- The link controller's `config.mk` and `timing/port_hold.tcl` comments give the gap of the
   `stat_addr[5]` path (0.13 / 0.32 ns, fast / slow) as the largest of the port paths,
   where over all 1,424 port endpoints it was 0.15 / 0.41 ns. Both files are frozen with
   record 11, the release run's settings, so the wording waits for the next record. The
@@ -273,10 +355,17 @@ planted faults of `tests/faults/table.csv`.
   specification's wording (listed strict xfail in `tests/test_spec_partition_regions.py`).
 - Since the region packing, `stitch --previous-map` after a small drop changes 31 hops
   against a limit of 24 (3 times the lower bound) in `tests/test_core_dev_core.py`
-  (listed strict xfail). It has not run on a block after a real drop; on a synthetic
-  6,400-cell case with 30 removals and 64 insertions in one spot it changed 765 hops. The
-  drop flow now holds the surviving scan cells at their previous places (median move 0 µm,
-  largest 19.1 µm at full size), but the drop has not yet been stitched, routed or judged.
+  (listed strict xfail). It has not run on a full-size block after a real drop; on
+  synthetic 6,400-cell drops with 30 removals and 64 insertions in one spot it changes 610
+  to 733 hops against a bound of about 94, mostly in rebalancing moves. Avoiding new hops
+  over 200 µm costs up to 109 more changed hops on those cases.
+- The netlist drop is built up to its placed start (`runs/link_drop/README.md`): survivors
+  held at their places moved a median 0 µm and at most 19.1 µm at full size. Its full-size
+  stitch, back end, changed hops on the final map and bars are not run. A survivor is held
+  at its old place even where the drop changed its logic (the 192 counter bits that gained
+  an enable), and synthesis keeps a FIFO pointer's top bit under either its Gray or its
+  binary name, which can change between the two netlists, so such a bit counts as removed
+  and inserted.
 - Q_N is never used as a scan output, so every map parity is 0: the snapshot carries no
   Q_N net.
 - A chain that ends on a falling-edge cell now ends in a tail latch (design review R25),
@@ -300,8 +389,8 @@ planted faults of `tests/faults/table.csv`.
 - The link controller's bench catches 22 of 30 drawn mutants in the reduced block,
   below sign-off's 26.
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
-- `tools/check_patterns.py` knows the link controller's port names and builds its bench
-  with 8 jobs.
+- `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
+  `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
 - CI's time is within the 20 minutes aimed at on the present machine. Clean clones of
   commits 60da8ed and 96a5a26 passed `.ci/run` with an empty HOME and nothing else running
   in 555 s and 515 s (633 unit tests passed with 2 listed misses on 96a5a26, 4 of 4
