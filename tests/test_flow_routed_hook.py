@@ -184,3 +184,39 @@ def test_reruns_lower_priority_from_the_route_on(monkeypatch, tmp_path):
     block = placed_block(tmp_path / "other", "baseline")
     flow.backend(block, "baseline")
     assert block.nice == {"grt": 0, "route": 0, "finish": 0}
+
+
+def hook_key(block, variant):
+    return json.loads((block.folder(variant) / "stamps" / "routed_hook.json").read_text())["key"]
+
+
+def test_a_hook_file_keys_the_hook_by_its_content(monkeypatch, tmp_path):
+    flow = load_flow(monkeypatch, tmp_path)
+    command = '{ cat "$DB"; echo "held"; } > "$OUT_DB"'
+    previous = tmp_path / "previous.map.csv"
+    previous.write_text("map one\n")
+
+    print("hook without a hook file, then with one")
+    plain = placed_block(tmp_path / "plain")
+    flow.backend(plain, "hook", routed_command=command)
+    reading = placed_block(tmp_path / "reading")
+    flow.backend(reading, "hook", routed_command=command, hook_files=[previous])
+    assert hook_key(reading, "hook") != hook_key(plain, "hook")
+
+    print("same file: hook up to date; changed file: hook runs again")
+    flow.backend(reading, "hook", routed_command=command, hook_files=[previous])
+    first = hook_key(reading, "hook")
+    assert reading.runs == [("hook", "route"), ("hook", "finish")]
+    previous.write_text("map two\n")
+    flow.backend(reading, "hook", routed_command=command, hook_files=[previous])
+    assert hook_key(reading, "hook") != first
+
+
+def test_no_hook_file_keeps_the_hook_key(monkeypatch, tmp_path):
+    flow = load_flow(monkeypatch, tmp_path)
+    command = '{ cat "$DB"; echo "held"; } > "$OUT_DB"'
+    block = placed_block(tmp_path / "build")
+    flow.backend(block, "hook", routed_command=command, hook_files=[])
+    inputs = json.loads((block.folder("hook") / "stamps" / "routed_hook.json").read_text())["inputs"]
+    print("routed hook inputs:", sorted(inputs))
+    assert sorted(inputs) == ["command", "previous", "stitcher", "tools"]

@@ -438,7 +438,7 @@ def stitch_stock(block):
     Stage(block, "baseline", "stitch", inputs, ["3_place.odb", "3_place.sdc"], run)()
 
 
-def backend(block, variant, seed=None, hold_command=None, routed_command=None, late_nice=0):
+def backend(block, variant, seed=None, hold_command=None, routed_command=None, late_nice=0, hook_files=()):
     results = block.results(variant)
     if not (results / "3_place.odb").exists():
         raise RuntimeError(f"{variant}: no 3_place.odb to start the back end from")
@@ -446,6 +446,9 @@ def backend(block, variant, seed=None, hold_command=None, routed_command=None, l
     previous = {"3_place.odb": file_hash(results / "3_place.odb"), "3_place.sdc": file_hash(results / "3_place.sdc")}
     routed = None
     nice = 0
+    # A file that the hooks read but their command names only by path, such as a drop's previous map, keys
+    # them by its content too. Without such files the hooks' keys are those of earlier runs.
+    read_by_hooks = {"hook_files": [file_hash(path) for path in hook_files]} if hook_files else {}
     for name, targets, outputs in BACKEND_STAGES:
         inputs = {"tools": tool_hash(), "settings": block.settings_hash(name), "previous": previous}
         if name == "route":
@@ -454,7 +457,7 @@ def backend(block, variant, seed=None, hold_command=None, routed_command=None, l
             nice = late_nice
 
         if name == "cts_repair" and hold_command:
-            hold_inputs = dict(inputs, command=hold_command, stitcher=stitcher_hash())
+            hold_inputs = dict(inputs, command=hold_command, stitcher=stitcher_hash(), **read_by_hooks)
             Stage(block, variant, "holdfix", hold_inputs, ["4_1_cts_hold.odb"],
                   lambda: run_hook(block, variant, hold_command, "4_1_cts.odb", "4_1_cts_hold.odb"))()
             inputs["previous"] = {"4_1_cts_hold.odb": file_hash(results / "4_1_cts_hold.odb")}
@@ -485,7 +488,7 @@ def backend(block, variant, seed=None, hold_command=None, routed_command=None, l
             routed = "5_3_fillcell.odb"
         if name == "route" and routed_command:
             hook_inputs = {"tools": tool_hash(), "previous": previous, "command": routed_command,
-                           "stitcher": stitcher_hash()}
+                           "stitcher": stitcher_hash(), **read_by_hooks}
             stopped = block.folder(variant) / "routed_hook.stopped"
             try:
                 Stage(block, variant, "routed_hook", hook_inputs, ["5_3_fillcell_hold.odb"],
@@ -629,6 +632,8 @@ def main():
     parser.add_argument("--sdc-file", help="constraints in place of the block's own")
     parser.add_argument("--hold-command", help="shell command run after the tree, before repair")
     parser.add_argument("--routed-command", help="shell command run after detailed routing")
+    parser.add_argument("--hook-file", action="append", default=[],
+                        help="file that the hook commands read, keyed by its content; repeat")
     parser.add_argument("--jobs", type=int, default=3, help="back ends at once for seeds (at most 3)")
     parser.add_argument("--only", default="timing,placement,routing,equiv,structure,crossings,drc",
                         help="signoff groups for judge, each run on its own")
@@ -663,7 +668,11 @@ def main():
                 parser.error("backend needs --variant, other than start and baseline")
             if args.odb:
                 push(block, args.variant, args.odb, args.sdc)
-            backend(block, args.variant, args.seed, args.hold_command, args.routed_command)
+            missing = [path for path in args.hook_file if not Path(path).is_file()]
+            if missing:
+                parser.error(f"no hook file {missing[0]}")
+            backend(block, args.variant, args.seed, args.hold_command, args.routed_command,
+                    hook_files=args.hook_file)
     except RuntimeError as error:
         sys.exit(f"flow: {error}")
 
