@@ -6,8 +6,13 @@ FLOW_CORES ?= 7
 FLOW := python3 tools/flow.py --block $(BLOCK) --config $(CFG) --cores $(FLOW_CORES)
 SEED_JUDGES = judge-seed2 judge-seed3 judge-seed4
 
+# A netlist drop (BLOCK=link_drop) names the block that it replaces, and keeps that block's top module,
+# decompressor and SRAMs
+PREVIOUS_BLOCK := $(shell sed -n 's/^export DROP_PREVIOUS_BLOCK = //p' blocks/$(BLOCK)/flow/config.mk 2>/dev/null)
+BASE_BLOCK = $(or $(PREVIOUS_BLOCK),$(BLOCK))
+
 .PHONY: start stitch baseline seeds judge-start judge-baseline judge-seeds tool patterns judge-tool bars full \
-  full-baseline full-seeds full-tool drop $(SEED_JUDGES)
+  full-baseline full-seeds full-tool drop fresh-stitch drop-hops full-drop $(SEED_JUDGES)
 
 start:
 	$(FLOW) start
@@ -39,13 +44,21 @@ $(SEED_JUDGES): judge-seed%:
 TOOL_CONFIG = blocks/$(BLOCK)/dft/scan_$(CFG).toml
 TOOL_DIR = build/$(BLOCK)/$(CFG)/tool
 TOOL_MAP = $$(python3 tools/latest_map.py $(CURDIR)/$(TOOL_DIR))
+
+# A drop's stitch and both holdfix steps keep the order of the previous block's final map, which is that of
+# its tool run unless PREVIOUS_MAP names another. The map is keyed by content in the hook stamps.
+PREVIOUS_MAP ?= $(if $(PREVIOUS_BLOCK),$(shell python3 tools/latest_map.py build/$(PREVIOUS_BLOCK)/$(CFG)/tool 2>/dev/null))
+PREVIOUS_OPTION = $(if $(PREVIOUS_MAP), --previous-map $(PREVIOUS_MAP))
+NEED_PREVIOUS_MAP = $(if $(PREVIOUS_BLOCK),test -f "$(PREVIOUS_MAP)" || \
+  { echo "$@: no previous map; run make tool BLOCK=$(PREVIOUS_BLOCK) CFG=$(CFG) first"; exit 1; })
 tool: start
+	$(NEED_PREVIOUS_MAP)
 	mkdir -p $(TOOL_DIR)/stitch
 	bin/ouidah-scan stitch --config $(TOOL_CONFIG) --db build/$(BLOCK)/$(CFG)/start/results/3_place.odb \
-	  --out-db $(TOOL_DIR)/stitch/stitched.odb --out-dir $(TOOL_DIR)/stitch
-	$(FLOW) backend --variant tool --odb $(TOOL_DIR)/stitch/stitched.odb \
-	  --hold-command 'bin/ouidah-scan holdfix --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"' \
-	  --routed-command 'bin/ouidah-scan holdfix --routed --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"'
+	  --out-db $(TOOL_DIR)/stitch/stitched.odb --out-dir $(TOOL_DIR)/stitch$(PREVIOUS_OPTION)
+	$(FLOW) backend --variant tool --odb $(TOOL_DIR)/stitch/stitched.odb$(if $(PREVIOUS_MAP), --hook-file $(PREVIOUS_MAP)) \
+	  --hold-command 'bin/ouidah-scan holdfix --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"$(PREVIOUS_OPTION)' \
+	  --routed-command 'bin/ouidah-scan holdfix --routed --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"$(PREVIOUS_OPTION)'
 	bin/ouidah-scan verify --config $(TOOL_CONFIG) --db $(TOOL_DIR)/results/6_final.odb --map "$(TOOL_MAP)" \
 	  > $(TOOL_DIR)/verify.log 2>&1; status=$$?; cat $(TOOL_DIR)/verify.log; exit $$status
 
@@ -54,10 +67,10 @@ CUBES_full = 2000
 CUBES_reduced = 200
 CUBES ?= $(CUBES_$(CFG))
 VIEWS_DIR = build/views/ihp-sg13g2
-SRAMS = $$(sed -n 's/^LC_SRAMS ?= //p' blocks/$(BLOCK)/flow/config.mk)
+SRAMS = $$(sed -n 's/^LC_SRAMS ?= //p' blocks/$(BASE_BLOCK)/flow/config.mk)
 patterns:
 	python3 tools/check_patterns.py --odb $(TOOL_DIR)/results/6_final.odb --map "$(TOOL_MAP)" \
-	  --decompressor blocks/$(BLOCK)/dft/$(CFG).json --top $(BLOCK) --cubes $(CUBES) --out $(TOOL_DIR)/patterns \
+	  --decompressor blocks/$(BASE_BLOCK)/dft/$(CFG).json --top $(BASE_BLOCK) --cubes $(CUBES) --out $(TOOL_DIR)/patterns \
 	  $$(for m in $(SRAMS); do echo --macro-liberty $(VIEWS_DIR)/$${m}_fast_1p32V_m55C.lib; done) \
 	  > $(TOOL_DIR)/patterns.log 2>&1; status=$$?; tail -20 $(TOOL_DIR)/patterns.log; exit $$status
 
@@ -73,9 +86,15 @@ bars:
 # three reruns and the tool's run side by side, each judged as soon as it is routed, then the bar table.
 # The reruns wait for the baseline's tree and global route and copy them. Sign-off's timing group fails
 # items outside the bar table, so the judging keeps going and the bar table decides.
+# A drop first builds the previous block's tool run, whose final map its own run keeps, and adds a fresh
+# stitch of its start and the changed hops. FULL_CFG=reduced runs the same steps on the reduced block.
+FULL_CFG ?= full
+FULL_JOBS = $(if $(PREVIOUS_BLOCK),6,4)
+FULL_DROP = $(if $(PREVIOUS_BLOCK), fresh-stitch full-drop)
 full:
-	$(MAKE) stitch CFG=full
-	$(MAKE) -k -j 4 judge-start full-baseline full-seeds full-tool CFG=full; $(MAKE) bars CFG=full
+	$(if $(PREVIOUS_BLOCK),$(MAKE) tool BLOCK=$(PREVIOUS_BLOCK) CFG=$(FULL_CFG))
+	$(MAKE) stitch CFG=$(FULL_CFG)
+	$(MAKE) -k -j $(FULL_JOBS) judge-start full-baseline full-seeds full-tool$(FULL_DROP) CFG=$(FULL_CFG); $(MAKE) bars CFG=$(FULL_CFG)
 
 full-baseline:
 	$(FLOW) baseline
@@ -90,12 +109,34 @@ full-seeds:
 full-tool: tool
 	$(MAKE) -k -j 2 judge-tool patterns
 
+full-drop: tool fresh-stitch
+	$(MAKE) drop-hops
+
 # Netlist drop (BLOCK=link_drop): the previous block's start, the drop's seeded start, a fresh placement of the
 # drop on the same floorplan, and how far the survivors moved in each
-PREVIOUS_BLOCK = $$(sed -n 's/^export DROP_PREVIOUS_BLOCK = //p' blocks/$(BLOCK)/flow/config.mk)
 drop:
 	python3 tools/flow.py start --block $(PREVIOUS_BLOCK) --config $(CFG) --cores $(FLOW_CORES)
 	$(FLOW) fresh
 	openroad -python -exit tools/drop_movement.py --previous build/$(PREVIOUS_BLOCK)/$(CFG)/start/results/3_place.odb \
 	  --seeded build/$(BLOCK)/$(CFG)/start/results/3_place.odb --fresh build/$(BLOCK)/$(CFG)/fresh/results/3_place.odb \
 	  --json build/$(BLOCK)/$(CFG)/movement.json
+
+# The same drop start stitched without the previous map, for comparison
+FRESH_DIR = build/$(BLOCK)/$(CFG)/fresh_stitch
+fresh-stitch: start
+	mkdir -p $(FRESH_DIR)
+	bin/ouidah-scan stitch --config $(TOOL_CONFIG) --db build/$(BLOCK)/$(CFG)/start/results/3_place.odb \
+	  --out-db $(FRESH_DIR)/stitched.odb --out-dir $(FRESH_DIR) > $(FRESH_DIR)/stitch.log 2>&1; \
+	  status=$$?; tail -4 $(FRESH_DIR)/stitch.log; exit $$status
+
+# Changed hops of the drop's final map against the previous final map, each with its cause. Every holdfix
+# step that wrote a map is given, so a routed step that stopped leaves the final map at holdfix's.
+DROP_HOPS = build/$(BLOCK)/$(CFG)/drop_hops
+drop-hops:
+	$(NEED_PREVIOUS_MAP)
+	python3 tools/drop_hops.py --previous-map $(PREVIOUS_MAP) --map "$(TOOL_MAP)" \
+	  --stitch-report $(TOOL_DIR)/stitch/stitch.report.json \
+	  $$(for report in $(TOOL_DIR)/hooks/*/*.report.json; do \
+	       test -f $${report%.report.json}.map.csv && echo --holdfix-report $$report; done) \
+	  --fresh-map $(FRESH_DIR)/stitch.map.csv --out $(DROP_HOPS).json > $(DROP_HOPS).log 2>&1; \
+	  status=$$?; cat $(DROP_HOPS).log; exit $$status
