@@ -4,16 +4,18 @@ CI_CORES ?= 12
 # Two reduced blocks route at once in CI
 CI_BLOCK_CORES ?= 7
 CI_BLOCKS = link_ctrl crypto_engine
+# a block's netlist drop, stitched over its reduced tool run
+CI_DROP_link_ctrl = link_drop
 REDUCED_TOOL = build/$(BLOCK)/reduced/tool
 
 .PHONY: ci ci-freeze ci-unit ci-block ci-blocks ci-tool-checks ci-patterns ci-slack ci-logic ci-start ci-start-logic \
-  ci-faults ci-constraints ci-reset-bypass model
+  ci-faults ci-constraints ci-reset-bypass ci-drop-start ci-drop ci-drop-stitch ci-drop-hops model
 
 # The reduced block takes longest, so the unit tests, the start's checks and the planted faults run
 # beside it at a lower priority. The faults wait for the reduced start, since the constraint fault is
 # judged on it.
 ci: ci-freeze
-	$(MAKE) -j 5 ci-blocks ci-unit ci-start ci-faults ci-reset-bypass
+	$(MAKE) -j 6 ci-blocks ci-unit ci-start ci-faults ci-reset-bypass ci-drop-start
 
 # frozen block sources and settings, against their recorded version
 ci-freeze:
@@ -35,7 +37,7 @@ ci-block:
 	$(MAKE) tool CFG=reduced FLOW_CORES=$(CI_CORES)
 	$(MAKE) -j 3 ci-tool-checks
 
-ci-tool-checks: ci-patterns ci-slack ci-logic
+ci-tool-checks: ci-patterns ci-slack ci-logic $(if $(CI_DROP_$(BLOCK)),ci-drop)
 
 ci-patterns:
 	$(MAKE) patterns CFG=reduced
@@ -91,3 +93,32 @@ ci-reset-bypass:
 	grep -q "reason async_not_held leaves out" $(RESET_BYPASS)/stitch.log
 	test ! -e $(RESET_BYPASS)/stitched.odb
 	echo "ci: reset bypass stopped on the share"
+
+# The link controller's netlist drop, placed while the reduced block is routed, then stitched over that
+# block's final map beside its checks. The specification bounds the changed hops from below only, so the
+# check is that each has its cause and that the count is not under the bound.
+CI_DROP = build/ci_drop
+CI_DROP_MAP ?= $(CI_DROP)/stitch.map.csv
+ci-drop-start:
+	$(MAKE) start CFG=reduced FLOW_CORES=$(CI_CORES)
+	$(MAKE) start BLOCK=$(CI_DROP_link_ctrl) CFG=reduced FLOW_CORES=$(CI_BLOCK_CORES)
+
+ci-drop:
+	$(MAKE) ci-drop-stitch BLOCK=$(CI_DROP_$(BLOCK)) CFG=reduced
+	$(MAKE) ci-drop-hops BLOCK=$(CI_DROP_$(BLOCK)) CFG=reduced
+
+ci-drop-stitch:
+	$(MAKE) start CFG=reduced FLOW_CORES=$(CI_BLOCK_CORES)
+	$(NEED_PREVIOUS_MAP)
+	rm -rf $(CI_DROP)
+	mkdir -p $(CI_DROP)
+	bin/ouidah-scan stitch --config $(TOOL_CONFIG) --db build/$(BLOCK)/reduced/start/results/3_place.odb \
+	  --out-db $(CI_DROP)/stitched.odb --out-dir $(CI_DROP) --previous-map $(PREVIOUS_MAP)
+	bin/ouidah-scan verify --config $(TOOL_CONFIG) --db $(CI_DROP)/stitched.odb --map $(CI_DROP)/stitch.map.csv \
+	  > $(CI_DROP)/verify.log 2>&1; status=$$?; tail -2 $(CI_DROP)/verify.log; exit $$status
+
+ci-drop-hops:
+	rm -f $(CI_DROP)/drop_hops.json
+	python3 tools/drop_hops.py --previous-map $(PREVIOUS_MAP) --map $(CI_DROP_MAP) \
+	  --stitch-report $(CI_DROP)/stitch.report.json --out $(CI_DROP)/drop_hops.json
+	python3 tools/drop_bound.py $(CI_DROP)/drop_hops.json
