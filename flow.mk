@@ -134,7 +134,7 @@ fresh-stitch: start
 DROP_HOPS = build/$(BLOCK)/$(CFG)/drop_hops
 drop-hops:
 	$(NEED_PREVIOUS_MAP)
-	python3 tools/drop_hops.py --previous-map $(PREVIOUS_MAP) --map "$(TOOL_MAP)" \
+	python3 tools/drop_hops.py --previous-map $(PREVIOUS_MAP) --map $$(python3 tools/latest_map.py $(TOOL_DIR)) \
 	  --stitch-report $(TOOL_DIR)/stitch/stitch.report.json \
 	  $$(for report in $(TOOL_DIR)/hooks/*/*.report.json; do \
 	       test -f $${report%.report.json}.map.csv && echo --holdfix-report $$report; done) \
