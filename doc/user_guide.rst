@@ -660,29 +660,192 @@ not use is ignored. The check also runs on ``4_cts.odb`` with the ``holdfix`` ma
 can check the map before routing. It ends with ``check_patterns: every care bit landed
 in its mapped cell`` and exit 0.
 
-After a netlist drop
---------------------
+Absorbing a netlist drop
+------------------------
 
-When a new netlist arrives after the chains were made, place it as before and stitch it
-with the previous map, so that the chains change as little as the drop requires:
+A netlist drop is a new netlist of a block whose chains have already been delivered to
+pattern generation. You absorb it by keeping the previous chain order wherever the drop
+allows, so that as few hops as possible change. The link controller's drop
+(``blocks/link_drop``) replaces five RTL modules. Its reduced block keeps 1,852 of the
+previous 1,917 scan cells, removes 65 and inserts 68.
+
+The drop goes through four steps. It is placed on the previous start's floorplan with
+every surviving scan cell held at its previous place (``make drop``, described in
+``README.md``). It is stitched with ``--previous-map``, the final map of the block
+before the drop. Both ``holdfix`` steps are given the same map, so that among moves of
+equal outcome they choose the one that breaks the fewest kept hops. Last, the hops that
+changed are counted on the drop's final map with ``tools/drop_hops.py``.
+
+A survivor is a scan cell whose register name is found exactly once on each side. The
+register name is the instance name with the database's escapes and the cell-type suffix
+of Yosys removed, so a register that gains an enable survives under its new name
+(``counter\[14\]$_DFF_PN0_`` becomes ``counter\[14\]$_DFFE_PN0P_``). Combinational
+cells are never matched. The specification gives the rules under "Netlist drop".
+
+The previous map
+~~~~~~~~~~~~~~~~
+
+Give the map of the previous block's last step that wrote one. That is the map of
+``holdfix --routed`` when the routed step finished, and the map of ``holdfix`` when it
+stopped. ``tools/latest_map.py`` finds it in a tool run of the project's flow:
+
+.. code-block:: text
+
+   $ python3 tools/latest_map.py build/link_ctrl/reduced/tool
+   build/link_ctrl/reduced/tool/hooks/5_3_fillcell_hold/holdfix_routed.map.csv
+
+Running the drop in the project's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the link controller, ``make`` runs every step. On the reduced block:
 
 .. code-block:: bash
 
-   bin/ouidah-scan stitch --config $config --db NEW_PLACE.odb \
-     --out-db NEW_STITCHED.odb --out-dir $scan/drop \
-     --previous-map $scan/holdfix_routed/holdfix_routed.map.csv
+   make tool BLOCK=link_ctrl CFG=reduced FLOW_CORES=6    # the previous block and its final map
+   make start BLOCK=link_drop CFG=reduced FLOW_CORES=6   # the drop, placed over the previous start
+   make tool BLOCK=link_drop CFG=reduced FLOW_CORES=6    # stitch --previous-map, back end, verify
+   make fresh-stitch BLOCK=link_drop CFG=reduced         # the same start stitched afresh
+   make drop-hops BLOCK=link_drop CFG=reduced            # changed hops on the final map
 
-Give it the new netlist's placed database before any stitching (``--previous`` is the
-same option). A database that is already stitched is refused, as by plain ``stitch``,
-because the step cannot take out the previous chains' latches. Surviving cells are
-matched by instance name and keep their order. Removed cells are spliced out, each new
-cell goes to its cheapest point in a chain of its tree and edge, and lengths are made
-equal again by moving cells between chains at group boundaries. The report's head gives
-the changed hops against a lower bound. A changed hop is a hop of the new chains, head
-and tail pins included, that the previous chains did not have. The outputs are named
-``stitch.*``, as after a fresh stitch, and the rest of the flow is the same. Given the
-start it was made on and its own map, the step gives the same chains and checksum with
-0 changed hops. Note that this step has not yet run on a real netlist drop of a block.
+On a drop, ``make tool`` takes the previous map from ``build/link_ctrl/CFG/tool`` and
+gives it to ``stitch`` and to both ``holdfix`` steps. It stops with ``tool: no previous
+map`` when the previous block has no tool run. Set ``PREVIOUS_MAP`` to use another map.
+A changed previous map runs the ``holdfix`` steps again, because their stamps hold the
+map's content.
+
+``make full BLOCK=link_drop`` runs all of this at full size, together with the drop's
+baseline, its three reruns, the judging and the bar table, as for any block. Add
+``FULL_CFG=reduced`` to run the same steps on the reduced block. The changed hops are
+written to ``build/link_drop/CFG/drop_hops.json``, beside ``bars.md``.
+
+Commands for your own flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Place the new netlist on the previous floorplan, then give the previous map to the
+stitch and to both ``holdfix`` steps. Everything else is as after a fresh stitch, and
+the outputs have the same names:
+
+.. code-block:: bash
+
+   previous=build/link_ctrl/reduced/tool/hooks/5_3_fillcell_hold/holdfix_routed.map.csv
+   bin/ouidah-scan stitch --config $config --db $results/3_place_start.odb \
+     --out-db $results/3_place.odb --out-dir $scan/stitch --previous-map $previous
+   bin/ouidah-scan holdfix --config $config --db $results/4_1_cts.odb \
+     --out-db $results/4_1_cts_hold.odb --out-dir $scan/holdfix \
+     --map $scan/stitch/stitch.map.csv --previous-map $previous
+   bin/ouidah-scan holdfix --routed --config $config --db $results/5_3_fillcell.odb \
+     --out-db $results/5_3_fillcell_hold.odb --out-dir $scan/holdfix_routed \
+     --map $scan/holdfix/holdfix.map.csv --previous-map $previous
+
+Give ``stitch`` the new netlist's placed database before any stitching. A stitched
+database is refused, as by a fresh stitch, because the step cannot take out the previous
+chains' latches. A ``holdfix`` step run without the option still repairs hold, but
+``tools/drop_hops.py`` then refuses its report, so the drop's hops cannot be counted.
+
+Reading the stitch
+~~~~~~~~~~~~~~~~~~
+
+The progress lines of the reduced drop show the match, the splice and the count:
+
+.. code-block:: text
+
+   ouidah-scan stitch: matched 1852 surviving registers, 24 of them renamed [3.0 s]
+   ouidah-scan stitch: spliced out 65 cells, inserted 68 [3.4 s]
+   ouidah-scan stitch: reordered 33 stretched hops, 38 left [5.7 s]
+   ouidah-scan stitch: changed hops 367, lower bound 85 [5.8 s]
+   ouidah-scan stitch: 6 hops over 200 um, longest 418.0 um, 3 of them new [5.8 s]
+
+The head of ``stitch.report.txt`` gives the same figures with the terms of the bound and
+the changed hops by cause:
+
+.. code-block:: text
+
+   chains 8, lengths 240 to 240, 2 lockup latches, 7 head latches, 0 tail latches
+   changed hops 367, lower bound 85
+   lower bound from 68 insertions, 17 removed runs and 0 chains over their target
+   survivors 1852 (24 renamed), removed 65, inserted 68
+   changed hops by cause: insertion 83, removal 12, rebalance 175, reorder 97, open_group 0
+   stretched hops reordered 33, left 38
+
+A changed hop is a hop of the new chains, head and tail pins included, that the previous
+chains did not have. The lower bound is I + max(R, E, min(I, 1)), where I counts the
+inserted cells, R the runs of removed cells and E the chains that keep more survivors
+than their target length. No stitch can change fewer hops. The specification sets no
+upper limit, so you judge the count against the bound and against a fresh stitch, and
+read the causes of the hops above the bound. A stretched hop is a kept hop whose wire
+has grown past twice its chain's mean in the new placement. ``reorder`` counts the hops
+made by mending such hops, and the report lists the ones left. The tables at the end
+of the report list every changed hop with its cause and every renamed survivor.
+
+On the reduced drop most hops above the bound come from rebalancing. The 48 cells
+inserted into chain 6 push 48 survivors into chain 3, and further moves pass cells on
+between the other chains. Each moved block is ordered afresh, so most of its inner hops
+change too (``runs/link_drop/README.md`` has the figures).
+
+``holdfix`` prints how much of the previous order its input still holds:
+
+.. code-block:: text
+
+   ouidah-scan holdfix: previous map build/link_ctrl/reduced/tool/hooks/5_3_fillcell_hold/holdfix_routed.map.csv: 1852 registers matched, 1561 of its 1925 hops still in the chains
+
+Counting changed hops
+~~~~~~~~~~~~~~~~~~~~~
+
+Count the hops on the drop's final map, which is what pattern generation receives, with
+the stitch report, both holdfix reports and, for comparison, the map of a fresh stitch
+of the same start:
+
+.. code-block:: bash
+
+   python3 tools/drop_hops.py --previous-map $previous \
+     --map $scan/holdfix_routed/holdfix_routed.map.csv \
+     --stitch-report $scan/stitch/stitch.report.json \
+     --holdfix-report $scan/holdfix/holdfix.report.json \
+     --holdfix-report $scan/holdfix_routed/holdfix_routed.report.json \
+     --fresh-map FRESH/stitch.map.csv --out drop_hops.json
+
+It checks that the reports lead from the previous map to the final map by their
+checksums, recomputes the match and the bound from the two maps and gives every changed
+hop the step that last made it. On the reduced drop neither ``holdfix`` step moved a
+cell, so the final map holds the stitch's chains:
+
+.. code-block:: text
+
+   drop_hops: reports follow from the previous map to the final map by their checksums
+   drop_hops: 1852 survivors (24 renamed), 65 removed, 68 inserted
+   drop_hops: 367 changed hops against a lower bound of 85 (I 68, R 17, E 0), 282 over it
+   drop_hops:   insertion    83
+   drop_hops:   removal      12
+   drop_hops:   rebalance    175
+   drop_hops:   reorder      97
+   drop_hops:   open_group   0
+   drop_hops:   hold_move    0
+   drop_hops: a fresh stitch changes 1404 hops
+
+So 367 of the drop's 1,928 hops are new, against 1,404 after a fresh stitch. ``hold_move`` counts the hops made by a reorder of either ``holdfix`` step. The
+JSON output lists every changed hop with its cause and step.
+
+``drop_hops.py`` refuses inputs that do not belong to one run with exit 2. For example, a
+map of another run given as ``--map`` is refused:
+
+.. code-block:: text
+
+   drop_hops: error: final map build/link_drop/reduced/fresh_stitch/stitch.map.csv has checksum c719681124e2, not the stitch output a0cf80e9d6f9 of build/ci_drop/stitch.report.json
+
+A changed hop that no report names stops it with exit 1, which is a fault of the tool.
+``tools/drop_bound.py drop_hops.json`` checks a result once more: every hop has a known
+cause and step, the counts agree, the bound follows from its terms and the count is not
+under it. ``make ci`` runs it on the reduced drop's stitch.
+
+When the drop cannot be absorbed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stitch --previous-map`` stops (exit 1) with ``no legal place for new cell NAME``,
+``cannot move a cell from chain A to chain B`` or ``rebalancing after the drop does not
+converge`` when the new cells cannot be fitted into the previous chains. Stitch the new
+netlist afresh in that case, and hand pattern generation the new map as for a new block.
+A previous map with another chain count is refused (exit 2), so use the map of the same
+configuration.
 
 Errors
 ------
