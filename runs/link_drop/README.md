@@ -97,3 +97,123 @@ fresh placement, and global placement takes about twice as long. The setup figur
 move by a few tenths of a nanosecond from one placement to the next (the four reduced modes
 spread from −0.542 to +0.157 ns), so they rank no mode. A survivor is held at its previous
 place even where the drop changed the logic around it.
+
+## Reduced drop, stitched, routed and judged
+
+The reduced drop was run end to end with the target of commit d6d4a73, from an empty
+build folder, with 6 cores:
+
+    make tool BLOCK=link_ctrl CFG=reduced FLOW_CORES=6
+    make full BLOCK=link_drop FULL_CFG=reduced FLOW_CORES=6 CUBES=2000
+
+The first command is the first step of the second. It was started alone, and in the
+second run every one of its stages was up to date (its stitch and `verify` ran again in
+15 s). `CUBES=2000` gives the patterns row the cube count of its bar, where the reduced
+default is CI's 200. `make drop-hops` was run once more on commit f9a3100, which only
+names the final map by its path in the checkout.
+
+The previous map is the link controller's `holdfix_routed.map.csv` (1,917 cells in 8
+chains). The drop's stitch with `--previous-map` reports:
+
+    ouidah-scan stitch: matched 1852 surviving registers, 24 of them renamed [3.0 s]
+    ouidah-scan stitch: spliced out 65 cells, inserted 68 [3.4 s]
+    ouidah-scan stitch: reordered 33 stretched hops, 38 left [5.7 s]
+    ouidah-scan stitch: changed hops 367, lower bound 85 [5.8 s]
+    ouidah-scan stitch: 6 hops over 200 um, longest 418.0 um, 3 of them new [5.8 s]
+
+Neither `holdfix` step found a hop under the 0.05 ns margin (worst 0.079 ns after the
+tree), so both left the chains as stitched, and `verify` passed on the final block (8
+chains of 240 cells). `tools/drop_hops.py` on the final map:
+
+    drop_hops: 367 changed hops against a lower bound of 85 (I 68, R 17, E 0), 282 over it
+    drop_hops:   insertion    83
+    drop_hops:   removal      12
+    drop_hops:   rebalance    175
+    drop_hops:   reorder      97
+    drop_hops:   open_group   0
+    drop_hops:   hold_move    0
+    drop_hops: a fresh stitch changes 1404 hops
+
+| figure | previous block | drop, `--previous-map` | drop, fresh stitch |
+|---|---|---|---|
+| changed hops against the previous final map | — | 367 (bound 85) | 1,404 |
+| estimated scan wire at stitch | 30,402 µm | 34,766 µm | 30,015 µm |
+| hops over 200 µm | 5, longest 418 µm | 6, longest 418 µm | 5, longest 418 µm |
+| routed scan wire | | 30,172 µm (0.760 of the drop's baseline) | not routed |
+
+The fresh stitch ran on the same start and was not taken further.
+
+### Where the hops above the bound come from
+
+Most of the 282 hops above the bound are made by rebalancing (175) and by mending
+stretched hops (97). The 68 new cells go to chains of their own tree and edge, and 48 of
+them are rx cells that land in chain 6. Rebalancing then moves 48 survivors from chain 6
+into chain 3, 30 cells from chain 7 into chain 2 and smaller sets between chains 0, 1, 3,
+4 and 7. Each set arrives as one to six blocks, but inside a block the cells are ordered
+afresh. In the block of 48 that chain 3 received, only 6 of the 47 inner hops are hops
+of the previous chain 6, and in the block of 30 that chain 2 received only 3 of 29. A
+block moved in its previous order changes about three hops. This looks like a fault of
+the rebalancing step against the aim of the fewest changes, and it is left to the owner
+of `ouidah_scan/drop.py`. It also costs wire, since the drop's chains are estimated
+15.8% longer than a fresh stitch's.
+
+The 33 stretched hops mended by reorders changed 97 hops, about three each as the
+specification says, and 38 stretched hops were left.
+
+### Bars
+
+`make bars` wrote the table below. The reduced block has no release bars, and its
+noise is that of this run's three reruns.
+
+| bar | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|
+| chain count and lengths | 8 chains of 218 to 262 | — | 8 chains, spread ≤ 1 | 8 chains of 240 to 240 | met |
+| shift hold WNS, slow / fast | −0.596 / −0.325 ns | — | +0.000 ns | +0.346 / +0.100 ns | met |
+| functional setup WNS, slow | +0.311 ns | 0.090 ns | +0.221 ns | +0.302 ns | met |
+| functional setup WNS, fast | +2.058 ns | 0.002 ns | +2.055 ns | +2.054 ns | open |
+| functional hold WNS, slow | +0.197 ns | 0.007 ns | +0.190 ns | +0.194 ns | met |
+| functional hold WNS, fast | +0.041 ns | 0.005 ns | +0.036 ns | +0.071 ns | met |
+| setup and hold TNS, both corners | 0.000 ns | 0.000 ns | 0.000 ns | 0.000 ns | met |
+| standard-cell area | 235,629 µm² | — | 240,341 µm² | 235,997 µm² | met |
+| cells added on chain paths | — | — | 4,092 µm² | 327 µm² | met |
+| scan wire | 39,703 µm | — | 33,748 µm | 30,172 µm (0.760) | met |
+| patterns | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 296,698 care bits, 0 misses | met |
+| placement, equivalence | pass | — | pass | pass | met |
+| routing | pass, 0 violations, 534,087 µm | — | pass, 0 violations | pass, 0 violations, 526,327 µm | met |
+| DRC | 0 markers | — | baseline's count per rule | 0 markers | met |
+
+The open row misses by 1 ps. Its worst endpoint is the input port path from
+`phy_rx_data[33]` into `u_rx.capture[33]`, a falling-edge register that no chain wire or
+tool cell touches, at +2.054 ns against +2.058 ns in the baseline. The reruns spread by
+only 2 ps at the fast corner. Sign-off's timing group failed the same items outside the
+bar table as on the link controller (port skew of the decompressor registers, no buffer
+at the `scan_out` ports, unbounded `test_clk` paths to SCD pins in functional mode), and
+its slack check passed on the tool's block. The start's structure and crossings passed
+too, judged with the drop's own design description (`signoff/link_drop_reduced.toml`).
+
+### Stage times
+
+The times were taken beside a full-size run of another block, with the machine's load
+average between 33 and 55. The drop's run was held to 6 of the 15 cores by CPU affinity,
+and the previous block's run from its floorplan on. The five routes of the drop ran side
+by side on those 6 cores, the reruns at nice 10.
+
+| stage | previous block (link controller) | drop baseline | drop reruns | drop tool |
+|---|---|---|---|---|
+| synthesis, floorplan, seed, placement | 12, 8, —, 59 s | 13, 7, 1, 80 s (one start) | | |
+| stitch | 17 s | 2 s (stock) | | 7 s (fresh stitch 16 s) |
+| tree, holdfix, repair | 22, 9, 22 s | 18, —, 17 s | copied | 20, 9, 24 s |
+| global route | 109 s | 114 s | copied | 127 s |
+| detailed route | 417 s | 654 s | 1,806 to 1,943 s | 608 s |
+| routed holdfix | 13 s | — | — | 16 s |
+| finish, GDS | 30, 5 s | 35, 6 s | 44 to 62, 6 to 15 s | 39, 11 s |
+| judging | | DRC 443 s, timing 112 s | timing 62 to 64 s | DRC 428 s, timing 123 s |
+| patterns, `drop_hops.py` | | | | 210 s (2,000 cubes), 3 s |
+| whole run | 12 min 6 s | 39 min 9 s for the drop's `make full` | | |
+
+### What was not checked
+
+Neither `holdfix` step moved a cell, so the choice among moves of equal outcome that
+`--previous-map` adds to `holdfix` was not exercised, and no hop has the cause
+`hold_move`. The full-size drop has not been run. The drop's freeze record does not
+exist yet, so `make ci-freeze` does not cover `blocks/link_drop`.
