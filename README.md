@@ -48,6 +48,7 @@ Block flows, from committed files:
     make full BLOCK=link_ctrl     # start, baseline, seed reruns, the tool, judging, bar table
     make model                    # Murphi models of the replay protocol (outside CI)
     make drop BLOCK=link_drop     # the drop placed over the link controller's start
+    make full BLOCK=link_drop     # the link controller's tool run, then the drop as a block with --previous-map
 
 `make full` first runs the stock stitch on the start (`make stitch`), then the baseline's
 back end, its three reruns with other router seeds and the tool's run side by side. The
@@ -73,6 +74,14 @@ drop is also placed without seeds (`build/link_drop/CFG/fresh`), and
 database and on the link controller's flow files, so a change to either places the drop
 again. The figures are in `runs/link_drop/README.md`.
 
+`make full BLOCK=link_drop` first runs the link controller's `make tool`, whose final map
+(`tools/latest_map.py`) is the previous map. It then runs the drop as `make full` runs any
+block, except that the drop's tool run gives the previous map to `stitch --previous-map`
+and to both `holdfix` steps. Beside it a fresh stitch of the same start is made for
+comparison, and `tools/drop_hops.py` counts the changed hops on the drop's final map into
+`build/link_drop/CFG/drop_hops.json`. `FULL_CFG=reduced` runs the same steps on the
+reduced block. The user guide's section on absorbing a netlist drop describes each step.
+
 ## Testing
 
 The test command is
@@ -80,7 +89,8 @@ The test command is
     make ci
 
 It checks the freeze, then runs the reduced link controller end to end, with the unit
-tests, the start's constraint checks and the planted faults beside it.
+tests, the start's constraint checks and the planted faults beside it. The reduced drop
+is placed beside it and stitched over its final map once it is routed.
 
 ## Status
 
@@ -172,7 +182,11 @@ CI (`make ci`) runs the freeze check, the unit tests, the reduced link controlle
 synthesis through stitch, clock tree, `holdfix`, routing and `verify`, 200 cubes on the
 routed netlist, sign-off's slack check (shift hold included), its structure and crossing
 checks on the tool block and the start, sign-off's early constraint checks and the
-planted faults of `tests/faults/table.csv`.
+planted faults of `tests/faults/table.csv`. It also places the reduced link controller
+drop while the block is routed, stitches it with `--previous-map` over the block's final
+map, runs `verify` on it and checks its changed hops with `tools/drop_bound.py`. The
+specification bounds the changed hops from below only, so that check fails on a count
+under the lower bound or a changed hop without its cause, not on a count above the bound.
 
 ## Known issues
 
@@ -273,10 +287,14 @@ planted faults of `tests/faults/table.csv`.
   specification's wording (listed strict xfail in `tests/test_spec_partition_regions.py`).
 - Since the region packing, `stitch --previous-map` after a small drop changes 31 hops
   against a limit of 24 (3 times the lower bound) in `tests/test_core_dev_core.py`
-  (listed strict xfail). It has not run on a block after a real drop; on a synthetic
-  6,400-cell case with 30 removals and 64 insertions in one spot it changed 765 hops. The
-  drop flow now holds the surviving scan cells at their previous places (median move 0 µm,
-  largest 19.1 µm at full size), but the drop has not yet been stitched, routed or judged.
+  (listed strict xfail). On a synthetic 6,400-cell case with 30 removals and 64
+  insertions in one spot it changed 765 hops. On the reduced link controller drop it
+  changes 367 hops against a lower bound of 85 (a fresh stitch 1,404), 175 of them made
+  by rebalancing, which orders the cells that it moves between chains afresh rather than
+  keeping their previous order (`runs/link_drop/README.md`). The reduced drop met 18 of
+  its 19 bars, and setup WNS at fast missed by 1 ps on a port path. Neither `holdfix` step
+  moved a cell there, so their preference for kept hops is untried on a block. The
+  full-size drop has not been stitched, routed or judged.
 - Q_N is never used as a scan output, so every map parity is 0: the snapshot carries no
   Q_N net.
 - A chain that ends on a falling-edge cell now ends in a tail latch (design review R25),
@@ -309,3 +327,7 @@ planted faults of `tests/faults/table.csv`.
   clones of 7093f2e and e35b68b took 555 s and 521 s (the second failed two route-hook
   tests, mended in the next commit). On the machine before it a clean clone of commit
   25ad3fa took 966 s alone, and beside full-size runs CI took up to 29 minutes.
+  The drop's part has not been timed inside a whole `make ci`. Held to 6 cores beside a
+  full-size run, its start took 101 s (placement 80 s) and runs while the reduced block
+  is routed, and its stitch, `verify` and check took 15 s beside the block's own checks,
+  which took 41 s together, so it should add little to the run's length.
