@@ -610,5 +610,7 @@ either was built.
        (``blocks/link_ctrl`` and ``blocks/link_drop``, which holds only the modules it
        changes), and the drop's target builds the previous tool run first
      - partly closed: the drop's RTL, bench, flow and ``make drop`` (the previous start,
-       the drop's seeded and fresh starts) are in. The target that also builds the
-       previous tool run and the drop's baseline, reruns and tool run is not
+       the drop's seeded and fresh starts) are in, and ``make full BLOCK=link_drop``
+       builds the previous tool run and then the drop's baseline, reruns and tool run.
+       It has run on the reduced block only (``runs/link_drop/README.md``), and the drop
+       has no freeze record yet
