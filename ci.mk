@@ -48,7 +48,7 @@ ci-slack:
 
 ci-logic:
 	signoff run signoff/$(BLOCK)_reduced.toml -D variant=tool -D scan=tool --only structure,crossings \
-	  --out build/signoff/ci_reduced_logic
+	  --out build/signoff/ci_$(BLOCK)_logic
 
 # the reduced start: its constraints and its structure and crossings
 ci-start:
