@@ -385,6 +385,9 @@ under the lower bound or a changed hop without its cause, not on a count above t
   top bit under either its Gray or its binary name, which can change between the two
   netlists, so such a bit counts as removed and inserted. `blocks/link_drop` has no freeze
   record yet.
+- The drop's five RTL modules in `blocks/link_drop/rtl` are whole copies of the released
+  modules with the drop's changes, and its design descriptions copy the link controller's
+  file lists with those five swapped. A change to a released module must be made in both.
 - Q_N is never used as a scan output, so every map parity is 0: the snapshot carries no
   Q_N net.
 - A chain that ends on a falling-edge cell now ends in a tail latch (design review R25),
