@@ -297,7 +297,7 @@ Clocks
      - root
      - registers
    * - ``core_clk``
-     - set from the first stock run
+     - 6.6 ns
      - ``u_clkmux_core``
      - ``u_core``, FIFO read side of ``u_in_fifo`` and write side of ``u_out_fifo``, core
        resets and synchronizers
@@ -312,9 +312,13 @@ Clocks
      - decompressor ring, and every register in test mode
 
 Each root is an ``sg13g2_mux2_1`` instantiated in the RTL with S = ``test_mode``, A0 = the
-functional clock and A1 = ``test_clk``. The core clock's period is set from the first stock
-run, so that the worst setup path of the baseline is an internal register path within about
-10% of the period.
+functional clock and A1 = ``test_clk``. The core clock's period was set from the stock
+flow's own repair. At 6.2 ns the full block's repair after the clock tree stalled at
+−0.42 to −0.46 ns on the AES round's result registers, so the round with its key addition and
+the result multiplexer needs about 6.6 ns at the slow corner, and that is the period. The
+baseline then closed with its worst setup path, ``u_core.u_aes.g_round.first_round`` to
+``u_core.u_aes.result[111]``, at +0.081 ns at slow (1.2% of the period). The reduced block
+shares the SDC, and its column-serial round is the longer path there (−0.094 ns).
 
 The block has 13 clock gates, ``sg13g2_slgcp_1`` cells instantiated through
 ``ce_clock_gate`` with GATE = the load enable and SCE = ``scan_en``. They clock the four key
