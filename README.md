@@ -413,14 +413,9 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
-- CI's time is within the 20 minutes aimed at on the present machine. Clean clones of
-  commits 60da8ed and 96a5a26 passed `.ci/run` with an empty HOME and nothing else running
-  in 555 s and 515 s (633 unit tests passed with 2 listed misses on 96a5a26, 4 of 4
-  planted faults caught, the reduced block's detailed route 255 s). Beside full-size runs,
-  clones of 7093f2e and e35b68b took 555 s and 521 s (the second failed two route-hook
-  tests, mended in the next commit). On the machine before it a clean clone of commit
-  25ad3fa took 966 s alone, and beside full-size runs CI took up to 29 minutes.
-  The drop's part has not been timed inside a whole `make ci`. Held to 6 cores beside a
-  full-size run, its start took 101 s (placement 80 s) and runs while the reduced block
-  is routed, and its stitch, `verify` and check took 15 s beside the block's own checks,
-  which took 41 s together, so it should add little to the run's length.
+- CI now takes longer than the 20 minutes aimed at. A clean clone of commit b5346ec passed
+  `.ci/run` with an empty HOME in 1,755 s (29 min) beside two reduced experiments, with 743
+  unit tests passed, 2 listed misses and 4 of 4 planted faults caught. The reduced crypto
+  engine, at 11,114 cells rather than the planned 3,000, decides it: 384 s of global route
+  with repair and 889 s of detailed route. Before the crypto engine joined CI, clean clones
+  of 60da8ed and 96a5a26 passed alone in 555 s and 515 s.

@@ -123,3 +123,19 @@ The picture `full_v1_tool_chains.png` shows the tool's chains over the start's p
 the blockage shaded. The long hops (5 over 200 µm, longest 718.5 µm) join the falling-edge
 `host_rdata` registers, which sit at their output pins on the die's edge and must all stand at
 the chains' fronts.
+
+## The link controller after the tool's changes
+
+The tool changed for the second release only where configured exclusions are classified (first,
+with their exact counts, outside the share) and in the netlist drop's code. A stitch of the
+released link controller start (freeze record 11) with the tool at commit 1af585b gave checksum
+bb2d5a190cee, and its change list, map and SCANDEF are byte for byte those of the release run, so
+the link controller's release table stands for the present tool.
+
+## CI
+
+A clean clone of commit b5346ec passed `.ci/run` with an empty HOME in 1,755 s, beside two
+reduced drop experiments on the same machine. The reduced crypto engine decided its length: its
+global route with repair took 384 s and its detailed route 889 s, where the reduced link
+controller took 80 s and 450 s. Its sign-off slack check was OPEN on the listed setup item
+(30 of 31 items passed), shift hold met at both corners, and 200 cubes loaded with 0 misses.
