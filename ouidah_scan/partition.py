@@ -13,6 +13,10 @@ MAX_ORDERS = 5040
 REGION_PITCH_UM = 50.0
 SITE_PITCH_UM = 40.0
 
+# The partition keeps to the default report.long_hop_um and does not read the block's
+# setting.
+LONG_HOP_UM = 200.0
+
 
 def chain_lengths(count, chains):
     """Length of each chain, the longer length for the first count mod chains."""
@@ -228,7 +232,7 @@ def fall_regions(members, length):
     result = []
     for tree in sorted(pools):
         result += sorted((tree, sum(block.size for block in region))
-                         for region in regions(pools[tree], length))
+                         for region in regions(pools[tree], length, reach=LONG_HOP_UM))
     return result
 
 
@@ -372,16 +376,19 @@ def touching(blocks, pitch=REGION_PITCH_UM):
     return found
 
 
-def regions(blocks, length, pitch=REGION_PITCH_UM):
+def regions(blocks, length, pitch=REGION_PITCH_UM, reach=None):
     """Blocks split where the placement leaves a gap, largest region first.
 
     Blocks in touching buckets of a grid at the pitch share a region, so a gap wider
     than two pitches always separates. A region of fewer cells than a chain joins the
     nearest larger one, because a sparse group would otherwise fall apart into many
-    small regions, each with a shared chain of its own.
+    small regions, each with a shared chain of its own. With a reach, a small region
+    joins only a region that comes within the reach of it, and otherwise stays alone.
     """
     found = touching(blocks, pitch)
     found.sort(key=lambda region: -sum(block.size for block in region))
+    if reach is not None:
+        return joined_within(found, length, reach)
 
     # fold small regions into their nearest large one
     large = [region for region in found if sum(block.size for block in region) >= length]
@@ -396,6 +403,38 @@ def regions(blocks, length, pitch=REGION_PITCH_UM):
                                                    for block in other))
         nearest += region
     return large
+
+
+def joined_within(found, length, reach):
+    """Regions under one chain joined to the nearest larger region within reach, largest first."""
+    kept, sizes, buckets = [], [], {}
+
+    def key(block):
+        return (math.floor(block.x / reach), math.floor(block.y / reach))
+
+    for region in found:
+        size = sum(block.size for block in region)
+        best = None
+        for block in region if size < length else ():
+            column, row = key(block)
+            for step in itertools.product((-1, 0, 1), repeat=2):
+                for number, other in buckets.get((column + step[0], row + step[1]), ()):
+                    distance = abs(block.x - other.x) + abs(block.y - other.y)
+                    if distance <= reach and sizes[number] >= size and \
+                            (best is None or (distance, number) < best):
+                        best = (distance, number)
+        if best is None:
+            kept.append(list(region))
+            sizes.append(size)
+            number = len(kept) - 1
+        else:
+            number = best[1]
+            kept[number] += region
+            sizes[number] += size
+        for block in region:
+            buckets.setdefault(key(block), []).append((number, block))
+    kept.sort(key=lambda region: -sum(block.size for block in region))
+    return kept
 
 
 def nearest_cells(points, x, y, count):
@@ -557,7 +596,7 @@ def partition(members, layout, die=None):
     for key in sorted(groups):
         open_pieces = list(wanted.get(key, []))
         rest = []
-        found = regions(groups[key], length)
+        found = regions(groups[key], length, reach=LONG_HOP_UM if key[0] == "fall" else None)
         for region in sorted(found, key=lambda region: sum(block.size for block in region)):
             size = sum(block.size for block in region)
             chosen = exact_subset(size, list(enumerate(count for _, count in open_pieces))) \

@@ -7,8 +7,6 @@ from conftest import cells_of, design_of, need, plan_chains, scattered
 LONG_HOP_UM = 200.0
 STRAIGHT_CUTS = ("the recursive straight cuts leave a chain with cells that only a hop over "
                  "200 um reaches")
-FALL_TOGETHER = ("fall regions under one chain join the nearest larger region however far "
-                 "away, so one shared chain gathers every edge's fall cells")
 
 
 def stitched(cells, chains, die, make_config, obstacles=()):
@@ -143,7 +141,6 @@ def test_no_chain_reaches_a_stray_of_a_sparse_group(seed, make_config):
 
 # Shared chains
 
-@pytest.mark.xfail(strict=True, reason=FALL_TOGETHER)
 @pytest.mark.parametrize("seed", [10, 20, 60])
 def test_fall_registers_on_three_die_edges_head_three_chains(seed, make_config):
     # 33 fall cells at pins on three edges fill no chain of 90, and one shared chain took
