@@ -12,10 +12,13 @@ from .rules import edge_rank
 MAX_ORDERS = 5040
 REGION_PITCH_UM = 50.0
 SITE_PITCH_UM = 40.0
+TRADE_ROUNDS = 8
 
 # The partition keeps to the default report.long_hop_um and does not read the block's
-# setting.
+# setting. Trades also count pieces at 150 um, because runs linked only by steps of
+# 150 to 200 um still left hops over 200 um in the order on the full-size start.
 LONG_HOP_UM = 200.0
+TRADE_REACHES_UM = (LONG_HOP_UM, 150.0)
 
 
 def chain_lengths(count, chains):
@@ -677,9 +680,201 @@ def partition(members, layout, die=None):
         for chain, blocks in assigned.items():
             runs[chain][0] = Run(edge, tree, blocks)
         pools[index] = []
+
+    # trade stray pieces between the runs of each group
+    holders = {}
+    for chain_runs in runs:
+        for run in chain_runs:
+            holders.setdefault((run.edge, run.tree), []).append(run)
+    for key in sorted(holders):
+        untangle(holders[key], f"{key[0]} {key[1]}")
+
     leftovers = sum(block.size for pool in pools for block in pool)
     if leftovers:
         raise StepError(f"partition left {leftovers} cells without a chain")
     for chain_runs in runs:
         chain_runs.sort(key=lambda run: edge_rank(run.edge))
     return runs
+
+
+# Pieces and trades
+
+
+# bucket offsets, one of each pair, that can hold two points within two bucket sides
+OFFSETS = [(column, row) for column, row in itertools.product(range(-3, 4), repeat=2)
+           if (column, row) > (0, 0) and max(abs(column) - 1, 0) + max(abs(row) - 1, 0) <= 2]
+
+
+def pieces(blocks, reach=LONG_HOP_UM):
+    """Blocks split into pieces, each the blocks whose cells are linked by steps of at most reach.
+
+    Cells are bucketed at half the reach, so the cells of one bucket always share a piece
+    and only neighbouring buckets need their distances measured.
+    """
+    span = reach / 2
+    buckets = {}
+    for number, block in enumerate(blocks):
+        for cell in block.cells:
+            buckets.setdefault((math.floor(cell.x / span), math.floor(cell.y / span)),
+                               []).append((number, cell))
+    parent = list(range(len(blocks)))
+
+    def root(number):
+        while parent[number] != number:
+            parent[number] = parent[parent[number]]
+            number = parent[number]
+        return number
+
+    for items in buckets.values():
+        for number, _ in items[1:]:
+            parent[root(number)] = root(items[0][0])
+    for (column, row), items in buckets.items():
+        for step in OFFSETS:
+            others = buckets.get((column + step[0], row + step[1]))
+            if not others or root(items[0][0]) == root(others[0][0]):
+                continue
+            if any(abs(one.x - other.x) + abs(one.y - other.y) <= reach
+                   for _, one in items for _, other in others):
+                parent[root(others[0][0])] = root(items[0][0])
+    found = {}
+    for number in range(len(blocks)):
+        found.setdefault(root(number), []).append(blocks[number])
+    return sorted(found.values(), key=lambda piece: -sum(block.size for block in piece))
+
+
+class Neighbours:
+    """Runs of one group that come within a reach of given blocks."""
+
+    def __init__(self, runs, reach):
+        self.reach = reach
+        self.buckets = {}
+        for number, run in enumerate(runs):
+            for block in run.blocks:
+                self.buckets.setdefault(self.key(block), []).append((number, block))
+
+        # link runs that share a bucket at half the reach, then those in nearby buckets
+        span = reach / 2
+        fine = {}
+        for number, run in enumerate(runs):
+            for block in run.blocks:
+                fine.setdefault((math.floor(block.x / span), math.floor(block.y / span)),
+                                {}).setdefault(number, []).append(block)
+        self.graph = [set() for _ in runs]
+        for (column, row), owners in fine.items():
+            for one, other in itertools.combinations(sorted(owners), 2):
+                self.graph[one].add(other)
+                self.graph[other].add(one)
+            for step in OFFSETS:
+                across = fine.get((column + step[0], row + step[1]))
+                if not across:
+                    continue
+                for one, blocks in owners.items():
+                    for other, others in across.items():
+                        if one != other and other not in self.graph[one] and any(
+                                abs(a.x - b.x) + abs(a.y - b.y) <= reach
+                                for a in blocks for b in others):
+                            self.graph[one].add(other)
+                            self.graph[other].add(one)
+
+    def key(self, block):
+        return (math.floor(block.x / self.reach), math.floor(block.y / self.reach))
+
+    def near(self, blocks, skip=None):
+        """Blocks of each other run within reach of the given blocks, by run."""
+        counts = {}
+        for block in blocks:
+            column, row = self.key(block)
+            seen = set()
+            for step in itertools.product((-1, 0, 1), repeat=2):
+                for number, other in self.buckets.get((column + step[0], row + step[1]), ()):
+                    if number != skip and number not in seen and \
+                            abs(block.x - other.x) + abs(block.y - other.y) <= self.reach:
+                        seen.add(number)
+            for number in seen:
+                counts[number] = counts.get(number, 0) + 1
+        return counts
+
+    def path(self, start, goal, into):
+        """Runs from start to one that reaches into the goal's kept blocks, then the goal."""
+        before = {start: None}
+        queue = [start]
+        for number in queue:
+            if number in into:
+                path = [goal, number]
+                while before[path[-1]] is not None:
+                    path.append(before[path[-1]])
+                return path[::-1]
+            for other in sorted(self.graph[number]):
+                if other != goal and other not in before:
+                    before[other] = number
+                    queue.append(other)
+        return None
+
+
+def nearest_first(giver, taker, size, what):
+    """Blocks of the giver nearest the taker, exactly size cells, and the giver's rest."""
+    index = NearestIndex([(block.x, block.y) for block in taker], box_of(giver + taker))
+    ordered = sorted(giver, key=lambda block: (index.distance(block.x, block.y),
+                                               block.x, block.y))
+    return take_exact(ordered, size, what)
+
+
+def box_of(blocks):
+    xs = [block.x for block in blocks]
+    ys = [block.y for block in blocks]
+    return (min(xs), min(ys), max(xs) + 1.0, max(ys) + 1.0)
+
+
+def score(holdings, reaches):
+    return tuple(sum(len(pieces(blocks, reach)) for blocks in holdings) for reach in reaches)
+
+
+def untangle(runs, what, reaches=TRADE_REACHES_UM, rounds=TRADE_ROUNDS):
+    """Trade the stray pieces of each run of one group to runs that pass close to them.
+
+    The cells of a run that fall into pieces more than a reach apart need a hop of more
+    than the reach between them in any order. A stray piece goes to a run that comes
+    within the reach of it, and the cell counts are restored along a path of touching
+    runs, each handing the next the cells nearest to it, back to the run that gave the
+    piece. A trade is kept when it leaves fewer pieces counted at the first reach, or
+    as many there and fewer at the next.
+    """
+    for _ in range(rounds):
+        traded = False
+        for reach in reaches:
+            neighbours = Neighbours(runs, reach)
+            for number in range(len(runs)):
+                for stray in pieces(runs[number].blocks, reach)[1:][::-1]:
+                    if trade(runs, neighbours, number, stray, what, reaches):
+                        traded = True
+                        neighbours = Neighbours(runs, reach)
+                        break
+        if not traded:
+            return
+
+
+def trade(runs, neighbours, number, stray, what, reaches):
+    """Move one stray piece of a run to a run that reaches it; True when it was kept."""
+    size = sum(block.size for block in stray)
+    kept = [block for block in runs[number].blocks if all(block is not item for item in stray)]
+    into = neighbours.near(kept, skip=number)
+    takers = neighbours.near(stray, skip=number)
+    for taker in sorted(takers, key=lambda other: (-takers[other], other)):
+        path = neighbours.path(taker, number, into)
+        if path is None:
+            continue
+        trial = {index: list(runs[index].blocks) for index in path}
+        trial[number] = kept
+        trial[taker] += stray
+        try:
+            for giver, receiver in zip(path, path[1:]):
+                moved, trial[giver] = nearest_first(trial[giver], trial[receiver], size, what)
+                trial[receiver] = trial[receiver] + moved
+        except StepError:
+            continue
+        if score(trial.values(), reaches) < score([runs[index].blocks for index in trial],
+                                                  reaches):
+            for index, blocks in trial.items():
+                runs[index].blocks = blocks
+            return True
+    return False

@@ -5,8 +5,6 @@ import pytest
 from conftest import cells_of, design_of, need, plan_chains, scattered
 
 LONG_HOP_UM = 200.0
-STRAIGHT_CUTS = ("the recursive straight cuts leave a chain with cells that only a hop over "
-                 "200 um reaches")
 
 
 def stitched(cells, chains, die, make_config, obstacles=()):
@@ -101,7 +99,6 @@ def die_edge(core, seed):
 
 # Whole chains
 
-@pytest.mark.xfail(strict=True, reason=STRAIGHT_CUTS)
 @pytest.mark.parametrize("seed", [10, 20, 40])
 def test_no_chain_jumps_between_the_arms_of_a_u(seed, make_config):
     # 180 cells in 4 chains of 45: straight cuts gave one chain cells of both arms
@@ -113,7 +110,6 @@ def test_no_chain_jumps_between_the_arms_of_a_u(seed, make_config):
     assert hops == []
 
 
-@pytest.mark.xfail(strict=True, reason=STRAIGHT_CUTS)
 @pytest.mark.parametrize("seed", [10, 40, 50])
 def test_no_chain_jumps_across_a_blockage(seed, make_config):
     # 200 cells in 6 chains around the blockage: a cut through the ring gave one chain
@@ -126,7 +122,6 @@ def test_no_chain_jumps_across_a_blockage(seed, make_config):
     assert hops == []
 
 
-@pytest.mark.xfail(strict=True, reason=STRAIGHT_CUTS)
 @pytest.mark.parametrize("seed", [20, 60])
 def test_no_chain_reaches_a_stray_of_a_sparse_group(seed, make_config):
     # 100 cells in 5 chains of 20: a cut left some chains with cells that only a hop over
