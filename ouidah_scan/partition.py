@@ -743,22 +743,24 @@ def pieces(blocks, reach=LONG_HOP_UM):
 
 
 class Neighbours:
-    """Runs of one group that come within a reach of given blocks."""
+    """Runs of one group that come within a reach of given blocks, cell to cell."""
 
     def __init__(self, runs, reach):
         self.reach = reach
         self.buckets = {}
         for number, run in enumerate(runs):
             for block in run.blocks:
-                self.buckets.setdefault(self.key(block), []).append((number, block))
+                for cell in block.cells:
+                    self.buckets.setdefault(self.key(cell), []).append((number, cell))
 
         # link runs that share a bucket at half the reach, then those in nearby buckets
         span = reach / 2
         fine = {}
         for number, run in enumerate(runs):
             for block in run.blocks:
-                fine.setdefault((math.floor(block.x / span), math.floor(block.y / span)),
-                                {}).setdefault(number, []).append(block)
+                for cell in block.cells:
+                    fine.setdefault((math.floor(cell.x / span), math.floor(cell.y / span)),
+                                    {}).setdefault(number, []).append(cell)
         self.graph = [set() for _ in runs]
         for (column, row), owners in fine.items():
             for one, other in itertools.combinations(sorted(owners), 2):
@@ -768,30 +770,32 @@ class Neighbours:
                 across = fine.get((column + step[0], row + step[1]))
                 if not across:
                     continue
-                for one, blocks in owners.items():
+                for one, cells in owners.items():
                     for other, others in across.items():
                         if one != other and other not in self.graph[one] and any(
                                 abs(a.x - b.x) + abs(a.y - b.y) <= reach
-                                for a in blocks for b in others):
+                                for a in cells for b in others):
                             self.graph[one].add(other)
                             self.graph[other].add(one)
 
-    def key(self, block):
-        return (math.floor(block.x / self.reach), math.floor(block.y / self.reach))
+    def key(self, cell):
+        return (math.floor(cell.x / self.reach), math.floor(cell.y / self.reach))
 
     def near(self, blocks, skip=None):
-        """Blocks of each other run within reach of the given blocks, by run."""
+        """For each other run, the count of cells of the blocks within reach of it."""
         counts = {}
         for block in blocks:
-            column, row = self.key(block)
-            seen = set()
-            for step in itertools.product((-1, 0, 1), repeat=2):
-                for number, other in self.buckets.get((column + step[0], row + step[1]), ()):
-                    if number != skip and number not in seen and \
-                            abs(block.x - other.x) + abs(block.y - other.y) <= self.reach:
-                        seen.add(number)
-            for number in seen:
-                counts[number] = counts.get(number, 0) + 1
+            for cell in block.cells:
+                column, row = self.key(cell)
+                seen = set()
+                for step in itertools.product((-1, 0, 1), repeat=2):
+                    for number, other in self.buckets.get((column + step[0], row + step[1]),
+                                                          ()):
+                        if number != skip and number not in seen and \
+                                abs(cell.x - other.x) + abs(cell.y - other.y) <= self.reach:
+                            seen.add(number)
+                for number in seen:
+                    counts[number] = counts.get(number, 0) + 1
         return counts
 
     def path(self, start, goal, into):

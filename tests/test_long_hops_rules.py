@@ -151,6 +151,24 @@ def test_a_stray_piece_moves_to_the_run_that_passes_it():
     assert all(name.startswith("u_left") or name.startswith("u_band") for name in names(runs[0]))
 
 
+def test_a_stray_segment_moves_whole():
+    # a three-stage segment of run a lies among run b's cells; run b hands back three
+    # single cells
+    partition = need("ouidah_scan.partition")
+    left = scattered("u_left.r", 20, "core_clk", "rise", (10, 10, 100, 100), seed=1)
+    segment = [cell(f"u_sync.s_reg[{position}]", x=x, y=50.0, segment="sync",
+                    segment_position=position) for position, x in enumerate((450.0, 460.0, 470.0))]
+    band = scattered("u_band.r", 30, "core_clk", "rise", (150, 10, 490, 100), seed=3)
+    runs = runs_of(left + segment, band)
+    partition.untangle(runs, "rise core_clk")
+    found = [sizes(partition.pieces(run.blocks)) for run in runs]
+    moved = [block for block in runs[1].blocks if block.size > 1]
+    print(f"pieces of each run {found}, segments in run b {len(moved)}")
+    assert found == [[23], [30]]
+    assert [[cell.name for cell in block.cells] for block in moved] == \
+        [[f"u_sync.s_reg[{position}]" for position in range(3)]]
+
+
 def test_counts_return_along_a_path_of_runs():
     # bands 130 um apart; a stray of the first run lies beside the third band, which only
     # the second band joins to the first
