@@ -324,11 +324,15 @@ Let F be the stitchable cells and N the chain count. Chains get ⌊F/N⌋ or ⌈
    that the number of tree changes, and so lockup latches, stays near its lower bound.
    A group can lie in separate regions of the placement, such as one per lane. Cells
    share a region when they fall in touching buckets of a 50 µm grid, so a gap wider
-   than 100 µm always separates two regions, and a region of fewer cells than one chain
-   joins the nearest larger one. A fall group is packed region by region whenever that
-   needs no more tree changes than packing it whole, which is usual because a rise part
-   may follow any fall part without a latch. Each region then keeps its own remainder,
-   and no shared chain has to gather fall cells from across the die.
+   than 100 µm always separates two regions. A rise region of fewer cells than one chain
+   joins the nearest larger one. A fall region of fewer cells than one chain joins the
+   nearest larger fall region only when one of its cells lies within 200 µm of a cell of
+   that region, and otherwise stays a region of its own. A fall group is packed region
+   by region whenever that needs no more tree changes than packing it whole, which is
+   usual because a rise part may follow any fall part without a latch. Each region then
+   keeps its own remainder at the front of a chain, and no shared chain has to gather
+   fall cells from across the die. Falling output registers beside pins on three die
+   edges, for example, head three chains.
 2. Each region of a group takes the whole chains and shared parts whose cell counts add
    up exactly to its own, where such a set exists. The other regions of the group are
    partitioned together. A shared chain takes its first part around the point with the
@@ -342,7 +346,29 @@ Let F be the stitchable cells and N the chain count. Chains get ⌊F/N⌋ or ⌈
    summed cost is taken, so that cuts follow gaps in the placement and do not spread
    the cells that two bands of a group (such as the bands above and below a macro row)
    leave over from whole chains across several chains.
-3. Hop cost is Manhattan distance where the bounding box is clear of SRAMs and hard
+3. The cuts cannot follow a U-shaped, ring-shaped or sparse placement, so the runs of
+   each group (its whole chains and its parts of shared chains) then trade cells. At a
+   given reach, the cells of a run fall into pieces, each the cells linked by steps of
+   at most the reach, measured cell to cell as Manhattan distance, with a segment linked
+   through any of its cells. A run of two or more pieces at 200 µm needs a hop over
+   200 µm in any order. Trades are made at a reach of 200 µm and then of 150 µm. Each
+   piece of a run but its largest, smallest first, goes to the run of the group with the
+   most cells within the reach of it. The counts are then restored along the shortest
+   path of runs that come within the reach of each other, ending at a run within the
+   reach of what the first run kept. Each run on the path hands the next as many of its
+   cells as the piece holds, those nearest to the next run. A trade is kept only when
+   the runs on its path hold fewer pieces at 200 µm than before, or as many pieces at
+   200 µm and fewer at 150 µm. The rounds of trades repeat until one keeps none, at most
+   8 times. Pieces at 150 µm count too, because runs linked only by steps of 150 to
+   200 µm still left hops over 200 µm in the order. The trades move cells between runs
+   of one group only, so they never change a chain's groups or latches.
+
+   The 200 µm is the default of ``report.long_hop_um``, and the partition does not read
+   the setting. A hop over 200 µm that remains lies inside a synchronizer segment,
+   between two pieces of its group that lie more than 200 µm apart where a chain has to
+   take cells of both, between the groups of a shared chain, or inside one piece where
+   the order found no shorter way.
+4. Hop cost is Manhattan distance where the bounding box is clear of SRAMs and hard
    placement blockages, and a shortest path on a coarse grid around them where it is not.
    A hop from a cell whose Q net has functional setup slack under
    ``order.critical_slack_ns`` costs ``order.critical_weight`` times more. A hop between
@@ -351,7 +377,7 @@ Let F be the stitchable cells and N the chain count. Chains get ⌊F/N⌋ or ⌈
    tree builder balances gated and free branches only coarsely, and before the tree the
    stitch cannot see that skew, so the ordering keeps each clock net's cells together.
    The default of 60 µm is about two average hops at full size.
-4. Each chain is an open path from its head to its tail. A greedy start is improved by
+5. Each chain is an open path from its head to its tail. A greedy start is improved by
    2-opt and Or-opt within the group rules until neither finds a gain. Then
    ``order.kicks`` double-bridge kicks are tried, and a kick is kept only when the chain
    is shorter after it has been improved again. Cells are then exchanged between
@@ -363,15 +389,15 @@ Let F be the stitchable cells and N the chain count. Chains get ⌊F/N⌋ or ⌈
    machine's load. A move is one candidate reversal or insertion whose gain is computed,
    and each improvement of a chain may try ``order.moves_per_cell`` moves for each of
    its cells. The stitch log gives the most that any chain used (``ordered 64 chains,
-   ... at most 12509 a cell`` on the full-size start, 16375 on the reduced start), so
+   ... at most 11679 a cell`` on the full-size start, 16278 on the reduced start), so
    the default of 40,000 is reached on neither and only bounds the run time of unusually
    long chains. The ordering also runs under the wall-clock guard ``order.guard_s``.
    The guard never cuts the search short, because that would make the chains depend on
    the load. When it expires, the step stops with ``ouidah-scan: stop: ordering passed
    order.guard_s`` and exit 1, and no output database is written.
-5. Chain indices are matched to head and tail pins by a minimum-cost assignment on head
+6. Chain indices are matched to head and tail pins by a minimum-cost assignment on head
    and tail distances. The stock stitcher's chains are matched the same way.
-6. New cells (latches, ties, delay cells) are placed beside their driver and legalized
+7. New cells (latches, ties, delay cells) are placed beside their driver and legalized
    with every existing cell locked, so that no start cell moves.
 
 Shift hold
