@@ -200,17 +200,20 @@ def test_a_stray_that_no_run_reaches_stays():
     assert [names(run) for run in runs] == kept
 
 
-def test_a_trade_that_joins_nothing_is_refused():
-    # the run around the stray lies 460 um from the rest of the stray's run, so the cell
-    # it would hand back is as far away as the stray
+def test_a_trade_that_splits_the_taker_is_refused():
+    # run b's only cell near run a also links run b's two rows, so handing it back for
+    # the stray joins run a and splits run b, and the pieces stay as many
     partition = need("ouidah_scan.partition")
-    home = scattered("u_home.r", 20, "core_clk", "rise", (10, 10, 100, 100), seed=1)
-    stray = [cell("u_stray.r_reg[0]", x=600.0, y=50.0)]
-    far = scattered("u_far.r", 21, "core_clk", "rise", (560, 10, 700, 100), seed=2)
-    runs = runs_of(home + stray, far)
+    home = row("u_home.r", [10.0 + 10.0 * k for k in range(9)], 50.0)
+    stray = [cell("u_stray.r_reg[0]", x=400.0, y=380.0)]
+    upper = row("u_upper.r", [10.0 + 10.0 * k for k in range(9)], 320.0)
+    link = [cell("u_link.r_reg[0]", x=150.0, y=190.0)]
+    lower = row("u_lower.r", [330.0 + 10.0 * k for k in range(9)], 190.0)
+    runs = runs_of(home + stray, upper + link + lower)
     kept = [names(run) for run in runs]
+    before = partition.score([run.blocks for run in runs], partition.TRADE_REACHES_UM)
     partition.untangle(runs, "rise core_clk")
-    print(f"pieces of each run {[sizes(partition.pieces(run.blocks)) for run in runs]}")
+    print(f"pieces at 200 and 150 um {before}, run a {names(runs[0])[-2:]}")
     assert [names(run) for run in runs] == kept
 
 
