@@ -12,6 +12,13 @@ from .rules import edge_rank
 MAX_ORDERS = 5040
 REGION_PITCH_UM = 50.0
 SITE_PITCH_UM = 40.0
+TRADE_ROUNDS = 8
+
+# The partition keeps to the default report.long_hop_um and does not read the block's
+# setting. Trades also count pieces at 150 um, because runs linked only by steps of
+# 150 to 200 um still left hops over 200 um in the order on the full-size start.
+LONG_HOP_UM = 200.0
+TRADE_REACHES_UM = (LONG_HOP_UM, 150.0)
 
 
 def chain_lengths(count, chains):
@@ -228,7 +235,7 @@ def fall_regions(members, length):
     result = []
     for tree in sorted(pools):
         result += sorted((tree, sum(block.size for block in region))
-                         for region in regions(pools[tree], length))
+                         for region in regions(pools[tree], length, reach=LONG_HOP_UM))
     return result
 
 
@@ -372,16 +379,19 @@ def touching(blocks, pitch=REGION_PITCH_UM):
     return found
 
 
-def regions(blocks, length, pitch=REGION_PITCH_UM):
+def regions(blocks, length, pitch=REGION_PITCH_UM, reach=None):
     """Blocks split where the placement leaves a gap, largest region first.
 
     Blocks in touching buckets of a grid at the pitch share a region, so a gap wider
     than two pitches always separates. A region of fewer cells than a chain joins the
     nearest larger one, because a sparse group would otherwise fall apart into many
-    small regions, each with a shared chain of its own.
+    small regions, each with a shared chain of its own. With a reach, a small region
+    joins only a region that comes within the reach of it, and otherwise stays alone.
     """
     found = touching(blocks, pitch)
     found.sort(key=lambda region: -sum(block.size for block in region))
+    if reach is not None:
+        return joined_within(found, length, reach)
 
     # fold small regions into their nearest large one
     large = [region for region in found if sum(block.size for block in region) >= length]
@@ -396,6 +406,38 @@ def regions(blocks, length, pitch=REGION_PITCH_UM):
                                                    for block in other))
         nearest += region
     return large
+
+
+def joined_within(found, length, reach):
+    """Regions under one chain joined to the nearest larger region within reach, largest first."""
+    kept, sizes, buckets = [], [], {}
+
+    def key(block):
+        return (math.floor(block.x / reach), math.floor(block.y / reach))
+
+    for region in found:
+        size = sum(block.size for block in region)
+        best = None
+        for block in region if size < length else ():
+            column, row = key(block)
+            for step in itertools.product((-1, 0, 1), repeat=2):
+                for number, other in buckets.get((column + step[0], row + step[1]), ()):
+                    distance = abs(block.x - other.x) + abs(block.y - other.y)
+                    if distance <= reach and sizes[number] >= size and \
+                            (best is None or (distance, number) < best):
+                        best = (distance, number)
+        if best is None:
+            kept.append(list(region))
+            sizes.append(size)
+            number = len(kept) - 1
+        else:
+            number = best[1]
+            kept[number] += region
+            sizes[number] += size
+        for block in region:
+            buckets.setdefault(key(block), []).append((number, block))
+    kept.sort(key=lambda region: -sum(block.size for block in region))
+    return kept
 
 
 def nearest_cells(points, x, y, count):
@@ -557,7 +599,7 @@ def partition(members, layout, die=None):
     for key in sorted(groups):
         open_pieces = list(wanted.get(key, []))
         rest = []
-        found = regions(groups[key], length)
+        found = regions(groups[key], length, reach=LONG_HOP_UM if key[0] == "fall" else None)
         for region in sorted(found, key=lambda region: sum(block.size for block in region)):
             size = sum(block.size for block in region)
             chosen = exact_subset(size, list(enumerate(count for _, count in open_pieces))) \
@@ -638,9 +680,205 @@ def partition(members, layout, die=None):
         for chain, blocks in assigned.items():
             runs[chain][0] = Run(edge, tree, blocks)
         pools[index] = []
+
+    # trade stray pieces between the runs of each group
+    holders = {}
+    for chain_runs in runs:
+        for run in chain_runs:
+            holders.setdefault((run.edge, run.tree), []).append(run)
+    for key in sorted(holders):
+        untangle(holders[key], f"{key[0]} {key[1]}")
+
     leftovers = sum(block.size for pool in pools for block in pool)
     if leftovers:
         raise StepError(f"partition left {leftovers} cells without a chain")
     for chain_runs in runs:
         chain_runs.sort(key=lambda run: edge_rank(run.edge))
     return runs
+
+
+# Pieces and trades
+
+
+# bucket offsets, one of each pair, that can hold two points within two bucket sides
+OFFSETS = [(column, row) for column, row in itertools.product(range(-3, 4), repeat=2)
+           if (column, row) > (0, 0) and max(abs(column) - 1, 0) + max(abs(row) - 1, 0) <= 2]
+
+
+def pieces(blocks, reach=LONG_HOP_UM):
+    """Blocks split into pieces, each the blocks whose cells are linked by steps of at most reach.
+
+    Cells are bucketed at half the reach, so the cells of one bucket always share a piece
+    and only neighbouring buckets need their distances measured.
+    """
+    span = reach / 2
+    buckets = {}
+    for number, block in enumerate(blocks):
+        for cell in block.cells:
+            buckets.setdefault((math.floor(cell.x / span), math.floor(cell.y / span)),
+                               []).append((number, cell))
+    parent = list(range(len(blocks)))
+
+    def root(number):
+        while parent[number] != number:
+            parent[number] = parent[parent[number]]
+            number = parent[number]
+        return number
+
+    for items in buckets.values():
+        for number, _ in items[1:]:
+            parent[root(number)] = root(items[0][0])
+    for (column, row), items in buckets.items():
+        for step in OFFSETS:
+            others = buckets.get((column + step[0], row + step[1]))
+            if not others or root(items[0][0]) == root(others[0][0]):
+                continue
+            if any(abs(one.x - other.x) + abs(one.y - other.y) <= reach
+                   for _, one in items for _, other in others):
+                parent[root(others[0][0])] = root(items[0][0])
+    found = {}
+    for number in range(len(blocks)):
+        found.setdefault(root(number), []).append(blocks[number])
+    return sorted(found.values(), key=lambda piece: -sum(block.size for block in piece))
+
+
+class Neighbours:
+    """Runs of one group that come within a reach of given blocks, cell to cell."""
+
+    def __init__(self, runs, reach):
+        self.reach = reach
+        self.buckets = {}
+        for number, run in enumerate(runs):
+            for block in run.blocks:
+                for cell in block.cells:
+                    self.buckets.setdefault(self.key(cell), []).append((number, cell))
+
+        # link runs that share a bucket at half the reach, then those in nearby buckets
+        span = reach / 2
+        fine = {}
+        for number, run in enumerate(runs):
+            for block in run.blocks:
+                for cell in block.cells:
+                    fine.setdefault((math.floor(cell.x / span), math.floor(cell.y / span)),
+                                    {}).setdefault(number, []).append(cell)
+        self.graph = [set() for _ in runs]
+        for (column, row), owners in fine.items():
+            for one, other in itertools.combinations(sorted(owners), 2):
+                self.graph[one].add(other)
+                self.graph[other].add(one)
+            for step in OFFSETS:
+                across = fine.get((column + step[0], row + step[1]))
+                if not across:
+                    continue
+                for one, cells in owners.items():
+                    for other, others in across.items():
+                        if one != other and other not in self.graph[one] and any(
+                                abs(a.x - b.x) + abs(a.y - b.y) <= reach
+                                for a in cells for b in others):
+                            self.graph[one].add(other)
+                            self.graph[other].add(one)
+
+    def key(self, cell):
+        return (math.floor(cell.x / self.reach), math.floor(cell.y / self.reach))
+
+    def near(self, blocks, skip=None):
+        """For each other run, the count of cells of the blocks within reach of it."""
+        counts = {}
+        for block in blocks:
+            for cell in block.cells:
+                column, row = self.key(cell)
+                seen = set()
+                for step in itertools.product((-1, 0, 1), repeat=2):
+                    for number, other in self.buckets.get((column + step[0], row + step[1]),
+                                                          ()):
+                        if number != skip and number not in seen and \
+                                abs(cell.x - other.x) + abs(cell.y - other.y) <= self.reach:
+                            seen.add(number)
+                for number in seen:
+                    counts[number] = counts.get(number, 0) + 1
+        return counts
+
+    def path(self, start, goal, into):
+        """Runs from start to one that reaches into the goal's kept blocks, then the goal."""
+        before = {start: None}
+        queue = [start]
+        for number in queue:
+            if number in into:
+                path = [goal, number]
+                while before[path[-1]] is not None:
+                    path.append(before[path[-1]])
+                return path[::-1]
+            for other in sorted(self.graph[number]):
+                if other != goal and other not in before:
+                    before[other] = number
+                    queue.append(other)
+        return None
+
+
+def nearest_first(giver, taker, size, what):
+    """Blocks of the giver nearest the taker, exactly size cells, and the giver's rest."""
+    index = NearestIndex([(block.x, block.y) for block in taker], box_of(giver + taker))
+    ordered = sorted(giver, key=lambda block: (index.distance(block.x, block.y),
+                                               block.x, block.y))
+    return take_exact(ordered, size, what)
+
+
+def box_of(blocks):
+    xs = [block.x for block in blocks]
+    ys = [block.y for block in blocks]
+    return (min(xs), min(ys), max(xs) + 1.0, max(ys) + 1.0)
+
+
+def score(holdings, reaches):
+    return tuple(sum(len(pieces(blocks, reach)) for blocks in holdings) for reach in reaches)
+
+
+def untangle(runs, what, reaches=TRADE_REACHES_UM, rounds=TRADE_ROUNDS):
+    """Trade the stray pieces of each run of one group to runs that pass close to them.
+
+    The cells of a run that fall into pieces more than a reach apart need a hop of more
+    than the reach between them in any order. A stray piece goes to a run that comes
+    within the reach of it, and the cell counts are restored along a path of touching
+    runs, each handing the next the cells nearest to it, back to the run that gave the
+    piece. A trade is kept when it leaves fewer pieces counted at the first reach, or
+    as many there and fewer at the next.
+    """
+    for _ in range(rounds):
+        traded = False
+        for reach in reaches:
+            neighbours = Neighbours(runs, reach)
+            for number in range(len(runs)):
+                for stray in pieces(runs[number].blocks, reach)[1:][::-1]:
+                    if trade(runs, neighbours, number, stray, what, reaches):
+                        traded = True
+                        neighbours = Neighbours(runs, reach)
+                        break
+        if not traded:
+            return
+
+
+def trade(runs, neighbours, number, stray, what, reaches):
+    """Move one stray piece of a run to a run that reaches it; True when it was kept."""
+    size = sum(block.size for block in stray)
+    kept = [block for block in runs[number].blocks if all(block is not item for item in stray)]
+    into = neighbours.near(kept, skip=number)
+    takers = neighbours.near(stray, skip=number)
+    for taker in sorted(takers, key=lambda other: (-takers[other], other)):
+        path = neighbours.path(taker, number, into)
+        if path is None:
+            continue
+        trial = {index: list(runs[index].blocks) for index in path}
+        trial[number] = kept
+        trial[taker] += stray
+        try:
+            for giver, receiver in zip(path, path[1:]):
+                moved, trial[giver] = nearest_first(trial[giver], trial[receiver], size, what)
+                trial[receiver] = trial[receiver] + moved
+        except StepError:
+            continue
+        if score(trial.values(), reaches) < score([runs[index].blocks for index in trial],
+                                                  reaches):
+            for index, blocks in trial.items():
+                runs[index].blocks = blocks
+            return True
+    return False
