@@ -355,8 +355,6 @@ def test_map_round_trip_and_tamper(small_plan, tmp_path):
 # Netlist drop
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: since the partition packs fall groups by placement region, "
-                   "rebalancing after this drop changes 31 hops against a limit of 24 (3 x the lower bound 8)")
 def test_drop_keeps_order_and_restores_lengths(small_plan, tmp_path):
     design, config, plan = small_plan
     drop = need("ouidah_scan.drop")
