@@ -473,13 +473,30 @@ previous chains' latches. It keeps the previous order and works in these steps:
    such a hop when the hops that it makes between two scan cells hold more hops over the
    threshold than the hop that it splits, with lengths measured between cell centres as
    in the report's ``long_hops``. Only where no chain holds the group does the cell go
-   to the cheapest point of any chain in legal edge order.
-3. Lengths are restored to within one by moving cells at group boundaries between chains
-   along the cheapest path of moves. The longer targets go to the chains that hold the
-   most cells at that point. When existing group boundaries give no path of moves
-   (cells of one set of groups must enter chains that hold only other groups),
-   rebalancing opens a new group in a chain, in legal edge order and with its lockup
-   latch, and counts that cost in the path search.
+   to the cheapest point of any chain in legal edge order. A chain with room is one that
+   stays within its final length with the block added. The cheapest point in such a
+   chain is taken instead when it adds no more long hops and costs at most two mean
+   hops more, because a block placed there saves a later move. The mean hop is the
+   estimated wire of the chains after splicing, head and tail pins included and latches
+   skipped, divided by their number of hops.
+3. The longer targets go to the chains that hold the most cells at that point. Lengths
+   are then restored to within one by moving runs of consecutive cells of one group
+   between chains. A move breaks three hops and makes three, and is ranked first by the
+   hops over the threshold that it adds, then by the changed hops and lockup latches
+   that it adds, each weighed as one mean hop of wire, plus the change of hop cost.
+   Changed hops are counted against the previous chains, so a run that rejoins its
+   previous neighbours costs nothing. Inserted cells stay where step 2 put them, and a
+   survivor moves at most once until no other move is left. Each round takes the
+   lowest-ranked path of single-cell moves from a chain over its target to one under it,
+   through chains that hold the same group within the eight nearest by centroid, and then
+   carries along that path as many cells as its two ends need. Each step of the path
+   moves the run of at most that many cells with the lowest rank per cell moved, trying
+   the full count and then halves of it. When existing group boundaries give no path of
+   moves (cells of one set of groups must enter chains that hold only other groups), a
+   run is moved into a nearby chain that does not hold its group, in legal edge order and
+   with its lockup latch, which opens a new group there. If the moves add more than 4.5%
+   to the estimated wire after step 2, the rebalancing is done again from the same
+   point with the weight halved, at most twice.
 4. A hop of the kept order (a hop that the previous chains had) whose estimated wire is
    more than twice the mean hop of its chain is stretched, because the new placement
    may have moved the logic around it. The mean is taken over every hop of the chain
@@ -488,11 +505,12 @@ previous chains' latches. It keeps the previous order and works in these steps:
    at its launch cell or starts at its capture cell to another legal point of the same
    chain, which changes exactly three hops, the fewest that any reorder inside one chain
    can change. The run must not cut a segment, and the chain must keep its edge order
-   and must not end on a synchronizer's first stage. The move is taken only when it
-   lowers the chain's hop cost and each of the three hops that it makes is shorter than
-   the stretched hop, and among such moves the one that lowers the cost most is taken.
-   The stretched hops are then found again. A stretched hop that no move mends is left
-   and counted.
+   and must not end on a synchronizer's first stage. The move is taken only when each of
+   the three hops that it makes is shorter than the stretched hop and it lowers the
+   chain's hop cost by more than the weight of three hops from step 3, so that three
+   changed hops buy at least three mean hops of wire. Among such moves the one that
+   lowers the cost most is taken. The stretched hops are then found again. A stretched
+   hop that no move mends is left and counted.
 5. A chain that ends on a synchronizer's first stage takes the nearest movable cell of
    the same group behind it, as a fresh stitch does.
 
