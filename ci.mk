@@ -4,6 +4,8 @@ CI_CORES ?= 12
 # Two reduced blocks route at once in CI
 CI_BLOCK_CORES ?= 7
 CI_BLOCKS = link_ctrl crypto_engine
+# frozen blocks, the drop among them
+FROZEN_BLOCKS = $(CI_BLOCKS) link_drop
 # a block's netlist drop, stitched over its reduced tool run
 CI_DROP_link_ctrl = link_drop
 REDUCED_TOOL = build/$(BLOCK)/reduced/tool
@@ -19,7 +21,7 @@ ci: ci-freeze
 
 # frozen block sources and settings, against their recorded version
 ci-freeze:
-	for block in $(CI_BLOCKS); do python3 tools/freeze.py check --block $$block || exit 1; done
+	for block in $(FROZEN_BLOCKS); do python3 tools/freeze.py check --block $$block || exit 1; done
 
 # each block's reduced configuration end to end, side by side
 ci-blocks:
