@@ -8,6 +8,7 @@ import re
 from typing import NamedTuple
 
 from .errors import InputError
+from .hop_reasons import explain
 from .model import split_pin
 
 MAP_COLUMNS = ["chain", "position", "instance", "parity", "tree", "edge", "head_edge",
@@ -507,7 +508,9 @@ def report_data(plan, step, extra=None, long_hop_um=None):
                       for item in plan.new_cells],
     }
     if long_hop_um is not None:
-        data["long_hops"] = long_hops(plan, long_hop_um)
+        long = long_hops(plan, long_hop_um)
+        long["by_reason"] = explain(plan, long["hops"], long_hop_um)
+        data["long_hops"] = long
     data.update(plan.report or {})
     data.update(extra or {})
     return data
@@ -546,6 +549,8 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
         long = data["long_hops"]
         parts.append(f"{long['count']} hops over {long['threshold_um']:g} um, "
                      f"{long['wire_um']:.1f} um, longest {long['longest_um']:.1f} um")
+        parts.append("long hops by reason: " + ", ".join(
+            f"{reason} {count}" for reason, count in long["by_reason"].items()))
     if "measured_wire_um" in data:
         parts.append(f"measured scan wire {data['measured_wire_um']} um")
     if "changed_hops" in data:
@@ -593,9 +598,9 @@ def write_report(plan, directory, step, extra=None, long_hop_um=None):
         long = data["long_hops"]
         parts += ["", f"Long hops ({long['count']} over {long['threshold_um']:g} um)"]
         if long["hops"]:
-            parts.append(table(["chain", "from", "to", "length_um"],
-                               [[hop["chain"], hop["from"], hop["to"], f"{hop['length_um']:.1f}"]
-                                for hop in long["hops"]]))
+            parts.append(table(["chain", "from", "to", "length_um", "reason", "detail"],
+                               [[hop["chain"], hop["from"], hop["to"], f"{hop['length_um']:.1f}",
+                                 hop["reason"], hop["detail"]] for hop in long["hops"]]))
     if "changed_hop_list" in data:
         listed = data["changed_hop_list"]
         parts += ["", f"Changed hops ({len(listed)})"]
