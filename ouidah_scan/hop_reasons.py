@@ -2,7 +2,7 @@
 
 from .partition import make_blocks, pieces
 
-REASONS = ("segment", "drop", "group_change", "split_group", "dead_end", "unexplained")
+REASONS = ("segment", "drop", "group_change", "split_group", "kept", "dead_end", "unexplained")
 
 
 def apart(one, other):
@@ -82,6 +82,11 @@ def reason_of(facts, launch, capture, causes, chain):
         return ("split_group", f"{group_label(launch)} of the chain in {len(sizes)} pieces "
                                f"over {reach:g} um apart ({listed} cells), {crossings} "
                                f"{'hop' if crossings == 1 else 'hops'} between them")
+
+    # A drop keeps the previous order, so a hop that it did not change inside one piece
+    # was made by the stitch or holdfix run before it.
+    if causes is not None:
+        return "kept", "hop of the previous map, kept by the drop"
 
     # inside one piece: what the order had left, the capture being a later cell of the group
     ahead = facts.nearest(launch, later=True)

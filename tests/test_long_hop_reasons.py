@@ -134,6 +134,18 @@ def test_hop_made_by_a_drop_carries_its_cause(make_config, tmp_path):
     assert "u_a.new_reg" in (made[0]["from"], made[0]["to"])
 
 
+def test_unchanged_hop_of_a_drop_is_kept(tmp_path):
+    # the order of the unexplained case, as a drop would keep it from its previous map,
+    # with the hop after it changed by an insertion
+    cells = line("u_a.r", [0.0, 100.0, 200.0, 300.0, 520.0])
+    plan = ordered_plan(cells, [names(cells, 1, 0, 3, 2, 4)])
+    plan.report["changed_hop_list"] = [{"chain": 0, "from": cells[2]["name"],
+                                        "to": cells[4]["name"], "cause": "insertion"}]
+    long = reported(plan, tmp_path)
+    assert reasons(long) == [(cells[0]["name"], cells[3]["name"], "kept"),
+                             (cells[2]["name"], cells[4]["name"], "drop")]
+
+
 # Every hop, every report
 
 def test_reasons_come_first_by_rank(tmp_path):
@@ -180,7 +192,7 @@ def test_text_report_has_a_reason_column(tmp_path):
     assert text[heading + 1].split() == ["chain", "from", "to", "length_um", "reason", "detail"]
     assert text[heading + 3].split()[:5] == ["0", hop["from"], hop["to"], "300.0", "split_group"]
     assert hop["detail"] in text[heading + 3]
-    assert "long hops by reason: segment 0, drop 0, group_change 0, split_group 1, " \
+    assert "long hops by reason: segment 0, drop 0, group_change 0, split_group 1, kept 0, " \
            "dead_end 0, unexplained 0" in text
 
 
