@@ -823,11 +823,62 @@ Report
 ``new_cells`` (``instance``, ``master``, ``x_um``, ``y_um``), ``measured_wire_um`` where
 routed, for ``--previous-map`` ``changed_hops`` and ``lower_bound``, and for ``holdfix``
 ``parasitics``. The stitch report also holds ``long_hops``: ``threshold_um``, ``count``,
-``wire_um``, ``longest_um`` and ``hops`` (``chain``, ``from``, ``to``, ``length_um``),
-counted between the centres of consecutive scan cells in the start placement, with
-latches and delay cells skipped and the hops from the head pin and to the tail pin left
-out.
+``wire_um``, ``longest_um``, ``by_reason`` and ``hops`` (``chain``, ``from``, ``to``,
+``length_um``, ``reason``, ``detail``). A long hop is a hop over ``report.long_hop_um``
+between the centres of consecutive scan cells in the start placement, with latches and
+delay cells skipped and the hops from the head pin and to the tail pin left out.
 ``STEP.report.txt`` says the same in tables.
+
+Long hop reasons
+~~~~~~~~~~~~~~~~
+
+Every long hop carries a reason code and a detail, as an exclusion does. The reason is
+found from the plan alone (placement, groups, segments and, after a drop, the changed
+hops), never from instance names. The classes below are tried in this order, and the
+first that fits is given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reason
+     - when
+   * - ``segment``
+     - both cells are stages of one segment, such as a synchronizer, which the order must
+       keep whole and in order. The detail names the segment and the stages
+   * - ``drop``
+     - ``stitch --previous-map`` only: the hop is a changed hop of the drop. The detail
+       gives its cause from ``changed_hop_list``
+   * - ``group_change``
+     - the cells belong to two groups (another tree or edge), so the chain travels from
+       one group's cells to the next. The detail gives both groups and how close the
+       chain's cells of the two groups come at their closest pair
+   * - ``split_group``
+     - the chain's cells of the hop's group fall into pieces more than the threshold apart,
+       and the hop joins two of them. Pieces are found as in step 3 of the partition, at
+       the threshold, so any order of those cells has at least P − 1 hops over the
+       threshold, P being the number of pieces. The detail gives the piece sizes and how
+       many hops of the chain run between them
+   * - ``kept``
+     - ``stitch --previous-map`` only: the hop lies inside one piece and the previous
+       chains had it. The drop keeps their order, so the stitch or ``holdfix`` run before
+       the drop made it
+   * - ``dead_end``
+     - the hop lies inside one piece, and the order left no cell of the group within the
+       threshold of the launch cell among the cells after it, or of the capture cell
+       among the cells before it. The detail gives that distance, on the launch side
+       when both sides fit
+   * - ``unexplained``
+     - none of the above
+
+The summary line of ``STEP.report.txt`` gives the count of each reason, all seven
+listed (``long hops by reason: segment 5, drop 0, ..., unexplained 0``), and
+``long_hops.by_reason`` holds the same counts. An ``unexplained`` hop has a cell of its
+group within the threshold on both sides, so the order may have had a shorter way, and
+its chain is the first to look at. After a drop the ``drop`` count equals
+``long_hops_added`` unless a changed hop lies inside a segment. The reasons use
+``report.long_hop_um``, while the partition keeps to 200 µm, so with another threshold
+you can see ``split_group`` hops that the partition did not try to avoid.
 
 Bars and how they are measured
 ------------------------------
