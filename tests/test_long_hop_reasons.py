@@ -149,7 +149,7 @@ def test_unchanged_hop_of_a_drop_is_kept(tmp_path):
 # Every hop, every report
 
 def test_reasons_come_first_by_rank(tmp_path):
-    # a segment that also changes group and lies in two pieces is still a segment
+    # a segment whose two stages lie in two pieces is still a segment
     cells = line("u_a.r", [20.0, 40.0]) + line("u_sync.s", [60.0, 400.0])
     for position, entry in enumerate(cells[2:]):
         entry.update(segment="fixed_0", segment_position=position)
