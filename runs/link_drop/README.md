@@ -217,3 +217,37 @@ Neither `holdfix` step moved a cell, so the choice among moves of equal outcome 
 `--previous-map` adds to `holdfix` was not exercised, and no hop has the cause
 `hold_move`. The full-size drop has not been run. The drop's freeze record does not
 exist yet, so `make ci-freeze` does not cover `blocks/link_drop`.
+
+## Rebalancing by runs
+
+The fault above was mended by moving runs of consecutive cells between chains, not single
+cells, and by counting each move's changed hops against the previous chains (commit
+b81a00c, described in the specification's steps 2 to 4 of "Netlist drop"). A run of k
+cells that moves keeps its k − 1 inner hops, so a move changes three hops whatever its
+size, and a run that rejoins its previous neighbours changes none. New cells go to a chain
+with room when that costs at most two mean hops more, and a stretched hop is reordered
+only when the move saves the wire of three mean hops. Both starts below were stitched with
+`--previous-map` before and after the change, with the same inputs.
+
+| figure | reduced, before | reduced, after | full, before | full, after |
+|---|---|---|---|---|
+| changed hops at stitch (lower bound) | 367 (85) | 149 (85) | 2,276 (664) | 1,029 (664) |
+| insertion, removal, rebalance, reorder, open_group | 83, 12, 175, 97, 0 | 84, 7, 49, 9, 0 | 416, 66, 1,678, 116, 0 | 504, 41, 465, 18, 1 |
+| stretched hops reordered, left | 33, 38 | 3, 70 | 39, 111 | 6, 162 |
+| estimated scan wire | 34,766 µm | 35,685 µm | 275,032 µm | 285,053 µm |
+| hops over 200 µm, of them changed hops | 6, 3 | 5, 0 | 49, 31 | 32, 13 |
+| stitch time | 6 s | 11 s | 195 s | 97 s |
+
+The reduced previous map is the CI run's final map of the reduced link controller, and
+the full one the release 1.0 run's (`holdfix_routed.map.csv` of record 11). At full size
+rebalancing moved 1,141 runs of 2,044 cells along 270 paths and opened 3 groups, and the
+estimated scan wire grew by 10,087 µm (3.6%) over the wire after insertion, under the
+4.5% at which the weight of a hop is halved. The previous map of the full drop's own run
+is the new tool run of the link controller, whose stitch has 16 hops over 200 µm. Stitched
+offline over that stitch's map, the drop gave 971 changed hops, 16 hops over 200 µm and 7
+of them changed hops, so rebalancing made as many long hops as it broke. Four of the seven
+are over 700 µm, the longest 941 µm, where the previous chains had none over 574 µm.
+
+Rebalancing still makes most of the hops above the bound. The drop's new error counters
+lie in other parts of the core than the statistics registers it removes, so cells must
+pass across many chains, each step of a path changing three hops.
