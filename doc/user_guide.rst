@@ -745,15 +745,18 @@ chains' latches. A ``holdfix`` step run without the option still repairs hold, b
 Reading the stitch
 ~~~~~~~~~~~~~~~~~~
 
-The progress lines of the reduced drop show the match, the splice and the count:
+The progress lines of the reduced drop show the match, the splice, the rebalancing and
+the count. These come from a stitch of CI's reduced drop start over the final map of CI's
+reduced link controller:
 
 .. code-block:: text
 
-   ouidah-scan stitch: matched 1852 surviving registers, 24 of them renamed [3.0 s]
-   ouidah-scan stitch: spliced out 65 cells, inserted 68 [3.4 s]
-   ouidah-scan stitch: reordered 33 stretched hops, 38 left [5.7 s]
-   ouidah-scan stitch: changed hops 367, lower bound 85 [5.8 s]
-   ouidah-scan stitch: 6 hops over 200 um, longest 418.0 um, 3 of them new [5.8 s]
+   ouidah-scan stitch: matched 1852 surviving registers, 24 of them renamed [6.0 s]
+   ouidah-scan stitch: spliced out 65 cells, inserted 68 [7.3 s]
+   ouidah-scan stitch: rebalanced along 23 paths, 49 runs of 159 cells moved, 0 groups opened, 321 um added with a hop weighed as 18.5 um [17.6 s]
+   ouidah-scan stitch: reordered 3 stretched hops, 70 left [18.2 s]
+   ouidah-scan stitch: changed hops 149, lower bound 85 [18.5 s]
+   ouidah-scan stitch: 5 hops over 200 um, longest 418.0 um, 0 of them new [18.5 s]
 
 The head of ``stitch.report.txt`` gives the same figures with the terms of the bound and
 the changed hops by cause:
@@ -761,11 +764,15 @@ the changed hops by cause:
 .. code-block:: text
 
    chains 8, lengths 240 to 240, 2 lockup latches, 7 head latches, 0 tail latches
-   changed hops 367, lower bound 85
+   estimated scan wire 35684.6 um
+   5 hops over 200 um, 1560.1 um, longest 418.0 um
+   long hops by reason: segment 0, drop 0, group_change 2, split_group 3, kept 0, dead_end 0, unexplained 0
+   changed hops 149, lower bound 85
    lower bound from 68 insertions, 17 removed runs and 0 chains over their target
    survivors 1852 (24 renamed), removed 65, inserted 68
-   changed hops by cause: insertion 83, removal 12, rebalance 175, reorder 97, open_group 0
-   stretched hops reordered 33, left 38
+   changed hops by cause: insertion 84, removal 7, rebalance 49, reorder 9, open_group 0
+   stretched hops reordered 3, left 70
+   long hops made by the drop 0
 
 A changed hop is a hop of the new chains, head and tail pins included, that the previous
 chains did not have. The lower bound is I + max(R, E, min(I, 1)), where I counts the
@@ -777,10 +784,13 @@ has grown past twice its chain's mean in the new placement. ``reorder`` counts t
 made by mending such hops, and the report lists the ones left. The tables at the end
 of the report list every changed hop with its cause and every renamed survivor.
 
-On the reduced drop most hops above the bound come from rebalancing. The 48 cells
-inserted into chain 6 push 48 survivors into chain 3, and further moves pass cells on
-between the other chains. Each moved block is ordered afresh, so most of its inner hops
-change too (``runs/link_drop/README.md`` has the figures).
+On the reduced drop most hops above the bound come from rebalancing. Cells move
+between chains as runs that keep their previous order, so a move changes three hops
+whatever its size, and a run that rejoins its previous neighbours changes none. The
+rebalancing line gives the runs and cells moved, and the wire that the moves added. The
+hop weight is the chains' mean hop, the wire that one changed hop is worth when moves
+are compared. A stretched hop is reordered only when the move saves the wire of three
+such hops, so most stretched hops stay as they were.
 
 ``holdfix`` prints how much of the previous order its input still holds:
 

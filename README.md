@@ -264,9 +264,11 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - The crypto engine's round key register, AES state, H and hash are scanned. They hold
   values derived from the key while an operation runs, so a scan dump taken then can reveal
   a round key, from which the key follows. Only the key store is out of scan.
-- Five hops over 200 µm remain in the crypto engine's stitch (longest 718.5 µm), all
-  joining the falling-edge `host_rdata` registers at their output pins on the die's edge,
-  which must form the chains' fall runs.
+- One hop over 200 µm remains in the crypto engine's full stitch (293.2 µm, reason
+  `dead_end`), where release 1.0's partition left five (longest 718.5 µm) among the
+  falling-edge `host_rdata` registers at the die's edge. The partition now keeps a fall
+  region under one chain apart from others beyond 200 µm and trades stray pieces of a run
+  to a run of the same group that passes within reach.
 - The shared hooks under `flow/` are copies of the link controller's frozen hooks with
   `BLOCK_*` settings, the SDC read again through one procedure and the port hold room
   removed on an error too. The link controller keeps its own copies until its next freeze
@@ -359,25 +361,35 @@ under the lower bound or a changed hop without its cause, not on a count above t
   cells, 8,964 scan cells), against the plan's estimate of about 32,000 cells and 6,400
   flops, and the reduced configuration to about 9,000 cells against about 3,000. Neither
   was padded or cut.
-- 30 hops over 200 µm remain in the record 8 stitch (9.3 mm, longest 587 µm; record 7
-  had 28, 9.4 mm and 811 µm). Most are on whole chains in sparse or U-shaped parts of
-  the core and transmit groups that straight cuts cannot follow, and a few on shared
-  chains, whose falling remainders the packing pairs with rising parts by count alone
-  (`runs/link_ctrl/README.md`).
+- 16 hops over 200 µm remain in the link controller's full stitch (4.6 mm, longest 574.0
+  µm), against 30 (9.3 mm, longest 587 µm) before the partition's trades. The report gives
+  each its reason: 5 lie inside a synchronizer segment, 4 join pieces of one group more
+  than 200 µm apart in one chain (`split_group`), and 7 are `dead_end` hops, where the
+  order left no cell of the group within 200 µm. A `dead_end` reason states what the
+  order left, not that a better order could not avoid the hop, and `split_group` can
+  count more crossings between pieces than the pieces need (the detail gives both).
 - The partition does not always fill whole chains with a group first: rise groups of 13,
   13 and 14 cells in chains of 10 are packed 10+3, 7+3 and 10+4, against the
   specification's wording (listed strict xfail in `tests/test_spec_partition_regions.py`).
-- Since the region packing, `stitch --previous-map` after a small drop changes 31 hops
-  against a limit of 24 (3 times the lower bound) in `tests/test_core_dev_core.py`
-  (listed strict xfail). On synthetic 6,400-cell drops with 30 removals and 64
-  insertions in one spot it changes 610 to 733 hops against a bound of about 94, mostly in
-  rebalancing moves, and avoiding new hops over 200 µm costs up to 109 more. On the
-  reduced link controller drop it changes 367 hops against a lower bound of 85 (a fresh
-  stitch 1,404), 175 of them made by rebalancing, which orders the cells that it moves
-  between chains afresh rather than keeping their previous order
-  (`runs/link_drop/README.md`). The reduced drop met 18 of its 19 bars, and setup WNS at
-  fast missed by 1 ps on a port path. Neither `holdfix` step moved a cell there, so their
-  preference for kept hops is untried on a block.
+- `stitch --previous-map` changes far more hops than the lower bound, mostly in
+  rebalancing, because the drop's error counters lie in other parts of the core than the
+  statistics registers it removes, so cells must pass across many chains. Moving runs in
+  place of single cells took the reduced drop's stitch from 367 to 149 changed hops
+  (bound 85) and the full drop's from 2,276 to 1,029 over the release 1.0 map (bound 664)
+  (`runs/link_drop/README.md`, "Rebalancing by runs").
+- Rebalancing makes hops over 200 µm that it could avoid in some cases. Over the present
+  link controller stitch's map the full drop keeps 16 such hops, 7 of them changed hops,
+  and four of those exceed 700 µm (longest 941 µm), where the previous chains had none
+  over 574 µm. Ranking moves by the changed long hops alone, and mending changed long
+  hops with the stretched-hop reorder, were tried offline and left 7 each. An inserted
+  cell stays where insertion put it, so a run that later leaves its side can leave it
+  far from its new neighbour. The specification's tests list one such case as a strict
+  expected failure (an opened group that adds a 265 µm hop,
+  `tests/test_spec_drop_rebalance.py`).
+- `stitch --previous-map` refuses a map of another chain count with "... but the
+  configuration has N", where a test written from the specification expects holdfix's
+  wording "... but the database has N" (listed strict expected failure). The
+  specification states the message for `holdfix` only.
 - The full-size drop is built up to its placed start: survivors held at their places moved
   a median 0 µm and at most 19.1 µm. Its stitch, back end, changed hops on the final map
   and bars are not run. A survivor is held at its old place even where the drop changed its
