@@ -139,3 +139,39 @@ reduced drop experiments on the same machine. The reduced crypto engine decided 
 global route with repair took 384 s and its detailed route 889 s, where the reduced link
 controller took 80 s and 450 s. Its sign-off slack check was OPEN on the listed setup item
 (30 of 31 items passed), shift hold met at both corners, and 200 cubes loaded with 0 misses.
+
+## Version 1, run with the partition's trades
+
+The partition's trades of stray pieces (commit 7b2825b) changed the crypto engine's stitch
+(checksum 5237099653e1, against version 1's first run), so the block was run again with
+`make full BLOCK=crypto_engine` from a clean clone of 7b2825b with an empty build folder,
+started at 15:14 beside full-size runs of the link controller and of its drop. The
+machine's load average stood between 50 and 85. By hand, the run's processes were set to
+nice 5 at 16:45, its reruns to 19, and at 18:20 the reruns were stopped in their second
+detailed-route iteration so that the drop could route. The baseline's `6_final.odb` is byte
+for byte that of the first run (sha256 7ef8af065c6d…), since neither the block nor the stock
+flow changed, and the reruns start from the baseline's global route. The bar table was
+therefore written by `tools/bars.py` from a build folder that links this run's start,
+baseline and tool block with the first run's three reruns. All 19 rows are met:
+
+| bar | baseline | noise | limit | first run | this run |
+|---|---|---|---|---|---|
+| chain lengths | 96 to 102 | — | spread ≤ 1 | 99 to 100 | 99 to 100 |
+| shift hold WNS, slow / fast | −0.643 / −0.328 ns | — | 0 | +0.083 / +0.048 ns | +0.089 / +0.049 ns |
+| setup WNS, slow | +0.081 ns | 0.014 ns | +0.067 ns | +0.068 ns | +0.096 ns |
+| setup WNS, fast | +1.207 ns | 0.022 ns | +1.185 ns | +1.227 ns | +1.226 ns |
+| hold WNS, slow | +0.372 ns | 0.010 ns | +0.362 ns | +0.381 ns | +0.368 ns |
+| hold WNS, fast | +0.116 ns | 0.008 ns | +0.108 ns | +0.109 ns | +0.119 ns |
+| TNS, all four | 0 | 0 | 0 | 0 | 0 |
+| standard-cell area | 508,019 µm² | — | 518,180 µm² | 508,725 µm² | 508,442 µm² |
+| cells added on chain paths | — | — | 9,505 µm² | 1,076 µm² | 1,041 µm² |
+| scan wire | 106,794 µm | — | 90,775 µm | 62,774 µm (0.588) | 61,957 µm (0.580) |
+| hops over 200 µm at stitch | — | — | — | 5, longest 718.5 µm | 1, 293.2 µm |
+| patterns | — | — | 2,000 cubes, 0 misses | 0 misses | 0 misses (209,622 care bits) |
+| placement, equivalence, routing, DRC | pass | — | pass | pass | pass, 0 violations, 0 markers |
+
+Neither `holdfix` step found a short hop, so no delay cell was placed. The one long hop left
+is a `dead_end` in the report's terms. Stage times under that load, for the baseline and the
+tool's block: tree 48 and 47 s, holdfix 24 s, repair 101 and 122 s, global route 536 and
+1,020 s, detailed route 3,260 and 3,983 s, routed holdfix 125 s, finish 185 and 264 s. The
+picture `full_tool_chains.png` shows this run's chains over the start's placement.
