@@ -472,11 +472,15 @@ previous chains' latches. It keeps the previous order and works in these steps:
    ``report.long_hop_um`` is taken only when every legal point adds one. A point adds
    such a hop when the hops that it makes between two scan cells hold more hops over the
    threshold than the hop that it splits, with lengths measured between cell centres as
-   in the report's ``long_hops``. Only where no chain holds the group does the cell go
-   to the cheapest point of any chain in legal edge order. A chain with room is one that
-   stays within its final length with the block added. The cheapest point in such a
-   chain is taken instead when it adds no more long hops and costs at most two mean
-   hops more, because a block placed there saves a later move. The mean hop is the
+   in the report's ``long_hops``. A block whose every legal point adds such a hop waits,
+   and it is placed as soon as a block placed beside it gives it a point that adds none,
+   so that new cells far from the survivors of their group join the chains through the
+   new cells nearer to them. Blocks that still wait when no other block is left go to
+   their cheapest points in name order. Only where no chain holds the group does the
+   cell go to the cheapest point of any chain in legal edge order. A chain with room is
+   one that stays within its final length with the block added. The cheapest point in
+   such a chain is taken instead when it adds no more long hops and costs at most two
+   mean hops more, because a block placed there saves a later move. The mean hop is the
    estimated wire of the chains after splicing, head and tail pins included and latches
    skipped, divided by their number of hops.
 3. The longer targets go to the chains that hold the most cells at that point. Lengths

@@ -200,29 +200,30 @@ class Costs:
         return self.link(before, cell) + self.link(cell, after) - self.link(before, after)
 
 
+def legal_at(cells, block, position, same_group_only):
+    """True where a block can go without breaking the edge order or a segment."""
+    before = cells[position - 1] if position > 0 else None
+    after = cells[position] if position < len(cells) else None
+    if before is not None and after is not None and before.segment is not None \
+            and before.segment == after.segment:
+        return False
+    if before is not None and edge_rank(before.edge) > edge_rank(block[0].edge):
+        return False
+    if after is not None and edge_rank(after.edge) < edge_rank(block[-1].edge):
+        return False
+    key = group(block[0])
+    return not same_group_only or (before is not None and group(before) == key) or \
+        (after is not None and group(after) == key)
+
+
 def legal_spots(cells, block, same_group_only):
     """Positions where a block can go without breaking the edge order or a segment."""
-    key = group(block[0])
-    spots = []
-    for position in range(len(cells) + 1):
-        before = cells[position - 1] if position > 0 else None
-        after = cells[position] if position < len(cells) else None
-        if before is not None and after is not None and before.segment is not None \
-                and before.segment == after.segment:
-            continue
-        if before is not None and edge_rank(before.edge) > edge_rank(block[0].edge):
-            continue
-        if after is not None and edge_rank(after.edge) < edge_rank(block[-1].edge):
-            continue
-        if same_group_only and not ((before is not None and group(before) == key) or
-                                    (after is not None and group(after) == key)):
-            continue
-        spots.append(position)
-    return spots
+    return [position for position in range(len(cells) + 1)
+            if legal_at(cells, block, position, same_group_only)]
 
 
 def legal_spot(cells, block, position):
-    return position in legal_spots(cells, block, False)
+    return 0 <= position <= len(cells) and legal_at(cells, block, position, False)
 
 
 def best_insertion(costs, chains, block, same_group_only=True, roomy=()):
@@ -776,9 +777,14 @@ def rebalance(previous, design, config, taken=(), log=None):
     blocks = {}
     for cell in arriving:
         blocks.setdefault(cell.segment or cell.name, []).append(cell)
+    for block in blocks.values():
+        block.sort(key=lambda cell: cell.segment_position or 0)
     base, extra = divmod(len(members), count)
-    for name in sorted(blocks):
-        block = sorted(blocks[name], key=lambda cell: cell.segment_position or 0)
+
+    def place(name, forced):
+        """Insert a block at its point and return the chain and position, or None when the
+        point adds a long hop and the block is not forced."""
+        block = blocks[name]
         longer = sum(1 for cells in chains.values() if len(cells) > base)
         roomy = {index for index, cells in chains.items()
                  if len(cells) + len(block) <= base
@@ -788,6 +794,8 @@ def rebalance(previous, design, config, taken=(), log=None):
             found, near = best_insertion(costs, chains, block, False, roomy)
         if found is None:
             raise StepError(f"no legal place for new cell {block[0].name}")
+        if found[0] and not forced:
+            return None
 
         # a chain with room saves a later move when it costs little more
         if near is not None and near[0] <= found[0] and \
@@ -796,6 +804,44 @@ def rebalance(previous, design, config, taken=(), log=None):
         _, _, index, position = found
         chains[index][position:position] = block
         ledger.record("insertion", chains, index)
+        return index, position
+
+    def woken(index, position, size):
+        """Waiting blocks that a block just placed gives a point without a long hop."""
+        cells = chains[index]
+        found = []
+        for name in waiting:
+            block = blocks[name]
+            for spot in (position, position + size):
+                if group(block[0]) == group(cells[position]) and \
+                        legal_at(cells, block, spot, True) and \
+                        costs.long_added(index, cells, spot, block) <= 0:
+                    found.append(name)
+                    break
+        return found
+
+    def settle(name, forced=False):
+        queue = [name]
+        while queue:
+            name = queue.pop(0)
+            placed = place(name, forced)
+            forced = False
+            if placed is None:
+                if name not in waiting:
+                    waiting.append(name)
+                continue
+            if name in waiting:
+                waiting.remove(name)
+            for other in woken(*placed, len(blocks[name])):
+                if other not in queue:
+                    queue.append(other)
+
+    # a block that adds a long hop waits until blocks near it are placed
+    waiting = []
+    for name in sorted(blocks):
+        settle(name)
+    while waiting:
+        settle(waiting[0], True)
     insertions = len(arriving)
     log(f"spliced out {removals} cells, inserted {insertions}")
 

@@ -427,6 +427,33 @@ def test_rebalancing_adds_no_long_hop_where_a_move_without_one_exists(make_confi
     assert data["long_hops"]["count"] == 0
 
 
+def flops_beyond_reach():
+    """Four flops in a column from beside head pin 0 towards the row of chain 1, which lost
+    its last four cells; chain 0 starts 420 um from its head pin."""
+    first = row("u_a.data", 100, range(420, 800, 40))
+    second = row("u_b.data", 300, range(20, 400, 40))
+    before = {0: names(first), 1: names(second)}
+    added = [cell(f"u_b.extra[{k}]", x=40, y=100 + 40 * k) for k in range(4)]
+    return before, without(first + second, before[1][6:]) + added
+
+
+def test_a_flop_beyond_reach_waits_for_the_flops_near_it(make_config):
+    # extra[0] lies 220 um from the nearest cell of its group, so every point adds a long
+    # hop, and in name order it would go first, to the head of chain 0 at no cost; waiting,
+    # it follows extra[1] (180 um from data[0] and data[1] of chain 1) and extra[2], and
+    # goes between them for 80 um, so the four flops fill chain 1 and nothing moves; six
+    # hops change, the five around the flops and the one to the tail pin of chain 1
+    before, entries = flops_beyond_reach()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config, die=(0.0, 0.0, 800.0, 400.0))
+    check_changes(plan, before)
+    assert order_of(plan)[0] == before[0]
+    assert order_of(plan)[1] == (before[1][:1] + ["u_b.extra[3]", "u_b.extra[2]", "u_b.extra[0]",
+                                                  "u_b.extra[1]"] + before[1][1:6])
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+    assert plan.report["changed_hops"] == 6
+
+
 # Opened groups
 
 def three_domains(spacing):
