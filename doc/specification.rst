@@ -471,36 +471,38 @@ previous chains' latches. It keeps the previous order and works in these steps:
    a chain of its tree and edge, in name order. A point that adds a hop over
    ``report.long_hop_um`` is taken only when every legal point adds one. A point adds
    such a hop when the hops that it makes between two scan cells hold more hops over the
-   threshold than the hop that it splits, with lengths measured between cell centres as
-   in the report's ``long_hops``. A block whose every legal point adds such a hop waits,
-   and it is placed as soon as a block placed beside it gives it a point that adds none,
-   so that new cells far from the survivors of their group join the chains through the
-   new cells nearer to them. Blocks that still wait when no other block is left go to
-   their cheapest points in name order. Only where no chain holds the group does the
-   cell go to the cheapest point of any chain in legal edge order. A chain with room is
-   one that stays within its final length with the block added. The cheapest point in
-   such a chain is taken instead when it adds no more long hops and costs at most two
-   mean hops more, because a block placed there saves a later move. The mean hop is the
-   estimated wire of the chains after splicing, head and tail pins included and latches
-   skipped, divided by their number of hops.
+   threshold than the hop that it splits. A split hop of the previous chains counts as
+   none, because the hops made in its place are changed hops. Lengths are measured
+   between cell centres as in the report's ``long_hops``. A block whose every legal
+   point adds such a hop waits, and it is placed as soon as a block placed beside it
+   gives it a point that adds none, so that new cells far from the survivors of their
+   group join the chains through the new cells nearer to them. Blocks that still wait
+   when no other block is left go to their cheapest points in name order. Only where no
+   chain holds the group does the cell go to the cheapest point of any chain in legal
+   edge order. A chain with room is one that stays within its final length with the
+   block added. The cheapest point in such a chain is taken instead when it adds no more
+   long hops and costs at most two mean hops more, because a block placed there saves a
+   later move. The mean hop is the estimated wire of the chains after splicing, head and
+   tail pins included and latches skipped, divided by their number of hops.
 3. The longer targets go to the chains that hold the most cells at that point. Lengths
    are then restored to within one by moving runs of consecutive cells of one group
    between chains. A move breaks three hops and makes three, and is ranked first by the
-   hops over the threshold that it adds, then by the changed hops and lockup latches
-   that it adds, each weighed as one mean hop of wire, plus the change of hop cost.
-   Changed hops are counted against the previous chains, so a run that rejoins its
-   previous neighbours costs nothing. Inserted cells stay where step 2 put them, and a
-   survivor moves at most once until no other move is left. Each round takes the
-   lowest-ranked path of single-cell moves from a chain over its target to one under it,
-   through chains that hold the same group within the eight nearest by centroid, and then
-   carries along that path as many cells as its two ends need. Each step of the path
-   moves the run of at most that many cells with the lowest rank per cell moved, trying
-   the full count and then halves of it. When existing group boundaries give no path of
-   moves (cells of one set of groups must enter chains that hold only other groups), a
-   run is moved into a nearby chain that does not hold its group, in legal edge order and
-   with its lockup latch, which opens a new group there. If the moves add more than 4.5%
-   to the estimated wire after step 2, the rebalancing is done again from the same
-   point with the weight halved, at most twice.
+   long hops that it adds (the changed hops over the threshold that it makes less those
+   that it breaks), then by the changed hops and lockup latches that it adds, each
+   weighed as one mean hop of wire, plus the change of hop cost. Changed hops are
+   counted against the previous chains, so a run that rejoins its previous neighbours
+   costs nothing. Inserted cells stay where step 2 put them, and a survivor moves at
+   most once until no other move is left. Each round takes the lowest-ranked path of
+   single-cell moves from a chain over its target to one under it, through chains that
+   hold the same group within the eight nearest by centroid, and then carries along that
+   path as many cells as its two ends need. Each step of the path moves the run of at
+   most that many cells with the lowest rank per cell moved, trying the full count and
+   then halves of it. When existing group boundaries give no path of moves (cells of one
+   set of groups must enter chains that hold only other groups), a run is moved into a
+   nearby chain that does not hold its group, in legal edge order and with its lockup
+   latch, which opens a new group there. If the moves add more than 4.5% to the
+   estimated wire after step 2, the rebalancing is done again from the same point with
+   the weight halved, at most twice.
 4. A hop of the kept order (a hop that the previous chains had) whose estimated wire is
    more than twice the mean hop of its chain is stretched, because the new placement
    may have moved the logic around it. The mean is taken over every hop of the chain

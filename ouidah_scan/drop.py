@@ -163,6 +163,7 @@ class Costs:
         self.heads = {head.index: head for head in design.heads}
         self.tails = {tail.index: tail for tail in design.tails}
         self.long_hop_um = config.report.long_hop_um
+        self.kept = set()
         self.links = {}
 
     def link(self, before, after):
@@ -189,9 +190,16 @@ class Costs:
             return 0
         return int(abs(before.x - after.x) + abs(before.y - after.y) > self.long_hop_um)
 
+    def changed_long(self, before, after):
+        """1 for a long hop that the previous chains did not have."""
+        if not self.long(before, after):
+            return 0
+        return int((before.name, after.name) not in self.kept)
+
     def long_added(self, index, cells, position, block):
         before, after = self.ends(index, cells, position)
-        return self.long(before, block[0]) + self.long(block[-1], after) - self.long(before, after)
+        return (self.long(before, block[0]) + self.long(block[-1], after)
+                - self.changed_long(before, after))
 
     def removal(self, index, cells, position):
         before = cells[position - 1] if position > 0 else self.heads[index]
@@ -228,8 +236,8 @@ def legal_spot(cells, block, position):
 
 def best_insertion(costs, chains, block, same_group_only=True, roomy=()):
     """Cheapest insertion point, and the cheapest in a chain of roomy, each as (adds a long
-    hop, cost, chain, position) or None. A point that adds a hop over report.long_hop_um
-    ranks behind every point that adds none."""
+    hop, cost, chain, position) or None. A point that adds a changed hop over
+    report.long_hop_um ranks behind every point that adds none."""
     best = near = None
     for index in sorted(chains):
         cells = chains[index]
@@ -318,11 +326,13 @@ class Move:
 class Balance:
     """Moves between chains that bring each chain to its target length.
 
-    A move is ranked by the hops over report.long_hop_um that it adds, then by its changed
-    hops and lockup latches, each weighed as weight um of wire, plus its cost. Changed hops
-    are counted against the previous chains, so a cell that rejoins a neighbour of the
-    previous order costs none. Inserted cells stay where they were inserted, and a survivor
-    moves at most once until no move is left without moving one again."""
+    A move is ranked by the changed hops over report.long_hop_um that it adds, then by its
+    changed hops and lockup latches, each weighed as weight um of wire, plus its cost.
+    Changed hops are counted against the previous chains, so a cell that rejoins a
+    neighbour of the previous order costs none, and a long hop of the previous chains that
+    the move breaks does not offset a long hop that it makes. Inserted cells stay where they
+    were inserted, and a survivor moves at most once until no move is left without moving
+    one again."""
 
     def __init__(self, costs, chains, targets, old, ledger, arrived, weight):
         self.costs = costs
@@ -364,8 +374,9 @@ class Balance:
         long = changed = lockups = 0
         cost = 0.0
         for (launch, launch_name), (capture, capture_name) in hops:
-            changed += (launch_name, capture_name) not in self.old
-            long += self.costs.long(launch, capture)
+            fresh = (launch_name, capture_name) not in self.old
+            changed += fresh
+            long += self.costs.long(launch, capture) if fresh else 0
             if isinstance(launch, ScanCell) and isinstance(capture, ScanCell):
                 lockups += hop_rule(launch, capture) == "lockup"
             cost += self.costs.link(launch, capture)
@@ -762,6 +773,7 @@ def rebalance(previous, design, config, taken=(), log=None):
                if name != new_name]
     log(f"matched {len(matched)} surviving registers, {len(renamed)} of them renamed")
     ledger = Ledger(before)
+    costs.kept = hops_of(before)
 
     # splice out cells that are gone
     chains = {index: [facts[name] for name in names if name in facts]

@@ -427,6 +427,51 @@ def test_rebalancing_adds_no_long_hop_where_a_move_without_one_exists(make_confi
     assert data["long_hops"]["count"] == 0
 
 
+def gap_with_a_kept_long_hop():
+    """Chain 0 crosses a 250 um gap between data[4] and data[5], a hop it already had."""
+    first = (row("u_a.data", 100, [20, 60, 100, 140, 180])
+             + row("u_a.data", 100, [430, 470, 510, 550, 590], first=5))
+    second = row("u_b.data", 200, range(20, 400, 40))
+    before = {0: names(first), 1: names(second)}
+    return before, first + second + [cell("u_a.extra", x=200, y=110)]
+
+
+def test_an_insertion_that_splits_a_kept_long_hop_adds_one(make_config):
+    # between data[4] and data[5] the flop costs 30 + 240 - 250 = 20 um but leaves a new
+    # 240 um hop in place of the kept 250 um one; between data[3] and data[4] it costs
+    # 70 + 30 - 40 = 60 um and adds none; 21 cells make targets of 11 and 10, so nothing moves
+    before, entries = gap_with_a_kept_long_hop()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config, die=(0.0, 0.0, 800.0, 300.0))
+    check_changes(plan, before)
+    assert order_of(plan)[0] == before[0][:4] + ["u_a.extra"] + before[0][4:]
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+
+
+def bridge_with_a_kept_long_hop():
+    """Chain 0 reaches its far cells through a bridge cell that sits nearer chain 1; the
+    hop out of the bridge is 255 um long and a hop of the previous chains."""
+    first = (row("u_a.data", 75, [20, 50, 80, 110, 140]) + [cell("u_a.bridge", x=200, y=150)]
+             + row("u_a.data", 75, [380, 410, 440], first=5))
+    second = row("u_b.data", 225, range(20, 400, 40))
+    before = {0: names(first), 1: names(second)}
+    return before, without(first + second, before[1][7:])
+
+
+def test_a_move_that_breaks_a_kept_long_hop_still_adds_the_one_it_makes(make_config):
+    # 9 and 7 cells against 8 each; the bridge moves into chain 1 between data[4] and
+    # data[5] for 150 um and saves 150 um in chain 0, but it leaves a new 240 um hop from
+    # data[4] to data[5] there, while data[0] moves to the head of chain 1 for 300 um and
+    # adds none
+    before, entries = bridge_with_a_kept_long_hop()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config)
+    check_changes(plan, before)
+    assert order_of(plan)[0] == before[0][1:]
+    assert order_of(plan)[1][0] == "u_a.data[0]"
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+
+
 def flops_beyond_reach():
     """Four flops in a column from beside head pin 0 towards the row of chain 1, which lost
     its last four cells; chain 0 starts 420 um from its head pin."""
