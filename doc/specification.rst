@@ -500,9 +500,12 @@ previous chains' latches. It keeps the previous order and works in these steps:
    then halves of it. When existing group boundaries give no path of moves (cells of one
    set of groups must enter chains that hold only other groups), a run is moved into a
    nearby chain that does not hold its group, in legal edge order and with its lockup
-   latch, which opens a new group there. If the moves add more than 4.5% to the
-   estimated wire after step 2, the rebalancing is done again from the same point with
-   the weight halved, at most twice.
+   latch, which opens a new group there. The run leaves a chain over its target or a
+   chain that one over its target can refill along a path of moves, and each end of the
+   move that is neither over nor under its target weighs three hops more, because the
+   cells must then be passed on. If the moves add more than 4.5% to the estimated wire
+   after step 2, the rebalancing is done again from the same point with the weight
+   halved, at most twice.
 4. A hop of the kept order (a hop that the previous chains had) whose estimated wire is
    more than twice the mean hop of its chain is stretched, because the new placement
    may have moved the logic around it. The mean is taken over every hop of the chain

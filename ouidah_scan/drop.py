@@ -522,9 +522,25 @@ class Balance:
                     queue.append(other)
         return found
 
-    def openings(self, surplus, goals, pitch):
-        """Single-cell moves from the chains over target into a nearby chain of goals that
-        does not hold the cell's group, beside a cell of that chain."""
+    def reached(self, surplus):
+        """Chains that a path of moves from a chain over target leads to."""
+        ahead = {}
+        for index, entries in neighbours(self.chains).items():
+            for other, key in entries:
+                if self.best(index, other, key) is not None:
+                    ahead.setdefault(index, set()).add(other)
+        found = set(surplus)
+        queue = sorted(surplus)
+        while queue:
+            for other in ahead.get(queue.pop(), ()):
+                if other not in found:
+                    found.add(other)
+                    queue.append(other)
+        return found
+
+    def openings(self, sources, goals, pitch):
+        """Single-cell moves from chains of sources into a nearby chain of goals that does
+        not hold the cell's group, beside a cell of that chain."""
         grid = {}
         for index, cells in self.chains.items():
             for position, cell in enumerate(cells):
@@ -532,7 +548,7 @@ class Balance:
                     (index, position))
         holds = {index: {group(cell) for cell in cells} for index, cells in self.chains.items()}
         legal = {}
-        for source in sorted(surplus):
+        for source in sorted(sources):
             for position, cell in enumerate(self.chains[source]):
                 if not self.free(cell):
                     continue
@@ -568,16 +584,22 @@ class Balance:
         return best
 
     def open_group(self, surplus, deficit, nearest=4, widest=8):
-        """Move a run from a chain over target into a chain that does not hold its group,
-        in legal edge order, beside a nearby cell of a chain that leads to one under
-        target, or else into one of the nearest chains under target."""
-        goals = self.reaching(deficit) - set(surplus)
-        found = []
-        for move in self.openings(surplus, goals, self.costs.long_hop_um / 4):
-            # a chain at its target must pass the cells on, which costs about three hops more
+        """Move a run into a chain that does not hold its group, in legal edge order, beside
+        a nearby cell of a chain that leads to one under target, or else into one of the
+        nearest chains under target. The run leaves a chain over target or a chain that
+        one over target can refill."""
+        sources = self.reached(surplus) - set(deficit)
+        goals = self.reaching(deficit) - sources
+
+        # a chain at its target must pass the cells on, which costs about three hops more
+        def passing(move):
             long, cost = move.rank(self.weight)
-            found.append(((long, cost + (0 if move.target in deficit else 3 * self.weight)),
-                          len(found), move))
+            return (long, cost + 3 * self.weight * ((move.source not in surplus)
+                                                    + (move.target not in deficit)))
+
+        found = []
+        for move in self.openings(sources, goals, self.costs.long_hop_um / 4):
+            found.append((passing(move), len(found), move))
         best = best_rank = None
         for rank, _, move in sorted(found)[:widest]:
             room = -self.spare(move.target)
@@ -586,12 +608,11 @@ class Balance:
             if best is None or rank < best_rank:
                 best, best_rank = wide, rank
         if best is None or best.long > 0:
-            for source in sorted(surplus):
+            for source in sorted(sources):
                 for target in self.nearest(source, deficit)[:nearest]:
                     move = self.into(source, target)
-                    if move is not None and (best is None or move.rank(self.weight)
-                                             < best.rank(self.weight)):
-                        best = move
+                    if move is not None and (best is None or passing(move) < best_rank):
+                        best, best_rank = move, passing(move)
         if best is None and self.once:
             # every free survivor of the chains over target has moved once already
             self.once = False

@@ -13,12 +13,6 @@ from conftest import (ROOT, cell, cells_of, config_text, design_of, errors, memb
 CAUSES = {"insertion", "removal", "rebalance", "reorder", "open_group"}
 LONG_HOP_UM = 200.0
 
-OPEN_GROUP_LONG_HOP = (
-    "with core, transmit and receive bands 75 um apart the code opens the core group at the "
-    "end of the receive chain with left[8] and left[9] of chain 0, 225 um away, and adds a "
-    "265 um hop, although moves are ranked first by the long hops they add and right[9] of "
-    "chain 1 lies 150 um from the receive row, so that lengths can be restored without one")
-
 CHAIN_COUNT_WORDING = (
     "stitch --previous-map refuses a map of another chain count with 'previous map has chains "
     "... but the configuration has N'; the specification gives the refusal as 'previous map "
@@ -559,8 +553,10 @@ def test_a_new_group_opens_with_its_lockup_when_no_path_exists(make_config):
     assert plan.report["lower_bound"] == 8 + 1
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: " + OPEN_GROUP_LONG_HOP)
 def test_an_opened_group_adds_no_long_hop_where_a_path_without_one_exists(make_config):
+    # with the bands 75 um apart, the cells of chain 0, the only chain over target, lie at
+    # least 225 um from the receive row; a chain at its target that chain 0 can refill may
+    # give the opened group too, so transmit cells 75 um away can fill the receive chain
     before, entries, die = three_domains(75.0)
     plan = stitch_drop(map_rows(before), entries, 4, make_config, die=die)
     check_changes(plan, before)
