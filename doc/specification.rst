@@ -503,8 +503,11 @@ previous chains' latches. It keeps the previous order and works in these steps:
    latch, which opens a new group there. The run leaves a chain over its target or a
    chain that one over its target can refill along a path of moves, and each end of the
    move that is neither over nor under its target weighs three hops more, because the
-   cells must then be passed on. If the moves add more than 4.5% to the estimated wire
-   after step 2, the rebalancing is done again from the same point with the weight
+   cells must then be passed on. A group is also opened in a round whose lowest-ranked
+   path adds a long hop, when a nearby run can open one without a long hop from a chain
+   that paths without long hops reach from a chain over target into a chain from which
+   such paths lead to one under target. If the moves add more than 4.5% to the estimated
+   wire after step 2, the rebalancing is done again from the same point with the weight
    halved, at most twice.
 4. A hop of the kept order (a hop that the previous chains had) whose estimated wire is
    more than twice the mean hop of its chain is stretched, because the new placement

@@ -461,7 +461,8 @@ class Balance:
         self.ledger.record(cause, self.chains, move.source, move.target)
 
     def path(self, surplus, deficit):
-        """Lowest-ranked path of single-cell moves from a chain over target to one under it."""
+        """Lowest-ranked path of single-cell moves from a chain over target to one under it,
+        and the long hops that its steps add."""
         table = neighbours(self.chains)
         queue = [((0, 0.0), index, []) for index in sorted(surplus)]
         heapq.heapify(queue)
@@ -472,7 +473,7 @@ class Balance:
                 continue
             settled.add(index)
             if index in deficit:
-                return path
+                return path, rank[0]
             for other, key in table.get(index, []):
                 if other in settled:
                     continue
@@ -506,13 +507,22 @@ class Balance:
             self.apply(move)
             count = move.size()
 
-    def reaching(self, deficit):
-        """Chains from which a path of moves leads to a chain under target."""
-        back = {}
+    def links(self, clean):
+        """Pairs of chains with a single-cell move between them, with clean only those whose
+        lowest-ranked move adds no long hop."""
+        found = set()
         for index, entries in neighbours(self.chains).items():
             for other, key in entries:
-                if self.best(index, other, key) is not None:
-                    back.setdefault(other, set()).add(index)
+                move = self.best(index, other, key)
+                if move is not None and (not clean or move.long <= 0):
+                    found.add((index, other))
+        return found
+
+    def reaching(self, deficit, clean=False):
+        """Chains from which a path of moves leads to a chain under target."""
+        back = {}
+        for index, other in self.links(clean):
+            back.setdefault(other, set()).add(index)
         found = set(deficit)
         queue = list(deficit)
         while queue:
@@ -522,13 +532,11 @@ class Balance:
                     queue.append(other)
         return found
 
-    def reached(self, surplus):
+    def reached(self, surplus, clean=False):
         """Chains that a path of moves from a chain over target leads to."""
         ahead = {}
-        for index, entries in neighbours(self.chains).items():
-            for other, key in entries:
-                if self.best(index, other, key) is not None:
-                    ahead.setdefault(index, set()).add(other)
+        for index, other in self.links(clean):
+            ahead.setdefault(index, set()).add(other)
         found = set(surplus)
         queue = sorted(surplus)
         while queue:
@@ -583,13 +591,14 @@ class Balance:
                     best = wide
         return best
 
-    def open_group(self, surplus, deficit, nearest=4, widest=8):
+    def open_group(self, surplus, deficit, clean=False, nearest=4, widest=8):
         """Move a run into a chain that does not hold its group, in legal edge order, beside
         a nearby cell of a chain that leads to one under target, or else into one of the
         nearest chains under target. The run leaves a chain over target or a chain that
-        one over target can refill."""
-        sources = self.reached(surplus) - set(deficit)
-        goals = self.reaching(deficit) - sources
+        one over target can refill. With clean, only paths and a move that add no long hop
+        count, and the return is False when there is no such move."""
+        sources = self.reached(surplus, clean) - set(deficit)
+        goals = self.reaching(deficit, clean) - sources
 
         # a chain at its target must pass the cells on, which costs about three hops more
         def passing(move):
@@ -613,6 +622,12 @@ class Balance:
                     move = self.into(source, target)
                     if move is not None and (best is None or passing(move) < best_rank):
                         best, best_rank = move, passing(move)
+        if clean:
+            if best is None or best.long > 0:
+                return False
+            self.apply(best, "open_group")
+            self.opened += 1
+            return True
         if best is None and self.once:
             # every free survivor of the chains over target has moved once already
             self.once = False
@@ -665,9 +680,14 @@ class Balance:
             if rounds < 0:
                 raise StepError("rebalancing after the drop does not converge: "
                                 f"{len(surplus)} chains stay over their target")
-            path = self.path(surplus, deficit)
-            if path is None:
+            found = self.path(surplus, deficit)
+            if found is None:
                 self.open_group(surplus, deficit)
+                continue
+
+            # a path that adds a long hop gives way to a nearby opening that adds none
+            path, long = found
+            if long > 0 and self.open_group(surplus, deficit, clean=True):
                 continue
             self.paths += 1
             self.follow(path)

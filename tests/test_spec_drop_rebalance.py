@@ -566,6 +566,36 @@ def test_an_opened_group_adds_no_long_hop_where_a_path_without_one_exists(make_c
     assert long == [] and plan.report["long_hops_added"] == 0
 
 
+def core_cells_out_of_reach():
+    """Chain 1 holds the only other core cells, 210 um from the core row of chain 0, after
+    a transmit row that lies 150 um from the transmit row of chain 2, which lost two cells;
+    two core flops land in the core row."""
+    first = row("u_core.data", 60, range(20, 400, 40))
+    second = row("u_tx.lane", 270, range(20, 300, 40), tree="tx_clk") + row(
+        "u_core.far", 270, [300, 340, 380])
+    third = row("u_tx.data", 120, range(20, 400, 40), tree="tx_clk")
+    before = {0: names(first), 1: names(second), 2: names(third)}
+    added = [cell(f"u_core.added[{k}]", x=160 + 80 * k, y=60) for k in range(2)]
+    return before, without(first + second + third, before[2][4:6]) + added
+
+
+def test_a_path_with_a_long_hop_gives_way_to_a_nearby_opening(make_config):
+    # chain 0 holds 12 and chain 2 holds 8 against 10 each; the path through chain 1
+    # carries core cells 210 um or more and transmit cells 150 um, while the core row lies
+    # 60 um from chain 2, so two core cells open their group there with a lockup
+    before, entries = core_cells_out_of_reach()
+    plan = stitch_drop(map_rows(before), entries, 3, make_config)
+    check_changes(plan, before)
+    chains = order_of(plan)
+    assert [len(order) for _, order in sorted(chains.items())] == [10, 10, 10]
+    assert chains[1] == before[1]
+    assert sum(1 for name in chains[2] if name.startswith("u_core.")) == 2
+    assert plan.report["changed_hops_by_cause"]["open_group"] >= 1
+    assert [element.kind for element in plan.chain(2).elements].count("lockup") == 1
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+
+
 # Edge order, segments and synchronizers
 
 def mixed_chains():
