@@ -506,9 +506,16 @@ previous chains' latches. It keeps the previous order and works in these steps:
    cells must then be passed on. A group is also opened in a round whose lowest-ranked
    path adds a long hop, when a nearby run can open one without a long hop from a chain
    that paths without long hops reach from a chain over target into a chain from which
-   such paths lead to one under target. If the moves add more than 4.5% to the estimated
-   wire after step 2, the rebalancing is done again from the same point with the weight
-   halved, at most twice.
+   such paths lead to one under target. When every chain has reached its target, each
+   changed long hop left is mended where an exchange can do so. A survivor of another
+   chain that lies within the threshold of both ends of the hop goes between them, and a
+   survivor of the hop's chain goes to that other chain, so that lengths stay, both in
+   legal edge order and outside any segment. Of the eight survivors nearest to both
+   ends, each with every way back, the exchange that removes the most changed long hops
+   is taken, then the lowest-ranked, and the hops are checked again. A survivor may move
+   again in an exchange. If the moves add more than 4.5% to the estimated wire after
+   step 2, the rebalancing is done again from the same point with the weight halved, at
+   most twice.
 4. A hop of the kept order (a hop that the previous chains had) whose estimated wire is
    more than twice the mean hop of its chain is stretched, because the new placement
    may have moved the logic around it. The mean is taken over every hop of the chain
@@ -588,8 +595,8 @@ Every changed hop carries the cause of the step that last made it:
    * - ``insertion``
      - inserting a new cell or segment
    * - ``rebalance``
-     - a move between chains that restores lengths, or the move that keeps a
-       synchronizer's first stage off a chain's end
+     - a move between chains that restores lengths, an exchange that mends a long hop,
+       or the move that keeps a synchronizer's first stage off a chain's end
    * - ``open_group``
      - a move that opens a new group in a chain
    * - ``reorder``

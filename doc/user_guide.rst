@@ -753,7 +753,7 @@ reduced link controller:
 
    ouidah-scan stitch: matched 1852 surviving registers, 24 of them renamed [6.0 s]
    ouidah-scan stitch: spliced out 65 cells, inserted 68 [7.3 s]
-   ouidah-scan stitch: rebalanced along 23 paths, 49 runs of 159 cells moved, 0 groups opened, 321 um added with a hop weighed as 18.5 um [17.6 s]
+   ouidah-scan stitch: rebalanced along 23 paths, 49 runs of 159 cells moved, 0 groups opened, 0 long hops mended, 321 um added with a hop weighed as 18.5 um [17.6 s]
    ouidah-scan stitch: reordered 3 stretched hops, 70 left [18.2 s]
    ouidah-scan stitch: changed hops 149, lower bound 85 [18.5 s]
    ouidah-scan stitch: 5 hops over 200 um, longest 418.0 um, 0 of them new [18.5 s]

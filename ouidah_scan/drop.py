@@ -351,7 +351,7 @@ class Balance:
             self.partners.setdefault(launch, set()).add((capture, 0))
             self.partners.setdefault(capture, set()).add((launch, 1))
         self.runs_moved = []
-        self.paths = self.opened = 0
+        self.paths = self.opened = self.mended = 0
 
     def spare(self, index):
         return len(self.chains[index]) - self.targets[index]
@@ -675,6 +675,7 @@ class Balance:
             surplus = {index for index in self.chains if self.spare(index) > 0}
             deficit = {index for index in self.chains if self.spare(index) < 0}
             if not surplus:
+                self.mend()
                 return
             rounds -= 1
             if rounds < 0:
@@ -691,6 +692,65 @@ class Balance:
                 continue
             self.paths += 1
             self.follow(path)
+
+    def mend(self):
+        """Exchange cells between chains until no exchange removes a changed long hop."""
+        for index in sorted(self.chains):
+            position = 1
+            while position < len(self.chains[index]):
+                cells = self.chains[index]
+                if not (self.costs.changed_long(cells[position - 1], cells[position])
+                        and self.exchange(index, position)):
+                    position += 1
+
+    def exchange(self, index, spot, count=8):
+        """Put a cell of another chain between the ends of a long hop and send a cell of
+        this chain back, so that lengths stay; True when an exchange removes more changed
+        long hops than it makes."""
+        cells = self.chains[index]
+        launch, capture = cells[spot - 1], cells[spot]
+        limit = self.costs.long_hop_um
+        near = []
+        for other in sorted(self.chains):
+            for position, cell in enumerate(self.chains[other]):
+                if other == index or not movable(cell) or cell.name in self.arrived:
+                    continue
+                reach = (abs(cell.x - launch.x) + abs(cell.y - launch.y),
+                         abs(cell.x - capture.x) + abs(cell.y - capture.y))
+                if max(reach) <= limit and legal_spot(cells, [cell], spot):
+                    near.append((sum(reach), other, position))
+
+        # try the cells nearest to both ends, each with every way back
+        best = best_rank = None
+        for _, other, position in sorted(near)[:count]:
+            inward = self.move(other, position, position, index, spot)
+            if inward.long >= 0:
+                continue
+            saved = self.chains[index], self.chains[other]
+            self.chains[index] = cells[:spot] + [self.chains[other][position]] + cells[spot:]
+            self.chains[other] = saved[1][:position] + saved[1][position + 1:]
+            goal = self.chains[other]
+            for back, cell in enumerate(self.chains[index]):
+                if back == spot or not movable(cell) or cell.name in self.arrived:
+                    continue
+                points = near_spots(goal, cell, group(cell)) | {position}
+                for place in sorted(point for point in points
+                                    if legal_spot(goal, [cell], point)):
+                    outward = self.move(index, back, back, other, place)
+                    long = inward.long + outward.long
+                    rank = (long, (inward.hops + inward.lockups + outward.hops
+                                   + outward.lockups) * self.weight
+                            + inward.cost + outward.cost)
+                    if long < 0 and (best is None or rank < best_rank):
+                        best, best_rank = (inward, back, place), rank
+            self.chains[index], self.chains[other] = saved
+        if best is None:
+            return False
+        inward, back, place = best
+        self.apply(inward)
+        self.apply(self.move(index, back, back, inward.source, place))
+        self.mended += 1
+        return True
 
 
 def hops_of(chains):
@@ -911,6 +971,7 @@ def rebalance(previous, design, config, taken=(), log=None):
         added = chain_wire(costs, moving) - inserted
         log(f"rebalanced along {balance.paths} paths, {len(balance.runs_moved)} runs of "
             f"{sum(balance.runs_moved)} cells moved, {balance.opened} groups opened, "
+            f"{balance.mended} long hops mended, "
             f"{added:.0f} um added with a hop weighed as {weight:.1f} um")
         if added <= WIRE_SHARE * inserted or attempt == WEIGHTS - 1:
             break

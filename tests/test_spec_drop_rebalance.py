@@ -466,6 +466,32 @@ def test_a_move_that_breaks_a_kept_long_hop_still_adds_the_one_it_makes(make_con
     assert plan.report["long_hops_added"] == 0
 
 
+def gap_left_by_a_removal():
+    """Chain 0 loses the cell that bridged a 240 um gap; a cell of chain 1 sits 190 um from
+    both sides of the gap."""
+    first = (row("u_a.data", 100, [20, 60, 100, 140]) + [cell("u_a.gone", x=260, y=100)]
+             + row("u_a.data", 100, [380, 420, 460], first=4))
+    second = (row("u_b.data", 180, [20, 60, 100, 140, 180, 220])
+              + [cell("u_b.mid", x=260, y=170)] + row("u_b.data", 180, [300], first=6))
+    before = {0: names(first), 1: names(second)}
+    return before, without(first + second, ["u_a.gone"])
+
+
+def test_a_long_hop_left_by_a_removal_is_mended_by_an_exchange(make_config):
+    # chains of 7 and 8 cells meet their targets, so nothing moves, and splicing leaves
+    # data[3] to data[4] at 240 um; mid goes into the gap and data[0] goes to the head of
+    # chain 1 in exchange, which changes six hops in place of one
+    before, entries = gap_left_by_a_removal()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config, die=(0.0, 0.0, 500.0, 300.0))
+    check_changes(plan, before)
+    chains = order_of(plan)
+    assert chains[0] == before[0][1:4] + ["u_b.mid"] + before[0][5:]
+    assert chains[1] == ["u_a.data[0]"] + [name for name in before[1] if name != "u_b.mid"]
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+    assert plan.report["changed_hops"] == 6
+
+
 def flops_beyond_reach():
     """Four flops in a column from beside head pin 0 towards the row of chain 1, which lost
     its last four cells; chain 0 starts 420 um from its head pin."""
