@@ -590,6 +590,7 @@ def test_an_opened_group_adds_no_long_hop_where_a_path_without_one_exists(make_c
     long = long_changed_hops(plan, entries, before)
     print(f"long hops added: {long}")
     assert long == [] and plan.report["long_hops_added"] == 0
+    assert not set(order_of(plan)[3]) & set(before[0])
 
 
 def core_cells_out_of_reach():
