@@ -784,13 +784,16 @@ has grown past twice its chain's mean in the new placement. ``reorder`` counts t
 made by mending such hops, and the report lists the ones left. The tables at the end
 of the report list every changed hop with its cause and every renamed survivor.
 
-On the reduced drop most hops above the bound come from rebalancing. Cells move
-between chains as runs that keep their previous order, so a move changes three hops
-whatever its size, and a run that rejoins its previous neighbours changes none. The
-rebalancing line gives the runs and cells moved, and the wire that the moves added. The
-hop weight is the chains' mean hop, the wire that one changed hop is worth when moves
-are compared. A stretched hop is reordered only when the move saves the wire of three
-such hops, so most stretched hops stay as they were.
+On the reduced drop most hops above the bound come from rebalancing. Cells move between
+chains as runs that keep their previous order, so a move changes three hops whatever its
+size, and a run that rejoins its previous neighbours changes none. The rebalancing line
+gives the runs and cells moved, the groups opened, the long hops mended and the wire
+that the moves added. A long hop is mended by an exchange of survivors between two
+chains once every chain has met its target, and the report's ``long hops made by the
+drop`` counts the changed hops over ``report.long_hop_um`` that remain. The hop weight
+is the chains' mean hop, the wire that one changed hop is worth when moves are compared.
+A stretched hop is reordered only when the move saves the wire of three such hops, so
+most stretched hops stay as they were.
 
 ``holdfix`` prints how much of the previous order its input still holds:
 

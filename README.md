@@ -377,15 +377,16 @@ under the lower bound or a changed hop without its cause, not on a count above t
   place of single cells took the reduced drop's stitch from 367 to 149 changed hops
   (bound 85) and the full drop's from 2,276 to 1,029 over the release 1.0 map (bound 664)
   (`runs/link_drop/README.md`, "Rebalancing by runs").
-- Rebalancing makes hops over 200 µm that it could avoid in some cases. Over the present
-  link controller stitch's map the full drop keeps 16 such hops, 7 of them changed hops,
-  and four of those exceed 700 µm (longest 941 µm), where the previous chains had none
-  over 574 µm. Ranking moves by the changed long hops alone, and mending changed long
-  hops with the stretched-hop reorder, were tried offline and left 7 each. An inserted
-  cell stays where insertion put it, so a run that later leaves its side can leave it
-  far from its new neighbour. The specification's tests list one such case as a strict
-  expected failure (an opened group that adds a 265 µm hop,
-  `tests/test_spec_drop_rebalance.py`).
+- Over the present link controller stitch's map, the full drop stitched offline keeps
+  16 hops over 200 µm, all of them hops of the previous chains (longest 578 µm), with 878
+  changed hops, where it had made 7 such hops (longest 941 µm) with 971 changed hops.
+  New cells beyond 200 µm of their group wait for the new cells near them, kept long hops
+  no longer pay for new ones, a path with a long step gives way to a nearby opened
+  group, and an exchange between chains mends what is left
+  (`runs/link_drop/README.md`, "Long hops of the rebalancing"). The stitch through
+  `bin/ouidah-scan` and the back end were not run on these changes. The full drop now
+  opens 6 groups (6 lockup latches, against 1), and an exchange changes up to six hops
+  to remove one long hop. Inserted cells still never move.
 - `stitch --previous-map` refuses a map of another chain count with "... but the
   configuration has N", where a test written from the specification expects holdfix's
   wording "... but the database has N" (listed strict expected failure). The

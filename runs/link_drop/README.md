@@ -251,3 +251,75 @@ are over 700 µm, the longest 941 µm, where the previous chains had none over 5
 Rebalancing still makes most of the hops above the bound. The drop's new error counters
 lie in other parts of the core than the statistics registers it removes, so cells must
 pass across many chains, each step of a path changing three hops.
+
+## Long hops of the rebalancing
+
+Stitched offline over the link controller stitch's map, the full drop kept 16 hops over
+200 µm, and 7 of them were changed hops, four over 700 µm. The moves and insertions were
+logged in a scratch copy of `ouidah_scan/drop.py`, which gave four causes:
+
+- In name order, the first new receive counter lay over 200 µm from every survivor of
+  its group, so every point added a long hop, and it went to the head of chain 15 at no
+  cost. The other counters followed, which put chain 15 64 cells over its target and
+  left its first survivor 921 µm away (941 µm after rebalancing).
+- A move that broke a kept long hop and made a changed one ranked as adding none, so
+  kept long hops were traded for changed ones (chain 41's kept 521 µm hop became a
+  changed 493 µm hop).
+- Every path from the chains over target to those under it crossed one long step, such
+  as the fall cells of lane 2 entering chain 38 after `deskew[33]`, 835 µm away. Later
+  moves into the same point broke and re-made that hop at no extra rank, 19 of them in
+  chain 38 alone.
+- One step needed by the last paths left the synchronizer at the head of chain 33 338 µm
+  from the rest of its chain, and no path, opening or reorder inside one chain mended it.
+
+```
+LONGHOP rebalance 15 941 g_lane\[2\].u_lane.u_rx.u_stats.counter\[172\]$_DFFE_PN0P_ -> g_lane\[2\].u_lane.u_frames_to_core.storage\[7\]\[13\]$_DFFE_PP_
+LONGHOP rebalance 38 823 g_lane\[2\].u_lane.u_rx.deskew\[33\]$_DFF_NN0_ -> g_lane\[2\].u_lane.u_rx.fall_word\[3\]$_DFF_NN0_
+```
+
+Four changes mend them, each described in the specification's steps 2 and 3 of
+"Netlist drop". A new block whose every point adds a long hop waits until a block
+placed beside it gives it a point without one. Moves and insertion points count only
+changed long hops, so breaking a kept long hop offsets nothing. A path that adds a long
+hop gives way to a nearby opening that adds none, and an opened group may take its run
+from a chain at its target that a chain over target can refill. Once lengths are met,
+each changed long hop left is mended by an exchange of survivors between two chains.
+
+| figure | reduced, before | reduced, after | full, before | full, after |
+|---|---|---|---|---|
+| changed hops (lower bound) | 149 (85) | 149 (85) | 971 (664) | 878 (664) |
+| insertion, removal, rebalance, reorder, open_group | 84, 7, 49, 9, 0 | 84, 7, 49, 9, 0 | 543, 67, 361, 0, 0 | 524, 62, 286, 0, 6 |
+| hops over 200 µm, of them changed hops | 5, 0 | 5, 0 | 16, 7 | 16, 0 |
+| longest hop | 418 µm | 418 µm | 941 µm | 578 µm (kept) |
+| estimated scan wire | 35,685 µm | 35,685 µm | 280,691 µm | 275,100 µm |
+| lockup latches | 2 | 2 | 1 | 6 |
+| stretched hops reordered, left | 3, 70 | 3, 70 | 0, 154 | 0, 198 |
+| rebalancing time | 5 s | 5 s | 72 to 106 s | 73 to 86 s |
+
+The reduced drop's chains are the same before and after, checksum for checksum. At
+full size rebalancing now moves 515 runs of 1,084 cells along 180 paths (1,339 runs of
+2,195 cells along 255 paths before), opens 6 groups (2) and mends 1 long hop, and adds
+4,578 µm to the wire after insertion (10,147 µm). Each change was measured alone, in
+commit order:
+
+| full drop | changed hops | changed long hops | hops over 200 µm, longest | estimated scan wire |
+|---|---|---|---|---|
+| before | 971 | 7 | 16, 941 µm | 280,691 µm |
+| new blocks wait | 1,001 | 6 | 15, 823 µm | 281,139 µm |
+| changed long hops only | 926 | 5 | 19, 834 µm | 276,231 µm |
+| opened groups from refilled chains | 926 | 5 | 19, 834 µm | 276,231 µm |
+| nearby opening in place of a long path | 878 | 1 | 17, 578 µm | 275,182 µm |
+| exchanges | 878 | 0 | 16, 578 µm | 275,100 µm |
+
+Ranking by changed long hops alone, without the other changes, left 9 changed long
+hops (960 changed hops), so it only helps once new blocks wait. Runs under three hash
+seeds gave the same checksum on both starts.
+
+### What was not checked
+
+The figures come from the offline harness over the design snapshots, which runs the
+drop's rebalancing without OpenROAD. The stitch through `bin/ouidah-scan`, the back end
+and the bars were not run. The times were taken on a machine busy with three full-size
+runs, so they bound the time on an idle machine only roughly. The 6 opened groups add
+lockup latches whose hold was not timed, and 44 more stretched hops are left, since
+the moves differ and no stretched hop of the full drop is reordered either way.
