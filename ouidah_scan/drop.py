@@ -163,6 +163,7 @@ class Costs:
         self.heads = {head.index: head for head in design.heads}
         self.tails = {tail.index: tail for tail in design.tails}
         self.long_hop_um = config.report.long_hop_um
+        self.kept = set()
         self.links = {}
 
     def link(self, before, after):
@@ -189,9 +190,16 @@ class Costs:
             return 0
         return int(abs(before.x - after.x) + abs(before.y - after.y) > self.long_hop_um)
 
+    def changed_long(self, before, after):
+        """1 for a long hop that the previous chains did not have."""
+        if not self.long(before, after):
+            return 0
+        return int((before.name, after.name) not in self.kept)
+
     def long_added(self, index, cells, position, block):
         before, after = self.ends(index, cells, position)
-        return self.long(before, block[0]) + self.long(block[-1], after) - self.long(before, after)
+        return (self.long(before, block[0]) + self.long(block[-1], after)
+                - self.changed_long(before, after))
 
     def removal(self, index, cells, position):
         before = cells[position - 1] if position > 0 else self.heads[index]
@@ -200,35 +208,36 @@ class Costs:
         return self.link(before, cell) + self.link(cell, after) - self.link(before, after)
 
 
+def legal_at(cells, block, position, same_group_only):
+    """True where a block can go without breaking the edge order or a segment."""
+    before = cells[position - 1] if position > 0 else None
+    after = cells[position] if position < len(cells) else None
+    if before is not None and after is not None and before.segment is not None \
+            and before.segment == after.segment:
+        return False
+    if before is not None and edge_rank(before.edge) > edge_rank(block[0].edge):
+        return False
+    if after is not None and edge_rank(after.edge) < edge_rank(block[-1].edge):
+        return False
+    key = group(block[0])
+    return not same_group_only or (before is not None and group(before) == key) or \
+        (after is not None and group(after) == key)
+
+
 def legal_spots(cells, block, same_group_only):
     """Positions where a block can go without breaking the edge order or a segment."""
-    key = group(block[0])
-    spots = []
-    for position in range(len(cells) + 1):
-        before = cells[position - 1] if position > 0 else None
-        after = cells[position] if position < len(cells) else None
-        if before is not None and after is not None and before.segment is not None \
-                and before.segment == after.segment:
-            continue
-        if before is not None and edge_rank(before.edge) > edge_rank(block[0].edge):
-            continue
-        if after is not None and edge_rank(after.edge) < edge_rank(block[-1].edge):
-            continue
-        if same_group_only and not ((before is not None and group(before) == key) or
-                                    (after is not None and group(after) == key)):
-            continue
-        spots.append(position)
-    return spots
+    return [position for position in range(len(cells) + 1)
+            if legal_at(cells, block, position, same_group_only)]
 
 
 def legal_spot(cells, block, position):
-    return position in legal_spots(cells, block, False)
+    return 0 <= position <= len(cells) and legal_at(cells, block, position, False)
 
 
 def best_insertion(costs, chains, block, same_group_only=True, roomy=()):
     """Cheapest insertion point, and the cheapest in a chain of roomy, each as (adds a long
-    hop, cost, chain, position) or None. A point that adds a hop over report.long_hop_um
-    ranks behind every point that adds none."""
+    hop, cost, chain, position) or None. A point that adds a changed hop over
+    report.long_hop_um ranks behind every point that adds none."""
     best = near = None
     for index in sorted(chains):
         cells = chains[index]
@@ -317,11 +326,13 @@ class Move:
 class Balance:
     """Moves between chains that bring each chain to its target length.
 
-    A move is ranked by the hops over report.long_hop_um that it adds, then by its changed
-    hops and lockup latches, each weighed as weight um of wire, plus its cost. Changed hops
-    are counted against the previous chains, so a cell that rejoins a neighbour of the
-    previous order costs none. Inserted cells stay where they were inserted, and a survivor
-    moves at most once until no move is left without moving one again."""
+    A move is ranked by the changed hops over report.long_hop_um that it adds, then by its
+    changed hops and lockup latches, each weighed as weight um of wire, plus its cost.
+    Changed hops are counted against the previous chains, so a cell that rejoins a
+    neighbour of the previous order costs none, and a long hop of the previous chains that
+    the move breaks does not offset a long hop that it makes. Inserted cells stay where they
+    were inserted, and a survivor moves at most once until no move is left without moving
+    one again."""
 
     def __init__(self, costs, chains, targets, old, ledger, arrived, weight):
         self.costs = costs
@@ -340,7 +351,7 @@ class Balance:
             self.partners.setdefault(launch, set()).add((capture, 0))
             self.partners.setdefault(capture, set()).add((launch, 1))
         self.runs_moved = []
-        self.paths = self.opened = 0
+        self.paths = self.opened = self.mended = 0
 
     def spare(self, index):
         return len(self.chains[index]) - self.targets[index]
@@ -363,8 +374,9 @@ class Balance:
         long = changed = lockups = 0
         cost = 0.0
         for (launch, launch_name), (capture, capture_name) in hops:
-            changed += (launch_name, capture_name) not in self.old
-            long += self.costs.long(launch, capture)
+            fresh = (launch_name, capture_name) not in self.old
+            changed += fresh
+            long += self.costs.long(launch, capture) if fresh else 0
             if isinstance(launch, ScanCell) and isinstance(capture, ScanCell):
                 lockups += hop_rule(launch, capture) == "lockup"
             cost += self.costs.link(launch, capture)
@@ -449,7 +461,8 @@ class Balance:
         self.ledger.record(cause, self.chains, move.source, move.target)
 
     def path(self, surplus, deficit):
-        """Lowest-ranked path of single-cell moves from a chain over target to one under it."""
+        """Lowest-ranked path of single-cell moves from a chain over target to one under it,
+        and the long hops that its steps add."""
         table = neighbours(self.chains)
         queue = [((0, 0.0), index, []) for index in sorted(surplus)]
         heapq.heapify(queue)
@@ -460,7 +473,7 @@ class Balance:
                 continue
             settled.add(index)
             if index in deficit:
-                return path
+                return path, rank[0]
             for other, key in table.get(index, []):
                 if other in settled:
                     continue
@@ -494,13 +507,22 @@ class Balance:
             self.apply(move)
             count = move.size()
 
-    def reaching(self, deficit):
-        """Chains from which a path of moves leads to a chain under target."""
-        back = {}
+    def links(self, clean):
+        """Pairs of chains with a single-cell move between them, with clean only those whose
+        lowest-ranked move adds no long hop."""
+        found = set()
         for index, entries in neighbours(self.chains).items():
             for other, key in entries:
-                if self.best(index, other, key) is not None:
-                    back.setdefault(other, set()).add(index)
+                move = self.best(index, other, key)
+                if move is not None and (not clean or move.long <= 0):
+                    found.add((index, other))
+        return found
+
+    def reaching(self, deficit, clean=False):
+        """Chains from which a path of moves leads to a chain under target."""
+        back = {}
+        for index, other in self.links(clean):
+            back.setdefault(other, set()).add(index)
         found = set(deficit)
         queue = list(deficit)
         while queue:
@@ -510,9 +532,23 @@ class Balance:
                     queue.append(other)
         return found
 
-    def openings(self, surplus, goals, pitch):
-        """Single-cell moves from the chains over target into a nearby chain of goals that
-        does not hold the cell's group, beside a cell of that chain."""
+    def reached(self, surplus, clean=False):
+        """Chains that a path of moves from a chain over target leads to."""
+        ahead = {}
+        for index, other in self.links(clean):
+            ahead.setdefault(index, set()).add(other)
+        found = set(surplus)
+        queue = sorted(surplus)
+        while queue:
+            for other in ahead.get(queue.pop(), ()):
+                if other not in found:
+                    found.add(other)
+                    queue.append(other)
+        return found
+
+    def openings(self, sources, goals, pitch):
+        """Single-cell moves from chains of sources into a nearby chain of goals that does
+        not hold the cell's group, beside a cell of that chain."""
         grid = {}
         for index, cells in self.chains.items():
             for position, cell in enumerate(cells):
@@ -520,7 +556,7 @@ class Balance:
                     (index, position))
         holds = {index: {group(cell) for cell in cells} for index, cells in self.chains.items()}
         legal = {}
-        for source in sorted(surplus):
+        for source in sorted(sources):
             for position, cell in enumerate(self.chains[source]):
                 if not self.free(cell):
                     continue
@@ -555,17 +591,24 @@ class Balance:
                     best = wide
         return best
 
-    def open_group(self, surplus, deficit, nearest=4, widest=8):
-        """Move a run from a chain over target into a chain that does not hold its group,
-        in legal edge order, beside a nearby cell of a chain that leads to one under
-        target, or else into one of the nearest chains under target."""
-        goals = self.reaching(deficit) - set(surplus)
-        found = []
-        for move in self.openings(surplus, goals, self.costs.long_hop_um / 4):
-            # a chain at its target must pass the cells on, which costs about three hops more
+    def open_group(self, surplus, deficit, clean=False, nearest=4, widest=8):
+        """Move a run into a chain that does not hold its group, in legal edge order, beside
+        a nearby cell of a chain that leads to one under target, or else into one of the
+        nearest chains under target. The run leaves a chain over target or a chain that
+        one over target can refill. With clean, only paths and a move that add no long hop
+        count, and the return is False when there is no such move."""
+        sources = self.reached(surplus, clean) - set(deficit)
+        goals = self.reaching(deficit, clean) - sources
+
+        # a chain at its target must pass the cells on, which costs about three hops more
+        def passing(move):
             long, cost = move.rank(self.weight)
-            found.append(((long, cost + (0 if move.target in deficit else 3 * self.weight)),
-                          len(found), move))
+            return (long, cost + 3 * self.weight * ((move.source not in surplus)
+                                                    + (move.target not in deficit)))
+
+        found = []
+        for move in self.openings(sources, goals, self.costs.long_hop_um / 4):
+            found.append((passing(move), len(found), move))
         best = best_rank = None
         for rank, _, move in sorted(found)[:widest]:
             room = -self.spare(move.target)
@@ -574,12 +617,17 @@ class Balance:
             if best is None or rank < best_rank:
                 best, best_rank = wide, rank
         if best is None or best.long > 0:
-            for source in sorted(surplus):
+            for source in sorted(sources):
                 for target in self.nearest(source, deficit)[:nearest]:
                     move = self.into(source, target)
-                    if move is not None and (best is None or move.rank(self.weight)
-                                             < best.rank(self.weight)):
-                        best = move
+                    if move is not None and (best is None or passing(move) < best_rank):
+                        best, best_rank = move, passing(move)
+        if clean:
+            if best is None or best.long > 0:
+                return False
+            self.apply(best, "open_group")
+            self.opened += 1
+            return True
         if best is None and self.once:
             # every free survivor of the chains over target has moved once already
             self.once = False
@@ -627,17 +675,82 @@ class Balance:
             surplus = {index for index in self.chains if self.spare(index) > 0}
             deficit = {index for index in self.chains if self.spare(index) < 0}
             if not surplus:
+                self.mend()
                 return
             rounds -= 1
             if rounds < 0:
                 raise StepError("rebalancing after the drop does not converge: "
                                 f"{len(surplus)} chains stay over their target")
-            path = self.path(surplus, deficit)
-            if path is None:
+            found = self.path(surplus, deficit)
+            if found is None:
                 self.open_group(surplus, deficit)
+                continue
+
+            # a path that adds a long hop gives way to a nearby opening that adds none
+            path, long = found
+            if long > 0 and self.open_group(surplus, deficit, clean=True):
                 continue
             self.paths += 1
             self.follow(path)
+
+    def mend(self):
+        """Exchange cells between chains until no exchange removes a changed long hop."""
+        for index in sorted(self.chains):
+            position = 1
+            while position < len(self.chains[index]):
+                cells = self.chains[index]
+                if not (self.costs.changed_long(cells[position - 1], cells[position])
+                        and self.exchange(index, position)):
+                    position += 1
+
+    def exchange(self, index, spot, count=8):
+        """Put a cell of another chain between the ends of a long hop and send a cell of
+        this chain back, so that lengths stay; True when an exchange removes more changed
+        long hops than it makes."""
+        cells = self.chains[index]
+        launch, capture = cells[spot - 1], cells[spot]
+        limit = self.costs.long_hop_um
+        near = []
+        for other in sorted(self.chains):
+            for position, cell in enumerate(self.chains[other]):
+                if other == index or not movable(cell) or cell.name in self.arrived:
+                    continue
+                reach = (abs(cell.x - launch.x) + abs(cell.y - launch.y),
+                         abs(cell.x - capture.x) + abs(cell.y - capture.y))
+                if max(reach) <= limit and legal_spot(cells, [cell], spot):
+                    near.append((sum(reach), other, position))
+
+        # try the cells nearest to both ends, each with every way back
+        best = best_rank = None
+        for _, other, position in sorted(near)[:count]:
+            inward = self.move(other, position, position, index, spot)
+            if inward.long >= 0:
+                continue
+            saved = self.chains[index], self.chains[other]
+            self.chains[index] = cells[:spot] + [self.chains[other][position]] + cells[spot:]
+            self.chains[other] = saved[1][:position] + saved[1][position + 1:]
+            goal = self.chains[other]
+            for back, cell in enumerate(self.chains[index]):
+                if back == spot or not movable(cell) or cell.name in self.arrived:
+                    continue
+                points = near_spots(goal, cell, group(cell)) | {position}
+                for place in sorted(point for point in points
+                                    if legal_spot(goal, [cell], point)):
+                    outward = self.move(index, back, back, other, place)
+                    long = inward.long + outward.long
+                    rank = (long, (inward.hops + inward.lockups + outward.hops
+                                   + outward.lockups) * self.weight
+                            + inward.cost + outward.cost)
+                    if long < 0 and (best is None or rank < best_rank):
+                        best, best_rank = (inward, back, place), rank
+            self.chains[index], self.chains[other] = saved
+        if best is None:
+            return False
+        inward, back, place = best
+        self.apply(inward)
+        self.apply(self.move(index, back, back, inward.source, place))
+        self.mended += 1
+        return True
 
 
 def hops_of(chains):
@@ -761,6 +874,7 @@ def rebalance(previous, design, config, taken=(), log=None):
                if name != new_name]
     log(f"matched {len(matched)} surviving registers, {len(renamed)} of them renamed")
     ledger = Ledger(before)
+    costs.kept = hops_of(before)
 
     # splice out cells that are gone
     chains = {index: [facts[name] for name in names if name in facts]
@@ -776,9 +890,14 @@ def rebalance(previous, design, config, taken=(), log=None):
     blocks = {}
     for cell in arriving:
         blocks.setdefault(cell.segment or cell.name, []).append(cell)
+    for block in blocks.values():
+        block.sort(key=lambda cell: cell.segment_position or 0)
     base, extra = divmod(len(members), count)
-    for name in sorted(blocks):
-        block = sorted(blocks[name], key=lambda cell: cell.segment_position or 0)
+
+    def place(name, forced):
+        """Insert a block at its point and return the chain and position, or None when the
+        point adds a long hop and the block is not forced."""
+        block = blocks[name]
         longer = sum(1 for cells in chains.values() if len(cells) > base)
         roomy = {index for index, cells in chains.items()
                  if len(cells) + len(block) <= base
@@ -788,6 +907,8 @@ def rebalance(previous, design, config, taken=(), log=None):
             found, near = best_insertion(costs, chains, block, False, roomy)
         if found is None:
             raise StepError(f"no legal place for new cell {block[0].name}")
+        if found[0] and not forced:
+            return None
 
         # a chain with room saves a later move when it costs little more
         if near is not None and near[0] <= found[0] and \
@@ -796,6 +917,44 @@ def rebalance(previous, design, config, taken=(), log=None):
         _, _, index, position = found
         chains[index][position:position] = block
         ledger.record("insertion", chains, index)
+        return index, position
+
+    def woken(index, position, size):
+        """Waiting blocks that a block just placed gives a point without a long hop."""
+        cells = chains[index]
+        found = []
+        for name in waiting:
+            block = blocks[name]
+            for spot in (position, position + size):
+                if group(block[0]) == group(cells[position]) and \
+                        legal_at(cells, block, spot, True) and \
+                        costs.long_added(index, cells, spot, block) <= 0:
+                    found.append(name)
+                    break
+        return found
+
+    def settle(name, forced=False):
+        queue = [name]
+        while queue:
+            name = queue.pop(0)
+            placed = place(name, forced)
+            forced = False
+            if placed is None:
+                if name not in waiting:
+                    waiting.append(name)
+                continue
+            if name in waiting:
+                waiting.remove(name)
+            for other in woken(*placed, len(blocks[name])):
+                if other not in queue:
+                    queue.append(other)
+
+    # a block that adds a long hop waits until blocks near it are placed
+    waiting = []
+    for name in sorted(blocks):
+        settle(name)
+    while waiting:
+        settle(waiting[0], True)
     insertions = len(arriving)
     log(f"spliced out {removals} cells, inserted {insertions}")
 
@@ -812,6 +971,7 @@ def rebalance(previous, design, config, taken=(), log=None):
         added = chain_wire(costs, moving) - inserted
         log(f"rebalanced along {balance.paths} paths, {len(balance.runs_moved)} runs of "
             f"{sum(balance.runs_moved)} cells moved, {balance.opened} groups opened, "
+            f"{balance.mended} long hops mended, "
             f"{added:.0f} um added with a hop weighed as {weight:.1f} um")
         if added <= WIRE_SHARE * inserted or attempt == WEIGHTS - 1:
             break

@@ -13,12 +13,6 @@ from conftest import (ROOT, cell, cells_of, config_text, design_of, errors, memb
 CAUSES = {"insertion", "removal", "rebalance", "reorder", "open_group"}
 LONG_HOP_UM = 200.0
 
-OPEN_GROUP_LONG_HOP = (
-    "with core, transmit and receive bands 75 um apart the code opens the core group at the "
-    "end of the receive chain with left[8] and left[9] of chain 0, 225 um away, and adds a "
-    "265 um hop, although moves are ranked first by the long hops they add and right[9] of "
-    "chain 1 lies 150 um from the receive row, so that lengths can be restored without one")
-
 CHAIN_COUNT_WORDING = (
     "stitch --previous-map refuses a map of another chain count with 'previous map has chains "
     "... but the configuration has N'; the specification gives the refusal as 'previous map "
@@ -427,6 +421,104 @@ def test_rebalancing_adds_no_long_hop_where_a_move_without_one_exists(make_confi
     assert data["long_hops"]["count"] == 0
 
 
+def gap_with_a_kept_long_hop():
+    """Chain 0 crosses a 250 um gap between data[4] and data[5], a hop it already had."""
+    first = (row("u_a.data", 100, [20, 60, 100, 140, 180])
+             + row("u_a.data", 100, [430, 470, 510, 550, 590], first=5))
+    second = row("u_b.data", 200, range(20, 400, 40))
+    before = {0: names(first), 1: names(second)}
+    return before, first + second + [cell("u_a.extra", x=200, y=110)]
+
+
+def test_an_insertion_that_splits_a_kept_long_hop_adds_one(make_config):
+    # between data[4] and data[5] the flop costs 30 + 240 - 250 = 20 um but leaves a new
+    # 240 um hop in place of the kept 250 um one; between data[3] and data[4] it costs
+    # 70 + 30 - 40 = 60 um and adds none; 21 cells make targets of 11 and 10, so nothing moves
+    before, entries = gap_with_a_kept_long_hop()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config, die=(0.0, 0.0, 800.0, 300.0))
+    check_changes(plan, before)
+    assert order_of(plan)[0] == before[0][:4] + ["u_a.extra"] + before[0][4:]
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+
+
+def bridge_with_a_kept_long_hop():
+    """Chain 0 reaches its far cells through a bridge cell that sits nearer chain 1; the
+    hop out of the bridge is 255 um long and a hop of the previous chains."""
+    first = (row("u_a.data", 75, [20, 50, 80, 110, 140]) + [cell("u_a.bridge", x=200, y=150)]
+             + row("u_a.data", 75, [380, 410, 440], first=5))
+    second = row("u_b.data", 225, range(20, 400, 40))
+    before = {0: names(first), 1: names(second)}
+    return before, without(first + second, before[1][7:])
+
+
+def test_a_move_that_breaks_a_kept_long_hop_still_adds_the_one_it_makes(make_config):
+    # 9 and 7 cells against 8 each; the bridge moves into chain 1 between data[4] and
+    # data[5] for 150 um and saves 150 um in chain 0, but it leaves a new 240 um hop from
+    # data[4] to data[5] there, while data[0] moves to the head of chain 1 for 300 um and
+    # adds none
+    before, entries = bridge_with_a_kept_long_hop()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config)
+    check_changes(plan, before)
+    assert order_of(plan)[0] == before[0][1:]
+    assert order_of(plan)[1][0] == "u_a.data[0]"
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+
+
+def gap_left_by_a_removal():
+    """Chain 0 loses the cell that bridged a 240 um gap; a cell of chain 1 sits 190 um from
+    both sides of the gap."""
+    first = (row("u_a.data", 100, [20, 60, 100, 140]) + [cell("u_a.gone", x=260, y=100)]
+             + row("u_a.data", 100, [380, 420, 460], first=4))
+    second = (row("u_b.data", 180, [20, 60, 100, 140, 180, 220])
+              + [cell("u_b.mid", x=260, y=170)] + row("u_b.data", 180, [300], first=6))
+    before = {0: names(first), 1: names(second)}
+    return before, without(first + second, ["u_a.gone"])
+
+
+def test_a_long_hop_left_by_a_removal_is_mended_by_an_exchange(make_config):
+    # chains of 7 and 8 cells meet their targets, so nothing moves, and splicing leaves
+    # data[3] to data[4] at 240 um; mid goes into the gap and data[0] goes to the head of
+    # chain 1 in exchange, which changes six hops in place of one
+    before, entries = gap_left_by_a_removal()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config, die=(0.0, 0.0, 500.0, 300.0))
+    check_changes(plan, before)
+    chains = order_of(plan)
+    assert chains[0] == before[0][1:4] + ["u_b.mid"] + before[0][5:]
+    assert chains[1] == ["u_a.data[0]"] + [name for name in before[1] if name != "u_b.mid"]
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+    assert plan.report["changed_hops"] == 6
+
+
+def flops_beyond_reach():
+    """Four flops in a column from beside head pin 0 towards the row of chain 1, which lost
+    its last four cells; chain 0 starts 420 um from its head pin."""
+    first = row("u_a.data", 100, range(420, 800, 40))
+    second = row("u_b.data", 300, range(20, 400, 40))
+    before = {0: names(first), 1: names(second)}
+    added = [cell(f"u_b.extra[{k}]", x=40, y=100 + 40 * k) for k in range(4)]
+    return before, without(first + second, before[1][6:]) + added
+
+
+def test_a_flop_beyond_reach_waits_for_the_flops_near_it(make_config):
+    # extra[0] lies 220 um from the nearest cell of its group, so every point adds a long
+    # hop, and in name order it would go first, to the head of chain 0 at no cost; waiting,
+    # it follows extra[1] (180 um from data[0] and data[1] of chain 1) and extra[2], and
+    # goes between them for 80 um, so the four flops fill chain 1 and nothing moves; six
+    # hops change, the five around the flops and the one to the tail pin of chain 1
+    before, entries = flops_beyond_reach()
+    plan = stitch_drop(map_rows(before), entries, 2, make_config, die=(0.0, 0.0, 800.0, 400.0))
+    check_changes(plan, before)
+    assert order_of(plan)[0] == before[0]
+    assert order_of(plan)[1] == (before[1][:1] + ["u_b.extra[3]", "u_b.extra[2]", "u_b.extra[0]",
+                                                  "u_b.extra[1]"] + before[1][1:6])
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
+    assert plan.report["changed_hops"] == 6
+
+
 # Opened groups
 
 def three_domains(spacing):
@@ -487,8 +579,10 @@ def test_a_new_group_opens_with_its_lockup_when_no_path_exists(make_config):
     assert plan.report["lower_bound"] == 8 + 1
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: " + OPEN_GROUP_LONG_HOP)
 def test_an_opened_group_adds_no_long_hop_where_a_path_without_one_exists(make_config):
+    # with the bands 75 um apart, the cells of chain 0, the only chain over target, lie at
+    # least 225 um from the receive row; a chain at its target that chain 0 can refill may
+    # give the opened group too, so transmit cells 75 um away can fill the receive chain
     before, entries, die = three_domains(75.0)
     plan = stitch_drop(map_rows(before), entries, 4, make_config, die=die)
     check_changes(plan, before)
@@ -496,6 +590,37 @@ def test_an_opened_group_adds_no_long_hop_where_a_path_without_one_exists(make_c
     long = long_changed_hops(plan, entries, before)
     print(f"long hops added: {long}")
     assert long == [] and plan.report["long_hops_added"] == 0
+    assert not set(order_of(plan)[3]) & set(before[0])
+
+
+def core_cells_out_of_reach():
+    """Chain 1 holds the only other core cells, 210 um from the core row of chain 0, after
+    a transmit row that lies 150 um from the transmit row of chain 2, which lost two cells;
+    two core flops land in the core row."""
+    first = row("u_core.data", 60, range(20, 400, 40))
+    second = row("u_tx.lane", 270, range(20, 300, 40), tree="tx_clk") + row(
+        "u_core.far", 270, [300, 340, 380])
+    third = row("u_tx.data", 120, range(20, 400, 40), tree="tx_clk")
+    before = {0: names(first), 1: names(second), 2: names(third)}
+    added = [cell(f"u_core.added[{k}]", x=160 + 80 * k, y=60) for k in range(2)]
+    return before, without(first + second + third, before[2][4:6]) + added
+
+
+def test_a_path_with_a_long_hop_gives_way_to_a_nearby_opening(make_config):
+    # chain 0 holds 12 and chain 2 holds 8 against 10 each; the path through chain 1
+    # carries core cells 210 um or more and transmit cells 150 um, while the core row lies
+    # 60 um from chain 2, so two core cells open their group there with a lockup
+    before, entries = core_cells_out_of_reach()
+    plan = stitch_drop(map_rows(before), entries, 3, make_config)
+    check_changes(plan, before)
+    chains = order_of(plan)
+    assert [len(order) for _, order in sorted(chains.items())] == [10, 10, 10]
+    assert chains[1] == before[1]
+    assert sum(1 for name in chains[2] if name.startswith("u_core.")) == 2
+    assert plan.report["changed_hops_by_cause"]["open_group"] >= 1
+    assert [element.kind for element in plan.chain(2).elements].count("lockup") == 1
+    assert long_changed_hops(plan, entries, before) == []
+    assert plan.report["long_hops_added"] == 0
 
 
 # Edge order, segments and synchronizers
