@@ -323,3 +323,24 @@ and the bars were not run. The times were taken on a machine busy with three ful
 runs, so they bound the time on an idle machine only roughly. The 6 opened groups add
 lockup latches whose hold was not timed, and 44 more stretched hops are left, since
 the moves differ and no stretched hop of the full drop is reordered either way.
+
+### Through the stitch on the drop's full-size run
+
+The drop's full-size run (below) stitched its start over the link controller's final map
+with commit 24ea72b, before these changes. The same start and map were then stitched with
+`bin/ouidah-scan stitch --previous-map` on commit 122cf53, which holds them:
+
+| figure | 24ea72b (the run) | 122cf53 |
+|---|---|---|
+| changed hops at stitch (bound 664) | 1,008 | 1,069 |
+| insertion, removal, rebalance, reorder, open_group | 553, 58, 386, 11, 0 | 522, 46, 478, 15, 8 |
+| hops over 200 µm, of them made by the drop, longest | 22, 12, 940.6 µm | 20, 3, 577.6 µm |
+| lockup latches | 2 | 9 |
+| estimated scan wire | 283,889 µm | 280,788 µm |
+| stitch time, machine load near 35 | 121 s | 226 s |
+
+On this start the first rebalancing added 13,067 µm, over the 4.5% limit, so it ran again
+with the hop weighed at half (15.8 µm), which moved 867 runs of 1,472 cells, opened 8
+groups and added 5,183 µm. The snapshot harness had not shown that. Three changed long hops
+remain, so the exchanges do not mend every one on the real start, and the changed hops
+grew by 6%. These changes have not been through a back end.
