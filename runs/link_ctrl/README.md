@@ -6,6 +6,47 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Freeze record 11 with the partition's trades (commit 7b2825b)
+
+The partition's trades of stray pieces changed the tool's full-size stitch (checksum
+a824086a384b, against bb2d5a190cee of the release run): 16 hops over 200 µm (4.6 mm,
+longest 574.0 µm) against 30, and 257,639 µm of estimated scan wire against 258,054 µm,
+with the same chain lengths and one lockup latch. `make full BLOCK=link_ctrl` ran from a
+clean clone of 7b2825b with an empty build folder, started at 15:14 beside full-size runs of
+the crypto engine and of the drop, at load averages of 50 to 85. By hand, the run was set to
+nice 5 at 16:45 and to 10 at 16:53, and its three reruns were stopped at 18:20 in their
+first detailed-route iteration. The baseline's `6_final.odb`, `5_route.odb` and
+`5_2_route.odb` are byte for byte those of the release run, so the bar table was written by
+`tools/bars.py` from a build folder that links this run's start, baseline and tool block
+with the release run's three reruns.
+
+| bar | baseline | noise | limit | release run | this run | status |
+|---|---|---|---|---|---|---|
+| chain lengths | 130 to 143 | — | spread ≤ 1 | 140 to 141 | 140 to 141 | met |
+| shift hold WNS, slow / fast | −1.358 / −0.646 ns | — | 0 | +0.200 / +0.049 ns | +0.205 / +0.040 ns | met |
+| setup WNS, slow | −0.105 ns | 0.094 ns | −0.199 ns | −0.152 ns | −0.247 ns | open |
+| setup TNS, slow | −0.238 ns | 0.534 ns | −0.772 ns | −0.159 ns | −0.419 ns | met |
+| setup WNS, fast | +1.912 ns | 0.006 ns | +1.906 ns | +1.917 ns | +1.924 ns | met |
+| hold WNS, slow | +0.226 ns | 0.041 ns | +0.185 ns | +0.200 ns | +0.204 ns | met |
+| hold WNS, fast | +0.046 ns | 0.025 ns | +0.021 ns | +0.044 ns | +0.040 ns | met |
+| setup TNS fast, hold TNS | 0 | 0 | 0 | 0 | 0 | met |
+| standard-cell area | 1,111,275 µm² | — | 1,133,500 µm² | 1,108,613 µm² | 1,109,126 µm² | met |
+| cells added on chain paths | — | — | 19,225 µm² | 8,482 µm² | 8,098 µm² | met |
+| scan wire | 385,520 µm | — | 327,692 µm | 263,545 µm (0.684) | 267,179 µm (0.693) | met |
+| patterns | — | — | 2,000 cubes, 0 misses | 0 misses | 0 misses (386,614 care bits) | met |
+| placement, equivalence, routing, DRC | pass | — | pass | pass | pass, 0 violations, 0 markers | met |
+
+The open row is the release run's first known issue drawn worse. The worst path is again
+the one from lane 0's replay buffer output (`A_DOUT[43]`) through three hold delay cells of
+the flow's repair into `u_replay.q_data[0][43]`, and no tool cell lies on it. Its first
+gate's output net carries 85.3 fF where the release run's carried 73.7 fF, which costs
+0.09 ns, and the capture clock arrives later. The repair's hold room for registers with
+short port paths put the delay cells there (record 11 section), and the legalizations
+after the tree and the repairs placed the path's gates differently once the scan wiring
+changed. Mending it is a change of the block's flow, so a new freeze record, and was not
+tried. `holdfix` placed 15 delay cells after the tree and 2 more after routing, and left no
+short hop. The routed step took 2,922 s and the tool's finish 1,387 s under the load.
+
 ## Freeze record 11 at full size (commit e35b68b), the release run
 
 Record 11 changes how the repairs time the port paths (record 10 section). The repair
