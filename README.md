@@ -98,50 +98,87 @@ them and stitched over the reduced link controller's final map once it is routed
 
 ## Status
 
-Two blocks are judged. The link controller meets every bar of release 1.0.0 (below), and
-the crypto engine, the second release's new block, meets all 19 rows on its first full run
-(next section). The second release also asks for the link controller after a netlist drop:
-its RTL, bench and seeded placement are built, and its stitch, back end and bars are open
-(known issues). The version stays 1.0.0 until the drop meets its bars.
+Two blocks and the drop are judged at full size, all from commits of this checkout's
+history. The crypto engine meets all 19 rows with the present partition (run of commit
+7b2825b). The link controller met every row of release 1.0.0 (commit e35b68b), and with the
+present partition, whose trades changed its stitch, it meets 18 of 19: functional setup
+WNS at slow is open at −0.247 ns against a limit of −0.199 ns on the replay buffer path of
+the first known issue. The netlist drop of the link controller ran end to end at full size
+on commit 24ea72b (its own section). Release 2.0 needs every bar on both blocks and on the
+drop, each from a clean checkout with no hand at the console, so the version stays 1.0.0.
 
 ### Crypto engine
 
-`make full BLOCK=crypto_engine` from a clean clone of commit df7c77a (freeze version 1 of the
-block, which the tool was not tuned on) with an empty build folder took 1 h 57 min
-(`runs/crypto_engine/README.md`). The three reruns were set from nice 10 to 0 by hand once the
-baseline and the tool's block were judged. Later commits change the bench, CI, documents and
-the drop's code, and none changes the crypto engine's frozen files or the tool's stitch of it
-(the link controller's full stitch, checksum bb2d5a190cee, is byte for byte the release's).
-`make bars` wrote:
+`make full BLOCK=crypto_engine` ran from a clean clone of commit 7b2825b with an empty build
+folder, beside full-size runs of the link controller and the drop. By hand the run was set to
+nice 5 and its reruns to 19, and the reruns were stopped before they finished, because the
+baseline's routed database is byte for byte that of the block's first run (commit df7c77a,
+freeze version 1, which the tool was not tuned on). `tools/bars.py` wrote the table from this
+run's start, baseline and tool block with the first run's three reruns
+(`runs/crypto_engine/README.md`, both runs). Commits after 7b2825b change the drop's code,
+the report and documents, and leave the crypto engine's stitch unchanged (checksum
+5237099653e1, measured on 24ea72b).
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
 | chain count and lengths | 27 chains, longest minus shortest at most 1 (verify) | 27 chains of 96 to 102 | — | 27 chains, spread ≤ 1 | 27 chains of 99 to 100 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -0.643 ns | — | +0.000 ns | +0.083 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.328 ns | — | +0.000 ns | +0.048 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.081 ns | 0.014 ns | +0.067 ns | +0.068 ns | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -0.643 ns | — | +0.000 ns | +0.089 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.328 ns | — | +0.000 ns | +0.049 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.081 ns | 0.014 ns | +0.067 ns | +0.096 ns | met |
 | functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.207 ns | 0.022 ns | +1.185 ns | +1.227 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.207 ns | 0.022 ns | +1.185 ns | +1.226 ns | met |
 | functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.372 ns | 0.010 ns | +0.362 ns | +0.381 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.372 ns | 0.010 ns | +0.362 ns | +0.368 ns | met |
 | functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.116 ns | 0.008 ns | +0.108 ns | +0.109 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.116 ns | 0.008 ns | +0.108 ns | +0.119 ns | met |
 | functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 508,019 µm² | — | 518,180 µm² | 508,725 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,505 µm² (2% of the start's 475,231 µm²) | 1,076 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 106,794 µm | — | 90,775 µm | 62,774 µm (0.588) | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 508,019 µm² | — | 518,180 µm² | 508,442 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,505 µm² (2% of the start's 475,231 µm²) | 1,041 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 106,794 µm | — | 90,775 µm | 61,957 µm (0.580) | met |
 | patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 209,622 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,646,989 µm wire | — | pass, 0 violations | pass, 0 violations, 1,604,695 µm wire | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,646,989 µm wire | — | pass, 0 violations | pass, 0 violations, 1,603,533 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-The functional rows are all within the noise of the three reruns, setup WNS at slow by 1 ps,
-on a path that holds no tool cell. The tool needed no delay cell on the crypto engine:
-ordering alone left every hop above the 0.05 ns margin after the tree (worst +0.073 ns) and
-after routing (+0.113 ns).
+The functional rows are all within the noise of the three reruns. Neither `holdfix` step
+found a short hop, so no delay cell was placed. The first run (df7c77a, before the
+partition's trades) also met all 19 rows, setup WNS at slow by 1 ps (+0.068 ns).
 
 ### Link controller
+
+The present tool's stitch of the full-size link controller (checksum a824086a384b, 16
+hops over 200 µm against 30) was run with `make full BLOCK=link_ctrl` from a clean clone of
+commit 7b2825b with an empty build folder, beside the crypto engine and the drop. By hand the
+run was set to nice 5 and then 10, and its reruns were stopped, because its baseline's routed
+databases are byte for byte the release run's. `tools/bars.py` wrote the table from this run
+with the release run's three reruns (`runs/link_ctrl/README.md`, first section):
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.358 ns | — | +0.000 ns | +0.205 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.646 ns | — | +0.000 ns | +0.040 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.105 ns | 0.094 ns | -0.199 ns | -0.247 ns | open |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.238 ns | 0.534 ns | -0.772 ns | -0.419 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.912 ns | 0.006 ns | +1.906 ns | +1.924 ns | met |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.226 ns | 0.041 ns | +0.185 ns | +0.204 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.046 ns | 0.025 ns | +0.021 ns | +0.040 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,111,275 µm² | — | 1,133,500 µm² | 1,109,126 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 8,098 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 385,520 µm | — | 327,692 µm | 267,179 µm (0.693) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 386,614 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,353,892 µm wire | — | pass, 0 violations | pass, 0 violations, 3,218,658 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+
+The open row is the first known issue drawn worse: the path from lane 0's replay buffer
+through three hold delay cells of the flow's repair into `u_replay.q_data[0][43]`, which
+holds no tool cell, reads −0.247 ns where the release run read −0.152 ns.
 
 Release 1.0.0 meets every bar on the full-size link controller. Its release run is
 `make full BLOCK=link_ctrl` from a clean checkout of commit e35b68b with an empty build
@@ -240,10 +277,9 @@ under the lower bound or a changed hop without its cause, not on a count above t
 
 ## Known issues
 
-- The crypto engine's functional setup WNS at slow is met by 1 ps (+0.068 ns against a
-  limit of +0.067 ns, the baseline's +0.081 ns less a noise of 0.014 ns) on its first and
-  only full run. Its worst path (`u_core.bytes_left[17]` to `u_core.u_aes.round_key[44]`)
-  holds no tool cell, so the margin is the back end's draw, not the tool's.
+- The crypto engine's functional setup WNS at slow was met by 1 ps on its first run
+  (+0.068 ns against +0.067 ns) and by 29 ps on the run with the partition's trades
+  (+0.096 ns). Its worst path holds no tool cell, so the margin is the back end's draw.
 - The crypto engine synthesizes to 23,087 cells with 2,692 scan flops, against the plan's
   estimates of about 24,000 cells and 4,000 to 5,000 scan flops, and its reduced
   configuration to 11,114 cells with 2,200 scan flops against about 3,000 cells and 500 to
@@ -274,6 +310,10 @@ under the lower bound or a changed hop without its cause, not on a count above t
   removed on an error too. The link controller keeps its own copies until its next freeze
   record.
 
+- Setup WNS at slow is open on the link controller with the present partition (−0.247
+  ns against a limit of −0.199 ns, run of commit 7b2825b), on the path described next,
+  whose first gate's net came out 11.6 fF heavier. Mending it needs a change of the block's
+  flow and a new freeze record, not tried.
 - Every bar is met on the record 11 release run, but the functional rows compare two near
   draws of one back end. Setup WNS at slow is −0.152 ns in the tool's block against the
   baseline's −0.105 ns, within a noise of 0.094 ns, on a path from lane 0's replay buffer
