@@ -181,9 +181,9 @@ Second review
      - partly closed: the drop's placement holds matched scan cells at their previous
        places (full size: median 0 µm, largest 19.1 µm, against 58.6 and 797.9 µm in a
        fresh placement, ``runs/link_drop/README.md``), and ``--previous-map`` reorders a
-       kept hop that has grown past twice its chain's mean
-       (``tests/test_drop_rebalance.py``). The drop has not been stitched, routed or
-       judged at full size
+       kept hop that has grown past twice its chain's mean when the move saves three mean
+       hops of wire (``tests/test_drop_rebalance.py``). The full-size drop was stitched,
+       routed and judged on commit 24ea72b (``runs/link_drop/README.md``)
    * - S2
      - after a drop that adds 128 core flops, core and transmit chains must pass 26
        cells to receive chains, but new cells may only join a chain of their group and
@@ -432,8 +432,11 @@ After the first full-size run
        start then gave 28 hops over 200 µm (9.4 mm) and 263.3 mm of estimated scan wire
        against 267.7 mm, with the same chains and latches; the longest hop grew to 811 µm
      - partly closed: ``tests/test_partition_long_hops.py`` (two chains crossed the row
-       before the change, one after); the 28 hops left and their causes are in
-       ``runs/link_ctrl/README.md``
+       before the change, one after). A second attempt trades each run's stray pieces to
+       a run of the same group that passes within reach (``tests/test_long_hops_*.py``),
+       which took the full link controller's stitch to 16 hops over 200 µm and the crypto
+       engine's to 1, and the report gives each its reason
+       (``tests/test_long_hop_reasons.py``)
    * - R28
      - ``cells.delay`` was checked for one input and one output only, so an inverter was
        accepted. ``holdfix`` inserted it on short hops and wrote a map with parity 0 behind
@@ -587,8 +590,8 @@ either was built.
      - minor
      - the bound is I + max(R, E, min(I, 1)), as the specification gives it
      - closed: ``tests/test_spec_drop.py`` and ``tests/test_drop_hops.py`` recompute it.
-       On synthetic drops of 6,400 cells the stitch still gives about 600 changed hops
-       against a bound of about 94 (known issues)
+       The full-size drop's stitch changes 1,008 hops against a bound of 664 (known
+       issues)
    * - R37
      - the crypto engine's key store (128 flops, 4.8% of its 2,692 scan flops) exceeds the
        2% exclusion share, and raising the one share for it would let a reset bypass drop
@@ -614,3 +617,25 @@ either was built.
        builds the previous tool run and then the drop's baseline, reruns and tool run.
        It has run on the reduced block only (``runs/link_drop/README.md``), and the drop
        has no freeze record yet
+   * - R39
+     - rebalancing after a drop moved cells between chains one at a time and ordered
+       each moved block afresh, so on the reduced drop 175 of 367 changed hops came from
+       it, against a bound of 85 for the whole drop
+     - serious
+     - runs of cells move as one, keeping their inner hops, and each move is ranked by the
+       changed hops it makes against the previous chains, so a run that rejoins its
+       previous neighbours costs none
+     - closed: ``tests/test_spec_drop_rebalance.py`` (a run moved whole for three
+       changed hops, a rejoin for none). The reduced drop's stitch changes 149 hops and
+       the full drop's 1,008 (``runs/link_drop/README.md``)
+   * - R40
+     - rebalancing made hops over 200 µm that it could avoid: over the present link
+       controller's map the full drop made 7 (longest 941 µm), from a new cell left alone
+       at a chain's head and from paths with a long step
+     - minor
+     - new cells out of reach of their group wait for the new cells near them, kept long
+       hops no longer offset new ones, a nearby opened group replaces a path with a long
+       step, and exchanges between chains mend the rest
+     - partly closed: ``tests/test_spec_drop_rebalance.py`` (six cases). On the full
+       drop's own start 3 such hops remain, against 12 before, and the changes have not
+       been through a back end
