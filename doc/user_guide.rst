@@ -819,23 +819,26 @@ of the same start:
 
 It checks that the reports lead from the previous map to the final map by their
 checksums, recomputes the match and the bound from the two maps and gives every changed
-hop the step that last made it. On the reduced drop neither ``holdfix`` step moved a
-cell, so the final map holds the stitch's chains:
+hop the step that last made it. On the full-size drop's run of commit 24ea72b, the
+``holdfix`` step after the tree reordered 12 runs and placed 19 delay cells, and the routed
+step placed 15 more:
 
 .. code-block:: text
 
    drop_hops: reports follow from the previous map to the final map by their checksums
-   drop_hops: 1852 survivors (24 renamed), 65 removed, 68 inserted
-   drop_hops: 367 changed hops against a lower bound of 85 (I 68, R 17, E 0), 282 over it
-   drop_hops:   insertion    83
-   drop_hops:   removal      12
-   drop_hops:   rebalance    175
-   drop_hops:   reorder      97
+   drop_hops: 8451 survivors (192 renamed), 513 removed, 525 inserted
+   drop_hops: 1168 changed hops against a lower bound of 664 (I 525, R 139, E 0), 504 over it
+   drop_hops:   insertion    552
+   drop_hops:   removal      55
+   drop_hops:   rebalance    380
+   drop_hops:   reorder      8
    drop_hops:   open_group   0
-   drop_hops:   hold_move    0
-   drop_hops: a fresh stitch changes 1404 hops
+   drop_hops:   hold_move    173
+   drop_hops: a fresh stitch changes 6415 hops
+   drop_hops: the drop's stitch has 22 hops over 200.0 um, longest 940.56 um, 12 made by the drop
 
-So 367 of the drop's 1,928 hops are new, against 1,404 after a fresh stitch. ``hold_move`` counts the hops made by a reorder of either ``holdfix`` step. The
+So 1,168 of the drop's 9,040 hops are new, against 6,415 after a fresh stitch.
+``hold_move`` counts the hops made by a reorder of either ``holdfix`` step. The
 JSON output lists every changed hop with its cause and step.
 
 ``drop_hops.py`` refuses inputs that do not belong to one run with exit 2. For example, a
