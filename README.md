@@ -431,13 +431,17 @@ under the lower bound or a changed hop without its cause, not on a count above t
   configuration has N", where a test written from the specification expects holdfix's
   wording "... but the database has N" (listed strict expected failure). The
   specification states the message for `holdfix` only.
-- The full-size drop is built up to its placed start: survivors held at their places moved
-  a median 0 µm and at most 19.1 µm. Its stitch, back end, changed hops on the final map
-  and bars are not run. A survivor is held at its old place even where the drop changed its
-  logic (the 192 counter bits that gained an enable), and synthesis keeps a FIFO pointer's
-  top bit under either its Gray or its binary name, which can change between the two
-  netlists, so such a bit counts as removed and inserted. `blocks/link_drop` has no freeze
-  record yet.
+- The full-size drop's run (commit 24ea72b) changed 1,168 hops on its final map against a
+  lower bound of 664, 173 of them by `holdfix` reorders, which shifted runs of up to 138
+  cells. A fresh stitch changes 6,415. Its chains are estimated 15% longer than a fresh
+  stitch's (283,889 against 247,287 µm). The run's stitch predates the long-hop changes of
+  rebalancing, which on the same start and map give 1,069 changed hops, 9 lockup latches
+  against 2, and 3 long hops made by the drop against 12, and have not been through a back
+  end. A survivor is held at its old place even where the drop changed its logic (the 192
+  counter bits that gained an enable), and synthesis keeps a FIFO pointer's top bit under
+  either its Gray or its binary name, which can change between the two netlists, so such a
+  bit counts as removed and inserted. The drop's freeze record was written after its run
+  had started, with no file changed.
 - The drop's five RTL modules in `blocks/link_drop/rtl` are whole copies of the released
   modules with the drop's changes, and its design descriptions copy the link controller's
   file lists with those five swapped. A change to a released module must be made in both.

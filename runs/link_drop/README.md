@@ -344,3 +344,56 @@ with the hop weighed at half (15.8 µm), which moved 867 runs of 1,472 cells, op
 groups and added 5,183 µm. The snapshot harness had not shown that. Three changed long hops
 remain, so the exchanges do not mend every one on the real start, and the changed hops
 grew by 6%. These changes have not been through a back end.
+
+## Full-size drop, one `make full` (commit 24ea72b)
+
+`make full BLOCK=link_drop` ran from a clean clone of commit 24ea72b with an empty build
+folder, from 15:24. It built the link controller's start and tool run first (its stitch is
+checksum a824086a384b, as on the link controller's own run of 7b2825b), then the drop's
+seeded start, the stock stitch, the baseline, its three reruns, the tool's run from
+`stitch --previous-map` over the link controller's `holdfix_routed.map.csv`, a fresh stitch
+of the same start and `tools/drop_hops.py`. It shared the machine with the full-size runs of
+the link controller and the crypto engine until 18:20, at load averages of 30 to 85. The
+drop's run was not touched until 19:43, when its three reruns, still in their first
+detailed-route iteration, were set from nice 10 to 0 by hand. The block's sources are
+those of freeze version 1 of `blocks/link_drop` (recorded after the run started, with no
+file changed).
+
+The seeded start placed 8,451 survivors (192 renamed) and 12 macros from the previous
+start, with 513 cells removed and 525 inserted, as in the earlier placement of the same
+netlist.
+
+### Changed hops
+
+| figure | drop, `--previous-map` | drop, fresh stitch |
+|---|---|---|
+| changed hops at stitch (bound 664) | 1,008 | — |
+| changed hops on the final map (bound 664) | 1,168 | 6,415 (at stitch) |
+| insertion, removal, rebalance, reorder, open_group, hold_move | 552, 55, 380, 8, 0, 173 | — |
+| estimated scan wire at stitch | 283,889 µm | 247,287 µm |
+| hops over 200 µm at stitch, made by the drop, longest | 22, 12, 940.6 µm | 18, —, 766.1 µm |
+| lockup latches | 2 | 1 |
+
+`holdfix` after the tree reordered 12 runs (shifts of 4 to 138 cells, a reversal and three
+single moves) and placed 19 delay cells, and the routed step placed 15, so 173 changed
+hops come from hold moves. The step reported 8,032 of the previous map's 9,028 hops still
+in the chains after the tree and 7,872 after routing. The drop's chains are estimated 15%
+longer than a fresh stitch's, which is the price of keeping 87% of the previous hops.
+
+### Stage times
+
+| stage | link controller (previous) | drop baseline | drop tool |
+|---|---|---|---|
+| synthesis, floorplan, seed, placement | 52, 18, —, 618 s | 57, 18, 1, 631 s (one start) | |
+| stitch | not timed here | 8 s (stock) | 121 s |
+| tree, holdfix, repair | 336, 168, 367 s | 231, —, 162 s | 205, 92, 207 s |
+| global route | 2,052 s | 1,139 s | 1,080 s |
+| detailed route | 3,194 s | 5,308 s | 3,974 s |
+| routed holdfix, finish | 664, 180 s | —, 184 s | 972, 217 s |
+| sign-off DRC | | about 30 min | 1,873 s |
+
+### Bars
+
+BARS_TABLE
+
+BARS_TEXT
