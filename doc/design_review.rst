@@ -581,7 +581,8 @@ either was built.
        reports; ``holdfix --previous-map`` prefers, among moves of equal outcome, the one
        that breaks the fewest kept hops
      - closed for the method: ``tests/test_drop_hops.py`` and
-       ``tests/test_drop_holdfix.py``. Open at full size until the drop's run
+       ``tests/test_drop_holdfix.py``. The full-size drop's run counted 1,168 changed hops
+       on its final map (1,008 at stitch, 173 from holdfix reorders) against a bound of 664
    * - R36
      - the plan's bound, removals + 2 × insertions + 3 × the excess cells, counted each
        cell where runs cost one hop. With 64 removed and 128 inserted single registers it
@@ -615,8 +616,8 @@ either was built.
      - partly closed: the drop's RTL, bench, flow and ``make drop`` (the previous start,
        the drop's seeded and fresh starts) are in, and ``make full BLOCK=link_drop``
        builds the previous tool run and then the drop's baseline, reruns and tool run.
-       It has run on the reduced block only (``runs/link_drop/README.md``), and the drop
-       has no freeze record yet
+       It ran at full size on commit 24ea72b, with its reruns unfinished
+       (``runs/link_drop/README.md``), and the drop is frozen as version 1
    * - R39
      - rebalancing after a drop moved cells between chains one at a time and ordered
        each moved block afresh, so on the reduced drop 175 of 367 changed hops came from

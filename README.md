@@ -104,7 +104,8 @@ history. The crypto engine meets all 19 rows with the present partition (run of 
 present partition, whose trades changed its stitch, it meets 18 of 19: functional setup
 WNS at slow is open at −0.247 ns against a limit of −0.199 ns on the replay buffer path of
 the first known issue. The netlist drop of the link controller ran end to end at full size
-on commit 24ea72b (its own section). Release 2.0 needs every bar on both blocks and on the
+on commit 24ea72b and meets 11 rows, with its eight functional rows not judged because its
+reruns did not finish (its own section). Release 2.0 needs every bar on both blocks and on the
 drop, each from a clean checkout with no hand at the console, so the version stays 1.0.0.
 
 ### Crypto engine
@@ -144,6 +145,41 @@ the report and documents, and leave the crypto engine's stitch unchanged (checks
 The functional rows are all within the noise of the three reruns. Neither `holdfix` step
 found a short hop, so no delay cell was placed. The first run (df7c77a, before the
 partition's trades) also met all 19 rows, setup WNS at slow by 1 ps (+0.068 ns).
+
+### Link controller after the netlist drop
+
+`make full BLOCK=link_drop` ran from a clean clone of commit 24ea72b with an empty build
+folder (`runs/link_drop/README.md`, last section). It built the link controller's start and
+tool run, whose final map is the previous map, and then the drop's seeded start, baseline,
+reruns and tool run from `stitch --previous-map`. The reruns were set from nice 10 to 0 by
+hand at 19:43 and had not finished routing when the session ended, so the eight functional
+rows are not judged. `tools/bars.py` wrote:
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 126 to 145 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.648 ns | — | +0.000 ns | +0.187 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.830 ns | — | +0.000 ns | +0.041 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.923 ns | — | — | -1.344 ns | not judged: reruns not routed |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -48.977 ns | — | — | -24.431 ns | not judged: reruns not routed |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.934 ns | — | — | +1.927 ns | not judged: reruns not routed |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: reruns not routed |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.145 ns | — | — | +0.122 ns | not judged: reruns not routed |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: reruns not routed |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.012 ns | — | — | -0.024 ns | not judged: reruns not routed |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.013 ns | — | — | -0.024 ns | not judged: reruns not routed |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,118,574 µm² | — | 1,140,945 µm² | 1,116,339 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,350 µm² (2% of the start's 967,509 µm²) | 8,575 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 375,416 µm | — | 319,104 µm | 282,165 µm (0.752) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 381,603 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,556,263 µm wire | — | pass, 0 violations | pass, 0 violations, 3,430,046 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+
+The tool's run changed 1,168 hops on its final map against a lower bound of 664, and a
+fresh stitch of the same start changes 6,415. The survivors of the seeded placement moved a
+median 0 µm and at most 19.1 µm, against 58.6 and 797.9 µm in a fresh placement.
 
 ### Link controller
 
@@ -442,6 +478,12 @@ under the lower bound or a changed hop without its cause, not on a count above t
   either its Gray or its binary name, which can change between the two netlists, so such a
   bit counts as removed and inserted. The drop's freeze record was written after its run
   had started, with no file changed.
+- The full-size drop's eight functional rows are not judged: its three reruns were still
+  routing when the session ended (one in its 35th stubborn-tile iteration), so the noise is
+  unknown. Its hold WNS at fast is −0.024 ns against the baseline's −0.012 ns on a
+  functional path without tool cells, and both baseline and tool miss hold at fast there,
+  a miss of the stock flow's repair on the drop. The drop's `make full` took from 15:24 to
+  past 21:10 beside two other full-size runs, against the plan's 3 hours.
 - The drop's five RTL modules in `blocks/link_drop/rtl` are whole copies of the released
   modules with the drop's changes, and its design descriptions copy the link controller's
   file lists with those five swapped. A change to a released module must be made in both.

@@ -394,6 +394,41 @@ longer than a fresh stitch's, which is the price of keeping 87% of the previous 
 
 ### Bars
 
-BARS_TABLE
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 126 to 145 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.648 ns | — | +0.000 ns | +0.187 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.830 ns | — | +0.000 ns | +0.041 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.923 ns | — | — | -1.344 ns | not judged: reruns not routed |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -48.977 ns | — | — | -24.431 ns | not judged: reruns not routed |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.934 ns | — | — | +1.927 ns | not judged: reruns not routed |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: reruns not routed |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.145 ns | — | — | +0.122 ns | not judged: reruns not routed |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: reruns not routed |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.012 ns | — | — | -0.024 ns | not judged: reruns not routed |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.013 ns | — | — | -0.024 ns | not judged: reruns not routed |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,118,574 µm² | — | 1,140,945 µm² | 1,116,339 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,350 µm² (2% of the start's 967,509 µm²) | 8,575 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 375,416 µm | — | 319,104 µm | 282,165 µm (0.752) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 381,603 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,556,263 µm wire | — | pass, 0 violations | pass, 0 violations, 3,430,046 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-BARS_TEXT
+`tools/bars.py` wrote the table above at 21:10, when the baseline and the tool's block
+were judged and the three reruns were still routing (one in its sixth antenna round, one in
+its 35th stubborn-tile iteration). The eight functional rows are therefore not judged: the
+noise is the spread over the baseline and the reruns, and no rerun finished before the
+session ended. Eleven rows are met, among them shift hold at both corners (+0.187 /
++0.041 ns), scan wire at 0.752 of the stock stitcher's and the 2,000 cubes.
+
+The figures of the functional rows read as they stand. Setup WNS at slow is −1.344 ns in
+the tool's block against −1.923 ns in the baseline,, and the drop's baseline is 1.8 ns
+worse than the released link controller's (−0.105 ns). Hold WNS at fast is
+−0.024 ns against the baseline's −0.012 ns, on the functional path from
+`g_lane[2].u_lane.u_core_to_tx.wr_bin[2]` into `storage[0][35]`, which holds no tool cell,
+so that row is met only if the reruns spread by 12 ps or more. Both hold figures under
+zero are misses of the stock flow's own repair on this block, which the drop's baseline
+shares.
+
