@@ -152,7 +152,7 @@ partition's trades) also met all 19 rows, setup WNS at slow by 1 ps (+0.068 ns).
 folder (`runs/link_drop/README.md`, last section). It built the link controller's start and
 tool run, whose final map is the previous map, and then the drop's seeded start, baseline,
 reruns and tool run from `stitch --previous-map`. The reruns were set from nice 10 to 0 by
-hand at 19:43 and had not finished routing when the session ended, so the eight functional
+hand at 19:43 and had not finished routing when the run was stopped, so the eight functional
 rows are not judged. `tools/bars.py` wrote:
 
 | bar | measure | baseline | noise | limit | tool | status |
@@ -479,7 +479,7 @@ under the lower bound or a changed hop without its cause, not on a count above t
   bit counts as removed and inserted. The drop's freeze record was written after its run
   had started, with no file changed.
 - The full-size drop's eight functional rows are not judged: its three reruns were still
-  routing when the session ended (one in its 35th stubborn-tile iteration), so the noise is
+  routing when the run was stopped (one in its 35th stubborn-tile iteration), so the noise is
   unknown. Its hold WNS at fast is −0.024 ns against the baseline's −0.012 ns on a
   functional path without tool cells, and both baseline and tool miss hold at fast there,
   a miss of the stock flow's repair on the drop. The drop's `make full` took from 15:24 to

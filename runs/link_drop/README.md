@@ -420,7 +420,7 @@ longer than a fresh stitch's, which is the price of keeping 87% of the previous 
 were judged and the three reruns were still routing (one in its sixth antenna round, one in
 its 35th stubborn-tile iteration). The eight functional rows are therefore not judged: the
 noise is the spread over the baseline and the reruns, and no rerun finished before the
-session ended. Eleven rows are met, among them shift hold at both corners (+0.187 /
+run was stopped. Eleven rows are met, among them shift hold at both corners (+0.187 /
 +0.041 ns), scan wire at 0.752 of the stock stitcher's and the 2,000 cubes.
 
 The figures of the functional rows read as they stand. Setup WNS at slow is −1.344 ns in
