@@ -90,7 +90,7 @@ The test command is
 
     make ci
 
-It checks both blocks' freezes, then runs the reduced link controller and the reduced
+It checks the freezes of both blocks and of the drop, then runs the reduced link controller and the reduced
 crypto engine end to end side by side, with the unit tests, the start's constraint checks,
 a reset bypass left free in the crypto engine's shift constraints (the stitch must stop on
 the excluded share) and the planted faults beside them. The reduced drop is placed beside
@@ -300,7 +300,7 @@ another domain, and a reset synchronizer's first stage loads a constant. The too
 finds them by their structure too (commit after 68ea208, `tests/test_reset_synchronizer.py`);
 the reduced block has not been rebuilt with that fix here, CI rebuilds it.
 
-CI (`make ci`) runs both freeze checks, the unit tests, the reduced link controller and the
+CI (`make ci`) runs the three freeze checks, the unit tests, the reduced link controller and the
 reduced crypto engine each from synthesis through stitch, clock tree, `holdfix`, routing and
 `verify`, 200 cubes on each routed netlist, sign-off's slack check (shift hold included)
 and its structure and crossing checks on each tool block, the link controller start's
