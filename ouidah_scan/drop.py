@@ -303,6 +303,18 @@ def sizes(count):
     return found
 
 
+def closure(starts, graph):
+    """The starts and every chain that the graph's edges lead to from them."""
+    found = set(starts)
+    queue = list(found)
+    while queue:
+        for other in graph.get(queue.pop(), ()):
+            if other not in found:
+                found.add(other)
+                queue.append(other)
+    return found
+
+
 class Move:
     """A run of cells moved from one chain to another, with what it changes."""
 
@@ -523,28 +535,14 @@ class Balance:
         back = {}
         for index, other in self.links(clean):
             back.setdefault(other, set()).add(index)
-        found = set(deficit)
-        queue = list(deficit)
-        while queue:
-            for other in back.get(queue.pop(), ()):
-                if other not in found:
-                    found.add(other)
-                    queue.append(other)
-        return found
+        return closure(deficit, back)
 
     def reached(self, surplus, clean=False):
         """Chains that a path of moves from a chain over target leads to."""
         ahead = {}
         for index, other in self.links(clean):
             ahead.setdefault(index, set()).add(other)
-        found = set(surplus)
-        queue = sorted(surplus)
-        while queue:
-            for other in ahead.get(queue.pop(), ()):
-                if other not in found:
-                    found.add(other)
-                    queue.append(other)
-        return found
+        return closure(surplus, ahead)
 
     def openings(self, sources, goals, pitch):
         """Single-cell moves from chains of sources into a nearby chain of goals that does
@@ -965,7 +963,7 @@ def rebalance(previous, design, config, taken=(), log=None):
     inserted = chain_wire(costs, chains)
     for attempt in range(WEIGHTS):
         moving = {index: list(cells) for index, cells in chains.items()}
-        balance = Balance(costs, moving, targets, hops_of(before), ledger.copy(),
+        balance = Balance(costs, moving, targets, costs.kept, ledger.copy(),
                           [cell.name for cell in arriving], weight)
         balance.run()
         added = chain_wire(costs, moving) - inserted
@@ -979,7 +977,7 @@ def rebalance(previous, design, config, taken=(), log=None):
     chains, ledger = moving, balance.ledger
 
     # reorder kept hops that the new placement stretched
-    moves, left = reorder_stretched(costs, chains, hops_of(before), ledger,
+    moves, left = reorder_stretched(costs, chains, costs.kept, ledger,
                                     REORDER_HOPS * weight)
     log(f"reordered {moves} stretched hops, {left} left")
 
