@@ -93,10 +93,10 @@ else
 endif
 export SETUP_SLACK_MARGIN = 0.0
 # The full block's port paths read up to 0.32 ns less hold slack in sign-off than in the repairs' views,
-# so their registers are repaired with 0.20 ns more hold uncertainty than the SDC's 0.05 ns
+# so their minimum input delays are lowered by 0.20 ns in the repairs
 # (timing/port_hold.tcl).
 ifneq ($(LC_CONFIG),reduced)
-  export LC_PORT_HOLD_UNCERTAINTY = 0.25
+  export LC_PORT_HOLD_ROOM = 0.20
 endif
 # Repair slew and capacitance with room to spare, since routed nets can read more than the estimate
 export SLEW_MARGIN = 30
