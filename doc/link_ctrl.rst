@@ -671,11 +671,13 @@ at global route again just before it runs, so that the choice is made in the rep
 own view, as sign-off makes it on the routed tree. Even so, on the full block's freeze
 record 10 the port paths read up to 0.15 ns (fast) and 0.41 ns (slow) less hold slack in
 sign-off than at global route, because the global route gives input buffers longer nets
-than the router does. The full block's repairs therefore give 0.25 ns of hold uncertainty
-to the registers whose port paths read under 0.35 ns of hold slack
-(``flow/timing/port_hold.tcl``, ``LC_PORT_HOLD_UNCERTAINTY``). The uncertainty applies
-to every hold path into such a register, so the replay registers ``q_data``, which also
-capture from a replay buffer, take delay cells on that buffer's path too.
+than the router does. The full block's repairs therefore read the SDC with every minimum
+input delay lowered by 0.20 ns, and read it again unchanged before the constraints are
+written (``flow/timing/port_hold.tcl``, ``LC_PORT_HOLD_ROOM``). The room applies to the
+port paths alone. Freeze record 11 gave it as 0.25 ns of hold uncertainty on the clock
+pins of the registers that port paths reach, which applied to every hold path into such a
+register, so the replay registers ``q_data``, which also capture from a replay buffer,
+took delay cells of up to 2.0 ns at slow on that buffer's read path.
 
 The full block's clock tree is built from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
 ``sg13g2_buf_8`` (``CTS_BUF_LIST``). With no list the tree builder took

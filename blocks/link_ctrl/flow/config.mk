@@ -92,9 +92,8 @@ else
   export HOLD_SLACK_MARGIN = 0.10
 endif
 export SETUP_SLACK_MARGIN = 0.0
-# The full block's port paths read up to 0.32 ns less hold slack in sign-off than in the repairs' views,
-# so their minimum input delays are lowered by 0.20 ns in the repairs
-# (timing/port_hold.tcl).
+# The full block's port paths read up to 0.41 ns less hold slack in sign-off than in the repairs' views,
+# so the repairs lower the minimum input delays by 0.20 ns (timing/port_hold.tcl).
 ifneq ($(LC_CONFIG),reduced)
   export LC_PORT_HOLD_ROOM = 0.20
 endif

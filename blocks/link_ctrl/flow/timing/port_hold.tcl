@@ -3,7 +3,7 @@
 # Run a repair with the input ports' minimum delays lowered by LC_PORT_HOLD_ROOM, where it is set
 # Input ports reach their registers over nets that the estimates make longer than the router does,
 # and sign-off times the port budgets from the register nearest the routed tree's mean arrival. On
-# the record 10 block, port paths read up to 0.13 ns (fast) and 0.32 ns (slow) less hold slack in
+# the record 10 block, port paths read up to 0.15 ns (fast) and 0.41 ns (slow) less hold slack in
 # sign-off than in the global-route view.
 # The room goes on the port paths alone. Held as clock uncertainty on their registers' clock pins, it
 # also put hold delay cells on an SRAM read path into such a register, which then missed setup.
