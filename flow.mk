@@ -12,7 +12,7 @@ PREVIOUS_BLOCK := $(shell sed -n 's/^export DROP_PREVIOUS_BLOCK = //p' blocks/$(
 BASE_BLOCK = $(or $(PREVIOUS_BLOCK),$(BLOCK))
 
 .PHONY: start stitch baseline seeds judge-start judge-baseline judge-seeds tool patterns judge-tool bars full \
-  full-baseline full-seeds full-tool drop fresh-stitch drop-hops full-drop $(SEED_JUDGES)
+  full-baseline full-seeds full-tool tool-after-previous drop fresh-stitch drop-hops full-drop $(SEED_JUDGES)
 
 start:
 	$(FLOW) start
@@ -86,13 +86,15 @@ bars:
 # three reruns and the tool's run side by side, each judged as soon as it is routed, then the bar table.
 # The reruns wait for the baseline's tree and global route and copy them. Sign-off's timing group fails
 # items outside the bar table, so the judging keeps going and the bar table decides.
-# A drop first builds the previous block's tool run, whose final map its own run keeps, and adds a fresh
-# stitch of its start and the changed hops. FULL_CFG=reduced runs the same steps on the reduced block.
+# A drop first builds the previous block's start, from which its own start is placed. The previous
+# block's tool run, whose final map the drop keeps, then routes beside the drop's baseline and reruns,
+# and the drop adds a fresh stitch of its start and the changed hops. FULL_CFG=reduced runs the same
+# steps on the reduced block.
 FULL_CFG ?= full
 FULL_JOBS = $(if $(PREVIOUS_BLOCK),6,4)
 FULL_DROP = $(if $(PREVIOUS_BLOCK), fresh-stitch full-drop)
 full:
-	$(if $(PREVIOUS_BLOCK),$(MAKE) tool BLOCK=$(PREVIOUS_BLOCK) CFG=$(FULL_CFG))
+	$(if $(PREVIOUS_BLOCK),python3 tools/flow.py start --block $(PREVIOUS_BLOCK) --config $(FULL_CFG) --cores $(FLOW_CORES))
 	$(MAKE) stitch CFG=$(FULL_CFG)
 	$(MAKE) -k -j $(FULL_JOBS) judge-start full-baseline full-seeds full-tool$(FULL_DROP) CFG=$(FULL_CFG); $(MAKE) bars CFG=$(FULL_CFG)
 
@@ -106,10 +108,17 @@ full-seeds:
 	$(FLOW) seeds
 	$(MAKE) -k -j 3 judge-seeds
 
-full-tool: tool
+# A drop's tool run waits for the previous block's, and runs in a make of its own, which reads the
+# previous final map once it exists.
+TOOL_RUN = $(if $(PREVIOUS_BLOCK),tool-after-previous,tool)
+tool-after-previous:
+	$(MAKE) tool BLOCK=$(PREVIOUS_BLOCK) CFG=$(CFG)
+	$(MAKE) tool CFG=$(CFG)
+
+full-tool: $(TOOL_RUN)
 	$(MAKE) -k -j 2 judge-tool patterns
 
-full-drop: tool fresh-stitch
+full-drop: $(TOOL_RUN) fresh-stitch
 	$(MAKE) drop-hops
 
 # Netlist drop (BLOCK=link_drop): the previous block's start, the drop's seeded start, a fresh placement of the
