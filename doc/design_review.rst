@@ -612,10 +612,11 @@ either was built.
      - serious
      - the released block and the drop are two frozen variants side by side
        (``blocks/link_ctrl`` and ``blocks/link_drop``, which holds only the modules it
-       changes), and the drop's target builds the previous tool run first
+       changes), and the drop's target builds the previous tool run before the drop's
      - partly closed: the drop's RTL, bench, flow and ``make drop`` (the previous start,
        the drop's seeded and fresh starts) are in, and ``make full BLOCK=link_drop``
-       builds the previous tool run and then the drop's baseline, reruns and tool run.
+       builds the previous start, then the previous tool run beside the drop's baseline
+       and reruns, and the drop's tool run after it.
        It ran at full size on commit 24ea72b, with its reruns unfinished
        (``runs/link_drop/README.md``), and the drop is frozen as version 1
    * - R39

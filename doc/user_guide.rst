@@ -714,7 +714,9 @@ A changed previous map runs the ``holdfix`` steps again, because their stamps ho
 map's content.
 
 ``make full BLOCK=link_drop`` runs all of this at full size, together with the drop's
-baseline, its three reruns, the judging and the bar table, as for any block. Add
+baseline, its three reruns, the judging and the bar table, as for any block. The link
+controller's tool run routes beside the drop's baseline and reruns, and the drop's tool
+run starts once it is done. Add
 ``FULL_CFG=reduced`` to run the same steps on the reduced block. The changed hops are
 written to ``build/link_drop/CFG/drop_hops.json``, beside ``bars.md``.
 

@@ -50,7 +50,7 @@ Block flows, from committed files:
     make full BLOCK=link_ctrl     # start, baseline, seed reruns, the tool, judging, bar table
     make model                    # Murphi models of the replay protocol (outside CI)
     make drop BLOCK=link_drop     # the drop placed over the link controller's start
-    make full BLOCK=link_drop     # the link controller's tool run, then the drop as a block with --previous-map
+    make full BLOCK=link_drop     # the drop as a block, stitched with --previous-map over the link controller's tool run
 
 `make full` first runs the stock stitch on the start (`make stitch`), then the baseline's
 back end, its three reruns with other router seeds and the tool's run side by side. The
@@ -76,10 +76,11 @@ drop is also placed without seeds (`build/link_drop/CFG/fresh`), and
 database and on the link controller's flow files, so a change to either places the drop
 again. The figures are in `runs/link_drop/README.md`.
 
-`make full BLOCK=link_drop` first runs the link controller's `make tool`, whose final map
-(`tools/latest_map.py`) is the previous map. It then runs the drop as `make full` runs any
-block, except that the drop's tool run gives the previous map to `stitch --previous-map`
-and to both `holdfix` steps. Beside it a fresh stitch of the same start is made for
+`make full BLOCK=link_drop` first builds the link controller's start and the drop's start
+placed over it. It then runs the drop as `make full` runs any block, except that the drop's
+tool run waits for the link controller's `make tool`, which routes beside the drop's
+baseline and reruns. Its final map (`tools/latest_map.py`) is the previous map, which the
+drop's tool run gives to `stitch --previous-map` and to both `holdfix` steps. Beside it a fresh stitch of the same start is made for
 comparison, and `tools/drop_hops.py` counts the changed hops on the drop's final map into
 `build/link_drop/CFG/drop_hops.json`. `FULL_CFG=reduced` runs the same steps on the
 reduced block. The user guide's section on absorbing a netlist drop describes each step.
@@ -512,9 +513,12 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
-- CI now takes longer than the 20 minutes aimed at. A clean clone of commit b5346ec passed
-  `.ci/run` with an empty HOME in 1,755 s (29 min) beside two reduced experiments, with 743
-  unit tests passed, 2 listed misses and 4 of 4 planted faults caught. The reduced crypto
+- CI now takes longer than the 20 minutes aimed at. A clean clone of commit d0d9066 passed
+  `.ci/run` with an empty HOME in 1,890 s (32 min) beside two full-size runs, with 826 unit
+  tests passed, 2 listed misses and 4 of 4 planted faults caught; b5346ec took 1,755 s beside
+  two reduced experiments. CI on commit f619404 failed after 1,631 s, because
+  planted fault F03's line had been rewritten and the fault run stopped on it. The row now
+  follows its line, and `tests/test_fault_table.py` plants every row on the present tree. The reduced crypto
   engine, at 11,114 cells rather than the planned 3,000, decides it: 384 s of global route
   with repair and 889 s of detailed route. Before the crypto engine joined CI, clean clones
   of 60da8ed and 96a5a26 passed alone in 555 s and 515 s.
