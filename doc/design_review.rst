@@ -617,8 +617,8 @@ either was built.
        the drop's seeded and fresh starts) are in, and ``make full BLOCK=link_drop``
        builds the previous start, then the previous tool run beside the drop's baseline
        and reruns, and the drop's tool run after it.
-       It ran at full size on commit 24ea72b, with its reruns unfinished
-       (``runs/link_drop/README.md``), and the drop is frozen as version 1
+       It ran at full size on commits 24ea72b and 77ddc3a, with its reruns unfinished
+       both times (``runs/link_drop/README.md``), and the drop is frozen as version 1
    * - R39
      - rebalancing after a drop moved cells between chains one at a time and ordered
        each moved block afresh, so on the reduced drop 175 of 367 changed hops came from

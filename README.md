@@ -101,13 +101,15 @@ them and stitched over the reduced link controller's final map once it is routed
 
 Two blocks and the drop are judged at full size, all from commits of this checkout's
 history. The crypto engine meets all 19 rows with the present partition (run of commit
-7b2825b). The link controller met every row of release 1.0.0 (commit e35b68b), and with the
-present partition, whose trades changed its stitch, it meets 18 of 19: functional setup
-WNS at slow is open at −0.247 ns against a limit of −0.199 ns on the replay buffer path of
-the first known issue. The netlist drop of the link controller ran end to end at full size
-on commit 24ea72b and meets 11 rows, with its eight functional rows not judged because its
-reruns did not finish (its own section). Release 2.0 needs every bar on both blocks and on the
-drop, each from a clean checkout with no hand at the console, so the version stays 1.0.0.
+7b2825b). The link controller met every row of release 1.0.0 (commit e35b68b). On freeze
+record 12 (run of commit 77ddc3a), whose repairs give input ports their hold room on the port
+paths alone, it meets 18 of 19: setup WNS at slow, open on record 11 with the present
+partition, is met, and setup WNS at fast is open by 6 ps on an input port path. The netlist
+drop ran end to end at full size on the same commit and meets 10 rows, with its eight
+functional rows not judged because its reruns could not finish beside the link controller's
+run, and its DRC not judged when this was written. Release 2.0 needs every bar on both blocks
+and on the drop, each from a clean checkout with no hand at the console, so the version stays
+1.0.0.
 
 ### Crypto engine
 
@@ -149,73 +151,87 @@ partition's trades) also met all 19 rows, setup WNS at slow by 1 ps (+0.068 ns).
 
 ### Link controller after the netlist drop
 
-`make full BLOCK=link_drop` ran from a clean clone of commit 24ea72b with an empty build
-folder (`runs/link_drop/README.md`, last section). It built the link controller's start and
-tool run, whose final map is the previous map, and then the drop's seeded start, baseline,
-reruns and tool run from `stitch --previous-map`. The reruns were set from nice 10 to 0 by
-hand at 19:43 and had not finished routing when the run was stopped, so the eight functional
-rows are not judged. `tools/bars.py` wrote:
+`make full BLOCK=link_drop` ran from a clean clone of commit 77ddc3a with an empty build
+folder (`runs/link_drop/README.md`, first full-size section). It built the link controller's
+start and the drop's seeded start, then the link controller's tool run beside the drop's
+baseline and reruns, and the drop's tool run from `stitch --previous-map` over the link
+controller's final map. The reruns were still in their first detailed-route iteration after
+2 h 25 min beside the link controller's own full run, and were stopped, so the eight
+functional rows have no noise. `tools/bars.py` wrote, before the tool block's DRC ended:
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
 | chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 126 to 145 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.648 ns | — | +0.000 ns | +0.187 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.830 ns | — | +0.000 ns | +0.041 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.923 ns | — | — | -1.344 ns | not judged: reruns not routed |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -48.977 ns | — | — | -24.431 ns | not judged: reruns not routed |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.934 ns | — | — | +1.927 ns | not judged: reruns not routed |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: reruns not routed |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.145 ns | — | — | +0.122 ns | not judged: reruns not routed |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: reruns not routed |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.012 ns | — | — | -0.024 ns | not judged: reruns not routed |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.013 ns | — | — | -0.024 ns | not judged: reruns not routed |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,118,574 µm² | — | 1,140,945 µm² | 1,116,339 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,350 µm² (2% of the start's 967,509 µm²) | 8,575 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 375,416 µm | — | 319,104 µm | 282,165 µm (0.752) | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.675 ns | — | +0.000 ns | +0.152 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.891 ns | — | +0.000 ns | +0.031 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.469 ns | — | — | -1.375 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -31.932 ns | — | — | -26.978 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.920 ns | — | — | +1.910 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.113 ns | — | — | +0.193 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.043 ns | — | — | +0.017 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.081 ns | — | — | +0.000 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,117,226 µm² | — | 1,139,570 µm² | 1,114,468 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,350 µm² (2% of the start's 967,509 µm²) | 7,838 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 373,710 µm | — | 317,653 µm | 285,174 µm (0.763) | met |
 | patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 381,603 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,556,263 µm wire | — | pass, 0 violations | pass, 0 violations, 3,430,046 µm wire | met |
-| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,553,462 µm wire | — | pass, 0 violations | pass, 0 violations, 3,409,457 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | — | not judged: no build/link_drop/full/tool/signoff/drc/report.json |
 
-The tool's run changed 1,168 hops on its final map against a lower bound of 664, and a
-fresh stitch of the same start changes 6,415. The survivors of the seeded placement moved a
-median 0 µm and at most 19.1 µm, against 58.6 and 797.9 µm in a fresh placement.
+The tool's block is better than the baseline on five of the eight functional figures and equal
+on two TNS rows. Setup WNS at fast is 10 ps under the baseline's. The tool's
+run changed 1,226 hops on its final map against a lower bound of 664, and a fresh stitch of
+the same start changes 6,415. Its stitch has 20 hops over 200 µm, 3 of them made by the drop.
+The survivors of the seeded placement moved a median 0 µm and at most 19.1 µm, against 58.6
+and 797.9 µm in a fresh placement. The run of commit 24ea72b, on record 11 of the link
+controller's flow, met the same 11 rows with DRC, and its reruns did not finish either.
 
 ### Link controller
 
-The present tool's stitch of the full-size link controller (checksum a824086a384b, 16
-hops over 200 µm against 30) was run with `make full BLOCK=link_ctrl` from a clean clone of
-commit 7b2825b with an empty build folder, beside the crypto engine and the drop. By hand the
-run was set to nice 5 and then 10, and its reruns were stopped, because its baseline's routed
-databases are byte for byte the release run's. `tools/bars.py` wrote the table from this run
-with the release run's three reruns (`runs/link_ctrl/README.md`, first section):
+Freeze record 12 of the link controller gives input ports their 0.20 ns of hold room in the
+repairs as lowered minimum input delays, where record 11 gave it as hold uncertainty on the
+registers that port paths reach and so also put delay cells on a replay buffer's read path.
+`make full BLOCK=link_ctrl` ran from a clean clone of commit 77ddc3a with an empty build
+folder, beside the drop's full run, with the present stitch (checksum a824086a384b, 16 hops
+over 200 µm). Two steps were done by hand, so it is no release run: the tool block's routing
+check, killed when memory ran out, was run again, and the reruns were set from nice 10 to 0
+after 3 h 17 min (`runs/link_ctrl/README.md`, first section). `tools/bars.py` wrote:
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
 | chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.358 ns | — | +0.000 ns | +0.205 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.646 ns | — | +0.000 ns | +0.040 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.105 ns | 0.094 ns | -0.199 ns | -0.247 ns | open |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.238 ns | 0.534 ns | -0.772 ns | -0.419 ns | met |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.912 ns | 0.006 ns | +1.906 ns | +1.924 ns | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.383 ns | — | +0.000 ns | +0.205 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.675 ns | — | +0.000 ns | +0.050 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.029 ns | 0.091 ns | -0.062 ns | +0.002 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.051 ns | -0.051 ns | +0.000 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.936 ns | 0.017 ns | +1.919 ns | +1.913 ns | open |
 | functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.226 ns | 0.041 ns | +0.185 ns | +0.204 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.206 ns | 0.024 ns | +0.182 ns | +0.201 ns | met |
 | functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.046 ns | 0.025 ns | +0.021 ns | +0.040 ns | met |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,111,275 µm² | — | 1,133,500 µm² | 1,109,126 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 8,098 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 385,520 µm | — | 327,692 µm | 267,179 µm (0.693) | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.004 ns | 0.046 ns | -0.050 ns | +0.059 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.004 ns | 0.029 ns | -0.032 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,110,066 µm² | — | 1,132,268 µm² | 1,106,523 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 7,771 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 387,880 µm | — | 329,698 µm | 270,402 µm (0.697) | met |
 | patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 386,614 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,353,892 µm wire | — | pass, 0 violations | pass, 0 violations, 3,218,658 µm wire | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,347,763 µm wire | — | pass, 0 violations | pass, 0 violations, 3,205,139 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-The open row is the first known issue drawn worse: the path from lane 0's replay buffer
-through three hold delay cells of the flow's repair into `u_replay.q_data[0][43]`, which
-holds no tool cell, reads −0.247 ns where the release run read −0.152 ns.
+Setup WNS at slow rose from −0.105 to +0.029 ns in the baseline and from −0.247 to +0.002 ns
+in the tool's block. The open row is setup WNS at fast, on the path from the input port
+`phy_rx_data[33]` through its input buffer into lane 0's falling-edge `u_rx.capture[33]`,
+which holds no tool cell and no delay cell. Its slack (+1.913 ns) moves with the capture
+clock's arrival in a tree that each variant builds again, and the baseline's four runs
+spread over 17 ps.
+
+On record 11 with the present partition (run of commit 7b2825b, with the release run's
+reruns), the block met 18 of 19 rows, with setup WNS at slow open at −0.247 ns against
+−0.199 ns on that replay buffer path.
 
 Release 1.0.0 meets every bar on the full-size link controller. Its release run is
 `make full BLOCK=link_ctrl` from a clean checkout of commit e35b68b with an empty build
@@ -251,7 +267,7 @@ All 19 rows are met: shift hold at both corners (+0.200 / +0.049 ns), scan wire 
 eight functional figures. The tool's block reads less setup slack at slow than the
 baseline (−0.152 against −0.105 ns), within the rerun noise of 0.094 ns, on a path from
 lane 0's replay buffer output that no tool cell or wire touches. Three hold delay cells of
-the flow's repair lie on it (first known issue). The
+the flow's repair lie on it (known issues, record 11). The
 routed hold step finished inside the flow (7 delay cells, 17 nets routed again in 8.4
 minutes with 0 router violations).
 
@@ -344,23 +360,32 @@ under the lower bound or a changed hop without its cause, not on a count above t
   to a run of the same group that passes within reach.
 - The shared hooks under `flow/` are copies of the link controller's frozen hooks with
   `BLOCK_*` settings, the SDC read again through one procedure and the port hold room
-  removed on an error too. The link controller keeps its own copies until its next freeze
-  record.
+  removed on an error too. The link controller keeps its own copies on record 12. The
+  shared `timing/port_hold.tcl` still gives the port hold room as uncertainty on registers,
+  as record 11 did, and no block that takes it sets a room.
 
-- Setup WNS at slow is open on the link controller with the present partition (−0.247
-  ns against a limit of −0.199 ns, run of commit 7b2825b), on the path described next,
-  whose first gate's net came out 11.6 fF heavier. Mending it needs a change of the block's
-  flow and a new freeze record, not tried.
-- Every bar is met on the record 11 release run, but the functional rows compare two near
-  draws of one back end. Setup WNS at slow is −0.152 ns in the tool's block against the
-  baseline's −0.105 ns, within a noise of 0.094 ns, on a path from lane 0's replay buffer
-  output through three hold delay cells (2.0 ns at slow) into `u_replay.q_data[0][43]`.
-  The repair at global route put them there because record 11 repairs registers with short
-  port paths with 0.20 ns more hold uncertainty, and `q_data` is such a register. On
-  record 10, without that room, the same path had no delay cell and about 2 ns of setup
-  slack. The room applies to every hold path into the register, not to the port path
-  alone; a room on the port paths only (a lower minimum input delay during the repairs)
-  was not tried.
+- Setup WNS at fast is open on the link controller's record 12 (+1.913 ns against a limit of
+  +1.919 ns, run of commit 77ddc3a), on the input port path from `phy_rx_data[33]` into
+  lane 0's falling-edge `u_rx.capture[33]`, which holds no tool cell and no delay cell. Its
+  slack moves with the capture clock's arrival in each variant's own tree, against the
+  register that the port budget counts from. One run, not yet mended.
+- On record 11 the release run met every bar, but setup WNS at slow (−0.152 ns, and −0.247
+  ns with the present partition against a limit of −0.199 ns) lay on a path from lane 0's
+  replay buffer output through three hold delay cells (2.0 ns at slow) into
+  `u_replay.q_data[0][43]`. Record 11 repaired registers with short port paths with 0.20 ns
+  more hold uncertainty, which applied to every hold path into such a register. Record 12
+  lowers the minimum input delays in the repairs instead, and the row is met there (+0.002
+  ns in the tool's block, +0.029 ns in the baseline).
+- The drop takes the link controller's flow, so record 12 changed the drop's back end while
+  the drop's own freeze record (version 1) stayed as it was. Its full run of 77ddc3a is on
+  record 12, its run of 24ea72b on record 11.
+- The full-size reruns route at nice 10 so that the baseline and the tool's run finish
+  first. Beside a second full-size run they were starved: the link controller's took 3 h 41
+  min and were set to nice 0 by hand, and the drop's were stopped in their first iteration.
+  A release run needs each block's full run on a machine that it does not share.
+- A sign-off routing check was killed by the kernel when memory ran out beside two full-size
+  runs (about 40 GB in use on 47 GB), and was run again by hand. 16 GB of swap were then
+  added to the machine.
 - The legalizations after the clock tree and after each repair still move cells by up to
   85 to 162 µm (record 11 baseline: 83,103 µm in all after the repair that follows the
   tree). With the tree of `sg13g2_buf_2` to `sg13g2_buf_8` (record 10) the moves halved

@@ -6,6 +6,66 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Freeze record 12: the port hold room on the port paths alone (commit 77ddc3a)
+
+Record 11's repairs gave registers with short port paths 0.25 ns of hold uncertainty on their
+clock pins. That also applied to every other hold path into such a register, so the repair
+at global route put three delay cells (2.0 ns at slow) on lane 0's replay buffer read path
+into `u_replay.q_data[0][43]`, which set setup WNS at slow in both full-size runs of record
+11 (−0.152 ns and −0.247 ns). Record 12 gives the same 0.20 ns of room as lowered minimum
+input delays, read into the repairs' view and removed before the constraints are written,
+so only paths from input ports see it. A check on record 11's tool block after the tree
+read lane 1's `q_data[0][43]` D pin at +0.238 ns of hold slack inside the room, from its own
+register, and the `in_data` ports 0.20 ns lower than outside it, as intended.
+
+`make full BLOCK=link_ctrl` ran from a clean clone of 77ddc3a with an empty build folder, from
+22:12, beside the drop's full-size run and a reduced drop, at load averages of 45 to 55. The
+tool's stitch is checksum a824086a384b, as on record 11. Two things were done by hand, so
+this is not a release run. The tool block's sign-off routing check was killed by the kernel
+when memory ran out (`openroad exited with -9`), and was run again with
+`tools/flow.py judge --variant tool --only routing` once memory was free (16 GB of swap were
+added to the machine then). At 02:02 the three reruns, starved at nice 10 in their second
+detailed-route iteration after 3 h 17 min, were set to nice 0.
+
+| bar | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|
+| chain lengths | 130 to 143 | — | spread ≤ 1 | 140 to 141 | met |
+| shift hold WNS, slow / fast | −1.383 / −0.675 ns | — | 0 | +0.205 / +0.050 ns | met |
+| setup WNS, slow | +0.029 ns | 0.091 ns | −0.062 ns | +0.002 ns | met |
+| setup TNS, slow | 0 | 0.051 ns | −0.051 ns | 0 | met |
+| setup WNS, fast | +1.936 ns | 0.017 ns | +1.919 ns | +1.913 ns | open |
+| hold WNS, slow | +0.206 ns | 0.024 ns | +0.182 ns | +0.201 ns | met |
+| hold WNS, fast | −0.004 ns | 0.046 ns | −0.050 ns | +0.059 ns | met |
+| hold TNS, fast | −0.004 ns | 0.029 ns | −0.032 ns | 0 | met |
+| setup TNS fast, hold TNS slow | 0 | 0 | 0 | 0 | met |
+| standard-cell area | 1,110,066 µm² | — | 1,132,268 µm² | 1,106,523 µm² | met |
+| cells added on chain paths | — | — | 19,225 µm² | 7,771 µm² | met |
+| scan wire | 387,880 µm | — | 329,698 µm | 270,402 µm (0.697) | met |
+| patterns | — | — | 2,000 cubes, 0 misses | 0 misses (386,614 care bits) | met |
+| placement, equivalence, routing, DRC | pass | — | pass | pass, 0 violations, 0 markers | met |
+
+Setup at slow went from −0.105 to +0.029 ns in the baseline and from −0.247 to +0.002 ns in
+the tool's block, so the row that record 11 left open is met. The open row is new. The
+worst setup path at fast runs from the input port `phy_rx_data[33]` through its input
+buffer into lane 0's falling-edge `u_rx.capture[33]`, with no tool cell and no delay cell
+on it:
+
+    1.9126   slack (MET)   phy_rx_data[33] -> g_lane[0].u_lane.u_rx.capture[33]$_DFF_NN0_/D
+
+Its slack is the half cycle less the port's input delay, taken from the register nearest the
+mean clock arrival, and less the capture clock's arrival at lane 0. It moves with the
+clock tree, which each variant builds again, and the baseline's four runs spread over only
+17 ps at fast. `holdfix` placed 15 delay cells after the tree (26 moves kept) and 2 after
+routing, with no hop under the margin.
+
+| stage | baseline | tool |
+|---|---|---|
+| tree, holdfix, repair | 222, —, 281 s | 202, 96, 310 s |
+| global route | 1,021 s | 1,072 s |
+| detailed route | 2,404 s | 2,416 s |
+| routed holdfix, finish | —, 198 s | 976, 304 s |
+| reruns' detailed route | 13,292 to 13,351 s (nice 10, then 0) | |
+
 ## Freeze record 11 with the partition's trades (commit 7b2825b)
 
 The partition's trades of stray pieces changed the tool's full-size stitch (checksum

@@ -345,6 +345,78 @@ groups and added 5,183 µm. The snapshot harness had not shown that. Three chang
 remain, so the exchanges do not mend every one on the real start, and the changed hops
 grew by 6%. These changes have not been through a back end.
 
+## Full-size drop on the link controller's record 12 (commit 77ddc3a)
+
+`make full BLOCK=link_drop` ran from a clean clone of commit 77ddc3a with an empty build
+folder, from 22:40, beside the link controller's own full-size run. The drop takes the link
+controller's flow, so record 12's port hold room applies to it too. The drop's start is
+byte for byte that of 24ea72b's run. The target now routes the link controller's tool run
+beside the drop's baseline and reruns, and the drop's tool run started at 00:51, once it was
+done. The three reruns, at nice 10 beside two runs' worth of nice 0 back ends, were still in
+their first detailed-route iteration after 2 h 25 min and could not end in the session, so
+they were stopped at 02:02. The eight functional rows therefore have no noise and are not
+judged. The tool block's DRC was still running when this record was written.
+
+| bar | baseline | tool | status |
+|---|---|---|---|
+| chains | 64 of 126 to 145 | 64 of 140 to 141 | met |
+| shift hold WNS, slow / fast | −1.675 / −0.891 ns | +0.152 / +0.031 ns | met |
+| setup WNS, slow | −1.469 ns | −1.375 ns | not judged (no noise) |
+| setup TNS, slow | −31.932 ns | −26.978 ns | not judged (no noise) |
+| setup WNS, fast | +1.920 ns | +1.910 ns | not judged (no noise) |
+| hold WNS, slow | +0.113 ns | +0.193 ns | not judged (no noise) |
+| hold WNS, fast | −0.043 ns | +0.017 ns | not judged (no noise) |
+| hold TNS, fast | −0.081 ns | 0 | not judged (no noise) |
+| setup TNS fast, hold TNS slow | 0 | 0 | not judged (no noise) |
+| standard-cell area | 1,117,226 µm² | 1,114,468 µm² (limit 1,139,570) | met |
+| cells added on chain paths | | 7,838 µm² (limit 19,350) | met |
+| scan wire | 373,710 µm | 285,174 µm (0.763) | met |
+| patterns | | 2,000 cubes, 381,603 care bits, 0 misses | met |
+| placement, equivalence, routing | pass | pass, 0 router violations | met |
+| DRC | 0 markers in 0 rules | not judged when written | not judged |
+
+The tool's block is better than the baseline on five of the eight functional figures and
+equal on two TNS rows. Setup WNS at fast is 10 ps under the baseline's, where the link
+controller's reruns spread over 17 ps. `tools/drop_hops.py` on the final map:
+
+    drop_hops: 8451 survivors (192 renamed), 513 removed, 525 inserted
+    drop_hops: 1226 changed hops against a lower bound of 664 (I 525, R 139, E 0), 562 over it
+    drop_hops:   insertion    520
+    drop_hops:   removal      45
+    drop_hops:   rebalance    469
+    drop_hops:   reorder      12
+    drop_hops:   open_group   6
+    drop_hops:   hold_move    174
+    drop_hops: a fresh stitch changes 6415 hops
+    drop_hops: the drop's stitch has 20 hops over 200.0 um, longest 577.57 um, 3 made by the drop
+
+Against 24ea72b's run (1,168 changed hops, 12 long hops made by the drop), the present
+rebalancing makes 58 more changed hops and 9 fewer long hops, and opens one group (6 hops).
+
+## Reduced drop with the restructured target (commit 77ddc3a)
+
+`make full BLOCK=link_drop FULL_CFG=reduced FLOW_CORES=4` ran from a clean clone of commit
+77ddc3a with an empty build folder, at nice 5 beside two full-size runs. It tried the
+target's new order: the link controller's start, the drop's start and stock stitch, then
+the link controller's tool run beside the drop's baseline and reruns, and the drop's tool
+run after it in a make of its own. The drop's stitch took the previous map from that tool
+run (`holdfix_routed.map.csv`), its tool block passed `verify` and 200 cubes, and
+`tools/drop_hops.py` reported on the final map:
+
+    drop_hops: 1852 survivors (24 renamed), 65 removed, 68 inserted
+    drop_hops: 121 changed hops against a lower bound of 83 (I 68, R 15, E 0), 38 over it
+    drop_hops:   insertion    77
+    drop_hops:   removal      10
+    drop_hops:   rebalance    25
+    drop_hops:   reorder      9
+    drop_hops: a fresh stitch changes 1376 hops
+    drop_hops: the drop's stitch has 3 hops over 200.0 um, longest 284.53 um, 0 made by the drop
+
+Commit d6d4a73's run of the same reduced drop changed 367 hops against a bound of 85, with
+6 hops over 200 µm, 3 of them made by the drop. The run was stopped during the judging, once
+the drop's tool block had been judged for timing and routing, so its rerun noise and DRC
+were not measured.
+
 ## Full-size drop, one `make full` (commit 24ea72b)
 
 `make full BLOCK=link_drop` ran from a clean clone of commit 24ea72b with an empty build
