@@ -105,9 +105,9 @@ history. The crypto engine meets all 19 rows with the present partition (run of 
 record 12 (run of commit 77ddc3a), whose repairs give input ports their hold room on the port
 paths alone, it meets 18 of 19: setup WNS at slow, open on record 11 with the present
 partition, is met, and setup WNS at fast is open by 6 ps on an input port path. The netlist
-drop ran end to end at full size on the same commit and meets 10 rows, with its eight
+drop ran end to end at full size on the same commit and meets 11 rows, with its eight
 functional rows not judged because its reruns could not finish beside the link controller's
-run, and its DRC not judged when this was written. Release 2.0 needs every bar on both blocks
+run. Release 2.0 needs every bar on both blocks
 and on the drop, each from a clean checkout with no hand at the console, so the version stays
 1.0.0.
 
@@ -157,7 +157,7 @@ start and the drop's seeded start, then the link controller's tool run beside th
 baseline and reruns, and the drop's tool run from `stitch --previous-map` over the link
 controller's final map. The reruns were still in their first detailed-route iteration after
 2 h 25 min beside the link controller's own full run, and were stopped, so the eight
-functional rows have no noise. `tools/bars.py` wrote, before the tool block's DRC ended:
+functional rows have no noise. `tools/bars.py` wrote:
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
@@ -179,7 +179,7 @@ functional rows have no noise. `tools/bars.py` wrote, before the tool block's DR
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
 | routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,553,462 µm wire | — | pass, 0 violations | pass, 0 violations, 3,409,457 µm wire | met |
-| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | — | not judged: no build/link_drop/full/tool/signoff/drc/report.json |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
 The tool's block is better than the baseline on five of the eight functional figures and equal
 on two TNS rows. Setup WNS at fast is 10 ps under the baseline's. The tool's

@@ -355,7 +355,7 @@ beside the drop's baseline and reruns, and the drop's tool run started at 00:51,
 done. The three reruns, at nice 10 beside two runs' worth of nice 0 back ends, were still in
 their first detailed-route iteration after 2 h 25 min and could not end in the session, so
 they were stopped at 02:02. The eight functional rows therefore have no noise and are not
-judged. The tool block's DRC was still running when this record was written.
+judged. The tool block's DRC took 1,371 s and found no marker, as in the baseline.
 
 | bar | baseline | tool | status |
 |---|---|---|---|
@@ -373,7 +373,7 @@ judged. The tool block's DRC was still running when this record was written.
 | scan wire | 373,710 µm | 285,174 µm (0.763) | met |
 | patterns | | 2,000 cubes, 381,603 care bits, 0 misses | met |
 | placement, equivalence, routing | pass | pass, 0 router violations | met |
-| DRC | 0 markers in 0 rules | not judged when written | not judged |
+| DRC | 0 markers in 0 rules | 0 markers in 0 rules | met |
 
 The tool's block is better than the baseline on five of the eight functional figures and
 equal on two TNS rows. Setup WNS at fast is 10 ps under the baseline's, where the link
@@ -389,6 +389,17 @@ controller's reruns spread over 17 ps. `tools/drop_hops.py` on the final map:
     drop_hops:   hold_move    174
     drop_hops: a fresh stitch changes 6415 hops
     drop_hops: the drop's stitch has 20 hops over 200.0 um, longest 577.57 um, 3 made by the drop
+
+| stage | drop baseline | drop tool |
+|---|---|---|
+| synthesis, floorplan, seed, placement | 59, 19, 2, 835 s (one start) | |
+| tree, holdfix, repair | 266, —, 336 s | 217, 88, 224 s |
+| global route | 1,380 s | 1,304 s |
+| detailed route | 6,607 s | 3,644 s |
+| routed holdfix, finish | —, 187 s | 605, 146 s |
+| sign-off DRC | 1,752 s | 1,371 s |
+
+`full_tool_chains.png` draws the final map's 64 chains over the drop's start (`tools/draw_chains.py`).
 
 Against 24ea72b's run (1,168 changed hops, 12 long hops made by the drop), the present
 rebalancing makes 58 more changed hops and 9 fewer long hops, and opens one group (6 hops).
