@@ -538,10 +538,10 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
-- CI now takes longer than the 20 minutes aimed at. A clean clone of commit d0d9066 passed
-  `.ci/run` with an empty HOME in 1,890 s (32 min) beside two full-size runs, with 826 unit
-  tests passed, 2 listed misses and 4 of 4 planted faults caught; b5346ec took 1,755 s beside
-  two reduced experiments. CI on commit f619404 failed after 1,631 s, because
+- CI takes longer than the 20 minutes aimed at. A clean clone of commit 18ae39b passed
+  `.ci/run` with an empty HOME in 1,362 s (23 min) alone on the machine, with 835 unit tests
+  passed, 2 listed misses and 4 of 4 planted faults caught. d0d9066 took 1,890 s beside two
+  full-size runs, and b5346ec 1,755 s beside two reduced experiments. CI on commit f619404 failed after 1,631 s, because
   planted fault F03's line had been rewritten and the fault run stopped on it. The row now
   follows its line, and `tests/test_fault_table.py` plants every row on the present tree. The reduced crypto
   engine, at 11,114 cells rather than the planned 3,000, decides it: 384 s of global route
