@@ -107,9 +107,8 @@ paths alone, it meets 18 of 19: setup WNS at slow, open on record 11 with the pr
 partition, is met, and setup WNS at fast is open by 6 ps on an input port path. The netlist
 drop ran end to end at full size on the same commit and meets 11 rows, with its eight
 functional rows not judged because its reruns could not finish beside the link controller's
-run. Release 2.0 needs every bar on both blocks
-and on the drop, each from a clean checkout with no hand at the console, so the version stays
-1.0.0.
+run. Release 2.0 needs every bar on both blocks and on the drop, each from a clean checkout
+with no hand at the console, so the version stays 1.0.0.
 
 ### Crypto engine
 
@@ -152,7 +151,7 @@ partition's trades) also met all 19 rows, setup WNS at slow by 1 ps (+0.068 ns).
 ### Link controller after the netlist drop
 
 `make full BLOCK=link_drop` ran from a clean clone of commit 77ddc3a with an empty build
-folder (`runs/link_drop/README.md`, first full-size section). It built the link controller's
+folder (`runs/link_drop/README.md`, section on the link controller's record 12). It built the link controller's
 start and the drop's seeded start, then the link controller's tool run beside the drop's
 baseline and reruns, and the drop's tool run from `stitch --previous-map` over the link
 controller's final map. The reruns were still in their first detailed-route iteration after

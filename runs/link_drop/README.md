@@ -402,7 +402,8 @@ controller's reruns spread over 17 ps. `tools/drop_hops.py` on the final map:
 `full_tool_chains.png` draws the final map's 64 chains over the drop's start (`tools/draw_chains.py`).
 
 Against 24ea72b's run (1,168 changed hops, 12 long hops made by the drop), the present
-rebalancing makes 58 more changed hops and 9 fewer long hops, and opens one group (6 hops).
+rebalancing makes 58 more changed hops and 9 fewer long hops, and 6 changed hops come from
+an opened group, where that run had none.
 
 ## Reduced drop with the restructured target (commit 77ddc3a)
 
