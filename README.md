@@ -382,6 +382,11 @@ under the lower bound or a changed hop without its cause, not on a count above t
   first. Beside a second full-size run they were starved: the link controller's took 3 h 41
   min and were set to nice 0 by hand, and the drop's were stopped in their first iteration.
   A release run needs each block's full run on a machine that it does not share.
+- With a port hold room set, the link controller's repairs read the SDC three times: the
+  hooks read it just before `lc_with_port_hold_room`, which reads it again lowered and then
+  once more unchanged. `lc_read_constraints` could serve the hooks' own reads, but the hooks
+  are frozen with record 12. `flow.mk` spells the previous start's `flow.py start` line in
+  both `drop` and `full`.
 - A sign-off routing check was killed by the kernel when memory ran out beside two full-size
   runs (about 40 GB in use on 47 GB), and was run again by hand. 16 GB of swap were then
   added to the machine.
