@@ -71,17 +71,17 @@ reason = "FIFO pointers in Gray code into two-flop synchronizers; the top bit of
 [[crossing]]
 scheme = "synchroniser"
 from = ["snap_request"]
-reason = "statistics snapshot request, a toggle that changes again only after both answers are back"
+reason = "statistics snapshot request, a level that falls only after both answers are back"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["tx_done", "rx_done"]
-reason = "statistics snapshot answers, toggles that follow the synchronized request"
+reason = "statistics snapshot answers, levels that follow the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.u_rx.train_code"]
-reason = "training code level, which changes only with the type of received control word and is used only once two synchronized samples agree"
+reason = "training code level, which changes only when a TS1 or TS2 word is received and is used only once two synchronized samples agree"
 
 [[crossing]]
 scheme = "qualified"

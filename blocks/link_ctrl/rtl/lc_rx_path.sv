@@ -93,7 +93,7 @@ module lc_rx_path
       case (word_type)
         TYPE_TS1: train_code <= TRAIN_TS1;
         TYPE_TS2: train_code <= TRAIN_TS2;
-        default: train_code <= TRAIN_NONE;
+        default: ;
       endcase
   end
 

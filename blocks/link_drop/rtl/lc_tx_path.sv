@@ -61,7 +61,7 @@ module lc_tx_path
 
   // link training
   train_t train_state;
-  logic [4:0] train_count;
+  logic [6:0] train_count;
   logic seen_training, seen_ts2, retrain;
 
   always_ff @(posedge clk or negedge link_rst_n) begin
@@ -73,15 +73,24 @@ module lc_tx_path
     end else begin
       if (code_stable && code_sync != TRAIN_NONE) seen_training <= 1'b1;
       if (code_stable && code_sync == TRAIN_TS2) seen_ts2 <= 1'b1;
-      if (train_state != UP && train_count != 5'd31) train_count <= train_count + 5'd1;
+      if (train_state != UP && train_count != 7'd127) train_count <= train_count + 7'd1;
       case (train_state)
         TRAIN1:
-          if (train_count >= 5'd7 && seen_training) begin
+          if (train_count >= 7'd7 && seen_training) begin
             train_state <= TRAIN2;
             train_count <= '0;
           end
         TRAIN2:
-          if (train_count >= 5'd15 && seen_ts2) train_state <= UP;
+          if (train_count >= 7'd15 && seen_ts2) begin
+            train_state <= UP;
+          end else if (train_count == 7'd127) begin
+            // 128 TS2 words and no TS2 back: send TS1 again, so that a far end that is up
+            // retrains too
+            train_state <= TRAIN1;
+            train_count <= '0;
+            seen_training <= 1'b0;
+            seen_ts2 <= 1'b0;
+          end
         default:
           if (retrain) begin
             train_state <= TRAIN1;

@@ -89,13 +89,16 @@ module link_ctrl
   logic snap_request, core_snapshot, tx_snapshot, rx_snapshot;
   logic tx_request, rx_request, tx_done, rx_done, tx_done_core, rx_done_core;
 
-  // busy while the core domain is in reset, so that no snapshot request is taken then
+  // A four-phase handshake: request and answers are levels that rest at 0, so that a reset of
+  // any one domain leaves them where a request would not be seen. stat_busy is high while
+  // the core domain is in reset, so that no snapshot request is taken then.
   assign core_snapshot = stat_snapshot && !stat_busy;
-  assign stat_busy = !core_own_rst_n || snap_request != tx_done_core || snap_request != rx_done_core;
+  assign stat_busy = !core_own_rst_n || snap_request || tx_done_core || rx_done_core;
 
   always_ff @(posedge core_clk_root or negedge core_own_rst_n) begin
     if (!core_own_rst_n) snap_request <= 1'b0;
-    else if (core_snapshot) snap_request <= !snap_request;
+    else if (core_snapshot) snap_request <= 1'b1;
+    else if (tx_done_core && rx_done_core) snap_request <= 1'b0;
   end
 
   lc_sync u_tx_request_sync (.clk(tx_clk_root), .rst_n(tx_own_rst_n), .async_in(snap_request), .sync_out(tx_request));
@@ -111,8 +114,8 @@ module link_ctrl
     else rx_done <= rx_request;
   end
 
-  assign tx_snapshot = tx_request != tx_done;
-  assign rx_snapshot = rx_request != rx_done;
+  assign tx_snapshot = tx_request && !tx_done;
+  assign rx_snapshot = rx_request && !rx_done;
 
   lc_sync u_tx_done_sync (.clk(core_clk_root), .rst_n(core_own_rst_n), .async_in(tx_done), .sync_out(tx_done_core));
   lc_sync u_rx_done_sync (.clk(core_clk_root), .rst_n(core_own_rst_n), .async_in(rx_done), .sync_out(rx_done_core));
