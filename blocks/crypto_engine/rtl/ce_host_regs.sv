@@ -63,11 +63,12 @@ module ce_host_regs (
   // Hold back the accesses that need the core while core_ready is low. An access taken in
   // the two cycles before a reset assertion reaches core_ready belongs to the operation
   // that the reset ends, and gating with the reset itself would put it on a data path.
+  // An output read waits for a block only while an operation can still produce one.
   always_comb begin
     host_ready = rst_n;
     if (host_we && is_ctrl && host_wdata[0]) host_ready = rst_n && core_ready;
     if (host_we && is_data_last) host_ready = rst_n && core_ready && in_ready;
-    if (!host_we && is_data_out) host_ready = rst_n && core_ready && out_valid;
+    if (!host_we && is_data_out) host_ready = rst_n && core_ready && (out_valid || !busy);
   end
 
   assign taken = host_req && host_ready;
@@ -75,11 +76,26 @@ module ce_host_regs (
   assign read = taken && !host_we;
 
   // control, status and start handshake
-  logic start_accept, done_event;
+  logic start_accept, done_late, done_event, done_taken;
 
   assign key_valid = &key_written;
   assign start_accept = write && is_ctrl && host_wdata[0] && key_valid && !busy;
-  assign done_event = done_toggle != done_seen;
+
+  // The done toggle passes one flop more than core_ready, and its registers keep their value
+  // through a pipeline reset. A toggle that a core reset clears is therefore seen only once
+  // core_ready is low, and the operation is reported as aborted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_late <= 1'b0;
+      done_seen <= 1'b0;
+    end else begin
+      done_late <= done_toggle;
+      done_seen <= done_late;
+    end
+  end
+
+  assign done_event = done_late != done_seen;
+  assign done_taken = busy && done_event && core_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +114,7 @@ module ce_host_regs (
         done <= 1'b0;
         aborted <= 1'b0;
         decrypt <= host_wdata[1];
-      end else if (busy && done_event) begin
+      end else if (done_taken) begin
         busy <= 1'b0;
         done <= 1'b1;
       end else if (busy && !core_ready) begin
@@ -109,13 +125,8 @@ module ce_host_regs (
   end
 
   always_ff @(posedge clk or negedge pipe_rst_n) begin
-    if (!pipe_rst_n) begin
-      start_toggle <= 1'b0;
-      done_seen <= 1'b0;
-    end else begin
-      if (start_accept) start_toggle <= !start_toggle;
-      done_seen <= done_toggle;
-    end
+    if (!pipe_rst_n) start_toggle <= 1'b0;
+    else if (start_accept) start_toggle <= !start_toggle;
   end
 
   assign irq_level = done && irq_en;
@@ -171,14 +182,14 @@ module ce_host_regs (
 
   assign in_block = {data_in_words, host_wdata};
   assign in_push = write && is_data_last;
-  assign out_pop = read && is_data_out && host_addr[1:0] == 2'b11;
+  assign out_pop = read && is_data_out && host_addr[1:0] == 2'b11 && out_valid;
 
   // tag, copied when the core reports the end of an operation
   logic tag_clk;
 
   ce_clock_gate u_tag_gate (
     .clk    (clk),
-    .enable (busy && done_event),
+    .enable (done_taken),
     .scan_en(scan_en),
     .gclk   (tag_clk)
   );
@@ -205,7 +216,7 @@ module ce_host_regs (
     else if (host_addr == ADDR_AAD_BYTES) read_mux = aad_bytes;
     else if (host_addr == ADDR_TEXT_BYTES) read_mux = text_bytes;
     else if (is_iv) read_mux = config_word[2 + int'(host_addr[1:0])];
-    else if (is_data_out) read_mux = out_block[127 - 32 * host_addr[1:0] -: 32];
+    else if (is_data_out && out_valid) read_mux = out_block[127 - 32 * host_addr[1:0] -: 32];
     else if (is_tag && done) read_mux = tag_bank[127 - 32 * host_addr[1:0] -: 32];
     else if (host_addr == ADDR_ENTROPY) read_mux = entropy_bits;
   end

@@ -78,7 +78,7 @@ module crypto_engine #(
     .clk(core_clk_root), .rst_n(core_pipe_rst_n), .async_in(start_toggle), .sync_out(start_toggle_core)
   );
   ce_sync u_done_sync (
-    .clk(host_clk_root), .rst_n(host_pipe_rst_n), .async_in(done_toggle), .sync_out(done_toggle_host)
+    .clk(host_clk_root), .rst_n(host_own_rst_n), .async_in(done_toggle), .sync_out(done_toggle_host)
   );
 
   // host registers, key store and entropy sampler
