@@ -91,4 +91,4 @@ reason = "FIFO slots, read only once the synchronized write pointer shows them w
 [[crossing]]
 scheme = "other"
 from = ["*.u_tx.u_stats.shadow", "*.u_rx.u_stats.shadow"]
-reason = "tx and rx snapshot banks, loaded only during a snapshot and read in the core domain once stat_busy has fallen, which follows the synchronized answer toggles"
+reason = "tx and rx snapshot banks, loaded only during a snapshot and read in the core domain once stat_busy has fallen, which follows the synchronized answers"
