@@ -36,7 +36,8 @@ same order as the hex strings of the test vectors.
    DATA_OUT3 removes the block, so read it last. The bytes of the last block that lie past
    TEXT_BYTES read as zero.
 #. Wait for STATUS.done (or ``irq``), then read TAG0 to TAG3. Write CTRL with DONE_CLEAR
-   to clear STATUS.done and the interrupt.
+   to clear STATUS.done and the interrupt. An operation that a core reset ends sets
+   STATUS.aborted instead, and ``irq`` stays low.
 
 Both FIFOs are short, and the engine stops when the output FIFO is full. A host that waits
 on a DATA_IN3 write while the input FIFO is full, without reading the output, therefore
@@ -69,7 +70,10 @@ word 3 of the block that it removes. ``host_rdata`` is zero after an edge that t
   DATA_OUT3 while STATUS.core_ready is 0,
 * for a write of DATA_IN3 while the input FIFO is full (STATUS.in_full),
 * for a read of DATA_OUT0 to DATA_OUT3 while no output block is available
-  (STATUS.out_valid is 0).
+  (STATUS.out_valid is 0) and STATUS.busy is 1.
+
+While STATUS.busy is 0 and no output block is available, a read of DATA_OUT0 to DATA_OUT3
+is taken, reads zero and removes nothing.
 
 Ports
 -----
@@ -219,7 +223,8 @@ of them return zero.
    * - ``18``
      - ENTROPY
      - R
-     - the last 32 sampled entropy bits, the newest in bit 0
+     - the last 32 sampled entropy bits, the newest in bit 0, which is ``entropy_in`` as
+       sampled three host edges before the edge that takes the read
 
 A write of CTRL with START begins an operation only when STATUS.key_valid is 1 and
 STATUS.busy is 0, and it is ignored otherwise. DECRYPT is taken with an accepted START.
@@ -335,9 +340,10 @@ each domain (``u_core_pipe_reset``, ``u_host_pipe_reset``), which resets the sta
 serves an operation. The host registers use the host reset alone:
 
 * Host reset: the host registers (key, key_valid, IV, lengths, CTRL bits, done, aborted,
-  tag, entropy bits), the falling-edge stages and the key store.
-* Pipeline reset, in both domains: ``u_core``, both FIFOs, and the start and done
-  handshakes.
+  tag, entropy bits), the falling-edge stages, the key store and the host side of the
+  done handshake (``u_done_sync``, ``done_late``, ``done_seen``).
+* Pipeline reset, in both domains: ``u_core`` with its done toggle, both FIFOs, and the
+  start handshake.
 
 A reset of one domain alone therefore does the following:
 
@@ -353,11 +359,11 @@ A reset of one domain alone therefore does the following:
        that the engine behaves as after power-up. STATUS reads zero until core_ready rises
        again, and you write the key before the next START.
    * - core
-     - The operation ends and both FIFOs are emptied. STATUS.busy is cleared and
-       STATUS.aborted is set if an operation was busy. The key, IV, lengths, done, irq_en
-       and the tag are kept. STATUS.core_ready is 0 from two host cycles after the
-       assertion until two host cycles after the pipeline reset is released in the host
-       domain.
+     - The operation ends and both FIFOs are emptied. STATUS.core_ready is 0 from two
+       host cycles after the assertion until two host cycles after the pipeline reset is
+       released in the host domain. STATUS.busy is cleared and STATUS.aborted is set, if
+       an operation was busy, one host cycle after core_ready falls. The key, IV, lengths,
+       done, irq_en and the tag are kept.
 
 An access presented in the first cycle after either reset ends either waits or completes as
 described above. After a host reset it waits until the host registers are out of reset.
@@ -410,13 +416,13 @@ receiving clock.
    * - ``scan_rst_n``
      - ``u_decompressor.ring`` (``test_clk``)
      - ``other``
-     - none in ``func`` mode
+     - max delay of the core period against ``test_clk``, no hold check
      - The tester pulses it low before each load. In functional mode the ring drives only
        scan inputs, which ``scan_en`` deselects.
    * - ``entropy_in``
      - ``u_entropy.u_meta_reg`` (host)
      - ``synchroniser``
-     - no input delay, false path to the first stage
+     - input delay 0, max delay T, no hold check
      - Two kit flops sample the bit. A metastable sample resolves in the first stage and only
        adds noise to an entropy bit.
    * - ``wr_gray``, ``rd_gray`` of ``u_in_fifo`` and ``u_out_fifo``
@@ -439,10 +445,13 @@ receiving clock.
      - max delay T, no hold check
      - The toggle changes again only after the done toggle has come back.
    * - ``u_core.done_toggle`` (core)
-     - ``u_done_sync`` (host)
+     - ``u_done_sync`` (host), then ``done_late``
      - ``synchroniser``
      - max delay T, no hold check
-     - The toggle changes once an operation, after the tag is written.
+     - The toggle changes once an operation, after the tag is written. It passes one host
+       stage more than core_ready, and a done is taken only while core_ready is 1. A toggle
+       that a core reset clears therefore arrives after core_ready has fallen, and the
+       operation is reported as aborted.
    * - ``u_core.tag`` (core)
      - ``u_host_regs.tag_bank`` (host)
      - ``qualified``
@@ -474,6 +483,12 @@ In test mode (``test_mode`` = 1) both clock muxes select ``test_clk``, and all f
 synchronizers take both their clear and their output from ``scan_rst_n``, so every register
 is clocked and reset from the tester. ``scan_en`` is the test enable of every clock gate, so
 every gated register shifts.
+
+Capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in neither mode of the SDC.
+Every tree is then a branch of ``test_clk``, so a path between the core and host domains
+becomes a synchronous path between trees of different insertion delay, which nothing
+checks. Patterns must therefore mask the endpoints of the crossing plan's rows (for
+example ``sync_meta``, the FIFO read registers ``rd_data`` and ``tag_bank``).
 
 ``host_rdata`` and ``irq`` are registered on the falling edge of the host clock root. The
 flow builds them from rising-edge flops on an inverted clock. In shift mode they are fall

@@ -22,8 +22,9 @@ that carries the sequence number, the four payload words, and the CRC word.
 
 Every PHY word has a two-bit sync header that is sent as it is, and a 32-bit payload that
 is scrambled with the self-synchronizing polynomial x^58 + x^39 + 1, bit 0 first. The
-descrambler locks after 58 received bits, so a dropped or corrupted word upsets at most
-the two words that follow it.
+scrambler restarts from all ones at every link reset. The descrambler locks after 58
+received bits, so a dropped or corrupted word upsets at most the two words that follow
+it.
 
 .. list-table:: PHY word
    :header-rows: 1
@@ -73,11 +74,17 @@ Link training
 
 A lane carries frames only while its link is up. After any reset the transmit side sends
 TS1 words. Once it has sent at least 8 and has seen TS1 or TS2 from the far end, it sends
-TS2 words. Once it has sent at least 16 and has seen a TS2, the link is up and the lane
-sends IDLE, frames and DLLPs. A TS1 received while the link is up means that the far end
-was reset, and the lane starts training again. The receive side reports the type of the
-last training word it received as a two-bit code, which the transmit side uses once two
-successive samples agree.
+TS2 words. Once it has sent at least 16 TS2 words and has seen a TS2, the link is up and
+the lane sends IDLE, frames and DLLPs. A lane that has sent 128 TS2 words without seeing a
+TS2 returns to sending TS1, and its word count and the training words it has seen start
+again. A TS1 received while the link is up means that the far end is training again,
+after a reset or after 128 TS2 words without an answer, and the lane starts training
+again too.
+
+The receive side reports the type of the last TS1 or TS2 word it received as a two-bit
+code. IDLE, SOF, ACK, NAK and every other control word leave the code unchanged. The
+transmit side uses the code once two successive samples agree, so a single TS2 followed by
+IDLE words counts as a TS2 seen.
 
 Training is how the block meets the reset rule of the replay protocol (see *Replay and
 acknowledgement*): both ends restart their sequence numbers together, and the far end's
@@ -103,13 +110,14 @@ Receive path
 falling-edge stages, the second of which is the descrambler. A rising-edge register then
 takes the word for decoding. The deframer checks the CRC and passes the frame's sequence
 number and result to ``lc_rx_check``. A control word or an invalid word inside a frame
-ends the frame as bad. Payload words are written to the receive buffer as they arrive,
-two to a row, and a frame is committed only when ``lc_rx_check`` accepts it. If the
-buffer had no free frame slot when the frame started, the frame is reported with a bad
-CRC, so the far end replays it later. Committed frames are read out and passed to the
-core through the rx-to-core FIFO. Received ACKs and NAKs go to ``lc_replay`` through a
-FIFO of their own, and the ACKs and NAKs that ``lc_rx_check`` asks for go to the
-transmit side through a third.
+ends the frame as bad, and is then taken as itself, so an SOF starts the next frame.
+Payload words are written to the receive buffer as they arrive, two to a row, and a
+frame is committed only when ``lc_rx_check`` accepts it. If the buffer had no free frame
+slot when the frame started, the frame is reported with a bad CRC, so the far end
+replays it later. Committed frames are read out and passed to the core through the
+rx-to-core FIFO. Received ACKs and NAKs go to ``lc_replay`` through a FIFO of their own,
+and the ACKs and NAKs that ``lc_rx_check`` asks for go to the transmit side through a
+third.
 
 The replay rules, the window and the receiver's classification of frames are described
 in *Replay and acknowledgement*.
@@ -223,7 +231,10 @@ the PHY buses.
 
 Both frame interfaces are valid/ready: a word moves in a cycle in which valid and ready
 are both high. ``in_ready`` is low whenever the lane is not up. A frame that was partly
-taken when the link went down is lost, and you start it again from its first word.
+taken when the link went down is lost, and you start it again from its first word. A frame
+that was partly delivered when the lane went down is lost too. Its ``out_last`` never
+comes, because ``out_valid`` falls first, so drop the words received since the last
+``out_last`` when the lane's status bit falls.
 
 Clocks
 ------
@@ -301,23 +312,25 @@ A reset of one domain alone therefore does the following:
    * - reset
      - effect
    * - core
-     - core statistics cleared and ``stat_busy`` high while the core domain is in reset;
-       every lane goes down, sends TS1 and retrains; frames held for replay and frames
-       received but not yet delivered are lost; tx and rx statistics are kept
+     - Core counters are cleared. Every lane goes down, sends TS1 and retrains. Frames
+       held for replay and frames received but not yet delivered are lost.
    * - tx
-     - transmit statistics cleared, ``phy_tx_data`` all zero (invalid) until the reset
-       ends; every lane goes down and retrains with the same losses; core and rx
-       statistics are kept
+     - Transmit counters are cleared. Every lane goes down and retrains with the same
+       losses.
    * - rx
-     - receive statistics cleared; every lane goes down and retrains with the same
-       losses; core and tx statistics are kept
+     - Receive counters are cleared. Every lane goes down and retrains with the same
+       losses.
+
+The counters of the other two domains are kept. A counter takes each event through a
+register of its own domain, so a reset of another domain, which clears the event's source
+at any time, changes the counter by at most the one event in flight.
 
 No port takes a transfer while the logic behind it is in reset. ``in_ready`` and
 ``out_valid`` are low from the moment any reset is asserted until the lane is up again,
 which took about 30 transmit cycles after the reset ended in the testbench's reset runs.
-``stat_busy`` is high while the core domain is in reset, so a snapshot request
-is not taken then. Frames that the core offers after the link is up again are all
-delivered.
+``phy_tx_data`` is all zero (invalid) from the assertion of any domain reset until its
+release has passed the link reset synchronizer, and then the lane sends TS1. Frames that
+the core offers after the link is up again are all delivered.
 
 Memories
 --------
@@ -440,16 +453,17 @@ every register is clocked by ``test_clk``, so that mode has no crossing.
    * - ``snap_request`` (core)
      - ``u_tx_request_sync``, ``u_rx_request_sync``
      - ``synchroniser``
-     - The request is a toggle, which changes again only after both answers are back.
+     - The request is a level. It falls only once both answers are back, and it rises
+       again only once both answers have fallen.
    * - ``tx_done`` (tx), ``rx_done`` (rx)
      - ``u_tx_done_sync``, ``u_rx_done_sync`` (core)
      - ``synchroniser``
-     - Each answer is a toggle that follows the synchronized request.
+     - Each answer is a level that follows the synchronized request.
    * - ``u_rx.train_code`` (rx)
      - ``u_tx.u_code_sync`` (tx)
      - ``synchroniser``
-     - The two-bit code changes only when the type of the received control word changes,
-       and the transmit side uses it only once two successive synchronized samples agree.
+     - The two-bit code changes only when a TS1 or TS2 word is received, and the transmit
+       side uses it only once two successive synchronized samples agree.
    * - FIFO slots ``storage``
      - FIFO read register ``rd_data``
      - ``qualified``
@@ -459,9 +473,10 @@ every register is clocked by ``test_clk``, so that mode has no crossing.
    * - tx and rx snapshot banks (``u_stats.shadow``)
      - statistics read path (core)
      - ``other``
-     - A bank is loaded only during a snapshot, and ``stat_busy`` stays high until both
-       answers are back. You read the tx and rx counters after ``stat_busy`` has fallen,
-       so the banks are static while they are read. The read path does not wait for the
+     - A bank is loaded only at the rising edge of its synchronized request, and
+       ``stat_busy`` stays high until both answers have fallen again. You read the tx and
+       rx counters after ``stat_busy`` has fallen, so the banks are static while they are
+       read. The read path does not wait for the
        answers in logic, so sign-off cannot verify this row.
 
 The top bit of a Gray pointer equals the top bit of its binary count, and synthesis keeps
@@ -508,11 +523,21 @@ stage then feeds more than the second.
 Statistics
 ----------
 
-``stat_snapshot`` copies every counter of every lane into its snapshot bank. Read the
-tx and rx counters once ``stat_busy`` has fallen. Counters are 16 bits (reduced 8) and
-wrap, and ``stat_data`` gives them zero-extended. ``stat_addr`` is registered before the
-counter multiplexer, so the word that you address appears on ``stat_data`` two cycles
-later and stays while the address is held.
+``stat_snapshot`` copies every counter of every lane into its snapshot bank. The core
+bank is copied at the edge that takes the request, which also raises a request level to
+the tx and rx domains. Each of them copies its bank at the rising edge of its
+synchronized request and answers with a level that follows the request. The request
+falls once both answers are back, and ``stat_busy`` stays high until both answers have
+fallen again. Read the tx and rx counters once ``stat_busy`` has fallen. Counters are 16
+bits (reduced 8) and wrap, and ``stat_data`` gives them zero-extended. ``stat_addr`` is
+registered before the counter multiplexer, so the word that you address appears on
+``stat_data`` two cycles later and stays while the address is held. A counter counts each
+event one cycle after it happens (see *Resets*).
+
+A reset of one domain alone loads no bank and starts no snapshot. The reset domain's
+bank reads 0, and the other banks keep the last snapshot. ``stat_busy`` is high while the
+core domain is in reset, so a snapshot request is not taken then, and a tx or rx reset
+does not raise it.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +560,7 @@ later and stays while the address is held.
      - ACKs sent, NAKs sent
    * - 12, 13
      - tx
-     - IDLE words while up, training starts
+     - IDLE words while up, trainings completed
    * - 16, 17, 18
      - rx
      - frames accepted, frames with a bad CRC, frames cut short
@@ -637,22 +662,29 @@ chooses the mode, or else the environment variable ``SDC_MODE``, or else
 ``SIGNOFF_MODE``, and the default is ``func``. Port budgets count from the mean clock
 arrival where the sign-off procedures are installed, and from the ideal clock otherwise.
 
-In ``func`` mode the three functional clocks and ``test_clk`` are created,
-``test_mode``, ``scan_en`` and ``scan_rst_n`` are held at 0, 0 and 1, and every crossing
-between two functional clocks is bounded by set_max_delay at the faster clock's period,
-ignoring clock latency, with its hold check removed. The domain reset ports are bounded
-in the same way. Core ports have 40% of the core period outside the block,
-``phy_tx_data`` 40% of the transmit period, and ``phy_rx_data`` arrives at most 20% of
-the receive period after the rising edge, so that the falling-edge capture has 30% of a
-period.
+In ``func`` mode the three functional clocks and ``test_clk`` are created, ``test_mode``
+and ``scan_en`` are held at 0, and every crossing between two functional clocks is
+bounded by set_max_delay at the faster clock's period, ignoring clock latency, with its
+hold check removed. Each domain reset port is bounded in the same way at the period of
+its own clock. ``scan_rst_n``, which clears the decompressor ring, is left free and
+bounded like a domain reset, against ``test_clk`` at the core period with no hold check.
+Core ports have 40% of the core period outside the block, ``phy_tx_data`` 40% of the
+transmit period, and ``phy_rx_data`` arrives at most 20% of the receive period after the
+rising edge, so that the falling-edge capture has 30% of a period.
 
 In ``shift`` mode ``test_mode``, ``scan_en`` and ``scan_rst_n`` are held at 1, so every
 tree is a branch of ``test_clk``. The functional clocks are created on their ports only
-and their mux legs are disabled, so they clock nothing. The hold check is removed at the
-D pins of the crossing endpoints (``sync_meta``, the FIFO read registers ``rd_data`` and
-``stat_data``), because scan enable deselects D: the scan flop's next state is
-``(SCE*SCD)+(SCE'*D)``. ``runs/link_ctrl/sdc_shift_check.md`` shows that the clock still
+and their mux legs are disabled, so they clock nothing. Setup and hold checks are removed
+at the D pin of every scan flop, because scan enable deselects D (the scan flop's next
+state is ``(SCE*SCD)+(SCE'*D)``). The scan data pins, latch D pins and the decompressor
+ring stay timed. ``runs/link_ctrl/sdc_shift_check.md`` shows that the clock still
 reaches the registers behind the clock gates with ``scan_en`` held at 1.
+
+Capture (``test_mode`` = 1, ``scan_en`` = 0) is timed in neither mode. Every tree is then
+a branch of ``test_clk``, so a path between two domains becomes a synchronous path between
+trees of different insertion delay, which nothing checks. Patterns must therefore mask
+the endpoints of the crossing plan's rows (for example ``sync_meta``, the FIFO read
+registers ``rd_data`` and ``stat_data``).
 
 The flow's repair after the clock tree holds the SRAM inputs to 0.35 ns more hold slack
 than the other endpoints, by a hold uncertainty on the SRAM clock pins that is removed
@@ -867,7 +899,7 @@ trainings (13) is replaced by the link-down count, which a tx reset does not cle
      - link-down events, saturating
    * - 12, 13
      - tx
-     - IDLE words while up, training starts
+     - IDLE words while up, trainings completed
      - removed, read 0
    * - 17, 18, 23
      - rx
