@@ -456,8 +456,8 @@ receiving clock.
      - ``u_host_regs.tag_bank`` (host)
      - ``qualified``
      - max delay T, datapath only, no hold check
-     - The tag bank is clocked only when the synchronized done toggle changes, and the core
-       holds ``tag`` until the next START has crossed.
+     - The tag bank is clocked only at the edge that takes a done, once the toggle has
+       passed ``done_late``, and the core holds ``tag`` until the next START has crossed.
    * - ``u_key_store`` ``key_q``, ``u_host_regs`` configuration words (``config_q``) and
        ``decrypt`` (host)
      - ``u_core`` (core)

@@ -77,7 +77,11 @@ class ce_bench;
     ->port.driven;
   endfunction
 
+  // operations completed since the last pipeline reset
+  int completed_since_reset = 0;
+
   function automatic void set_reset(input string domain, input bit value);
+    if (!value) completed_since_reset = 0;
     if (domain == "core") port.core_rst_n = value;
     else port.host_rst_n = value;
     ->port.driven;
@@ -405,6 +409,7 @@ class ce_bench;
     end
     wait_status(8'h03, 8'h02, 20_000, $sformatf("%s: waiting for done", name));
     device_done = 1;
+    completed_since_reset++;
     expect_status(8'hff, {irq_enable, 7'b1000110}, $sformatf("after %s", name));
 
     shuffled(4, order);
@@ -423,7 +428,7 @@ class ce_bench;
   endtask
 
   task automatic run_operation(input string name, input byte_string_t new_aad, input byte_string_t new_text,
-                               input bit new_decrypt);
+                               input bit new_decrypt, input bit may_clear = 1'b1);
     bit guided = chance(50);
 
     load_lengths(new_aad.size(), new_text.size());
@@ -436,7 +441,7 @@ class ce_bench;
              port.core_ns, expected_tag);
 
     // clear done, or leave it to START
-    if (chance(50)) clear_done($sformatf("of %s", name));
+    if (may_clear && chance(50)) clear_done($sformatf("of %s", name));
   endtask
 
   // random operations
@@ -792,6 +797,261 @@ class ce_bench;
     endcase
   endtask
 
+  // DATA_OUT read held across a core reset
+
+  bit holding = 0;
+  longint taken_cycle;
+
+  // write at the next edge, which must take it
+  task automatic write_now(input logic [4:0] addr, input logic [31:0] data, input string name);
+    int waited;
+    present(1'b1, addr, data, waited);
+    if (waited != 0) fail($sformatf("%s waited %0d edges", name, waited));
+  endtask
+
+  task automatic hold_read(input logic [4:0] addr);
+    drive(1'b1, 1'b0, addr, $urandom());
+    holding = 1;
+  endtask
+
+  // tick, and release the held read once it is taken
+  task automatic tick_holding();
+    tick();
+    if (holding && port.ready_at_edge) begin
+      holding = 0;
+      taken_cycle = host_cycle;
+      read_pending = 1;
+      #1;
+      drive(1'b0, 1'b0, 5'($urandom()), $urandom());
+    end
+  endtask
+
+  // Wait for the held read up to limit edges after the cycle given. A read still waiting after 3,000 edges
+  // is withdrawn against the port rules, so that the rest of the test still runs.
+  task automatic expect_taken(input string name, input longint from_cycle, input int limit, output bit taken);
+    while (holding && host_cycle - from_cycle < 3000) tick_holding();
+    taken = !holding;
+    if (holding) begin
+      fail($sformatf("%s never taken, still waiting 3000 host edges later", name));
+      #1;
+      drive(1'b0, 1'b0, 5'($urandom()), $urandom());
+      holding = 0;
+    end else if (taken_cycle - from_cycle > limit)
+      fail($sformatf("%s taken %0d host edges later, limit %0d", name, taken_cycle - from_cycle, limit));
+  endtask
+
+  // start a 64-byte encryption and push its first block, one access a cycle
+  task automatic start_first_block();
+    byte_string_t no_aad;
+    logic [127:0] key = random_block();
+
+    device_iv = random_iv();
+    for (int i = 0; i < 4; i++) write_now(KEY0 + 5'(i), word_of(key, i), $sformatf("KEY%0d", i));
+    for (int i = 0; i < 3; i++) write_now(IV0 + 5'(i), iv_word(i), $sformatf("IV%0d", i));
+    write_now(AAD_BYTES, 0, "AAD_BYTES");
+    write_now(TEXT_BYTES, 64, "TEXT_BYTES");
+    device_key = key;
+    key_written = 1;
+    device_aad_bytes = 0;
+    device_text_bytes = 64;
+    prepare(no_aad, random_bytes(64), 1'b0);
+
+    write_now(CTRL, {28'h0, 1'b0, irq_enable, 1'b0, 1'b1}, "START");
+    device_done = 0;
+    for (int i = 0; i < 4; i++) write_now(DATA_IN0 + 5'(i), word_of(in_words[0], i), $sformatf("DATA_IN%0d", i));
+    pushed = 1;
+  endtask
+
+  // A DATA_OUT read left waiting by an operation that a core reset ends is taken at the first edge with
+  // STATUS.core_ready high. That follows the release of core_rst_n by two core edges (u_core_reset), then
+  // two host edges (u_host_pipe_reset) and two more (u_core_ready_sync), so the read is taken between the
+  // fifth host edge after the release and the fifth host edge after the release plus two core periods.
+  task automatic held_read_reset(input bit during_reset);
+    logic [4:0] address = during_reset ? DATA_OUT3 : DATA_OUT0;
+    logic [4:0] other = during_reset ? DATA_OUT0 : DATA_OUT3;
+    string name = $sformatf("DATA_OUT%0d read presented %s", address - DATA_OUT0,
+                            during_reset ? "during the core reset" : "before the core reset");
+    int present_edge = during_reset ? $urandom_range(8, 1) : 0;
+    int latest = 5 + int'($ceil(2.0 * port.core_ns / port.host_ns));
+    longint release_cycle;
+    logic [31:0] values [$];
+    bit taken;
+
+    stall_pct = 0;
+    irq_enable = during_reset;
+    start_first_block();
+
+    // hold the read from the cycle after DATA_IN3
+    if (!during_reset) hold_read(address);
+    tick_holding();
+    if (!holding && !during_reset) fail($sformatf("%s taken with STATUS.busy 1 and no output block", name));
+
+    // core reset for 10 host cycles
+    #(0.1 * $urandom_range(85, 3) + 0.05);
+    set_reset("core", 1'b0);
+    for (int count = 1; count <= 10; count++) begin
+      tick_holding();
+      if (during_reset && count == present_edge) begin
+        #1;
+        hold_read(address);
+      end
+    end
+    if (!holding) fail($sformatf("%s taken before the release of the core reset", name));
+    #(0.1 * $urandom_range(85, 3) + 0.05);
+    set_reset("core", 1'b1);
+    release_cycle = host_cycle;
+
+    // taken within the bound, zero
+    expect_taken(name, release_cycle, latest, taken);
+    if (taken) begin
+      if (taken_cycle > release_cycle && taken_cycle - release_cycle < 5)
+        fail($sformatf("%s taken %0d host edges after the release, before core_ready can rise", name,
+                       taken_cycle - release_cycle));
+      collect(1, values);
+      if (values[0] !== '0) fail($sformatf("%s reads %08x with no output block", name, values[0]));
+      $display("%0t %s taken %0d host edges after the release (limit 5 to %0d), read %08x", $time, name,
+               taken_cycle - release_cycle, latest, values[0]);
+    end
+
+    // the other word at once, zero
+    #1;
+    hold_read(other);
+    expect_taken($sformatf("DATA_OUT%0d read with STATUS.busy 0", other - DATA_OUT0), host_cycle, 1, taken);
+    if (taken) begin
+      collect(1, values);
+      if (values[0] !== '0) fail($sformatf("DATA_OUT%0d reads %08x with no output block", other - DATA_OUT0, values[0]));
+    end
+
+    // aborted, nothing removed
+    stall_pct = 20;
+    check_after_reset("core", 1'b1);
+    for (int i = 1; i < 4; i++) expect_reg(TAG0 + 5'(i), '0, $sformatf("TAG%0d after the abort", i));
+    run_operation("operation with the same key", random_bytes(random_length()), random_bytes(16 + $urandom_range(150)),
+                  chance(50));
+
+    // idle with the last block read, every word at once and zero
+    for (int i = 0; i < 4; i++) begin
+      #1;
+      hold_read(DATA_OUT0 + 5'(i));
+      expect_taken($sformatf("DATA_OUT%0d read after the operation", i), host_cycle, 1, taken);
+      if (taken) begin
+        collect(1, values);
+        if (values[0] !== '0) fail($sformatf("DATA_OUT%0d reads %08x after the last block was read", i, values[0]));
+      end
+    end
+    $display("%0t DATA_OUT0 to DATA_OUT3 taken at once and zero after the operation", $time);
+  endtask
+
+  // done handshake across a core reset
+
+  // Read STATUS at every edge across a core reset, and check that irq holds its level.
+  task automatic watch_core_reset(output logic [31:0] samples [$]);
+    int assert_at = 3 + $urandom_range(3);
+    int release_at = assert_at + 8 + $urandom_range(8);
+    int cycles = release_at + 70;
+    logic irq_before = port.irq;
+    bit irq_moved = 0;
+
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      #1;
+      drive(1'b1, 1'b0, STATUS, $urandom());
+      if (cycle == assert_at || cycle == release_at) begin
+        #(0.1 * $urandom_range(80, 2) + 0.05);
+        set_reset("core", cycle == release_at);
+      end
+      tick();
+      if (!port.ready_at_edge) fail("STATUS read waited across the core reset");
+      read_pending = 1;
+      if (port.irq !== irq_before && !irq_moved) begin
+        fail($sformatf("irq went from %b to %b across the core reset", irq_before, port.irq));
+        irq_moved = 1;
+      end
+    end
+    #1;
+    drive(1'b0, 1'b0, 5'($urandom()), $urandom());
+    collect(cycles, samples);
+  endtask
+
+  // STATUS.busy cleared and STATUS.aborted set one host cycle after core_ready falls, done held
+  task automatic check_watch(input logic [31:0] samples [$], input logic [7:0] prior, input string where);
+    int fall = -1, rise = -1;
+    logic [7:0] expected, mask;
+
+    foreach (samples[i]) begin
+      if (fall < 0 && !samples[i][CORE_READY]) fall = i;
+      if (fall >= 0 && rise < 0 && samples[i][CORE_READY]) rise = i;
+    end
+    if (fall < 0 || rise < 0) begin
+      fail($sformatf("core_ready did not fall and rise across the core reset %s", where));
+      return;
+    end
+    if (samples.size() - rise < 50) give_up("bench: too few STATUS samples after core_ready rose");
+
+    foreach (samples[i]) begin
+      expected = prior;
+      expected[CORE_READY] = i < fall || i >= rise;
+      expected[OUT_VALID] = 1'b0;
+      expected[IN_FULL] = 1'b0;
+      if (i > fall) begin
+        expected[BUSY] = 1'b0;
+        expected[ABORTED] = prior[BUSY] || prior[ABORTED];
+      end
+
+      // in_full and out_valid are free until core_ready falls
+      mask = i < fall ? 8'he7 : 8'hff;
+      if (samples[i][31:8] !== '0 || (samples[i][7:0] & mask) !== (expected & mask)) begin
+        fail($sformatf("STATUS %0d host edges from the fall of core_ready %s: %s, expected %s", i - fall, where,
+                       status_text(samples[i]), status_text({24'h0, expected})));
+        return;
+      end
+    end
+    $display("%0t STATUS checked at %0d edges %s: core_ready low for %0d, done %b throughout, aborted %b", $time,
+             samples.size(), where, rise - fall, prior[DONE], expected[ABORTED]);
+  endtask
+
+  // A core reset after an odd or even number of operations completed since the last pipeline reset, while
+  // an operation runs or while idle. An odd number leaves the done toggle at 1 in the host domain and 0 in
+  // the core.
+  task automatic done_reset(input bit odd, input bit during_operation);
+    int runs = (completed_since_reset + 1) % 2 == odd ? 1 : 2;
+    string where;
+    logic [31:0] samples [$];
+    logic [7:0] prior;
+
+    irq_enable = 1;
+    load_key(random_block());
+    load_iv(random_iv());
+    for (int i = 0; i < runs; i++)
+      run_operation($sformatf("operation %0d before the core reset", i), random_bytes(random_length()),
+                    random_bytes(random_length()), chance(50), during_operation || i < runs - 1);
+    where = $sformatf("%0s with %0d done since the last reset", during_operation ? "during an operation" : "while idle",
+                      completed_since_reset);
+
+    // stop with blocks still to push
+    if (during_operation) begin
+      load_lengths($urandom_range(32), 16 * 32);
+      prepare(random_bytes(device_aad_bytes), random_bytes(device_text_bytes), chance(50));
+      start_operation();
+      stream(chance(50), host_cycle + $urandom_range(120, 10));
+      if (pushed == in_blocks) give_up("bench: every block pushed before the core reset");
+    end
+    read_status();
+    prior = status_value[7:0];
+    if (prior[BUSY] !== during_operation || prior[DONE] !== device_done || prior[ABORTED] !== 1'b0)
+      fail($sformatf("STATUS before the core reset %s: %s", where, status_text(status_value)));
+    $display("%0t core reset %s: %s", $time, where, status_text(status_value));
+
+    // watch the reset, then the kept state
+    watch_core_reset(samples);
+    check_watch(samples, prior, where);
+    for (int i = 0; i < 4; i++)
+      expect_reg(TAG0 + 5'(i), device_done ? word_of(expected_tag, i) : '0, $sformatf("TAG%0d %s", i, where));
+    if (port.irq !== device_done) fail($sformatf("irq is %b after the core reset %s", port.irq, where));
+    check_config(where);
+    run_operation($sformatf("operation after the core reset %s", where), random_bytes(random_length()),
+                  random_bytes(random_length()), chance(50));
+  endtask
+
   // tests
 
   task automatic run(input string test, input int operations);
@@ -842,6 +1102,15 @@ class ce_bench;
           reset_first("core", accesses[i]);
           reset_first("host", accesses[i]);
         end
+      end
+      "reset_read": repeat (2) begin
+        held_read_reset(1'b0);
+        held_read_reset(1'b1);
+      end
+      "reset_done": begin
+        bit odd_counts [6] = '{1, 0, 1, 0, 1, 0};
+        bit during [6] = '{1, 1, 0, 0, 1, 1};
+        foreach (during[i]) done_reset(odd_counts[i], during[i]);
       end
       "drift": begin
         for (int i = 0; i < operations; i++) begin
