@@ -768,7 +768,7 @@ Testbench
 ---------
 
 ``make -C blocks/link_ctrl/tb smoke`` (``CONFIG=reduced`` for the reduced block) builds the
-testbench with Verilator and runs nine runs, each ending in ``BENCH PASS`` or
+testbench with Verilator and runs fifteen runs, each ending in ``BENCH PASS`` or
 ``BENCH FAIL``. Each lane is connected to a behavioural peer (``lc_peer.sv``) with its
 own reference CRC, scrambler, training and go-back-N logic. The peer sends back every
 frame it accepts, so each frame crosses the link twice, and its channel can corrupt or
@@ -797,8 +797,20 @@ reset.
    * - ``drift``
      - transmit at 5 ns and receive at 7 ns, both wandering by up to 7% every microsecond,
        on a lossy link with output stalls
+   * - ``train_single_ts2``
+     - each peer loses the block's first 40 to 60 words and answers its first TS2 with one
+       TS2 and then IDLE; the lane must come up without retraining and deliver 10 frames
+   * - ``train_lost_ts2_far``, ``train_lost_ts2_near``
+     - every TS2 word of the peer, or of the block, is lost, so one end comes up alone;
+       once the line is clean both ends must be up within 128 + 45 transmit cycles and
+       deliver 10 frames a lane
+   * - ``reset_core_keeps_snapshot``, ``reset_tx_keeps_snapshot``,
+       ``reset_rx_keeps_snapshot``
+     - one snapshot, more traffic, then one domain reset with no request; the reset
+       domain's bank must read 0, the others their snapshot, and ``stat_busy`` must rise
+       only while the core domain is in reset
 
-All nine runs take well under a second on either configuration, after a Verilator build
+All fifteen runs take well under a second on either configuration, after a Verilator build
 of about 20 seconds.
 
 Reduced configuration
@@ -1061,7 +1073,7 @@ Testbench
 
 ``make -C blocks/link_ctrl/tb smoke VARIANT=drop`` builds the drop with the define
 ``LINK_CTRL_DROP`` in a folder of its own (``CONFIG=reduced`` for the reduced block) and
-runs the same nine runs. ``VARIANT=release`` is the default and runs the released checks
+runs the same fifteen runs. ``VARIANT=release`` is the default and runs the released checks
 unchanged. The drop's runs check the following in addition:
 
 * In ``workload`` the new counters read zero after the clean traffic. Then each peer breaks

@@ -23,7 +23,9 @@ MODELS := $(SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM)/RM_IHPSG13_1P_256x64_
           $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH := cells.sv lc_peer.sv link_ctrl_tb.sv
 DEFINES := -DFUNCTIONAL $(if $(filter reduced,$(CONFIG)),-DLINK_CTRL_REDUCED) $(VARIANT_DEFINES)
-TESTS ?= workload errors reset_core reset_tx reset_rx reset_core_mid reset_tx_mid reset_rx_mid drift
+TESTS ?= workload errors reset_core reset_tx reset_rx reset_core_mid reset_tx_mid reset_rx_mid drift \
+         train_single_ts2 train_lost_ts2_far train_lost_ts2_near \
+         reset_core_keeps_snapshot reset_tx_keeps_snapshot reset_rx_keeps_snapshot
 
 .PHONY: smoke build clean
 

@@ -14,6 +14,10 @@ module lc_peer #(
   input  int          bad_idles,
   input  int          skip_frames,
   input  int          refuse_frames,
+  input  int          lose_words,
+  input  logic        count_training,
+  input  logic        hide_ts2_in,
+  input  logic        hide_ts2_out,
   output logic        up,
   output int          accepted,
   output int          naks_sent,
@@ -24,12 +28,16 @@ module lc_peer #(
   output int          frames_skipped,
   output int          frames_refused,
   output int          frames_ahead,
-  output int          naks_transmitted
+  output int          naks_transmitted,
+  output int          words_lost,
+  output int          ts2_sent,
+  output int          ts2_timeouts
 );
 
   localparam logic [7:0] IDLE = 8'h0f, TS1 = 8'h33, TS2 = 8'h55, SOF = 8'h96, ACK = 8'ha9, NAK = 8'hc6;
   localparam int TIMEOUT = 400;
   localparam int WINDOW = 100;
+  localparam int TS2_LIMIT = 128;
 
   // reference CRC-32 (04C11DB7, initial all ones, MSB first), bit-serial
   function automatic logic [31:0] ref_crc32(input logic [31:0] crc, input logic [31:0] data);
@@ -75,7 +83,7 @@ module lc_peer #(
   // link state shared by both sides of the peer
   typedef enum {TRAIN1, TRAIN2, LINK_UP} state_t;
   state_t state = TRAIN1;
-  int train_count = 0;
+  int train_count = 0, training_sent = 0;
   bit seen_training = 0, seen_ts2 = 0, retrain_request = 0;
 
   logic [7:0] expected = 0, acked = 8'hff, next_seq = 0, send_seq = 0;
@@ -96,6 +104,9 @@ module lc_peer #(
     frames_refused = 0;
     frames_ahead = 0;
     naks_transmitted = 0;
+    words_lost = 0;
+    ts2_sent = 0;
+    ts2_timeouts = 0;
   end
 
   // length of the last run of TS1 and of TS2 words received
@@ -156,12 +167,22 @@ module lc_peer #(
     logic [1:0] sync;
     bit is_data, is_control;
     line = from_dut;
+
+    // lose the block's first words on request; the hit sync header leaves the descrambler locked
+    if (line[33:32] != 2'b00 && words_lost < lose_words) begin
+      line[33:32] = 2'b11;
+      words_lost++;
+    end
+
     if (!chance(drop_ppm)) begin
       if (chance(corrupt_ppm)) line = line ^ (34'b1 << $urandom_range(33));
       sync = line[33:32];
       word = descramble_word(line[31:0]);
       is_data = sync == 2'b01;
       is_control = sync == 2'b10 && word[15:0] == ref_crc16(word[31:16]);
+
+      // hide the block's TS2 words on request, as a hit sync header would
+      if (hide_ts2_in && is_control && word[31:24] == TS2) is_control = 0;
 
       // the far end must send at least 8 TS1 and then at least 16 TS2 words
       if (is_control && word[31:24] == TS1) begin
@@ -219,6 +240,8 @@ module lc_peer #(
       retrain_request = 0;
       state = TRAIN1;
       train_count = 0;
+      training_sent = 0;
+      ts2_sent = 0;
       seen_training = 0;
       seen_ts2 = 0;
       retrains++;
@@ -227,6 +250,7 @@ module lc_peer #(
       TRAIN1: begin
         word = control(TS1, 8'h00);
         train_count++;
+        training_sent++;
         if (train_count >= 8 && seen_training) begin
           state = TRAIN2;
           train_count = 0;
@@ -235,7 +259,10 @@ module lc_peer #(
       TRAIN2: begin
         word = control(TS2, 8'h00);
         train_count++;
-        if (train_count >= 16 && seen_ts2) begin
+        training_sent++;
+        ts2_sent++;
+        // a far end that counts its TS1 words towards the 16 as well, on request
+        if ((count_training ? training_sent : train_count) >= 16 && seen_ts2) begin
           state = LINK_UP;
           expected = 0;
           acked = 8'hff;
@@ -248,6 +275,15 @@ module lc_peer #(
           position = 0;
           timer = 0;
           far_expected = 0;
+        end else if (train_count >= TS2_LIMIT) begin
+          // no TS2 back after 128 TS2 words: train afresh, which makes a far end that is up retrain
+          state = TRAIN1;
+          train_count = 0;
+          training_sent = 0;
+          ts2_sent = 0;
+          seen_training = 0;
+          seen_ts2 = 0;
+          ts2_timeouts++;
         end
       end
       default: begin
@@ -315,6 +351,9 @@ module lc_peer #(
       next_word(sync, word);
     end
     line = {sync, scramble_word(word)};
+
+    // hide our TS2 words on request
+    if (hide_ts2_out && sync == 2'b10 && word[31:24] == TS2) line[33:32] = 2'b11;
     if (chance(corrupt_ppm)) line = line ^ (34'b1 << $urandom_range(33));
     to_dut <= line;
   end

@@ -28,8 +28,8 @@ module link_ctrl_tb;
   int frames_a = 300, frames_b = 100;
   int corrupt_ppm = 0, drop_ppm = 0;
   int stall_pct = 0;
-  string reset_domain = "";
-  bit mid_traffic = 0, drift = 0, force_valid = 0;
+  string reset_domain = "", keep_domain = "";
+  bit mid_traffic = 0, drift = 0, force_valid = 0, clean_training = 1;
   int errors = 0;
   longint cycle = 0;
 
@@ -107,12 +107,23 @@ module link_ctrl_tb;
   int peer_refused [LANES];
   int peer_ahead [LANES];
   int peer_naks_sent [LANES];
+  int peer_lose_words [LANES];
+  bit peer_count_training [LANES];
+  bit peer_hide_ts2_in [LANES];
+  bit peer_hide_ts2_out [LANES];
+  int peer_lost [LANES];
+  int peer_ts2_sent [LANES];
+  int peer_ts2_timeouts [LANES];
   int channel_corrupt = 0, channel_drop = 0;
 
   initial for (int l = 0; l < LANES; l++) begin
     peer_bad_idles[l] = 0;
     peer_skip_frames[l] = 0;
     peer_refuse_frames[l] = 0;
+    peer_lose_words[l] = 0;
+    peer_count_training[l] = 0;
+    peer_hide_ts2_in[l] = 0;
+    peer_hide_ts2_out[l] = 0;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_peer
@@ -136,7 +147,14 @@ module link_ctrl_tb;
       .frames_skipped(peer_skipped[lane]),
       .frames_refused(peer_refused[lane]),
       .frames_ahead(peer_ahead[lane]),
-      .naks_transmitted(peer_naks_sent[lane])
+      .naks_transmitted(peer_naks_sent[lane]),
+      .lose_words (peer_lose_words[lane]),
+      .count_training(peer_count_training[lane]),
+      .hide_ts2_in(peer_hide_ts2_in[lane]),
+      .hide_ts2_out(peer_hide_ts2_out[lane]),
+      .words_lost (peer_lost[lane]),
+      .ts2_sent   (peer_ts2_sent[lane]),
+      .ts2_timeouts(peer_ts2_timeouts[lane])
     );
   end
 
@@ -241,6 +259,21 @@ module link_ctrl_tb;
     if (!core_rst_n && !stat_busy) fail("stat_busy low during the core reset");
   end
 
+  // with no snapshot request stat_busy may be high only until the release of core_rst_n has passed
+  // the two stages of its synchronizer
+  bit watch_busy = 0;
+  int core_released = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) core_released = 0;
+    else if (core_released < 2) core_released++;
+  end
+
+  always @(negedge core_clk) begin
+    if (watch_busy && stat_busy && core_rst_n && core_released >= 2)
+      fail("stat_busy high with no snapshot request and the core domain out of reset");
+  end
+
   // count link-down events on status, cleared with the core statistics
   int link_downs [LANES];
   logic [LANES-1:0] status_before = '0;
@@ -304,7 +337,7 @@ module link_ctrl_tb;
         return;
       end
     end
-    if (corrupt_ppm == 0 && drop_ppm == 0 && $realtime - released > 45 * tx_ns)
+    if (clean_training && corrupt_ppm == 0 && drop_ppm == 0 && $realtime - released > 45 * tx_ns)
       fail($sformatf("training took %.1f ns", $realtime - released));
   endtask
 
@@ -420,6 +453,142 @@ module link_ctrl_tb;
     end
   endtask
 
+  // wait until every lane and its peer are up, within a bound from a start time
+  task automatic wait_up_by(input realtime start, input realtime bound, input string what);
+    while (status[LANES-1:0] != '1 || peer_up != '1) begin
+      @(posedge core_clk);
+      if ($realtime - start > bound) begin
+        fail($sformatf("%s: link not up within %.1f ns (status %b, peer %b)", what, bound, status, peer_up));
+        return;
+      end
+    end
+    $display("%0t %s: link up after %.1f transmit periods", $time, what, ($realtime - start) / tx_ns);
+  endtask
+
+  // each peer has lost the block's first 40 to 60 words and answers the first TS2 that it sees with
+  // a single TS2 word, then IDLE
+  task automatic train_single_ts2(input realtime released);
+    // From the block's first TS2 that arrives the exchange runs as on a clean link, so the bound is the
+    // loss window of at most 60 words and the clean bound of 45 transmit periods.
+    wait_up_by(released, (60 + 45) * tx_ns, "single TS2");
+    for (int l = 0; l < LANES; l++) begin
+      if (peer_lost[l] != peer_lose_words[l]) fail($sformatf("lane %0d: the peer lost %0d words, not %0d", l, peer_lost[l], peer_lose_words[l]));
+      if (peer_ts2_sent[l] != 1) fail($sformatf("lane %0d: the peer sent %0d TS2 words, not one", l, peer_ts2_sent[l]));
+      if (peer_retrains[l] != 0 || peer_ts2_timeouts[l] != 0)
+        fail($sformatf("lane %0d: up only after training again (%0d retrains, %0d TS2 time-outs)", l, peer_retrains[l],
+                       peer_ts2_timeouts[l]));
+    end
+  endtask
+
+  // every TS2 word on one line is lost until the end that receives the other's TS2 is up
+  task automatic train_lost_ts2(input bit far);
+    int waited = 0;
+    realtime clean;
+    string what;
+    what = far ? "far end's TS2 lost" : "block's TS2 lost";
+
+    // wait for the end that saw TS2 to come up alone
+    while ((far ? peer_up : status[LANES-1:0]) != '1) begin
+      @(posedge core_clk);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: no end up (status %b, peer %b)", what, status, peer_up));
+        return;
+      end
+    end
+    if ((far ? status[LANES-1:0] : peer_up) != '0) fail($sformatf("%s: both ends up (status %b, peer %b)", what, status, peer_up));
+
+    // clear the line
+    for (int l = 0; l < LANES; l++) begin
+      peer_hide_ts2_in[l] = 0;
+      peer_hide_ts2_out[l] = 0;
+    end
+    clean = $realtime;
+    $display("%0t %s: %s up alone, line clean", $time, what, far ? "peer" : "block");
+
+    // The end left in TS2 has sent fewer than 128 TS2 words when the line turns clean, so it sends
+    // TS1 within 128 transmit periods, which makes the end that is up retrain. A clean training then
+    // takes at most 45 periods: (128 + 45) * 8.3 ns = 1,435.9 ns.
+    wait_up_by(clean, (128 + 45) * tx_ns, what);
+    for (int l = 0; l < LANES; l++)
+      $display("lane %0d: peer retrains %0d, peer TS2 time-outs %0d", l, peer_retrains[l], peer_ts2_timeouts[l]);
+  endtask
+
+  // hold one domain's reset port low for a number of core cycles, released on that domain's rising edge
+  task automatic hold_reset(input string domain, input int cycles);
+    #1.3;
+    case (domain)
+      "core": core_rst_n <= 1'b0;
+      "tx": tx_rst_n <= 1'b0;
+      default: rx_rst_n <= 1'b0;
+    endcase
+    repeat (cycles) @(posedge core_clk);
+    case (domain)
+      "core": core_rst_n <= 1'b1;
+      "tx": begin @(posedge tx_clk); tx_rst_n <= 1'b1; end
+      default: begin @(posedge rx_clk); rx_rst_n <= 1'b1; end
+    endcase
+  endtask
+
+  // every snapshot bank of every lane; 24 and 25 are live
+  int bank [LANES][32];
+
+  function automatic string bank_domain(input int index);
+    if (index < 8) return "core";
+    if (index < 16) return "tx";
+    return "rx";
+  endfunction
+
+  task automatic read_banks();
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < 32; i++)
+        if (i != 24 && i != 25) read_stat(l, i, bank[l][i]);
+  endtask
+
+  // a reset of one domain alone after an odd number of snapshots loads no bank
+  task automatic reset_keeps_snapshot(input string domain);
+    int banked [LANES][32];
+    int waited = 0, changed = 0;
+    snapshot();
+    read_banks();
+    banked = bank;
+    $display("%0t snapshot taken: lane 0 core in %0d, tx sent %0d, rx good %0d", $time, bank[0][CORE_IN], bank[0][TX_SENT],
+             bank[0][RX_GOOD]);
+    send_frames(frames_b);
+    wait_delivered(60000);
+    repeat (50) @(posedge core_clk);
+
+    // reset one domain, no snapshot request
+    watch_busy = 1;
+    hold_reset(domain, 5);
+    $display("%0t %s reset released", $time, domain);
+
+    // leave time for any snapshot that the reset could start, then read every bank
+    repeat (20) @(posedge core_clk);
+    while (stat_busy) begin
+      @(posedge core_clk);
+      if (++waited > 1000) begin
+        fail("stat_busy stuck after the reset");
+        break;
+      end
+    end
+    read_banks();
+    watch_busy = 0;
+
+    // the reset domain's bank reads zero, the others keep the snapshot
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < 32; i++) begin
+        int expected;
+        if (i == 24 || i == 25) continue;
+        expected = bank_domain(i) == domain ? 0 : banked[l][i];
+        if (bank[l][i] != expected) begin
+          fail($sformatf("lane %0d %s statistic %0d is %0d after the %s reset, expected %0d", l, bank_domain(i), i,
+                         bank[l][i], domain, expected));
+          changed++;
+        end
+      end
+    $display("%0t banks after the %s reset checked, %0d differ", $time, domain, changed);
+  endtask
+
   // run control
   initial begin
     longint start;
@@ -439,6 +608,24 @@ module link_ctrl_tb;
         mid_traffic = 1;
         corrupt_ppm = 2000;
         drop_ppm = 1000;
+      end
+      "reset_core_keeps_snapshot", "reset_tx_keeps_snapshot", "reset_rx_keeps_snapshot":
+        keep_domain = test.substr(6, test.len() - 16);
+      "train_single_ts2": begin
+        clean_training = 0;
+        frames_a = 10;
+        for (int l = 0; l < LANES; l++) begin
+          peer_lose_words[l] = LANES == 1 ? 50 : 40 + 20 * l / (LANES - 1);
+          peer_count_training[l] = 1;
+        end
+      end
+      "train_lost_ts2_far", "train_lost_ts2_near": begin
+        clean_training = 0;
+        frames_a = 10;
+        for (int l = 0; l < LANES; l++) begin
+          peer_hide_ts2_out[l] = test == "train_lost_ts2_far";
+          peer_hide_ts2_in[l] = test == "train_lost_ts2_near";
+        end
       end
       "drift": begin
         drift = 1;
@@ -462,7 +649,12 @@ module link_ctrl_tb;
     core_rst_n <= 1'b1;
     tx_rst_n <= 1'b1;
     rx_rst_n <= 1'b1;
-    wait_link_up(2000, $realtime);
+    case (test)
+      "train_single_ts2": train_single_ts2($realtime);
+      "train_lost_ts2_far": train_lost_ts2(1'b1);
+      "train_lost_ts2_near": train_lost_ts2(1'b0);
+      default: wait_link_up(2000, $realtime);
+    endcase
     $display("%0t link up on %0d lanes", $time, LANES);
     channel_corrupt = corrupt_ppm;
     channel_drop = drop_ppm;
@@ -511,6 +703,13 @@ module link_ctrl_tb;
         inject_link_errors();
         $display("%0t injected link errors checked", $time);
       end
+    end
+
+    if (keep_domain != "") begin
+      reset_keeps_snapshot(keep_domain);
+      wait_link_up(4000, $realtime);
+      send_frames(10);
+      wait_delivered(60000);
     end
 
     if (reset_domain != "") begin
@@ -590,7 +789,7 @@ module link_ctrl_tb;
 
     // training lengths are only certain on a clean link
     for (int l = 0; l < LANES; l++)
-      if (corrupt_ppm == 0 && drop_ppm == 0 && peer_short[l] != 0) fail($sformatf("lane %0d: %0d short trainings", l, peer_short[l]));
+      if (clean_training && corrupt_ppm == 0 && drop_ppm == 0 && peer_short[l] != 0) fail($sformatf("lane %0d: %0d short trainings", l, peer_short[l]));
 
     for (int l = 0; l < LANES; l++) $display("lane %0d: %0d frames delivered, last id %0d", l, received[l], last_id[l]);
     if (errors == 0) $display("BENCH PASS");
