@@ -544,9 +544,8 @@ next depth that a Gray pointer allows is 4. In the reduced configuration the cor
 and the depth is 2. Each FIFO also holds one block in its read register.
 
 Synthesis with Yosys (``synth -flatten``, ``dfflibmap`` and ``abc`` with the typical-corner
-Liberty) gave the figures below, with stand-in decompressors cut from the link
-controller's (ring of 64 stages, reduced 16). The scan flops are all flops except those of
-the key store, the decompressor ring and the entropy sampler.
+Liberty) gave the figures below. The scan flops are all flops except those of the key
+store, the decompressor ring and the entropy sampler.
 
 .. list-table::
    :header-rows: 1
@@ -556,20 +555,20 @@ the key store, the decompressor ring and the entropy sampler.
      - full
      - reduced
    * - cells
-     - 22,536
-     - 11,114
+     - 22,433
+     - 11,249
    * - flops
-     - 2,886
-     - 2,346
+     - 2,871
+     - 2,355
    * - flops: key store, decompressor, entropy sampler
-     - 128, 64, 2
-     - 128, 16, 2
+     - 128, 48, 2
+     - 128, 24, 2
    * - scan flops
-     - 2,692
-     - 2,200
+     - 2,693
+     - 2,201
    * - scan flops: host registers, FIFOs
-     - 492, 1,326
-     - 492, 798
+     - 493, 1,326
+     - 493, 798
    * - scan flops: AES, GHASH, sequencer and tag
      - 271, 388, 201
      - 305, 390, 201
@@ -583,7 +582,7 @@ the key store, the decompressor ring and the entropy sampler.
      - 13
      - 13
 
-At about 100 cells a chain, 2,692 scan flops give 27 chains and 2,200 give 22. Both
+At about 100 cells a chain, 2,693 scan flops give 27 chains and 2,201 give 22. Both
 configurations hold the whole 128-bit state of GCM, 1,152 flops in all (the AES state, the
 round key, H, the hash operand and accumulator, the tag in each domain, the IV, the
 lengths and the three staged input words). The reduced block therefore saves mostly logic and

@@ -610,26 +610,26 @@ registers, some 2,200 a lane. Synthesis gave:
      - full
      - reduced
    * - cells
-     - 41,552
-     - 7,735
+     - 41,838
+     - 7,932
    * - of which buffers inserted by synthesis
-     - 10,688
-     - 711
+     - 10,808
+     - 706
    * - cells without those buffers
-     - 30,864
-     - 7,024
+     - 31,030
+     - 7,226
    * - flops
-     - 9,026
-     - 1,929
+     - 9,113
+     - 1,955
    * - flops: core, tx, rx rising, rx falling, test
-     - 3,000, 2,155, 3,167, 640, 64
-     - 532, 688, 533, 160, 16
+     - 3,023, 2,187, 3,199, 640, 64
+     - 542, 696, 541, 160, 16
    * - clock gates, flops behind them
      - 40, 1,808
      - 10, 308
    * - standard-cell area
-     - 804,545 µm²
-     - 160,949 µm²
+     - 808,179 µm²
+     - 163,288 µm²
    * - SRAMs (area)
      - 12 (776,635 µm²)
      - 2 (100,978 µm²)
@@ -944,19 +944,19 @@ and they agree with the difference of the domain totals.
      - added
      - removed
    * - core
-     - 3,002
-     - 2,886
-     - 140
-     - 256
+     - 3,018
+     - 2,898
+     - 144
+     - 264
    * - tx
-     - 2,155
-     - 1,899
+     - 2,187
+     - 1,923
      - 0
-     - 256
+     - 264
    * - rx, rising edge
-     - 3,167
-     - 3,551
-     - 384
+     - 3,199
+     - 3,595
+     - 396
      - 0
    * - rx, falling edge
      - 640
@@ -964,10 +964,10 @@ and they agree with the difference of the domain totals.
      - 0
      - 0
    * - total
-     - 8,964
-     - 8,976
-     - 524
-     - 512
+     - 9,044
+     - 9,056
+     - 540
+     - 528
 
 .. list-table:: Flops by clock domain, reduced block
    :header-rows: 1
@@ -979,19 +979,19 @@ and they agree with the difference of the domain totals.
      - added
      - removed
    * - core
-     - 536
-     - 523
-     - 19
-     - 32
+     - 540
+     - 526
+     - 20
+     - 34
    * - tx
-     - 688
-     - 656
+     - 696
+     - 662
      - 0
-     - 32
+     - 34
    * - rx, rising edge
-     - 533
-     - 581
-     - 48
+     - 541
+     - 592
+     - 51
      - 0
    * - rx, falling edge
      - 160
@@ -999,16 +999,17 @@ and they agree with the difference of the domain totals.
      - 0
      - 0
    * - total
-     - 1,917
-     - 1,920
-     - 67
-     - 64
+     - 1,937
+     - 1,940
+     - 71
+     - 68
 
-A lane adds 35 core flops (a 16-bit counter and its snapshot, two synchronizer stages and
-the edge register) and 96 rx flops (three counters and their snapshots), and removes 64
-core and 64 tx flops. The counts were taken from the repository root as follows. For the
-release, leave out the second line. For the reduced block, read ``design_reduced.json``
-and add ``-D LINK_CTRL_REDUCED`` to ``read_slang``.
+A lane adds 36 core flops (a 16-bit counter, its snapshot and its event register, two
+synchronizer stages and the edge register) and 99 rx flops (three counters, their snapshots
+and their event registers), and removes 66 core and 66 tx flops. The counts were taken
+from the repository root as follows. For the release, leave out the second line. For the
+reduced block, read ``design_reduced.json`` and add ``-D LINK_CTRL_REDUCED`` to
+``read_slang``.
 
 .. code-block:: sh
 
@@ -1040,10 +1041,10 @@ Register names
 
 The netlist drop matches surviving scan cells by register name, so every register that
 the drop keeps has the name it has in the release. The added registers have new names
-(``u_core_errors``, ``u_up_sync``, ``up_before``, and bits 128 and up of
-``u_rx.u_stats.counter`` and ``u_rx.u_stats.shadow``). The removed ones are the upper
-halves of ``u_core_stats`` and the upper third of ``u_tx.u_stats``, so no surviving bit
-is renumbered.
+(``u_core_errors``, ``u_up_sync``, ``up_before``, bits 128 and up of
+``u_rx.u_stats.counter`` and ``u_rx.u_stats.shadow``, and bits 8 to 10 of
+``u_rx.u_stats.counted``). The removed ones are the upper halves of ``u_core_stats`` and
+the upper third of ``u_tx.u_stats``, so no surviving bit is renumbered.
 
 The counters 17, 18 and 23 gain an enable: bits 16 to 47 and 112 to 127 of
 ``u_rx.u_stats.counter`` (reduced 8 to 23 and 56 to 63), 192 flops in the full block and
