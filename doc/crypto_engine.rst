@@ -515,6 +515,7 @@ name: two ``sg13g2_dfrbp_1`` (``u_meta_reg``, ``u_sync_reg``) that synchronize
 ``entropy_in`` to the host clock, and the buffer ``u_out_buf`` (``sg13g2_buf_1``) on their
 output. The flow keeps these cells dont-touch and places them beside the blockage, and they
 stay out of scan. Their output feeds the ENTROPY shift register, which is ordinary logic.
+Hold ``entropy_in`` at 0 while the chains shift, as the shift mode of the SDC assumes.
 
 The round key register, the AES state, H and the hash are scanned. They hold values
 derived from the key while an operation runs, and the round key register and the state are

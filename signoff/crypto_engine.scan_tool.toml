@@ -3,8 +3,8 @@
 # Lockup and head latches
 [[allow]]
 what = "latch"
-names = ["ouidah_lockup_*", "ouidah_head_*"]
-reason = "the stitcher's lockup latches hold shift data between clock trees, and its head latches (GATE_N on the decompressor clock) feed chains that start on a rising-edge cell; both are sg13g2_dllrq_1"
+names = ["ouidah_*"]
+reason = "the stitcher's latches, all sg13g2_dllrq_1 named ouidah_*: lockup latches hold shift data between clock trees, head latches (GATE_N on the decompressor clock) feed chains that start on a rising-edge cell, and tail latches end chains on a falling-edge cell; a block may need no lockup latch at all"
 
 # Chain tails
 # The top file includes this ahead of the common crossings, because a chain's last cell may be any register.

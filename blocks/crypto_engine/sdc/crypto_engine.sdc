@@ -128,12 +128,16 @@ if {$ce_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_rst_n]
 
+  # The tester holds the entropy bit at 0 while it shifts. The bit is asynchronous to every
+  # clock, and its two sampling flops are kit flops outside the chains.
+  set_case_analysis 0 [get_ports entropy_in]
+
   # Disable the functional leg of the clock muxes for the multiple-clock check of check_setup
   set_disable_timing -from A0 -to X [get_cells u_clkmux_*]
 
   # Every data port on test_clk, as the tester drives it in test mode
   set outside [at_mean_arrival test_clk]
-  set test_inputs [get_ports {scan_in* core_rst_n host_rst_n entropy_in host_req host_we host_addr* host_wdata*}]
+  set test_inputs [get_ports {scan_in* core_rst_n host_rst_n host_req host_we host_addr* host_wdata*}]
   set test_outputs [get_ports {scan_out* host_ready host_rdata* irq}]
   set_input_delay {*}$outside -max [expr {0.4 * $test_period}] $test_inputs
   set_input_delay {*}$outside -min 0.1 $test_inputs
