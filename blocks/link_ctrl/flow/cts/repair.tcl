@@ -14,6 +14,31 @@ source $::env(LC_SDC_FILE)
 source [file join $::env(LC_FLOW_DIR) cts free_scan_enable.tcl]
 source [file join $::env(LC_FLOW_DIR) timing port_hold.tcl]
 
+# Keep each net whose every load is a kept cell
+# The hold repair would buffer such a net ahead of its loads, finds none that it may touch, and stops
+# with RSZ-3009 (the status register's top bit into its kept buffer). The flag stays in the database
+# for the repairs that follow.
+foreach pattern $::env(LC_DONT_TOUCH) {
+  foreach inst [get_cells $pattern] {
+    set kept_inst [sta::sta_to_db_inst $inst]
+    if {![$kept_inst isDoNotTouch]} continue
+    foreach iterm [$kept_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getBTerms]] > 0} continue
+      set kept 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[$load getInst] isDoNotTouch]} {
+          set kept 0
+        }
+      }
+      if {$kept && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        puts "Kept net [$net getName], whose loads are all dont-touch"
+      }
+    }
+  }
+}
+
 # Repair SRAM input hold with room for the global-route view
 # There the SRAM data pins see faster edges and the clock pins longer nets, and their hold slack
 # reads up to 0.31 ns less than in this estimate. Repair at global route reroutes after every buffer,
