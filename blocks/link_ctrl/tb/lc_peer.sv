@@ -233,17 +233,21 @@ module lc_peer #(
   logic [31:0] frame_crc_tx;
   logic [7:0] far_expected = 0;
 
+  function automatic void restart_training();
+    state = TRAIN1;
+    train_count = 0;
+    training_sent = 0;
+    ts2_sent = 0;
+    seen_training = 0;
+    seen_ts2 = 0;
+  endfunction
+
   task automatic next_word(output logic [1:0] sync, output logic [31:0] word);
     sync = 2'b10;
     word = control(IDLE, 8'h00);
     if (retrain_request) begin
       retrain_request = 0;
-      state = TRAIN1;
-      train_count = 0;
-      training_sent = 0;
-      ts2_sent = 0;
-      seen_training = 0;
-      seen_ts2 = 0;
+      restart_training();
       retrains++;
     end
     case (state)
@@ -277,12 +281,7 @@ module lc_peer #(
           far_expected = 0;
         end else if (train_count >= TS2_LIMIT) begin
           // no TS2 back after 128 TS2 words: train afresh, which makes a far end that is up retrain
-          state = TRAIN1;
-          train_count = 0;
-          training_sent = 0;
-          ts2_sent = 0;
-          seen_training = 0;
-          seen_ts2 = 0;
+          restart_training();
           ts2_timeouts++;
         end
       end

@@ -7,6 +7,31 @@ store held out of scan and an entropy sampler of dont-touch cells beside a hard 
 It has no SRAMs. Its sources and settings were frozen as version 1 (commit df7c77a) before
 the tool ran on it, and the tool was not changed for it after that.
 
+## Version 2: the CI run that stopped on `entropy_in` (commit 1173562)
+
+Version 2 mends two defects of the RTL: a DATA_OUT read left waiting when a core reset ended
+the operation was never taken, and the done toggle's host registers were cleared by the
+asynchronously asserted pipeline reset, so an edge between their clears could report an
+aborted operation as done. The bench's `reset_read` fails on the RTL before the change and
+passes after it, and `tools/reset_reach.py` finds 2 violations before and none after.
+
+CI of a clean clone of 1173562 failed on the reduced crypto engine. Its routed hold step
+stopped on an endpoint that no hop reaches, and sign-off's slack check failed the same
+endpoint in shift mode:
+
+    ouidah-scan: stop: shift hold fails at 1 endpoints that are no hop: u_entropy.u_meta_reg/D -0.018
+    fail hold/shift/slow_1p08V_125C: -0.009554 ns (at least 0), entropy_in to u_entropy.u_meta_reg/D
+
+The shift SDC timed `entropy_in` on `test_clk` with a 0.1 ns minimum delay into the first
+stage of the entropy synchronizer, two kit flops outside the chains. Functional mode has no
+hold check there, so no repair covers it, and version 2's placement put the stage later in
+the tree than version 1's. Record 4 holds `entropy_in` at 0 in shift mode, as the tester
+does. The reduced block's stitch also needed no lockup latch, so the structure allowance
+`ouidah_lockup_*` matched nothing and failed; record 4 allows the tool's latches as
+`ouidah_*`. The reduced block's setup at slow, an open item of its own, read −0.298 ns
+against −0.094 ns on version 1. A full run of 1173562 was stopped at its tool block's global
+route and started again on record 4 (commit aea6662).
+
 ## Version 1, first full run
 
 `make full BLOCK=crypto_engine` ran from a clean clone of commit df7c77a with an empty build

@@ -6,6 +6,30 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Version 3, record 14: the baseline's repair after the tree stopped (commit 1173562)
+
+Version 3 mends the block's RTL: the training code holds the last TS1 or TS2 word, a lane
+returns to TS1 after 128 TS2 words without an answer, the statistics snapshot handshake is
+four-phase, and each statistics counter registers its events in its own domain. The limits
+hold the core ports and `phy_tx_data` to 40% of their period. The testbench's fifteen runs
+pass on release and drop, full and reduced, and `tools/reset_reach.py` passes on all three
+blocks, where the RTL before the change failed five runs and 16, 16 and 2 reach checks.
+
+`make full BLOCK=link_ctrl` ran from a clean clone of 1173562 with an empty build folder.
+The baseline's repair after the tree stopped after 21 s of hold repair, and its three
+reruns, which share its tree, stopped the same way:
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_debug.g_bit\[4\].u_status_reg/Q'.
+
+The top status bit (`stat_busy`) drives only the kept buffer `u_status_buf`, so the
+repair, which chose to buffer that net for hold, found no load that it may move behind a
+buffer. The new `stat_busy` logic moved the register in the tree. The tool's block passed
+the same step. Record 15 marks every net whose loads are all kept cells dont-touch before
+the repair. On this baseline's tree the repair then kept `u_debug.status_q[4]` and went
+on (14 hold buffers, RSZ-0064 for the rest, as on earlier records). The run was stopped
+and started again on record 15.
+
 ## Freeze record 12: the port hold room on the port paths alone (commit 77ddc3a)
 
 Record 11's repairs gave registers with short port paths 0.25 ns of hold uncertainty on their
