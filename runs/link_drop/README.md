@@ -18,6 +18,25 @@ of the same settings gave the same databases. You can make them again with
 The full size needs the released start in `build/link_ctrl/full/start` (record 11, commit
 e35b68b). `make drop` only reads it, and its stamps stay current.
 
+## Version 2 at full size, stopped in its baseline's global route (commit 25c42cd)
+
+Version 2 of the drop carries the same RTL changes as the link controller's version 3
+(training code, 128-TS2 bound, four-phase snapshot handshake, counters that register their
+events). `make full BLOCK=link_drop` was started from a clean clone of 25c42cd with an
+empty build folder at 12:11, 20 s after `make full BLOCK=link_ctrl` in the same clone, so
+that the two runs shared the link controller's start and tool run. The drop's start was
+placed over the new link controller start and judged:
+
+    drop_seed: scan cells: 9044 before, 9056 in the drop, 8509 survivors (192 renamed), 535 removed, 547 inserted
+    [flow 12:32:05] full/start place: done in 793 s
+    [flow 12:32:47] full/start signoff --only crossings: exit 0 in 35 s
+
+The start's structure and crossing checks passed. With the link controller's and the
+crypto engine's full runs beside it the load average stood at 43 on 15 cores, and the
+drop's baseline, reruns and tool run could not finish inside the session, so the run was
+stopped by hand at 12:49, in its baseline's global route, to let the two other runs finish.
+Nothing past the start was judged.
+
 ## Choice of the global placement mode
 
 ORFS's `global_place.tcl` always passes `-force_center_initial_place`, and it takes extra
