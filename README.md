@@ -92,10 +92,16 @@ The test command is
     make ci
 
 It checks the freezes of both blocks and of the drop, then runs the reduced link controller and the reduced
-crypto engine end to end side by side, with the unit tests, the start's constraint checks,
+crypto engine end to end side by side, with the unit tests (among them `tools/reset_reach.py`
+over the RTL of both blocks and the drop), the start's constraint checks,
 a reset bypass left free in the crypto engine's shift constraints (the stitch must stop on
 the excluded share) and the planted faults beside them. The reduced drop is placed beside
 them and stitched over the reduced link controller's final map once it is routed.
+
+The test blocks' own testbenches run outside CI, each in well under a minute after its
+Verilator build: `make -C blocks/link_ctrl/tb smoke` (fifteen runs; `VARIANT=drop` for the
+drop, `CONFIG=reduced` for the reduced block) and `make -C blocks/crypto_engine/tb smoke`
+(ten runs). All pass on the present RTL, release and drop, full and reduced.
 
 ## Status
 
@@ -337,7 +343,8 @@ under the lower bound or a changed hop without its cause, not on a count above t
   configuration to 11,114 cells with 2,200 scan flops against about 3,000 cells and 500 to
   700, because both keep the whole 128-bit GCM state (1,152 flops). Neither was padded or
   cut. The chains follow the counts (27 and 22 of about 100 cells).
-- The reduced crypto engine misses functional setup at slow in CI (−0.094 ns): its
+- The reduced crypto engine misses functional setup at slow in CI (−0.298 ns on version 2,
+  CI of commit aea6662; −0.094 ns on version 1): its
   column-serial AES round is a longer path than the full block's, which set the shared
   6.6 ns core clock. The item is on `signoff/pending`, and the reduced block is no bar.
   Its global-route repair ran 925 s in CI beside full-size runs, most of CI's length.
@@ -375,9 +382,13 @@ under the lower bound or a changed hop without its cause, not on a count above t
   more hold uncertainty, which applied to every hold path into such a register. Record 12
   lowers the minimum input delays in the repairs instead, and the row is met there (+0.002
   ns in the tool's block, +0.029 ns in the baseline).
-- The drop takes the link controller's flow, so record 12 changed the drop's back end while
-  the drop's own freeze record (version 1) stayed as it was. Its full run of 77ddc3a is on
-  record 12, its run of 24ea72b on record 11.
+- The drop takes the link controller's flow, so each record of the link controller's flow
+  changes the drop's back end while the drop's own freeze record names only the drop's
+  files. Its full run of 77ddc3a is on record 12, its run of 24ea72b on record 11. Version 2
+  of the drop (commit 25c42cd, record 15) was placed and its start judged, and its full run
+  was stopped in its baseline's global route, beside the link controller's and the crypto
+  engine's full runs, because it could not finish inside the session
+  (`runs/link_drop/README.md`, first section). No bar of the drop is judged on version 2.
 - The full-size reruns route at nice 10 so that the baseline and the tool's run finish
   first. Beside a second full-size run they were starved: the link controller's took 3 h 41
   min and were set to nice 0 by hand, and the drop's were stopped in their first iteration.
@@ -385,7 +396,7 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - With a port hold room set, the link controller's repairs read the SDC three times: the
   hooks read it just before `lc_with_port_hold_room`, which reads it again lowered and then
   once more unchanged. `lc_read_constraints` could serve the hooks' own reads, but the hooks
-  are frozen with record 12. `flow.mk` spells the previous start's `flow.py start` line in
+  are frozen with record 15. `flow.mk` spells the previous start's `flow.py start` line in
   both `drop` and `full`.
 - A sign-off routing check was killed by the kernel when memory ran out beside two full-size
   runs (about 40 GB in use on 47 GB), and was run again by hand. 16 GB of swap were then
@@ -517,6 +528,29 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - The drop's five RTL modules in `blocks/link_drop/rtl` are whole copies of the released
   modules with the drop's changes, and its design descriptions copy the link controller's
   file lists with those five swapped. A change to a released module must be made in both.
+- Each statistics counter takes its events through one register of its own domain
+  (`counted`), which samples a change that another domain's reset causes at any time. That
+  flop has a whole cycle to settle before the counter reads it, but it is one flop, not a
+  two-flop synchronizer. `tools/reset_reach.py` passes because its targets are the counters;
+  with `counted` itself as the target it reports 18 violations in each link controller
+  variant.
+- The training rules, the 128-TS2 bound among them, are checked by the testbench's runs
+  only. The Murphi models cover the replay protocol, not training.
+- Two of the new bench runs pass on the RTL before its change as well: `train_lost_ts2_near`,
+  because the bench's far end follows the 128-TS2 bound and retrains the block itself, and
+  the crypto engine's `reset_done`, because a zero-delay simulation cannot place an edge
+  between two clears of one reset. The first defect is caught by `train_lost_ts2_far`, the
+  second by `tools/reset_reach.py`.
+- The crypto engine reports an operation that a core reset ends as aborted because the done
+  toggle passes one host flop more than `core_ready`. That holds while the toggle's clear and
+  the host pipeline reset's assertion reach the host domain within one host cycle of each
+  other, which follows from the reset tree (both come from `any_own_rst_n`) and is bounded
+  by no constraint.
+- Record 15 keeps the nets whose every load is a kept cell before the link controller's repair
+  after the tree. The shared hooks under `flow/` that the crypto engine takes have no such
+  step, so its kept entropy synchronizer (`u_entropy.*`) is open to the same RSZ-3009 stop.
+  In the link controller's databases after the tree only `u_debug.u_status_buf` of the
+  `u_debug.*` cells carries the dont-touch flag; the five status registers do not.
 - Q_N is never used as a scan output, so every map parity is 0: the snapshot carries no
   Q_N net.
 - A chain that ends on a falling-edge cell now ends in a tail latch (design review R25),
