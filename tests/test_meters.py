@@ -38,6 +38,17 @@ def test_scan_wire_counts_chain_nets_and_chain_branch(cases):
     assert figures["chains"][0]["elements"] == 2
 
 
+def test_scan_wire_follows_a_long_string_of_buffers(cases):
+    folder, expected = cases
+    out = folder / "buffered.json"
+    result = openroad_python(ROOT / "tools" / "scan_wire.py", folder / "buffered.odb", *CHAIN, "--json", out)
+    assert result.returncode == 0, result.stdout
+    figures = json.loads(out.read_text())
+    assert figures["scan_wire_um"] == pytest.approx(expected["buffered"]["scan_wire_um"], abs=0.01)
+    assert figures["chains"][0]["elements"] == 2
+    assert figures["chains"][0]["buffers"] == 30
+
+
 def test_scan_wire_fails_without_routing(cases):
     folder, _ = cases
     result = openroad_python(ROOT / "tools" / "scan_wire.py", folder / "unrouted.odb", *CHAIN)

@@ -39,6 +39,7 @@ class Meter:
         self.dbu = block.getDbUnitsPerMicron()
         self.tail_pins = {(t.getName(), "A") for t in tails}
         self.memo = {}
+        self.leads = {}
 
     def pin_key(self, iterm):
         return (iterm.getInst().getName(), iterm.getMTerm().getName())
@@ -73,13 +74,19 @@ class Meter:
         self.memo[key] = result
         return result
 
-    def leads_to_chain(self, iterm, depth=0):
-        if self.is_chain_pin(iterm):
-            return True
-        output = self.pass_output(iterm)
-        if output is None or output.getNet() is None or depth > 20:
-            return False
-        return any(self.leads_to_chain(load, depth + 1) for load in self.loads(output.getNet()))
+    def leads_to_chain(self, iterm):
+        # The repair can string dozens of buffers on one path, so the walk has no depth limit; a pin
+        # already on the walk counts as leading nowhere, which ends a loop.
+        key = self.pin_key(iterm)
+        if key in self.leads:
+            return self.leads[key]
+        self.leads[key] = False
+        result = self.is_chain_pin(iterm)
+        output = None if result else self.pass_output(iterm)
+        if output is not None and output.getNet() is not None:
+            result = any(self.leads_to_chain(load) for load in self.loads(output.getNet()))
+        self.leads[key] = result
+        return result
 
     def graph(self, net):
         # Nodes are wire points (x, y, routing level); edges carry their length in dbu. The router writes

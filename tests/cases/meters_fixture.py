@@ -77,7 +77,17 @@ def build(variant, out):
         return net
 
     net_head = connect("head_0", head.findITerm("X"), first.findITerm("SCD"))
-    net_shared = connect("ff_a_q", first.findITerm("Q"), second.findITerm("SCD"), other.findITerm("A"))
+
+    # a string of 30 buffers, as the repair can leave on a chain path, between the two flops
+    stages = []
+    if variant == "buffered":
+        stages = [place("sg13g2_buf_1", f"rebuffer_{index}", 80000 + 3000 * index, 26460) for index in range(30)]
+    chain_load = stages[0].findITerm("A") if stages else second.findITerm("SCD")
+    net_shared = connect("ff_a_q", first.findITerm("Q"), chain_load, other.findITerm("A"))
+    stage_nets = []
+    for index, stage in enumerate(stages):
+        load = stages[index + 1].findITerm("A") if index + 1 < len(stages) else second.findITerm("SCD")
+        stage_nets.append((connect(f"rebuffer_{index}_x", stage.findITerm("X"), load), stage.findITerm("X"), load))
     if variant == "broken":
         net_tail = connect("ff_b_q", second.findITerm("Q"))
     else:
@@ -89,10 +99,12 @@ def build(variant, out):
                           [(None, manhattan_path(center(head.findITerm("X")), center(first.findITerm("SCD"))))])
         q = center(first.findITerm("Q"))
         junction = (q[0] + 4000, q[1])
-        to_chain = manhattan_path(junction, center(second.findITerm("SCD")))
+        to_chain = manhattan_path(junction, center(chain_load))
         to_logic = manhattan_path(junction, center(other.findITerm("A")), y_first=True)
         route(block, net_shared, layer, [(None, [q, junction]), (junction, to_chain[1:]), (junction, to_logic[1:])])
         expected += sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(to_chain, to_chain[1:]))
+        for net, driver, load in stage_nets:
+            expected += route(block, net, layer, [(None, manhattan_path(center(driver), center(load)))])
         if variant != "broken":
             expected += route(block, net_tail, layer,
                               [(None, manhattan_path(center(second.findITerm("Q")), center(tail.findITerm("A"))))])
@@ -224,7 +236,7 @@ def main():
     out = sys.argv[1]
     os.makedirs(out, exist_ok=True)
     expected = {}
-    for variant in ("good", "unrouted", "broken", "unplaced"):
+    for variant in ("good", "unrouted", "broken", "unplaced", "buffered"):
         print(f"meters_fixture: writing {variant}.odb", flush=True)
         expected[variant] = build(variant, out)
     for variant in ("added", "added_bare", "added_unknown"):
