@@ -105,222 +105,116 @@ drop, `CONFIG=reduced` for the reduced block) and `make -C blocks/crypto_engine/
 
 ## Status
 
-Two blocks and the drop are judged at full size, all from commits of this checkout's
-history. The crypto engine meets all 19 rows with the present partition (run of commit
-7b2825b). The link controller met every row of release 1.0.0 (commit e35b68b). On freeze
-record 12 (run of commit 77ddc3a), whose repairs give input ports their hold room on the port
-paths alone, it meets 18 of 19: setup WNS at slow, open on record 11 with the present
-partition, is met, and setup WNS at fast is open by 6 ps on an input port path. The netlist
-drop ran end to end at full size on the same commit and meets 11 rows, with its eight
-functional rows not judged because its reruns could not finish beside the link controller's
-run. Release 2.0 needs every bar on both blocks and on the drop, each from a clean checkout
-with no hand at the console, so the version stays 1.0.0.
+Both test blocks were rebuilt at full size on RTL that mends six defects of their earlier
+versions (training, the statistics snapshot and counters, a DATA_OUT read after a core
+reset, and the done handshake). The link controller's version 3 ran on freeze record 15
+(commit 25c42cd) and the crypto engine's version 2 on record 4 (commit aea6662). On both,
+the tool's block meets chains, shift hold at both corners, area, added cells, scan wire,
+patterns, placement, equivalence, routing and DRC. The eight functional rows of each block are not judged, because the reruns that
+measure their noise had not finished routing (at nice 10) when these figures were taken. The tool's
+setup WNS at slow lies below the baseline's on both blocks (link controller −0.204 against
+−0.080 ns, crypto engine −0.339 against −0.219 ns) on paths without tool cells, and the
+link controller's tool block meets hold at both corners where its baseline misses it. The drop's version 2 was
+placed but not routed. Release 2.0 needs every bar on both blocks and on the drop, each from
+a clean checkout with no hand at the console, so the version stays 1.0.0.
 
-### Crypto engine
+### Link controller, version 3
 
-`make full BLOCK=crypto_engine` ran from a clean clone of commit 7b2825b with an empty build
-folder, beside full-size runs of the link controller and the drop. By hand the run was set to
-nice 5 and its reruns to 19, and the reruns were stopped before they finished, because the
-baseline's routed database is byte for byte that of the block's first run (commit df7c77a,
-freeze version 1, which the tool was not tuned on). `tools/bars.py` wrote the table from this
-run's start, baseline and tool block with the first run's three reruns
-(`runs/crypto_engine/README.md`, both runs). Commits after 7b2825b change the drop's code,
-the report and documents, and leave the crypto engine's stitch unchanged (checksum
-5237099653e1, measured on 24ea72b).
+`make full BLOCK=link_ctrl` ran from a clean clone of commit 25c42cd with an empty build
+folder, beside the crypto engine's full run, and without a hand at the console
+(`runs/link_ctrl/README.md`, first two sections). The first run of version 3 (commit 1173562,
+record 14) had stopped in the baseline's repair after the tree, and record 15 mends that. The
+tool's stitch (checksum f6cf97769d33) has 8 hops over 200 µm, longest 367.2 µm. `holdfix`
+made 29 moves after the tree (21 delay cells) and 9 after routing (7 delay cells), and left
+one hop at +0.050 ns, under its 0.05 ns margin but not negative. `tools/bars.py` wrote:
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
-| chain count and lengths | 27 chains, longest minus shortest at most 1 (verify) | 27 chains of 96 to 102 | — | 27 chains, spread ≤ 1 | 27 chains of 99 to 100 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -0.643 ns | — | +0.000 ns | +0.089 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.328 ns | — | +0.000 ns | +0.049 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.081 ns | 0.014 ns | +0.067 ns | +0.096 ns | met |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.207 ns | 0.022 ns | +1.185 ns | +1.226 ns | met |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.372 ns | 0.010 ns | +0.362 ns | +0.368 ns | met |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.116 ns | 0.008 ns | +0.108 ns | +0.119 ns | met |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 508,019 µm² | — | 518,180 µm² | 508,442 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,505 µm² (2% of the start's 475,231 µm²) | 1,041 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 106,794 µm | — | 90,775 µm | 61,957 µm (0.580) | met |
-| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 209,622 care bits, 0 misses | met |
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 121 to 144 | — | 64 chains, spread ≤ 1 | 64 chains of 141 to 142 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.587 ns | — | +0.000 ns | +0.141 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.856 ns | — | +0.000 ns | +0.029 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.080 ns | — | — | -0.204 ns | not judged: no rerun was routed |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.169 ns | — | — | -0.788 ns | not judged: no rerun was routed |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.948 ns | — | — | +1.924 ns | not judged: no rerun was routed |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | — | — | +0.105 ns | not judged: no rerun was routed |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.233 ns | — | — | +0.026 ns | not judged: no rerun was routed |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.403 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,117,093 µm² | — | 1,139,435 µm² | 1,114,551 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,344 µm² (2% of the start's 967,220 µm²) | 8,288 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 397,212 µm | — | 337,630 µm | 269,280 µm (0.678) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 385,717 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,646,989 µm wire | — | pass, 0 violations | pass, 0 violations, 1,603,533 µm wire | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,367,801 µm wire | — | pass, 0 violations | pass, 0 violations, 3,222,481 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-The functional rows are all within the noise of the three reruns. Neither `holdfix` step
-found a short hop, so no delay cell was placed. The first run (df7c77a, before the
-partition's trades) also met all 19 rows, setup WNS at slow by 1 ps (+0.068 ns).
+The tool's worst setup path at slow runs from lane 0's replay buffer output through a
+NAND2 that drives 113 fF, an A22OI, a multiplexer and a hold delay cell of the flow's repair
+(`hold27017`, 0.61 ns) into `u_replay.q_data[0][75]`. No tool cell lies on it. The
+baseline's runs from lane 2's transmit buffer into `u_tx.b_word[24]` (−0.080 ns). The
+baseline misses hold at slow (−0.094 ns) and at fast (−0.233 ns, TNS −1.403 ns) where the
+tool's block meets both (+0.105 / +0.026 ns). The limits of record 15 hold the core ports
+and `phy_tx_data` to 40% of their period, and sign-off's `sdc` item passed with them on the
+baseline and on the tool's block.
+
+### Crypto engine, version 2
+
+`make full BLOCK=crypto_engine` ran from a clean clone of commit aea6662 with an empty build
+folder, beside the link controller's full run (`runs/crypto_engine/README.md`, first
+section). One step was done by hand, so it is no release run: the scan wire meter of that
+commit stopped on a chain that passes more than 20 buffers, and the meter of commit 89957b2,
+which follows any number, was run again on the tool's routed block (67,430 µm, 27 chains).
+The stitch has 3 hops over 200 µm, longest 346.3 µm, and neither `holdfix` step found a
+short hop. `tools/bars.py` wrote:
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 27 chains, longest minus shortest at most 1 (verify) | 27 chains of 97 to 102 | — | 27 chains, spread ≤ 1 | 27 chains of 99 to 100 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.000 ns | — | +0.000 ns | +0.248 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.483 ns | — | +0.000 ns | +0.105 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.219 ns | — | — | -0.339 ns | not judged: no rerun was routed |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.135 ns | — | — | -3.068 ns | not judged: no rerun was routed |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.337 ns | — | — | +1.342 ns | not judged: no rerun was routed |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.228 ns | — | — | +0.230 ns | not judged: no rerun was routed |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.105 ns | — | — | +0.105 ns | not judged: no rerun was routed |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| standard-cell area | tool at most 1.02 times the baseline's | 525,721 µm² | — | 536,235 µm² | 522,522 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,731 µm² (2% of the start's 486,571 µm²) | 1,348 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 115,290 µm | — | 97,997 µm | 67,430 µm (0.585) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 209,482 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,720,353 µm wire | — | pass, 0 violations | pass, 0 violations, 1,662,086 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+
+Setup WNS at slow is negative on both blocks, on the AES round from the high-fanout
+`u_core.u_aes.g_round.first_round` register into `u_aes.result` (baseline −0.219 ns into
+`result[83]`, tool −0.339 ns into `result[66]`), where version 1 had +0.081 and +0.096 ns.
+No tool cell lies on either path, and the version 2 change touched only the host registers,
+so the placement's draw decides it.
 
 ### Link controller after the netlist drop
 
-`make full BLOCK=link_drop` ran from a clean clone of commit 77ddc3a with an empty build
-folder (`runs/link_drop/README.md`, section on the link controller's record 12). It built the link controller's
-start and the drop's seeded start, then the link controller's tool run beside the drop's
-baseline and reruns, and the drop's tool run from `stitch --previous-map` over the link
-controller's final map. The reruns were still in their first detailed-route iteration after
-2 h 25 min beside the link controller's own full run, and were stopped, so the eight
-functional rows have no noise. `tools/bars.py` wrote:
+The drop's version 2 (commit 25c42cd) was placed over the link controller's version 3 start,
+with 8,509 survivors of 9,044 scan cells held in place, and its start passed the structure and
+crossing checks. Its full run was stopped in its baseline's global route, because it could
+not finish beside the two other full runs inside the session (`runs/link_drop/README.md`,
+first section). On version 1, the run of commit 77ddc3a met 11 rows and left its eight
+functional rows unjudged for lack of reruns: 64 chains of 140 to 141, shift hold +0.152 /
++0.031 ns, scan wire 0.763 of the baseline's, 2,000 cubes with 0 misses, DRC 0 markers, and
+1,226 changed hops against a lower bound of 664 (a fresh stitch changes 6,415).
 
-| bar | measure | baseline | noise | limit | tool | status |
-|---|---|---|---|---|---|---|
-| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 126 to 145 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.675 ns | — | +0.000 ns | +0.152 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.891 ns | — | +0.000 ns | +0.031 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.469 ns | — | — | -1.375 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -31.932 ns | — | — | -26.978 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.920 ns | — | — | +1.910 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.113 ns | — | — | +0.193 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.043 ns | — | — | +0.017 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.081 ns | — | — | +0.000 ns | not judged: 0 of 3 seeds judged (baseline_seed2: no build/link_drop/full/baseline_seed2/signoff/timing/report.json; baseline_seed3: no build/link_drop/full/baseline_seed3/signoff/timing/report.json; baseline_seed4: no build/link_drop/full/baseline_seed4/signoff/timing/report.json) |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,117,226 µm² | — | 1,139,570 µm² | 1,114,468 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,350 µm² (2% of the start's 967,509 µm²) | 7,838 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 373,710 µm | — | 317,653 µm | 285,174 µm (0.763) | met |
-| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 381,603 care bits, 0 misses | met |
-| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
-| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,553,462 µm wire | — | pass, 0 violations | pass, 0 violations, 3,409,457 µm wire | met |
-| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+### Earlier runs
 
-The tool's block is better than the baseline on five of the eight functional figures and equal
-on two TNS rows. Setup WNS at fast is 10 ps under the baseline's. The tool's
-run changed 1,226 hops on its final map against a lower bound of 664, and a fresh stitch of
-the same start changes 6,415. Its stitch has 20 hops over 200 µm, 3 of them made by the drop.
-The survivors of the seeded placement moved a median 0 µm and at most 19.1 µm, against 58.6
-and 797.9 µm in a fresh placement. The run of commit 24ea72b, on record 11 of the link
-controller's flow, met the same 11 rows with DRC, and its reruns did not finish either.
-
-### Link controller
-
-Freeze record 12 of the link controller gives input ports their 0.20 ns of hold room in the
-repairs as lowered minimum input delays, where record 11 gave it as hold uncertainty on the
-registers that port paths reach and so also put delay cells on a replay buffer's read path.
-`make full BLOCK=link_ctrl` ran from a clean clone of commit 77ddc3a with an empty build
-folder, beside the drop's full run, with the present stitch (checksum a824086a384b, 16 hops
-over 200 µm). Two steps were done by hand, so it is no release run: the tool block's routing
-check, killed when memory ran out, was run again, and the reruns were set from nice 10 to 0
-after 3 h 17 min (`runs/link_ctrl/README.md`, first section). `tools/bars.py` wrote:
-
-| bar | measure | baseline | noise | limit | tool | status |
-|---|---|---|---|---|---|---|
-| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.383 ns | — | +0.000 ns | +0.205 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.675 ns | — | +0.000 ns | +0.050 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.029 ns | 0.091 ns | -0.062 ns | +0.002 ns | met |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.051 ns | -0.051 ns | +0.000 ns | met |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.936 ns | 0.017 ns | +1.919 ns | +1.913 ns | open |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.206 ns | 0.024 ns | +0.182 ns | +0.201 ns | met |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.004 ns | 0.046 ns | -0.050 ns | +0.059 ns | met |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.004 ns | 0.029 ns | -0.032 ns | +0.000 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,110,066 µm² | — | 1,132,268 µm² | 1,106,523 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 7,771 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 387,880 µm | — | 329,698 µm | 270,402 µm (0.697) | met |
-| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 386,614 care bits, 0 misses | met |
-| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
-| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,347,763 µm wire | — | pass, 0 violations | pass, 0 violations, 3,205,139 µm wire | met |
-| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
-
-Setup WNS at slow rose from −0.105 to +0.029 ns in the baseline and from −0.247 to +0.002 ns
-in the tool's block. The open row is setup WNS at fast, on the path from the input port
-`phy_rx_data[33]` through its input buffer into lane 0's falling-edge `u_rx.capture[33]`,
-which holds no tool cell and no delay cell. Its slack (+1.913 ns) moves with the capture
-clock's arrival in a tree that each variant builds again, and the baseline's four runs
-spread over 17 ps.
-
-On record 11 with the present partition (run of commit 7b2825b, with the release run's
-reruns), the block met 18 of 19 rows, with setup WNS at slow open at −0.247 ns against
-−0.199 ns on that replay buffer path.
-
-Release 1.0.0 meets every bar on the full-size link controller. Its release run is
-`make full BLOCK=link_ctrl` from a clean checkout of commit e35b68b with an empty build
-folder, in one run with DRC, on freeze record 11 of the link controller (version 2 of
-the block). It took 1 h 55 min on the 15-core machine, judging and DRC included
-(`runs/link_ctrl/README.md`, first section). Later commits change tests and documents
-only. `make bars` wrote the table below from that run.
-
-| bar | measure | baseline | noise | limit | tool | status |
-|---|---|---|---|---|---|---|
-| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 130 to 143 | — | 64 chains, spread ≤ 1 | 64 chains of 140 to 141 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.358 ns | — | +0.000 ns | +0.200 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.646 ns | — | +0.000 ns | +0.049 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.105 ns | 0.094 ns | -0.199 ns | -0.152 ns | met |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.238 ns | 0.534 ns | -0.772 ns | -0.159 ns | met |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.912 ns | 0.006 ns | +1.906 ns | +1.917 ns | met |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.226 ns | 0.041 ns | +0.185 ns | +0.200 ns | met |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.046 ns | 0.025 ns | +0.021 ns | +0.044 ns | met |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 1,111,275 µm² | — | 1,133,500 µm² | 1,108,613 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,225 µm² (2% of the start's 961,246 µm²) | 8,482 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 385,520 µm | — | 327,692 µm | 263,545 µm (0.684) | met |
-| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 386,562 care bits, 0 misses | met |
-| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
-| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,353,892 µm wire | — | pass, 0 violations | pass, 0 violations, 3,207,715 µm wire | met |
-| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
-
-All 19 rows are met: shift hold at both corners (+0.200 / +0.049 ns), scan wire at
-0.684 of the stock stitcher's, the 2,000 cubes, DRC (0 markers on both blocks) and the
-eight functional figures. The tool's block reads less setup slack at slow than the
-baseline (−0.152 against −0.105 ns), within the rerun noise of 0.094 ns, on a path from
-lane 0's replay buffer output that no tool cell or wire touches. Three hold delay cells of
-the flow's repair lie on it (known issues, record 11). The
-routed hold step finished inside the flow (7 delay cells, 17 nets routed again in 8.4
-minutes with 0 router violations).
-
-Three records led here, each a full run from a clean checkout. Record 9 (commit f1d7c04)
-met 18 rows and missed setup WNS at slow by 69 ps, because every legalization after the
-clock tree and its repairs moved cells up to 161 µm. Record 10 (commit 7093f2e) built the
-tree from `sg13g2_buf_2` to `sg13g2_buf_8` in place of `sg13g2_buf_16`, which halved the
-tree's area and took setup WNS at slow from −1.380 to −0.047 ns in the tool's block, but
-it met only 14 rows: both blocks' worst hold path, the input port `stat_addr[5]` into its
-register, came out at +0.015 ns in the baseline and −0.016 ns in the tool's block.
-Record 11 reads the SDC's port budgets in each repair's own view and gives registers
-with short port paths 0.20 ns of hold room, and its baseline's hold WNS is +0.226 /
-+0.046 ns (slow / fast). Each record is one draw of a
-back end whose worst paths move by more than the rerun noise, which holds the detailed
-router's variation only.
-
-The version 1 bar table and the earlier version 2 runs are kept in
-`runs/link_ctrl/README.md`.
-
-#### Version 2
-
-Version 2 registers the statistics address before the counter multiplexer, narrows
-`stat_data` to its 16 bits, and changes the flow so that it repairs the view that sign-off
-judges: wire capacitance estimated per corner as sign-off extracts it, a 1.5 ns slew limit
-in the SDC with repair margins, timing-driven placement, `OR_K` so that reruns with other
-router seeds vary, and no stock chain ending on a synchronizer's first stage. The causes
-and their figures are in `runs/link_ctrl/README.md` and design review rows R7, R17 and
-R20.
-
-The reduced block of version 2 (1,911 scan cells, 8 chains) was built on commit 68ea208's
-flow and judged by sign-off (timing group) and the project's meters. It is no release
-bar, and its noise was not measured:
-
-| figure | stock stitcher | ouidah-scan |
-|---|---|---|
-| chain lengths | 228 to 265 | 238 or 239 |
-| shift hold WNS, slow / fast | −0.477 / −0.267 ns | +0.328 / +0.098 ns |
-| functional setup WNS, slow / fast | +0.465 / +1.946 ns | +0.256 / +1.953 ns |
-| functional hold WNS, slow / fast | +0.036 / +0.008 ns | +0.104 / +0.022 ns |
-| standard-cell area | 231,338 µm² | 231,668 µm² (+0.14%) |
-| cells added on the chain paths | 14.5 µm² (1 buffer) | 326.6 µm² (9 latches, 9 ties) |
-| scan wire | 41,752 µm | 29,730 µm (0.712) |
-| structure, crossings | pass, pass | pass, fail (a chain ended on `u_core_reset.reset_meta`) |
-
-The crossing failure was the tool's: it found synchronizers only by a D input from
-another domain, and a reset synchronizer's first stage loads a constant. The tool now
-finds them by their structure too (commit after 68ea208, `tests/test_reset_synchronizer.py`);
-the reduced block has not been rebuilt with that fix here, CI rebuilds it.
+Release 1.0.0 met every bar on version 2 of the link controller, in a release run from a
+clean checkout of commit e35b68b on freeze record 11 (1 h 55 min). On record 12 (commit
+77ddc3a) version 2 met 18 of 19 rows, with setup WNS at fast open by 6 ps on an input port
+path. Version 1 of the crypto engine met all 19 rows (commits df7c77a and 7b2825b). Their
+tables and causes are in `runs/`.
 
 CI (`make ci`) runs the three freeze checks, the unit tests, the reduced link controller and the
 reduced crypto engine each from synthesis through stitch, clock tree, `holdfix`, routing and
