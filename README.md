@@ -231,11 +231,14 @@ under the lower bound or a changed hop without its cause, not on a count above t
 
 - The crypto engine's functional setup WNS at slow was met by 1 ps on its first run
   (+0.068 ns against +0.067 ns) and by 29 ps on the run with the partition's trades
-  (+0.096 ns). Its worst path holds no tool cell, so the margin is the back end's draw.
-- The crypto engine synthesizes to 23,087 cells with 2,692 scan flops, against the plan's
-  estimates of about 24,000 cells and 4,000 to 5,000 scan flops, and its reduced
-  configuration to 11,114 cells with 2,200 scan flops against about 3,000 cells and 500 to
-  700, because both keep the whole 128-bit GCM state (1,152 flops). Neither was padded or
+  (+0.096 ns). On version 2 (commit aea6662) both blocks miss it on the AES round from the
+  high-fanout `first_round` register, the baseline at −0.219 ns and the tool's block at
+  −0.339 ns, 120 ps apart where version 1's reruns spread over 14 ps. Neither path holds a
+  tool cell, so the back end's draw decides it, and its noise on version 2 is not measured.
+- The crypto engine synthesizes to 22,433 cells with 2,693 scan flops (version 2,
+  `doc/crypto_engine.rst`, Sizes), against the plan's estimates of about 24,000 cells and
+  4,000 to 5,000 scan flops, and its reduced configuration to 11,249 cells with 2,201 scan
+  flops against about 3,000 cells and 500 to 700, because both keep the whole 128-bit GCM state (1,152 flops). Neither was padded or
   cut. The chains follow the counts (27 and 22 of about 100 cells).
 - The reduced crypto engine misses functional setup at slow in CI (−0.298 ns on version 2,
   CI of commit aea6662; −0.094 ns on version 1): its
@@ -264,11 +267,18 @@ under the lower bound or a changed hop without its cause, not on a count above t
   shared `timing/port_hold.tcl` still gives the port hold room as uncertainty on registers,
   as record 11 did, and no block that takes it sets a room.
 
-- Setup WNS at fast is open on the link controller's record 12 (+1.913 ns against a limit of
-  +1.919 ns, run of commit 77ddc3a), on the input port path from `phy_rx_data[33]` into
-  lane 0's falling-edge `u_rx.capture[33]`, which holds no tool cell and no delay cell. Its
-  slack moves with the capture clock's arrival in each variant's own tree, against the
-  register that the port budget counts from. One run, not yet mended.
+- Setup WNS at fast was open on the link controller's version 2, record 12 (+1.913 ns
+  against a limit of +1.919 ns, run of commit 77ddc3a), on the input port path from
+  `phy_rx_data[33]` into lane 0's falling-edge `u_rx.capture[33]`, which holds no tool cell
+  and no delay cell. Its slack moves with the capture clock's arrival in each variant's own
+  tree, against the register that the port budget counts from. On version 3 the tool's
+  block reads +1.924 ns against the baseline's +1.948 ns, not judged.
+- On the link controller's version 3 the tool's setup WNS at slow (−0.204 ns against the
+  baseline's −0.080 ns) lies on lane 0's replay buffer read path into
+  `u_replay.q_data[0][75]`, through a NAND2 driving 113 fF and a hold delay cell of the
+  flow's repair (0.61 ns), the kind of path that set record 11's miss. Its baseline misses
+  hold at slow (−0.094 ns) and fast (−0.233 ns) on `u_core_to_tx.storage` paths, which the
+  tool's block meets. Whether these rows are met waits for the reruns' noise.
 - On record 11 the release run met every bar, but setup WNS at slow (−0.152 ns, and −0.247
   ns with the present partition against a limit of −0.199 ns) lay on a path from lane 0's
   replay buffer output through three hold delay cells (2.0 ns at slow) into
@@ -368,8 +378,8 @@ under the lower bound or a changed hop without its cause, not on a count above t
   decompressor's `test_clk` registers to chain heads' SCD pins have no bound, because the
   SDC separates the clocks by groups), and `clocks` (the decompressor registers' port
   skew in shift mode). They are block constraint and flow faults, not closed.
-- The link controller synthesizes to about 50,500 cells with 9,026 flops (51,258 placed
-  cells, 8,964 scan cells), against the plan's estimate of about 32,000 cells and 6,400
+- The link controller's version 3 synthesizes in its flow to 50,985 cells with 9,113 flops
+  (9,044 scan cells), against the plan's estimate of about 32,000 cells and 6,400
   flops, and the reduced configuration to about 9,000 cells against about 3,000. Neither
   was padded or cut.
 - 16 hops over 200 µm remain in the link controller's full stitch (4.6 mm, longest 574.0
