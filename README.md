@@ -110,11 +110,12 @@ versions (training, the statistics snapshot and counters, a DATA_OUT read after 
 reset, and the done handshake). The link controller's version 3 ran on freeze record 15
 (commit 25c42cd) and the crypto engine's version 2 on record 4 (commit aea6662). On both,
 the tool's block meets chains, shift hold at both corners, area, added cells, scan wire,
-patterns, placement, equivalence, routing and DRC. The eight functional rows of each block are not judged, because the reruns that
-measure their noise had not finished routing (at nice 10) when these figures were taken. The tool's
-setup WNS at slow lies below the baseline's on both blocks (link controller −0.204 against
-−0.080 ns, crypto engine −0.339 against −0.219 ns) on paths without tool cells, and the
-link controller's tool block meets hold at both corners where its baseline misses it. The drop's version 2 was
+patterns, placement, equivalence, routing and DRC. The crypto engine meets 17 of 19 rows, with setup WNS and TNS at slow open on a
+path without tool cells. The link controller's eight functional rows are not judged,
+because the reruns that measure their noise had not finished routing (at nice 10) when
+these figures were taken. Its tool's setup WNS at slow lies below the baseline's (−0.204
+against −0.080 ns) on a path without tool cells, and its tool block meets hold at both
+corners where the baseline misses it. The drop's version 2 was
 placed but not routed. Release 2.0 needs every bar on both blocks and on the drop, each from
 a clean checkout with no hand at the console, so the version stays 1.0.0.
 
@@ -174,14 +175,14 @@ short hop. `tools/bars.py` wrote:
 | chain count and lengths | 27 chains, longest minus shortest at most 1 (verify) | 27 chains of 97 to 102 | — | 27 chains, spread ≤ 1 | 27 chains of 99 to 100 | met |
 | shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.000 ns | — | +0.000 ns | +0.248 ns | met |
 | shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.483 ns | — | +0.000 ns | +0.105 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.219 ns | — | — | -0.339 ns | not judged: no rerun was routed |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.135 ns | — | — | -3.068 ns | not judged: no rerun was routed |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.337 ns | — | — | +1.342 ns | not judged: no rerun was routed |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.228 ns | — | — | +0.230 ns | not judged: no rerun was routed |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.105 ns | — | — | +0.105 ns | not judged: no rerun was routed |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.219 ns | 0.054 ns | -0.273 ns | -0.339 ns | open |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.135 ns | 0.475 ns | -1.610 ns | -3.068 ns | open |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.337 ns | 0.002 ns | +1.335 ns | +1.342 ns | met |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.228 ns | 0.025 ns | +0.203 ns | +0.230 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.105 ns | 0.008 ns | +0.097 ns | +0.105 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
 | standard-cell area | tool at most 1.02 times the baseline's | 525,721 µm² | — | 536,235 µm² | 522,522 µm² | met |
 | cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,731 µm² (2% of the start's 486,571 µm²) | 1,348 µm² | met |
 | scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 115,290 µm | — | 97,997 µm | 67,430 µm (0.585) | met |
@@ -191,11 +192,12 @@ short hop. `tools/bars.py` wrote:
 | routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,720,353 µm wire | — | pass, 0 violations | pass, 0 violations, 1,662,086 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-Setup WNS at slow is negative on both blocks, on the AES round from the high-fanout
-`u_core.u_aes.g_round.first_round` register into `u_aes.result` (baseline −0.219 ns into
-`result[83]`, tool −0.339 ns into `result[66]`), where version 1 had +0.081 and +0.096 ns.
-No tool cell lies on either path, and the version 2 change touched only the host registers,
-so the placement's draw decides it.
+Seventeen rows are met. Setup WNS and TNS at slow are open, on the AES round from the
+high-fanout `u_core.u_aes.g_round.first_round` register into `u_aes.result` in both blocks
+(baseline −0.219 ns into `result[83]`, tool −0.339 ns into `result[66]`), where version 1
+read +0.081 and +0.096 ns. No tool cell lies on either path. The register's Q pin carries
+5 fF more in the tool's block (16 ps), and the rest of the 120 ps lies in the repair's
+buffering of the round logic, against a noise of 54 ps.
 
 ### Link controller after the netlist drop
 

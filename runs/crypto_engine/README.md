@@ -7,6 +7,60 @@ store held out of scan and an entropy sampler of dont-touch cells beside a hard 
 It has no SRAMs. Its sources and settings were frozen as version 1 (commit df7c77a) before
 the tool ran on it, and the tool was not changed for it after that.
 
+## Version 2, record 4 at full size (commit aea6662)
+
+`make full BLOCK=crypto_engine` ran from a clean clone of aea6662 with an empty build folder
+from 11:49 to 15:06, beside the link controller's full run (and for 40 minutes the drop's),
+at load averages of 40 to 68 on 15 cores. The judging of the tool's block stopped in the
+scan wire meter:
+
+    scan_wire: FAIL: chain 16 ends at u_core.u_aes.g_round.first_round$_DFFE_PN0P_ without reaching a tail
+
+`verify` and the 2,000 cubes passed on the same block. The register's Q net reaches the
+next cell's SCD through a string of more than 20 `rebuffer` cells that the repair left, and
+the meter stopped following buffers past a depth of 20. The meter of commit 89957b2 follows
+any number; it was run by hand on the tool's routed block (27 chains, 67,430 µm), so this is
+not a release run. `tools/bars.py` then read:
+
+| bar | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|
+| chain lengths | 97 to 102 | — | spread ≤ 1 | 99 to 100 | met |
+| shift hold WNS, slow / fast | −1.000 / −0.483 ns | — | 0 | +0.248 / +0.105 ns | met |
+| setup WNS, slow | −0.219 ns | 0.054 ns | −0.273 ns | −0.339 ns | open |
+| setup TNS, slow | −1.135 ns | 0.475 ns | −1.610 ns | −3.068 ns | open |
+| setup WNS, fast | +1.337 ns | 0.002 ns | +1.335 ns | +1.342 ns | met |
+| hold WNS, slow | +0.228 ns | 0.025 ns | +0.203 ns | +0.230 ns | met |
+| hold WNS, fast | +0.105 ns | 0.008 ns | +0.097 ns | +0.105 ns | met |
+| setup TNS fast, hold TNS | 0 | 0 | 0 | 0 | met |
+| standard-cell area | 525,721 µm² | — | 536,235 µm² | 522,522 µm² | met |
+| cells added on chain paths | — | — | 9,731 µm² | 1,348 µm² | met |
+| scan wire | 115,290 µm | — | 97,997 µm | 67,430 µm (0.585) | met |
+| patterns | — | — | 2,000 cubes, 0 misses | 0 misses (209,482 care bits) | met |
+| placement, equivalence, routing, DRC | pass | — | pass | pass, 0 violations, 0 markers | met |
+
+Both open rows lie on the AES round from the high-fanout control register
+`u_core.u_aes.g_round.first_round` into `u_aes.result`, in the baseline as in the tool's block:
+
+    baseline  -0.2193  first_round -> result[83]
+    tool      -0.3390  first_round -> result[66]
+
+Version 1 read +0.081 and +0.096 ns there. Version 2 changed only the host registers, so the
+core's placement and its repair moved with the new netlist. No tool cell lies on either
+path. The register's Q pin carries 24.4 fF in the tool's block against 19.5 fF in the
+baseline, 16 ps of its clock-to-output. The rest of the 120 ps lies in the repair's
+buffering of the round logic, which differs between the two blocks from the first buffer
+on. The stitch has 3 hops over
+200 µm (longest 346.3 µm), one lockup latch and 24 head latches, and neither `holdfix` step
+found a short hop.
+
+| stage | baseline | reruns | tool |
+|---|---|---|---|
+| place (start) | 518 s | | |
+| tree | 90 s | copied | 87 s |
+| repair | 500 s | copied | 508 s |
+| global route | 1,657 s | copied | 1,028 s |
+| detailed route | 2,330 s | 8,642 to 8,745 s (nice 10) | 1,975 s |
+
 ## Version 2: the CI run that stopped on `entropy_in` (commit 1173562)
 
 Version 2 mends two defects of the RTL: a DATA_OUT read left waiting when a core reset ended
