@@ -110,12 +110,10 @@ versions (training, the statistics snapshot and counters, a DATA_OUT read after 
 reset, and the done handshake). The link controller's version 3 ran on freeze record 15
 (commit 25c42cd) and the crypto engine's version 2 on record 4 (commit aea6662). On both,
 the tool's block meets chains, shift hold at both corners, area, added cells, scan wire,
-patterns, placement, equivalence, routing and DRC. The crypto engine meets 17 of 19 rows, with setup WNS and TNS at slow open on a
-path without tool cells. The link controller's eight functional rows are not judged,
-because the reruns that measure their noise had not finished routing (at nice 10) when
-these figures were taken. Its tool's setup WNS at slow lies below the baseline's (−0.204
-against −0.080 ns) on a path without tool cells, and its tool block meets hold at both
-corners where the baseline misses it. The drop's version 2 was
+patterns, placement, equivalence, routing and DRC. The crypto engine meets 17 of 19 rows and the link controller 16 of 19. The open
+rows are functional setup: WNS and TNS at slow on both blocks, and WNS at fast on the link
+controller. None of their worst paths holds a tool cell. The link controller's tool block
+meets hold at both corners where its baseline misses it. The drop's version 2 was
 placed but not routed. Release 2.0 needs every bar on both blocks and on the drop, each from
 a clean checkout with no hand at the console, so the version stays 1.0.0.
 
@@ -134,14 +132,14 @@ one hop at +0.050 ns, under its 0.05 ns margin but not negative. `tools/bars.py`
 | chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 121 to 144 | — | 64 chains, spread ≤ 1 | 64 chains of 141 to 142 | met |
 | shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.587 ns | — | +0.000 ns | +0.141 ns | met |
 | shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.856 ns | — | +0.000 ns | +0.029 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.080 ns | — | — | -0.204 ns | not judged: no rerun was routed |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.169 ns | — | — | -0.788 ns | not judged: no rerun was routed |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.948 ns | — | — | +1.924 ns | not judged: no rerun was routed |
-| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | — | — | +0.000 ns | not judged: no rerun was routed |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | — | — | +0.105 ns | not judged: no rerun was routed |
-| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | — | — | +0.000 ns | not judged: no rerun was routed |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.233 ns | — | — | +0.026 ns | not judged: no rerun was routed |
-| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.403 ns | — | — | +0.000 ns | not judged: no rerun was routed |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.080 ns | 0.048 ns | -0.128 ns | -0.204 ns | open |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.169 ns | 0.095 ns | -0.265 ns | -0.788 ns | open |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.948 ns | 0.009 ns | +1.940 ns | +1.924 ns | open |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | 0.080 ns | -0.174 ns | +0.105 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | 0.104 ns | -0.198 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.233 ns | 0.048 ns | -0.281 ns | +0.026 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.403 ns | 0.857 ns | -2.260 ns | +0.000 ns | met |
 | standard-cell area | tool at most 1.02 times the baseline's | 1,117,093 µm² | — | 1,139,435 µm² | 1,114,551 µm² | met |
 | cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,344 µm² (2% of the start's 967,220 µm²) | 8,288 µm² | met |
 | scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 397,212 µm | — | 337,630 µm | 269,280 µm (0.678) | met |
@@ -151,13 +149,16 @@ one hop at +0.050 ns, under its 0.05 ns margin but not negative. `tools/bars.py`
 | routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,367,801 µm wire | — | pass, 0 violations | pass, 0 violations, 3,222,481 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-The tool's worst setup path at slow runs from lane 0's replay buffer output through a
-NAND2 that drives 113 fF, an A22OI, a multiplexer and a hold delay cell of the flow's repair
-(`hold27017`, 0.61 ns) into `u_replay.q_data[0][75]`. No tool cell lies on it. The
-baseline's runs from lane 2's transmit buffer into `u_tx.b_word[24]` (−0.080 ns). The
-baseline misses hold at slow (−0.094 ns) and at fast (−0.233 ns, TNS −1.403 ns) where the
-tool's block meets both (+0.105 / +0.026 ns). The limits of record 15 hold the core ports
-and `phy_tx_data` to 40% of their period, and sign-off's `sdc` item passed with them on the
+Sixteen rows are met. Setup WNS at slow is open: the tool's worst path runs from lane 0's
+replay buffer output through a NAND2 that drives 113 fF, an A22OI, a multiplexer and a
+hold delay cell of the flow's repair (`hold27017`, 0.61 ns) into `u_replay.q_data[0][75]`,
+the kind of path that set record 11's miss, and holds no tool cell. The baseline's runs from
+lane 2's transmit buffer into `u_tx.b_word[24]`. Setup TNS at slow is open with it. Setup
+WNS at fast is open by 16 ps on an input port path, `phy_rx_data[42]` into lane 1's
+falling-edge `u_rx.capture[8]`, as on record 12. The baseline misses hold at slow (−0.094 ns)
+and fast (−0.233 ns) on the stock chain's hops out of `u_core_to_tx.storage`, which the tool's
+block meets (+0.105 / +0.026 ns). The limits of record 15 hold the core ports and
+`phy_tx_data` to 40% of their period, and sign-off's `sdc` item passed with them on the
 baseline and on the tool's block.
 
 ### Crypto engine, version 2
@@ -235,8 +236,9 @@ under the lower bound or a changed hop without its cause, not on a count above t
   (+0.068 ns against +0.067 ns) and by 29 ps on the run with the partition's trades
   (+0.096 ns). On version 2 (commit aea6662) both blocks miss it on the AES round from the
   high-fanout `first_round` register, the baseline at −0.219 ns and the tool's block at
-  −0.339 ns, 120 ps apart where version 1's reruns spread over 14 ps. Neither path holds a
-  tool cell, so the back end's draw decides it, and its noise on version 2 is not measured.
+  −0.339 ns, 120 ps apart against a noise of 54 ps, so the row is open by 66 ps, and setup
+  TNS at slow with it (−3.068 against a limit of −1.610 ns). Neither path holds a tool
+  cell, so the back end's draw decides it. Not mended.
 - The crypto engine synthesizes to 22,433 cells with 2,693 scan flops (version 2,
   `doc/crypto_engine.rst`, Sizes), against the plan's estimates of about 24,000 cells and
   4,000 to 5,000 scan flops, and its reduced configuration to 11,249 cells with 2,201 scan
@@ -273,14 +275,16 @@ under the lower bound or a changed hop without its cause, not on a count above t
   against a limit of +1.919 ns, run of commit 77ddc3a), on the input port path from
   `phy_rx_data[33]` into lane 0's falling-edge `u_rx.capture[33]`, which holds no tool cell
   and no delay cell. Its slack moves with the capture clock's arrival in each variant's own
-  tree, against the register that the port budget counts from. On version 3 the tool's
-  block reads +1.924 ns against the baseline's +1.948 ns, not judged.
+  tree, against the register that the port budget counts from. On version 3 (commit
+  25c42cd) it is open again, by 16 ps: +1.924 ns against a limit of +1.940 ns, on
+  `phy_rx_data[42]` into lane 1's `u_rx.capture[8]`. Two runs, not mended.
 - On the link controller's version 3 the tool's setup WNS at slow (−0.204 ns against the
   baseline's −0.080 ns) lies on lane 0's replay buffer read path into
   `u_replay.q_data[0][75]`, through a NAND2 driving 113 fF and a hold delay cell of the
   flow's repair (0.61 ns), the kind of path that set record 11's miss. Its baseline misses
   hold at slow (−0.094 ns) and fast (−0.233 ns) on `u_core_to_tx.storage` paths, which the
-  tool's block meets. Whether these rows are met waits for the reruns' noise.
+  tool's block meets. Setup WNS at slow is open by 76 ps against a noise of 48 ps, and
+  setup TNS at slow with it (−0.788 against a limit of −0.265 ns). Not mended.
 - On record 11 the release run met every bar, but setup WNS at slow (−0.152 ns, and −0.247
   ns with the present partition against a limit of −0.199 ns) lay on a path from lane 0's
   replay buffer output through three hold delay cells (2.0 ns at slow) into

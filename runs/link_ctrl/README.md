@@ -6,6 +6,67 @@ section says version 2. The version 1 baseline and its seed reruns ran on commit
 9b0f11c's flow, whose stages the later commits up to the version 2 freeze left unchanged.
 Reduced runs name their own commits.
 
+## Version 3, record 15 at full size (commit 25c42cd)
+
+`make full BLOCK=link_ctrl` ran from a clean clone of 25c42cd with an empty build folder
+from 12:11, beside the crypto engine's full run and, until 12:49, the drop's, at load
+averages of 40 to 68 on 15 cores. Nothing was done by hand. The start has 9,044 scan cells.
+The tool's stitch (checksum f6cf97769d33) gives 64 chains of 141 or 142 cells with 1 lockup
+latch, 55 head latches and 4 tail latches, and 8 hops over 200 µm (longest 367.2 µm).
+`holdfix` raised the worst hop from −0.128 to +0.050 ns after the tree (3 shifts, 2 swaps,
+3 moves between chains, 21 delay cells) and made 9 moves after routing (2 swaps, 7 delay
+cells), leaving one hop at +0.0495 ns, under the 0.05 ns margin, with reason `no_move`.
+
+The bar table that `make full` wrote (`build/link_ctrl/full/bars.md`):
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 121 to 144 | — | 64 chains, spread ≤ 1 | 64 chains of 141 to 142 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.587 ns | — | +0.000 ns | +0.141 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.856 ns | — | +0.000 ns | +0.029 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.080 ns | 0.048 ns | -0.128 ns | -0.204 ns | open |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.169 ns | 0.095 ns | -0.265 ns | -0.788 ns | open |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.948 ns | 0.009 ns | +1.940 ns | +1.924 ns | open |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | 0.080 ns | -0.174 ns | +0.105 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.094 ns | 0.104 ns | -0.198 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.233 ns | 0.048 ns | -0.281 ns | +0.026 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.403 ns | 0.857 ns | -2.260 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,117,093 µm² | — | 1,139,435 µm² | 1,114,551 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,344 µm² (2% of the start's 967,220 µm²) | 8,288 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 397,212 µm | — | 337,630 µm | 269,280 µm (0.678) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 385,717 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 3,367,801 µm wire | — | pass, 0 violations | pass, 0 violations, 3,222,481 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+
+Sixteen of the 19 rows are met. Setup WNS and TNS at slow are open, and setup WNS at fast is
+open by 16 ps on the input port path from `phy_rx_data[42]` into lane 1's falling-edge
+`u_rx.capture[8]`, which moves with the capture clock's arrival as on record 12. The hold
+rows are met with room, where the baseline misses hold at both corners.
+
+The tool's worst setup path at slow:
+
+    -0.2041  g_lane[0].u_lane.u_replay_buffer.g_256x64.u_macro/A_DOUT[43] -> u_replay.q_data[0][75]
+             A_DOUT 5.646 ns, _71469_ (nand2_1, 113 fF) 0.846 ns, a22oi, mux2, hold27017 (dlygate4sd3) 0.608 ns
+
+The baseline's worst setup path at slow runs from lane 2's transmit buffer into
+`u_tx.b_word[24]` (−0.080 ns), and its hold misses at slow and fast lie on the stock chain's
+hops out of `u_core_to_tx.storage` (−0.094 and −0.233 ns), which the tool's block does not
+have. Sign-off's `sdc` item passed on both blocks with the limits of record 15, which hold the
+core ports and `phy_tx_data` to 40% of their period.
+
+| stage | baseline | reruns | tool |
+|---|---|---|---|
+| place (start) | 304 s | | |
+| tree | 225 s | copied | 181 s |
+| holdfix | | | 110 s |
+| repair | 207 s | copied | 289 s |
+| global route | 1,421 s | copied | 1,259 s |
+| detailed route | 4,292 s | 9,089 to 10,275 s (nice 10) | 2,548 s |
+| routed holdfix | | | 626 s |
+
 ## Version 3, record 14: the baseline's repair after the tree stopped (commit 1173562)
 
 Version 3 mends the block's RTL: the training code holds the last TS1 or TS2 word, a lane
