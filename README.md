@@ -302,7 +302,9 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - The full-size reruns route at nice 10 so that the baseline and the tool's run finish
   first. Beside a second full-size run they were starved: the link controller's took 3 h 41
   min and were set to nice 0 by hand, and the drop's were stopped in their first iteration.
-  A release run needs each block's full run on a machine that it does not share.
+  A release run needs each block's full run on a machine that it does not share. With the
+  link controller's and the crypto engine's full runs side by side (commits 25c42cd and
+  aea6662), their reruns routed in 9,089 to 10,275 s and 8,642 to 8,745 s.
 - With a port hold room set, the link controller's repairs read the SDC three times: the
   hooks read it just before `lc_with_port_hold_room`, which reads it again lowered and then
   once more unchanged. `lc_read_constraints` could serve the hooks' own reads, but the hooks
@@ -486,7 +488,11 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
-- CI takes longer than the 20 minutes aimed at. A clean clone of commit 18ae39b passed
+- CI takes longer than the 20 minutes aimed at. Clean clones of commits aea6662 and 89957b2
+  passed `.ci/run` with an empty HOME in 2,397 s and 1,868 s beside two full-size runs, the
+  latter with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught. CI of
+  1173562 failed on the reduced crypto engine's shift hold at `entropy_in`, which record 4
+  of the crypto engine mends (`runs/crypto_engine/README.md`). A clean clone of commit 18ae39b passed
   `.ci/run` with an empty HOME in 1,362 s (23 min) alone on the machine, with 835 unit tests
   passed, 2 listed misses and 4 of 4 planted faults caught. d0d9066 took 1,890 s beside two
   full-size runs, and b5346ec 1,755 s beside two reduced experiments. CI on commit f619404 failed after 1,631 s, because
