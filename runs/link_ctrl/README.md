@@ -51,6 +51,10 @@ The tool's worst setup path at slow:
     -0.2041  g_lane[0].u_lane.u_replay_buffer.g_256x64.u_macro/A_DOUT[43] -> u_replay.q_data[0][75]
              A_DOUT 5.646 ns, _71469_ (nand2_1, 113 fF) 0.846 ns, a22oi, mux2, hold27017 (dlygate4sd3) 0.608 ns
 
+The delay cell `hold27017` was placed by the repair at global route, which added 314 hold
+cells to the 2,658 of the repair after the tree (counted in the tool block's `4_cts.odb` and
+`5_1_grt.odb`).
+
 The baseline's worst setup path at slow runs from lane 2's transmit buffer into
 `u_tx.b_word[24]` (−0.080 ns), and its hold misses at slow and fast lie on the stock chain's
 hops out of `u_core_to_tx.storage` (−0.094 and −0.233 ns), which the tool's block does not
