@@ -205,7 +205,7 @@ buffering of the round logic, against a noise of 54 ps.
 The drop's version 2 (commit 25c42cd) was placed over the link controller's version 3 start,
 with 8,509 survivors of 9,044 scan cells held in place, and its start passed the structure and
 crossing checks. Its full run was stopped in its baseline's global route, because it could
-not finish beside the two other full runs inside the session (`runs/link_drop/README.md`,
+not finish beside the two other full runs in the time left (`runs/link_drop/README.md`,
 first section). On version 1, the run of commit 77ddc3a met 11 rows and left its eight
 functional rows unjudged for lack of reruns: 64 chains of 140 to 141, shift hold +0.152 /
 +0.031 ns, scan wire 0.763 of the baseline's, 2,000 cubes with 0 misses, DRC 0 markers, and
@@ -297,7 +297,7 @@ under the lower bound or a changed hop without its cause, not on a count above t
   files. Its full run of 77ddc3a is on record 12, its run of 24ea72b on record 11. Version 2
   of the drop (commit 25c42cd, record 15) was placed and its start judged, and its full run
   was stopped in its baseline's global route, beside the link controller's and the crypto
-  engine's full runs, because it could not finish inside the session
+  engine's full runs, because it could not finish in the time left
   (`runs/link_drop/README.md`, first section). No bar of the drop is judged on version 2.
 - The full-size reruns route at nice 10 so that the baseline and the tool's run finish
   first. Beside a second full-size run they were starved: the link controller's took 3 h 41

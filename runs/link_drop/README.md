@@ -33,7 +33,7 @@ placed over the new link controller start and judged:
 
 The start's structure and crossing checks passed. With the link controller's and the
 crypto engine's full runs beside it the load average stood at 43 on 15 cores, and the
-drop's baseline, reruns and tool run could not finish inside the session, so the run was
+drop's baseline, reruns and tool run could not finish in the time left, so the run was
 stopped by hand at 12:49, in its baseline's global route, to let the two other runs finish.
 Nothing past the start was judged.
 
