@@ -187,6 +187,13 @@ slot of the frame just read were all reached.
      - 2-bit numbers, 2-frame buffer, 2-word frames, 3-entry queue
    * - ``pipe_wide``
      - 3-bit numbers, 4-frame buffer, 3-word frames, 3-entry queue
+   * - ``training``
+     - 2 TS1 words, 3 TS2 words, a limit of 6 TS2 words, both ends and both lines,
+       without the settled check
+   * - ``training_settled``
+     - as ``training``, with the settled check (a listed miss)
+   * - ``training_m1``, ``training_m2``
+     - as ``training``
 
 The small sizes are the smallest at which an ACK, a NAK, a timeout, a replay and a new
 frame meet on one buffer slot. Sequence numbers wrap within every run. The models leave
@@ -196,6 +203,61 @@ reaches the sender whole, in order, with any delay), a stall of the core in the
 middle of a frame (the message model sends whole frames), and any size above the
 wide runs. The cycle model leaves out the receiver's own logic, which the message model
 covers, and ``lc_rx_check`` has no pipeline of its own.
+
+``model/link_training.m`` checks the link training rules of the block specification as
+``lc_tx_path`` and ``lc_rx_path`` build them, and was written after the RTL to check the
+receive code that other control words leave unchanged and the limit on TS2 words. Both
+ends follow the same rules. Each has the training state machine with its word count and
+seen flags, the receive code, and the two-flop synchronizer and second sample on the
+transmit clock. One transmit step sends one word, which reaches the far receive code in
+the same step, and samples the lane's own receive code. The steps of the two ends
+interleave freely because their clocks are unrelated. When both bits of the code change
+at once, either bit may arrive one cycle late. Each line starts noisy and may corrupt or
+drop any word until the noise ends, at a time the model chooses, and a corrupted word is
+never TS1 or TS2. Both ends start in reset, and the transmit and receive sides leave it in
+any order. An end can be reset again while a line is noisy or once the link is up, so one
+end may restart while its peer is up. A reset during training on clean lines is covered by
+noise that delivers every word, and it is left out there because it would rescue a stuck
+lane.
+
+The word counts are scaled to 2 TS1 words, 3 TS2 words and a limit of 6 TS2 words, where
+the RTL has 8, 16 and 128. Because the steps interleave freely, a longer count gives the
+far end no more time, and the rules depend only on the order of the counts. What
+matters is that a lane needs fewer TS2 words to come up than it sends before it returns
+to TS1.
+
+The model checks these properties:
+
+* from every reachable state, a state with both ends up can be reached,
+* no state is stuck (rumur's deadlock check),
+* once both ends are up and both lines are clean, neither end leaves UP until it is reset.
+
+A rumur ``liveness`` property asks exactly that a state satisfying it can be reached from
+every reachable state. The noise can end in every state and never returns, so this is
+the same as asking it of every state with clean lines. A reset cannot mask a stuck lane
+in either check, because a clean training state has no reset. Cover statements show that
+a lone TS2 followed by IDLE was taken as TS2, that a lane returned to TS1 at the limit,
+that a lane that was up retrained on TS1, and that the synchronizer took a mixed code. A
+lone TS2 is one that the lane sampled at most once before the next control word arrived,
+as with equal clocks.
+
+``training_m1`` clears the code on every other control word and must miss the lone TS2
+cover. It still brings both ends up, because the lane that missed the TS2 returns to TS1
+at the limit. ``training_m2`` has no limit and must stop in a deadlock, in which one end
+came up after its TS2 words were corrupted and the other waits in TRAIN2 forever.
+
+The design fails the settled check, so ``training_settled`` is a listed miss that must
+stop on it, and the other training runs leave the check out. A lane's seen flags are
+cleared only when the lane itself returns to TS1, so a lane can come up on a TS2 that it
+saw before the far end returned to TS1, while its filter already holds that TS1. It
+retrains as soon as the far end is up too, and both ends train again. Every state still
+reaches a state with both ends up, but the link can go down once more where noise, or a
+far receive side still held in reset, hid one end's TS2 words. The shortest trace that
+rumur prints has clean lines and a receive side that leaves reset late.
+
+The model leaves out the scrambler, frames and DLLPs while the link is up (an up lane
+sends IDLE), any corruption other than a word that is not TS1 or TS2, the register stages
+between the state machine and the far receive code, and the exact ratio of the clocks.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~

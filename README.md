@@ -18,7 +18,7 @@ The repository also holds the test blocks, their decompressors and their flows.
 | `blocks/crypto_engine/` | crypto engine test block (AES-128-GCM): RTL, bench, SDC, decompressor descriptions, flow settings |
 | `flow/` | ORFS hooks shared by the blocks whose settings take them (the crypto engine; the link controller keeps its own frozen copies) |
 | `tools/` | flow driver, decompressor design and RTL generator, pattern checker, shift bench, meters, planted faults |
-| `model/` | Murphi models of the link controller's replay protocol |
+| `model/` | Murphi models of the link controller's replay protocol and link training |
 | `signoff/` | sign-off configurations of the test blocks |
 | `doc/` | user guide (`doc/user_guide.rst`), specification, internals, design review, link controller, crypto engine |
 | `runs/` | run records |
@@ -48,7 +48,7 @@ Block flows, from committed files:
     make baseline CFG=reduced     # stock stitcher and back end
     make tool CFG=reduced         # ouidah-scan on the same start and back end
     make full BLOCK=link_ctrl     # start, baseline, seed reruns, the tool, judging, bar table
-    make model                    # Murphi models of the replay protocol (outside CI)
+    make model                    # Murphi models of replay and training (outside CI)
     make drop BLOCK=link_drop     # the drop placed over the link controller's start
     make full BLOCK=link_drop     # the drop as a block, stitched with --previous-map over the link controller's tool run
 
@@ -446,8 +446,14 @@ under the lower bound or a changed hop without its cause, not on a count above t
   two-flop synchronizer. `tools/reset_reach.py` passes because its targets are the counters;
   with `counted` itself as the target it reports 18 violations in each link controller
   variant.
-- The training rules, the 128-TS2 bound among them, are checked by the testbench's runs
-  only. The Murphi models cover the replay protocol, not training.
+- The training model (`model/link_training.m`, outside CI) fails its settled check, which is
+  kept as the listed miss `training_settled`. A lane's seen flags are cleared only when it
+  returns to TS1 itself, so a lane can come up on a TS2 from before the far end restarted
+  and then retrain once the far end is up, where noise or a receive side still in reset
+  hid one end's TS2 words. From every state both ends can still come up, and the runs
+  without the settled check pass. Not mended: clearing the seen TS2 on a stable TS1 is the
+  likely mend, and it would need new layouts of the link controller and the drop. The
+  model scales the counts to 2, 3 and 6 words and lets the two clocks run at any ratio.
 - Two of the new bench runs pass on the RTL before its change as well: `train_lost_ts2_near`,
   because the bench's far end follows the 128-TS2 bound and retrains the block itself, and
   the crypto engine's `reset_done`, because a zero-delay simulation cannot place an edge
