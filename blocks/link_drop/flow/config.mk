@@ -30,10 +30,13 @@ export PRE_GLOBAL_PLACE_TCL = $(DROP_FLOW_DIR)/place/seed.tcl
 export POST_GLOBAL_PLACE_TCL = $(DROP_FLOW_DIR)/place/release.tcl
 export POST_DETAIL_PLACE_TCL = $(DROP_FLOW_DIR)/place/post_place.tcl
 
-# Global route
+# Global and detailed route
 # The stock chains of version 2 left the first global route with 10 overflowed gcell edges, one
 # track over each. Two of them are a net that passes the end of the SRAM of lane 1's receive buffer,
-# where the gcells inside the macro have no capacity. The route ends with the overflow reported, and
-# the detailed router takes those edges, which sign-off's routing group judges. The baseline, its
-# reruns and the tool's run all take this.
+# where the gcells inside the macro have no capacity. The route and the antenna repairs after it end
+# with the overflow reported, and the detailed router takes those edges, which sign-off's routing
+# group judges. The baseline, its reruns and the tool's run all take this.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DROP_FLOW_DIR
+export PRE_GLOBAL_ROUTE_TCL = $(DROP_FLOW_DIR)/route/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(DROP_FLOW_DIR)/route/antenna_congestion.tcl

@@ -1,0 +1,15 @@
+# Antenna repair on a congested route
+
+# repair_antennas reroutes the nets it changes and stops with GRT-0232 while any gcell edge is over,
+# even where the route before it was let end with congestion. Pass -allow_congestion so that it
+# reports the overflow and the detailed router takes it.
+# Rename the stock command once only, in case the hook is sourced again in the same session.
+if {[info commands stock_repair_antennas] eq ""} {
+  rename repair_antennas stock_repair_antennas
+  proc repair_antennas {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    stock_repair_antennas {*}$args
+  }
+}
