@@ -113,9 +113,12 @@ the tool's block meets chains, shift hold at both corners, area, added cells, sc
 patterns, placement, equivalence, routing and DRC. The crypto engine meets 17 of 19 rows and the link controller 16 of 19. The open
 rows are functional setup: WNS and TNS at slow on both blocks, and WNS at fast on the link
 controller. None of their worst paths holds a tool cell. The link controller's tool block
-meets hold at both corners where its baseline misses it. The drop's version 2 was
-placed but not routed. Release 2.0 needs every bar on both blocks and on the drop, each from
-a clean checkout with no hand at the console, so the version stays 1.0.0.
+meets hold at both corners where its baseline misses it. The drop's version 2 was routed
+through the tool on its record 5 (commit 340c284), but its shift hold at fast is −0.045 ns,
+on a hop that the routed `holdfix` left alone when it stopped on 13 output ports, and its
+baseline and reruns had not finished routing at the stop. Release 2.0 needs every bar on
+both blocks and on the drop, each from a clean checkout with no hand at the console, so the
+version stays 1.0.0.
 
 ### Link controller, version 3
 
@@ -202,14 +205,37 @@ buffering of the round logic, against a noise of 54 ps.
 
 ### Link controller after the netlist drop
 
-The drop's version 2 (commit 25c42cd) was placed over the link controller's version 3 start,
-with 8,509 survivors of 9,044 scan cells held in place, and its start passed the structure and
-crossing checks. Its full run was stopped in its baseline's global route, because it could
-not finish beside the two other full runs in the time left (`runs/link_drop/README.md`,
-first section). On version 1, the run of commit 77ddc3a met 11 rows and left its eight
-functional rows unjudged for lack of reruns: 64 chains of 140 to 141, shift hold +0.152 /
-+0.031 ns, scan wire 0.763 of the baseline's, 2,000 cubes with 0 misses, DRC 0 markers, and
-1,226 changed hops against a lower bound of 664 (a fresh stitch changes 6,415).
+The drop's version 2 was placed over the link controller's version 3 start, with 8,509
+survivors of 9,044 scan cells held in place, and stitched with `--previous-map` over the
+final map of the link controller's record 15 tool run. `make full BLOCK=link_drop` ran alone
+on the machine on the drop's record 5 (commit 340c284), in the clone of the 25c42cd run,
+whose link controller stages were current (`runs/link_drop/README.md`, sections on records 3
+and 5). Records 4 and 5 let the first global route and the antenna repairs end with their
+overflow reported, because the baseline's route had stopped on 10 overflowed edges. The
+baseline was still in its detailed route at the stop (iteration 41, 3 violations) and the
+reruns in their eighth iteration, so only the tool's figures stand:
+
+| bar | tool | status |
+|---|---|---|
+| chain count and lengths | 64 chains of 141 to 142 (`verify` passed) | met |
+| shift hold WNS, slow / fast | +0.087 / −0.045 ns | open at fast |
+| functional setup and hold | setup −0.529 / +1.930 ns, hold +0.188 / −0.045 ns (slow / fast) | not judged (no baseline) |
+| cells added on chain paths | 8,417 µm² (limit 19,406 µm², 2% of the start's 970,307 µm²) | met |
+| scan wire, area | 267,049 µm; 1,122,598 µm² | not judged (no baseline) |
+| patterns | 2,000 cubes, 390,892 care bits, 0 misses | met |
+| placement, equivalence, routing | pass, 0 router violations | met |
+| DRC | 0 markers | no baseline count |
+
+The worst shift hold at fast is the hop from lane 2's `u_rx.u_stats.counted[7]` into
+`u_rx.word_sync[0]`. `holdfix` after the tree met it, and the routed step stopped before any
+move because shift hold also fails at 13 `phy_tx_data` ports, which are no hop. The drop
+changed 1,124 hops against a lower bound of 643 (a fresh stitch changes 6,698), and its
+stitch has 9 hops over 200 µm, one of them made by the drop.
+
+On version 1, the run of commit 77ddc3a met 11 rows and left its eight functional rows
+unjudged for lack of reruns: 64 chains of 140 to 141, shift hold +0.152 / +0.031 ns, scan
+wire 0.763 of the baseline's, 2,000 cubes with 0 misses, DRC 0 markers, and 1,226 changed
+hops against a lower bound of 664.
 
 ### Earlier runs
 
@@ -294,11 +320,22 @@ under the lower bound or a changed hop without its cause, not on a count above t
   ns in the tool's block, +0.029 ns in the baseline).
 - The drop takes the link controller's flow, so each record of the link controller's flow
   changes the drop's back end while the drop's own freeze record names only the drop's
-  files. Its full run of 77ddc3a is on record 12, its run of 24ea72b on record 11. Version 2
-  of the drop (commit 25c42cd, record 15) was placed and its start judged, and its full run
-  was stopped in its baseline's global route, beside the link controller's and the crypto
-  engine's full runs, because it could not finish in the time left
-  (`runs/link_drop/README.md`, first section). No bar of the drop is judged on version 2.
+  files. Its full run of 77ddc3a is on record 12, its run of 24ea72b on record 11, and
+  version 2 on the link controller's record 15. From the drop's record 5 its route differs
+  from the link controller's: the first global route and the antenna repairs at global and
+  detailed route take `-allow_congestion`, since the drop's baseline stopped on 10
+  overflowed gcell edges (GRT-0116 on record 3, GRT-0232 in `repair_antennas` on record 4).
+- The drop's version 2 run of record 5 (commit 340c284) misses shift hold at fast by
+  0.045 ns on a hop, because the routed `holdfix` stops, by design, when any endpoint other
+  than a hop fails shift hold, and 13 `phy_tx_data` ports did (worst −0.012 ns in
+  sign-off). Their output delays count from a register of a receive tree, and in shift mode
+  the transmit and receive trees both hang off the test clock, so the ports' hold depends on
+  the skew between the two trees. A step that mends the hops and lists the ports, or a
+  shift-mode exception on those ports with its proof, would remove the stop. Neither is
+  built. The run's baseline and reruns were still routing at the stop (the baseline at
+  iteration 41 of its detailed route with 3 violations), so none of its functional rows, its
+  scan wire or its area is judged. Its functional setup at slow reads −0.529 ns on lane 0's
+  transmit statistics counter carry path.
 - The full-size reruns route at nice 10 so that the baseline and the tool's run finish
   first. Beside a second full-size run they were starved: the link controller's took 3 h 41
   min and were set to nice 0 by hand, and the drop's were stopped in their first iteration.

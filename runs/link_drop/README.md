@@ -37,6 +37,114 @@ drop's baseline, reruns and tool run could not finish in the time left, so the r
 stopped by hand at 12:49, in its baseline's global route, to let the two other runs finish.
 Nothing past the start was judged.
 
+## Version 2, record 3: the baseline's first global route overflowed (commit 6afc2ea)
+
+`make full BLOCK=link_drop` was started again at 16:44, alone on the machine, in the clone of
+the 25c42cd run, brought to commit 6afc2ea (README, `runs/`, tests and the scan wire meter
+changed). Stages are stamped by content, so the link controller's start and tool run and the
+drop's start, stock stitch and trees were up to date, and the drop's tool stitch was made again.
+The baseline's first global route stopped after its 30 extra iterations. The baseline and its
+three reruns share that route, and each of the four tried it with the same result:
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1496469        488125           32.62%             2 /  2 / 10
+    [INFO GRT-0018] Total wirelength: 4706445 um
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Eight of the ten overflowed edges lie around (972, 850 to 900) µm, one track over a capacity
+of 25 or 6. The other two carry net `_07438_`, which runs 148 µm from an XNOR2 below the SRAM
+of lane 1's receive buffer to one above it, through a gcell at the macro's right end that has
+no capacity. The tool's first global route of the same start converged with no overflow
+(1,151 s, 4,534,257 µm). On version 1 (commit 77ddc3a) the baseline's first route converged.
+
+The link controller's flow lets only the incremental routes after repair end with
+congestion. Record 4 of the drop (commit d21587b) gives the first route `-allow_congestion`
+too, for the baseline, its reruns and the tool's run alike, and leaves the ten edges to the
+detailed router. The run was stopped at 18:15, during the tool's detailed route, and started
+again on record 4 at 18:18. The drop's start was placed again from its changed settings, and a
+fresh stitch of it gave the same checksum as before (9f7b743e003d).
+
+On record 4 the baseline's first route ended with the same 10 edges reported, and the repairs
+at global route ran with their incremental routes. Then the antenna repair stopped the stage
+after 44 minutes:
+
+    [INFO GRT-0012] Found 105 antenna violations.
+    [INFO GRT-0302] Inserted 67 jumpers for 60 nets.
+    [INFO GRT-0015] Inserted 63 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+`repair_antennas` reroutes the nets that it changes and takes no congestion, whatever the
+route before it was given. Record 5 (commit 340c284) gives it `-allow_congestion` at global
+and at detailed route, in the drop's own route hooks, which source the link controller's.
+The run was stopped at 19:23 and started again on record 5 at 19:25.
+
+## Version 2, record 5 (commit 340c284)
+
+The run of record 5 started at 19:25 in the same clone, alone on the machine. The start was
+placed again (309 s), and a fresh stitch of it gave the same checksum as before. The
+baseline's first global route ended with its 10 edges reported, and its antenna repair
+inserted 69 diodes and 71 jumpers and left one net over (910 s), where record 4 had stopped. The tool's run was done at 21:03, with
+`verify` passed on 64 chains of 141 and 142 cells. The baseline was still in its detailed
+route at the stop, at iteration 41 with 3 violations left, and the three reruns in their
+eighth iteration, so no functional row and no baseline figure is judged.
+
+| figure | tool |
+|---|---|
+| chains (`verify`) | 64 of 141 to 142 |
+| shift hold WNS, slow / fast (sign-off) | +0.087 / −0.045 ns |
+| functional setup WNS, slow / fast | −0.529 / +1.930 ns |
+| functional hold WNS, slow / fast | +0.188 / −0.045 ns |
+| standard-cell area | 1,122,598 µm² |
+| cells added on chain paths | 8,417 µm² (471 cells; limit 19,406 µm², 2% of the start's 970,307 µm²) |
+| scan wire | 267,049 µm |
+| patterns | 2,000 cubes, 390,892 care bits, 0 misses |
+| placement, equivalence, structure, crossings | pass |
+| routing | pass, 0 violations, 3,487,540 µm |
+| DRC | 0 markers |
+
+Shift hold at fast fails on a hop. `holdfix` after the tree met every hop, but the routed
+step stopped before it made any move:
+
+    ouidah-scan: stop: shift hold fails at 13 endpoints that are no hop: phy_tx_data[96] -0.032,
+    phy_tx_data[82] -0.009, phy_tx_data[80] -0.008, ...
+
+The flow then finished from the routed database without the step, as it is written to. The
+worst shift hold at fast is the hop from lane 2's `u_rx.u_stats.counted[7]` into
+`u_rx.word_sync[0]` (chain 44, positions 18 and 19), at −0.045 ns, and it is the worst
+functional hold at fast too, since the scan flops time their SI pins in both modes. The 13
+ports fail hold in shift mode because their output delays count from a register of the
+receive tree, while their data leave the transmit tree, and in shift mode both hang off the
+test clock (sign-off: `phy_tx_data[96]` −0.012 ns). On the link controller's version 3 the
+same ports passed. No reorder or delay cell on a chain can mend them.
+
+Functional setup at slow is worst on lane 0's transmit statistics counter (`counter[16]` into
+`counter[31]`), the carry path of a 32-bit counter.
+
+`tools/drop_hops.py` on the final map (that of `holdfix` after the tree):
+
+    drop_hops: 8509 survivors (192 renamed), 535 removed, 547 inserted
+    drop_hops: 1124 changed hops against a lower bound of 643 (I 547, R 96, E 0), 481 over it
+    drop_hops:   insertion    589
+    drop_hops:   removal      32
+    drop_hops:   rebalance    456
+    drop_hops:   reorder      17
+    drop_hops:   open_group   5
+    drop_hops:   hold_move    25
+    drop_hops: a fresh stitch changes 6698 hops
+    drop_hops: the drop's stitch has 9 hops over 200.0 um, longest 504.825 um, 1 made by the drop
+
+| stage | drop baseline | drop tool |
+|---|---|---|
+| synthesis, floorplan, seed, placement | 46, 14, 2, 309 s (one start) | |
+| tree, holdfix, repair | 137, —, 124 s | 113, 94, 115 s |
+| global route | 910 s | 703 s |
+| detailed route | not finished | 2,753 s |
+| finish | | 131 s |
+| sign-off DRC | | 1,359 s |
+
+`full_v2_tool_chains.png` draws the final map's 64 chains over the drop's start
+(`tools/draw_chains.py`).
+
 ## Choice of the global placement mode
 
 ORFS's `global_place.tcl` always passes `-force_center_initial_place`, and it takes extra
