@@ -212,8 +212,8 @@ on the machine on the drop's record 5 (commit 340c284), in the clone of the 25c4
 whose link controller stages were current (`runs/link_drop/README.md`, sections on records 3
 and 5). Records 4 and 5 let the first global route and the antenna repairs end with their
 overflow reported, because the baseline's route had stopped on 10 overflowed edges. The
-baseline was still in its detailed route at the stop (iteration 41, 3 violations) and the
-reruns in their eighth iteration, so only the tool's figures stand:
+baseline was still in its detailed route at the stop (iteration 49, 3 violations) and the
+reruns in their first ten iterations, so only the tool's figures stand:
 
 | bar | tool | status |
 |---|---|---|
@@ -333,7 +333,7 @@ under the lower bound or a changed hop without its cause, not on a count above t
   the skew between the two trees. A step that mends the hops and lists the ports, or a
   shift-mode exception on those ports with its proof, would remove the stop. Neither is
   built. The run's baseline and reruns were still routing at the stop (the baseline at
-  iteration 41 of its detailed route with 3 violations), so none of its functional rows, its
+  iteration 49 of its detailed route with 3 violations), so none of its functional rows, its
   scan wire or its area is judged. Its functional setup at slow reads −0.529 ns on lane 0's
   transmit statistics counter carry path.
 - The full-size reruns route at nice 10 so that the baseline and the tool's run finish
@@ -531,7 +531,10 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
-- CI takes longer than the 20 minutes aimed at. A clean clone of commit d79e928 passed
+- CI takes longer than the 20 minutes aimed at. A clean clone of commit 7ded805 passed
+  `.ci/run` with an empty HOME at nice 10 in 2,460 s beside the drop's five detailed
+  routes, with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught.
+  A clean clone of commit d79e928 passed
   `.ci/run` with an empty HOME in 1,330 s (22 min 10 s) alone on the machine, with 848 unit
   tests passed, 2 listed misses and 4 of 4 planted faults caught; later commits change
   README and runs/ only. Clean clones of commits aea6662 and 89957b2
