@@ -533,11 +533,10 @@ under the lower bound or a changed hop without its cause, not on a count above t
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
 - CI takes longer than the 20 minutes aimed at. A clean clone of commit 7ded805 passed
   `.ci/run` with an empty HOME at nice 10 in 2,460 s beside the drop's five detailed
-  routes, with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught.
-  A clean clone of commit d79e928 passed
+  routes, with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught;
+  the commit after it changes README and runs/ only. A clean clone of commit d79e928 passed
   `.ci/run` with an empty HOME in 1,330 s (22 min 10 s) alone on the machine, with 848 unit
-  tests passed, 2 listed misses and 4 of 4 planted faults caught; later commits change
-  README and runs/ only. Clean clones of commits aea6662 and 89957b2
+  tests passed, 2 listed misses and 4 of 4 planted faults caught. Clean clones of commits aea6662 and 89957b2
   passed `.ci/run` with an empty HOME in 2,397 s and 1,868 s beside two full-size runs, the
   latter with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught. CI of
   1173562 failed on the reduced crypto engine's shift hold at `entropy_in`, which record 4

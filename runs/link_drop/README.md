@@ -82,9 +82,10 @@ The run was stopped at 19:23 and started again on record 5 at 19:25.
 
 The run of record 5 started at 19:25 in the same clone, alone on the machine. The start was
 placed again (309 s), and a fresh stitch of it gave the same checksum as before. The
-baseline's first global route ended with its 10 edges reported, and its antenna repair
-inserted 69 diodes and 71 jumpers and left one net over (910 s), where record 4 had stopped. The tool's run was done at 21:03, with
-`verify` passed on 64 chains of 141 and 142 cells. At 22:14 the baseline was still in its
+baseline's first global route ended with its 10 edges reported, and its antenna repair,
+where record 4 had stopped, inserted 69 diodes and 71 jumpers and left one net with an
+antenna violation (910 s). The tool's run was done at 21:03, with `verify` passed on 64
+chains of 141 and 142 cells. At 22:14 the baseline was still in its
 detailed route, at iteration 49 with 3 violations left (3 since iteration 32), and the three
 reruns at nice 10 in their first ten iterations, so no functional row and no baseline figure
 is judged. The run was stopped there, at the end of the session.
