@@ -343,7 +343,8 @@ serves an operation. The host registers use the host reset alone:
   tag, entropy bits), the falling-edge stages, the key store and the host side of the
   done handshake (``u_done_sync``, ``done_late``, ``done_seen``).
 * Pipeline reset, in both domains: ``u_core`` with its done toggle, both FIFOs, and the
-  start handshake.
+  start handshake. The core's tag (``u_core.tag``) has no reset, because a done that has
+  crossed before a core reset can still be taken and copies it.
 
 A reset of one domain alone therefore does the following:
 
@@ -457,7 +458,8 @@ receiving clock.
      - ``qualified``
      - max delay T, datapath only, no hold check
      - The tag bank is clocked only at the edge that takes a done, once the toggle has
-       passed ``done_late``, and the core holds ``tag`` until the next START has crossed.
+       passed ``done_late``. The core holds ``tag`` until the next START has crossed, and
+       no reset clears it, so a done taken after a core reset copies the finished tag.
    * - ``u_key_store`` ``key_q``, ``u_host_regs`` configuration words (``config_q``) and
        ``decrypt`` (host)
      - ``u_core`` (core)

@@ -133,7 +133,6 @@ module ce_core
       done_toggle <= 1'b0;
       bytes_left <= '0;
       counter <= '0;
-      tag <= '0;
     end else begin
       if (aes_start && phase != SUBKEY && !start) counter <= counter + 32'd1;
 
@@ -152,10 +151,7 @@ module ce_core
           if (aes_valid) phase <= MASK;
         end
         MASK: begin
-          if (aes_valid) begin
-            tag <= aes_result;
-            phase <= AAD;
-          end
+          if (aes_valid) phase <= AAD;
         end
         AAD: begin
           if (bytes_left == '0) begin
@@ -171,7 +167,6 @@ module ce_core
         end
         FINISH: begin
           if (!ghash_busy) begin
-            tag <= tag ^ hash;
             done_toggle <= !done_toggle;
             phase <= IDLE;
           end
@@ -179,6 +174,13 @@ module ce_core
         default: phase <= IDLE;
       endcase
     end
+  end
+
+  // The tag has no reset. The host may still copy it after a pipeline reset, when a done
+  // toggle that crossed before the reset is taken, and the reset holds phase at IDLE.
+  always_ff @(posedge clk) begin
+    if (phase == MASK && aes_valid) tag <= aes_result;
+    else if (phase == FINISH && !ghash_busy) tag <= tag ^ hash;
   end
 
 endmodule
