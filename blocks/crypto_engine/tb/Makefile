@@ -7,7 +7,7 @@ RTL ?= $(sort $(wildcard ../rtl/*.sv))
 DFT ?= $(sort $(wildcard ../rtl/generated/$(CONFIG)/*.sv))
 BENCH := cells.sv ce_gcm_model.sv ce_host_port.sv crypto_engine_tb.sv
 DEFINES := $(if $(filter reduced,$(CONFIG)),-DCRYPTO_ENGINE_REDUCED)
-TESTS ?= vectors random reset_core reset_host reset_core_mid reset_host_mid reset_first reset_read reset_done drift
+TESTS ?= vectors random reset_core reset_host reset_core_mid reset_host_mid reset_first reset_read reset_done drift reset_tag_sweep
 JOBS ?= 8
 
 .PHONY: smoke build model clean

@@ -1052,6 +1052,190 @@ class ce_bench;
                   random_bytes(random_length()), chance(50));
   endtask
 
+  // core reset swept across the end of an operation
+
+  // Write the key, IV, lengths, one text block and START, one access a cycle, and return the edge that
+  // took START.
+  task automatic start_one_block(output longint start_edge);
+    byte_string_t no_aad;
+
+    device_key = random_block();
+    device_iv = random_iv();
+    key_written = 1;
+    device_aad_bytes = 0;
+    device_text_bytes = 16;
+    prepare(no_aad, random_bytes(16), 1'b0);
+
+    for (int i = 0; i < 4; i++) write_now(KEY0 + 5'(i), word_of(device_key, i), $sformatf("KEY%0d", i));
+    for (int i = 0; i < 3; i++) write_now(IV0 + 5'(i), iv_word(i), $sformatf("IV%0d", i));
+    write_now(AAD_BYTES, 0, "AAD_BYTES");
+    write_now(TEXT_BYTES, 16, "TEXT_BYTES");
+    for (int i = 0; i < 4; i++) write_now(DATA_IN0 + 5'(i), word_of(in_words[0], i), $sformatf("DATA_IN%0d", i));
+    pushed = 1;
+    write_now(CTRL, {28'h0, 1'b0, irq_enable, 1'b0, 1'b1}, "START");
+    start_edge = host_cycle;
+    device_done = 0;
+  endtask
+
+  // Poll STATUS at every edge after START and return the number of edges from START to the read that
+  // first sees done. Each read returns its data at the edge after the one that took it.
+  task automatic done_latency(output int latency);
+    longint start_edge, read_edge;
+    longint read_edges [$];
+    logic [31:0] value;
+    logic [31:0] values [$];
+    int waited;
+
+    start_one_block(start_edge);
+    latency = -1;
+    while (latency < 0) begin
+      if (host_cycle - start_edge > 1000) give_up("STATUS.done never read 1 after START without a reset");
+      present(1'b0, STATUS, 'x, waited);
+      read_edges.push_back(host_cycle);
+      while (read_results.size() != 0 && latency < 0) begin
+        value = read_results.pop_front();
+        read_edge = read_edges.pop_front();
+        if (value[DONE]) latency = int'(read_edge - start_edge);
+        else if (!value[BUSY] || value[ABORTED])
+          fail($sformatf("STATUS %0d host cycles after START: %s", read_edge - start_edge, status_text(value)));
+      end
+    end
+    collect(read_edges.size(), values);
+
+    // read the block and the tag
+    pop_block(waited);
+    finish_operation("operation timed without a reset");
+    $display("%0t STATUS.done first read 1 at %0d host cycles after START", $time, latency);
+  endtask
+
+  // results of the sweep
+  int sweep_done = 0, sweep_aborted = 0, sweep_broken = 0;
+  int aborted_after_odd = 0, aborted_after_even = 0;
+
+  // name a tag read back
+  function automatic string tag_name(input logic [127:0] tag, input logic [127:0] previous);
+    if (tag === '0) return "zero";
+    if (tag === previous) return "the previous operation's tag";
+    return "neither zero nor the previous operation's tag";
+  endfunction
+
+  // Run one operation with a core reset asserted offset host cycles after START, at phase (a fraction of
+  // the host period) after that edge, for length host cycles, after the given number of completed
+  // operations. Then it must be done with its own tag, or aborted with done clear and the tag zero.
+  task automatic sweep_run(input int offset, input real phase, input int length, input int completed_first);
+    longint start_edge, assert_edge;
+    logic [127:0] previous_tag, tag;
+    logic [31:0] values [$];
+    int completed, waited;
+    string where, outcome, problems;
+    bit done, aborted;
+
+    // complete operations first
+    for (int i = 0; i < completed_first; i++) begin
+      load_key(random_block());
+      load_iv(random_iv());
+      run_operation($sformatf("operation %0d before the offset %0d run", i, offset), random_bytes($urandom_range(40)),
+                    random_bytes($urandom_range(48, 1)), chance(50), 1'b0);
+    end
+    previous_tag = device_done ? expected_tag : '0;
+    completed = completed_since_reset;
+    where = $sformatf("offset %0d phase %.1f length %0d after %0d completed", offset, phase, length, completed);
+
+    // start, then reset off the host edge
+    start_one_block(start_edge);
+    while (host_cycle < start_edge + offset) tick();
+    #(phase * port.host_ns + 0.05);
+    set_reset("core", 1'b0);
+    assert_edge = host_cycle;
+    repeat (length) tick();
+    #(phase * port.host_ns + 0.05);
+    set_reset("core", 1'b1);
+
+    // core_ready must have fallen
+    while (host_cycle < assert_edge + 3) tick();
+    read_status();
+    if (status_value[CORE_READY])
+      fail($sformatf("%s: core_ready still 1 three host cycles after the core reset", where));
+    wait_core_ready(where);
+
+    // read STATUS and the tag
+    read_status();
+    for (int i = 0; i < 4; i++) present(1'b0, TAG0 + 5'(i), 'x, waited);
+    collect(4, values);
+    tag = {values[0], values[1], values[2], values[3]};
+    done = status_value[DONE];
+    aborted = status_value[ABORTED];
+
+    // check the rule
+    problems = "";
+    if (done && !aborted) begin
+      outcome = "done";
+      sweep_done++;
+      if (tag !== expected_tag)
+        problems = $sformatf("%s; done with TAG %032x (%s), expected %032x", problems, tag,
+                             tag_name(tag, previous_tag), expected_tag);
+      if (port.irq !== 1'b1) problems = $sformatf("%s; irq low with done and irq_en set", problems);
+    end else if (aborted && !done) begin
+      outcome = "aborted";
+      sweep_aborted++;
+      if (completed % 2 == 1) aborted_after_odd++;
+      else if (completed != 0) aborted_after_even++;
+      if (tag !== '0) problems = $sformatf("%s; aborted with TAG %032x, expected zero with done clear", problems, tag);
+      if (port.irq !== 1'b0) problems = $sformatf("%s; irq high after the abort", problems);
+    end else begin
+      outcome = $sformatf("done %b aborted %b", done, aborted);
+      problems = $sformatf("%s; STATUS has done %b and aborted %b", problems, done, aborted);
+    end
+    if ((status_value[7:0] & 8'hdd) !== 8'hc4 || status_value[31:8] !== '0)
+      problems = $sformatf("%s; STATUS %s", problems, status_text(status_value));
+
+    // Report only the first broken runs as errors, because the bench stops at 20 and the sweep must finish.
+    if (problems != "") begin
+      sweep_broken++;
+      outcome = {outcome, ", RULE BROKEN"};
+      if (sweep_broken <= 8) fail($sformatf("%s: %s", where, problems.substr(2, problems.len() - 1)));
+    end
+    device_done = done;
+    $display("%0t %s: %s", $time, where, outcome);
+  endtask
+
+  task automatic reset_tag_sweep();
+    int latency, latest = 0;
+    int first, last, runs = 0;
+    real phases [3] = '{0.1, 0.4, 0.7};
+    int lengths [2] = '{1, 3};
+
+    stall_pct = 0;
+    irq_enable = 1;
+
+    // time done without a reset
+    for (int i = 0; i < 3; i++) begin
+      done_latency(latency);
+      if (latency > latest) latest = latency;
+    end
+    first = latest - 14;
+    last = latest + 2;
+    $display("%0t sweeping the core reset from %0d to %0d host cycles after START", $time, first, last);
+
+    // Vary the completed operations over phase, so that every offset and length sees 0, 1 and 2.
+    for (int offset = first; offset <= last; offset++)
+      foreach (phases[p])
+        foreach (lengths[l]) begin
+          sweep_run(offset, phases[p], lengths[l], (offset - first + p + l) % 3);
+          runs++;
+        end
+
+    $display("%0t sweep: %0d runs, %0d done, %0d aborted (%0d after odd and %0d after even counts), %0d broke the rule",
+             $time, runs, sweep_done, sweep_aborted, aborted_after_odd, aborted_after_even, sweep_broken);
+    if (sweep_broken != 0)
+      fail($sformatf("%0d of %0d runs broke the done and tag rule after a core reset", sweep_broken, runs));
+    if (sweep_done == 0 || sweep_aborted == 0)
+      fail($sformatf("the sweep gave %0d done and %0d aborted, so it does not cross the end of the operation",
+                     sweep_done, sweep_aborted));
+    if (aborted_after_odd == 0 || aborted_after_even == 0)
+      fail("no aborted run after an odd or after a nonzero even count of completed operations");
+  endtask
+
   // tests
 
   task automatic run(input string test, input int operations);
@@ -1112,6 +1296,7 @@ class ce_bench;
         bit during [6] = '{1, 1, 0, 0, 1, 1};
         foreach (during[i]) done_reset(odd_counts[i], during[i]);
       end
+      "reset_tag_sweep": reset_tag_sweep();
       "drift": begin
         for (int i = 0; i < operations; i++) begin
           stall_pct = $urandom_range(2) * 20;
@@ -1239,6 +1424,7 @@ module crypto_engine_tb;
     void'($urandom(seed));
     case (test)
       "vectors": port.core_ns = 7.3;
+      "reset_tag_sweep": port.core_ns = 6.6;
       "random": port.core_ns = 5.0 + 0.01 * $urandom_range(1500);
       "drift": begin
         operations = 300;

@@ -500,7 +500,11 @@ under the lower bound or a changed hop without its cause, not on a count above t
   toggle passes one host flop more than `core_ready`. That holds while the toggle's clear and
   the host pipeline reset's assertion reach the host domain within one host cycle of each
   other, which follows from the reset tree (both come from `any_own_rst_n`) and is bounded
-  by no constraint.
+  by no constraint. A done toggle that crossed before the reset is still taken in the two
+  host cycles before `core_ready` falls, and the operation is then reported done with its
+  own tag, because no reset clears `u_core.tag`. The bench's `reset_tag_sweep` sweeps the
+  reset over the last 14 host cycles of an operation at three phases, and a zero-delay
+  simulation cannot place the reset between the two clears.
 - Record 15 keeps the nets whose every load is a kept cell before the link controller's repair
   after the tree. The shared hooks under `flow/` that the crypto engine takes have no such
   step, so its kept entropy synchronizer (`u_entropy.*`) is open to the same RSZ-3009 stop.
