@@ -416,16 +416,27 @@ budget that counts from a register's clock arrival picks that register when the 
 read. Shift hold is
 judged at scan-in pins, latch D pins and chain tail pins. Any other endpoint under zero
 in shift mode is no hop, and no reorder can mend it. After the tree it is listed in the
-report and left to the stock repair that follows. After routing it stops ``holdfix
---routed`` with a list, because no later step mends it (a crossing that the shift SDC
-leaves timed shows here). A hop that
+report and left to the stock repair that follows. After routing an output port under the
+margin gets a delay cell once the hops are repaired, because the port's budget counts
+from the mean clock arrival of all trees and a port launched from an early tree can fail
+by the skew between trees. The cell is put between the port net's driver and that net, so
+that the net keeps the port's name, and a port whose net has other loads is left alone
+(``shared_port_net``). As on a hop, a longer cell is tried until the margin is met, and up
+to four are stacked. The report lists each such port under ``ports`` with its slack before
+and after and, where it stays under the margin, its reason, and each cell under
+``port_moves``. The cell is timed in shift mode only, so its effect on the port's
+functional setup is judged by sign-off. After the routed edits every output port is
+timed again, and any port still under zero stops the step. Any other endpoint under zero
+stops ``holdfix --routed`` with a list before the first edit, because no later step mends
+it (a crossing that the shift SDC leaves timed shows here). A hop that
 stays under the margin is listed with its reason (``dont_touch_net``, ``no_free_site``,
 ``fixed_segment``, ``no_move``). ``stitch`` and ``holdfix`` stop if any stitched cell or
 new latch has no shift-mode clock arrival.
 
 The routed ECO opens an incremental global route before its first edit. The routed
 block is filled, so each delay cell is placed on the nearest run of free sites within
-10 µm of its capture cell, and only the fill under it is removed. Where no run fits, the
+10 µm of its capture cell (for an output port, of the port net's driver), and only the
+fill under it is removed. Where no run fits, the
 window is doubled, up to 160 µm, and the hop is left under the margin beyond that.
 Every other cell stays locked. After the edits the free sites are filled again with the
 block's own fill masters, the wires of every net whose pins changed are removed, and the

@@ -545,20 +545,25 @@ your own files with ``--spef SLOW.spef FAST.spef``. The report's ``parasitics`` 
 which it timed with. It removes the fill in a window around each delay cell, places it
 with every other cell locked, fills again and routes the touched nets. It then extracts
 the edited block again, times every hop on the new wires and names those parasitics
-under ``parasitics_after_edits``. With no hop under the margin it edits nothing. The
+under ``parasitics_after_edits``. With no hop and no output port under the margin it
+edits nothing. The
 router repeats its pin access over the whole block however small the change, so even a
 few delay cells take minutes (about 7 minutes for 21 delay cells on the reduced block).
 
-Unlike the step after the tree, the routed step stops when an endpoint that is no chain
-hop fails shift hold, because no later step would mend it:
+Output ports under the margin get a delay cell between the port net's driver and the
+port, with a line each, and the report lists them under ``ports`` (slack before and
+after) and ``port_moves``:
 
 .. code-block:: text
 
-   ouidah-scan: stop: shift hold fails at 220 endpoints that are no hop: phy_tx_data[74] -0.154, ...
+   ouidah-scan holdfix_routed: port phy_tx_data[96]: delay cell ouidah_delay_41 (sg13g2_dlygate4sd2_1), timed 0.074 ns
 
-Such an endpoint is usually a crossing or a port that the shift SDC leaves timed. Fix
-the constraint, or finish from the unedited ``5_3_fillcell.odb`` and take the figure to
-sign-off.
+Unlike the step after the tree, the routed step stops when an endpoint that is neither a
+chain hop nor an output port fails shift hold, because no later step would mend it. Such
+an endpoint is usually a crossing that the shift SDC leaves timed. It also stops when an
+output port is still under zero after its edits (``shift hold fails at N output ports
+after the repair``). Fix the constraint, or finish from the unedited ``5_3_fillcell.odb``
+and take the figure to sign-off.
 
 Finish and verify
 ~~~~~~~~~~~~~~~~~
@@ -1007,8 +1012,12 @@ Stops
      - the tree leaves chain cells or latches without a shift clock
      - check the shift mode and the tree on the listed pins
    * - ``shift hold fails at N endpoints that are no hop: ...``
-     - after routing, endpoints other than chain hops fail shift hold
+     - after routing, endpoints other than chain hops and output ports fail shift hold
      - fix the constraint, or finish from the unedited routed block
+   * - ``shift hold fails at N output ports after the repair: ...``
+     - after the routed edits, output ports are still under zero in shift mode
+     - read ``ports`` in the report for each port's reason, and fix the constraint or the
+       port's net
    * - ``chain I: no shift hold check at PIN``
      - the timer has no hold check at a scan-in, latch or tail pin
      - check the shift SDC for a false path or disabled arc on that pin

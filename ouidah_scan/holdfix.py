@@ -33,6 +33,14 @@ class Hop:
 
 
 @dataclass
+class PortHold:
+    name: str
+    slack: float
+    after: float | None = None
+    reason: str | None = None
+
+
+@dataclass
 class HoldModel:
     """Hold slack of a plain hop: arrival(launch) - arrival(capture) + offset + per_um * distance."""
     offset: float
@@ -104,6 +112,8 @@ class HoldFix:
         self.unit = self.block.getDbUnitsPerMicron()
         self.edits = []
         self.moves = []
+        self.port_moves = []
+        self.ports = []
         self.new_cells = []
         self.removed_fill = []
         self.freed = {}
@@ -227,21 +237,31 @@ class HoldFix:
             names.add(chain.tail_pin)
         return names
 
-    def _check_other_endpoints(self):
-        """Stop on endpoints that no hop move and no later step can mend.
-
-        After the tree the stock repair still follows, so endpoints that are no hop are
-        listed and left to it. After routing nothing follows, so they stop the step.
-        """
+    def _other_endpoints(self):
+        """Hold slack of the endpoints that are no hop: (worst, [(name, slack)] under the margin)."""
         tails = [verify.find_pin(self.block, chain.tail_pin) for chain in self.chains.values()]
         ports, instances = scan_cone_ports(self.block, [term for term in tails if hasattr(term, "getInst")])
         skip = self._scan_pins() | ports
-        worst, failing = self.timer.endpoint_hold(skip_pins=skip, skip_instances=instances)
+        return self.timer.endpoint_hold(skip_pins=skip, skip_instances=instances, limit=self.margin)
+
+    def _check_other_endpoints(self):
+        """Stop on endpoints that no hop move and no later step can mend.
+
+        After the tree the stock repair still follows, so endpoints under zero that are no hop
+        are listed and left to it. After routing nothing follows: an output port under the
+        margin takes a delay cell once the hops are repaired, and any other endpoint under
+        zero stops the step.
+        """
+        worst, failing = self._other_endpoints()
         self.worst_other = worst
         self.left_to_repair = []
         stopping = []
         for name, slack in failing:
-            if self.routed:
+            if self.routed and self.block.findBTerm(name) is not None:
+                self.ports.append(PortHold(name, slack))
+            elif slack >= 0:
+                continue
+            elif self.routed:
                 stopping.append((name, slack))
             else:
                 self.left_to_repair.append((name, slack))
@@ -744,6 +764,51 @@ class HoldFix:
         elements = chain.elements
         capture = next((e for e in elements if e.name == hop.capture), None) if hop.capture else None
         entry = capture.entry if capture else chain.tail_entry
+        inserted, reason = self._insert_delay(entry, self._capture_pin(capture, chain))
+        if inserted is None:
+            return None, reason
+        name, master, after = inserted
+        delay = verify.Traced("delay", name, self._delay_pins(self.design.getDb().findMaster(master))[0],
+                              self._delay_pins(self.design.getDb().findMaster(master))[1], master,
+                              entry=f"{name}/{self._delay_pins(self.design.getDb().findMaster(master))[0]}")
+        position = elements.index(capture) if capture else len(elements)
+        chain.elements = elements[:position] + [delay] + elements[position:]
+        self._slack_cache.pop(hop.chain, None)
+        self.moves.append({"chain": hop.chain, "hop": [hop.launch, hop.capture], "move": f"delay {master}",
+                           "measured_ns": round(after, 4)})
+        if self.previous_hops is not None:
+            self.moves[-1].update({"created_hops": [], "broken_previous_hops": 0})
+        self.log(f"chain {hop.chain} hop {hop.launch} -> {hop.capture}: delay cell {name} ({master}), "
+                 f"timed {after:.3f} ns")
+        return name, None if after >= self.margin - EPSILON else "no_move"
+
+    def try_port_delay(self, port):
+        """Insert the shortest delay cell that meets the margin ahead of an output port.
+
+        The cell goes between the port net's driver and that net, so that the net keeps the
+        port's name and the netlist written from the block keeps one driver on the port."""
+        bterm = self.block.findBTerm(port.name)
+        net = bterm.getNet()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if net is None or len(drivers) != 1 or net.getITermCount() != 1 or net.getBTermCount() != 1:
+            return None, "shared_port_net"
+        if drivers[0].getInst().isDoNotTouch():
+            return None, "dont_touch_net"
+        inserted, reason = self._insert_delay(self.design.getITermName(drivers[0]), bterm, driver_side=True)
+        if inserted is None:
+            return None, reason
+        name, master, after = inserted
+        self.port_moves.append({"port": port.name, "instance": name, "move": f"delay {master}",
+                                "measured_ns": round(after, 4)})
+        self.log(f"port {port.name}: delay cell {name} ({master}), timed {after:.3f} ns")
+        return name, None if after >= self.margin - EPSILON else "no_move"
+
+    def _insert_delay(self, entry, endpoint, driver_side=False):
+        """Put the shortest delay cell that meets the margin at the endpoint ahead of the entry pin.
+
+        The entry is a load pin, which the cell drives on a new net, or with driver_side a
+        driver pin, which drives the cell on a new net while the cell takes over the old one.
+        Returns ((instance, master, slack after), None), or (None, reason)."""
         old_net = self._entry_net(entry)
         if self._dont_touch(old_net):
             return None, "dont_touch_net"
@@ -756,12 +821,14 @@ class HoldFix:
             if master_object is None:
                 raise InputError(f"cell {master} is not in Liberty")
             place = Edit("place", name=name, x=x, y=y)
+            cell_in, cell_out = self._delay_pins(master_object)
+            upstream, downstream = (net, old_net) if driver_side else (old_net, net)
             edits = [Edit("make_instance", name=name, master=master),
                      Edit("make_net", name=net, net=net),
                      Edit("disconnect", net=old_net, pin=entry),
                      Edit("connect", net=net, pin=entry),
-                     Edit("connect", net=old_net, pin=f"{name}/{self._delay_pins(master_object)[0]}"),
-                     Edit("connect", net=net, pin=f"{name}/{self._delay_pins(master_object)[1]}"),
+                     Edit("connect", net=upstream, pin=f"{name}/{cell_in}"),
+                     Edit("connect", net=downstream, pin=f"{name}/{cell_out}"),
                      place]
             edits = apply.add_supply_edits(self.design, edits, [master])
             if self.routed:
@@ -775,7 +842,7 @@ class HoldFix:
             except StepError:
                 self._undo_delay(name, net, old_net, entry)
                 return None, "no_free_site"
-            after = self.timer.hold_slack(self._capture_pin(capture, chain))
+            after = self.timer.hold_slack(endpoint)
             if after >= self.margin - EPSILON or master == self.delay_masters[-1]:
                 best = (master, edits, after)
                 break
@@ -785,21 +852,9 @@ class HoldFix:
         master, edits, after = best
         self.edits.extend(edits)
         self.touched_nets.update((old_net, net))
-        delay = verify.Traced("delay", name, self._delay_pins(self.design.getDb().findMaster(master))[0],
-                              self._delay_pins(self.design.getDb().findMaster(master))[1], master,
-                              entry=f"{name}/{self._delay_pins(self.design.getDb().findMaster(master))[0]}")
-        position = elements.index(capture) if capture else len(elements)
-        chain.elements = elements[:position] + [delay] + elements[position:]
-        self._slack_cache.pop(hop.chain, None)
         x, y = self._inst_xy(name)
         self.new_cells.append({"instance": name, "master": master, "x_um": round(x, 3), "y_um": round(y, 3)})
-        self.moves.append({"chain": hop.chain, "hop": [hop.launch, hop.capture], "move": f"delay {master}",
-                           "measured_ns": round(after, 4)})
-        if self.previous_hops is not None:
-            self.moves[-1].update({"created_hops": [], "broken_previous_hops": 0})
-        self.log(f"chain {hop.chain} hop {hop.launch} -> {hop.capture}: delay cell {name} ({master}), "
-                 f"timed {after:.3f} ns")
-        return name, None if after >= self.margin - EPSILON else "no_move"
+        return (name, master, after), None
 
     def _delay_pins(self, master):
         single = self.library.single_input(master)
@@ -1038,8 +1093,45 @@ class HoldFix:
                     if self._current_slack(hop) <= current + EPSILON:
                         hop.reason = "no_move"
                         break
+
+        # output ports under the margin, where no order helps
+        for port in self.ports:
+            bterm = self.block.findBTerm(port.name)
+            for _ in range(MAX_DELAY_STACK):
+                self.check_guard()
+                current = self.timer.hold_slack(bterm)
+                if current is None or current >= self.margin - EPSILON:
+                    break
+                name, reason = self.try_port_delay(port)
+                if name is None:
+                    port.reason = reason
+                    break
+                if self.timer.hold_slack(bterm) <= current + EPSILON:
+                    port.reason = "no_move"
+                    break
+
         if self.routed and self.touched_nets:
             self.route()
+        for port in self.ports:
+            port.after = self.timer.hold_slack(self.block.findBTerm(port.name))
+            if port.after is not None and port.after >= self.margin - EPSILON:
+                port.reason = None
+            elif port.reason is None:
+                port.reason = "no_move"
+
+        # Time every output port again, since reorders and the route move their arrivals too,
+        # and stop on any under zero, because nothing after this step mends it.
+        if self.routed:
+            _, failing = self._other_endpoints()
+            under = [(name, slack) for name, slack in failing
+                     if slack < 0 and self.block.findBTerm(name) is not None]
+            if under:
+                reasons = {port.name: port.reason for port in self.ports}
+                listed = ", ".join(f"{name} {slack:.3f}" + (f" ({reasons[name]})" if reasons.get(name) else "")
+                                   for name, slack in under[:20])
+                more = f" and {len(under) - 20} more" if len(under) > 20 else ""
+                raise StepError(f"shift hold fails at {len(under)} output ports after the repair: "
+                                f"{listed}{more}")
 
         after = self.measure_all()
         for hop in after:
@@ -1130,6 +1222,10 @@ def run(design, config, map_path, out_dir, routed=False, spef=None, input_sha256
         "worst_other_endpoint_ns": None if fixer.worst_other is None else round(fixer.worst_other, 4),
         "left_to_repair": [{"pin": name, "slack_ns": round(slack, 4)} for name, slack in fixer.left_to_repair],
         "moves": fixer.moves,
+        "ports": [{"port": port.name, "before_ns": round(port.slack, 4),
+                   "after_ns": None if port.after is None else round(port.after, 4), "reason": port.reason}
+                  for port in fixer.ports],
+        "port_moves": fixer.port_moves,
         "parasitics": parasitics_source(fixer.timer.parasitics, spef),
     }
     if previous_map:
@@ -1142,12 +1238,16 @@ def run(design, config, map_path, out_dir, routed=False, spef=None, input_sha256
         extra["repaired_hops"] = _repaired_hops(fixer)
     writers.write_report(plan, str(out_dir), step, extra)
     short = [hop for hop in fixer.hops_after if hop.slack < fixer.margin]
-    log(f"{len(fixer.moves)} moves kept, {len(fixer.new_cells)} delay cells, "
+    at_ports = f", {len(fixer.port_moves)} at output ports" if fixer.port_moves else ""
+    log(f"{len(fixer.moves)} moves kept, {len(fixer.new_cells) - len(fixer.port_moves)} delay cells{at_ports}, "
         f"{len(short)} hops under the margin, worst hop {extra['worst_hop_after_ns']:.3f} ns "
         f"(checksum {checksum[:12]})")
     for hop in short:
         log(f"short hop chain {hop.chain} {hop.launch or 'head'} -> {hop.capture or 'tail'} "
             f"{hop.slack:.3f} ns: {hop.reason}")
+    for port in fixer.ports:
+        log(f"port {port.name} {port.slack:.3f} ns before, {_ns(port.after)} after"
+            + (f": {port.reason}" if port.reason else ""))
     return plan
 
 

@@ -164,10 +164,10 @@ class ShiftTiming:
                 slacks.append(value)
         return min(slacks) if slacks else None
 
-    def endpoint_hold(self, skip_pins=(), skip_instances=()):
+    def endpoint_hold(self, skip_pins=(), skip_instances=(), limit=0.0):
         """Hold slack of every timing endpoint except the skipped pins.
 
-        Returns (worst slack, [(pin name, slack)] under zero)."""
+        Returns (worst slack, [(pin or port name, slack)] under the limit)."""
         skip_pins = set(skip_pins)
         skip_instances = set(skip_instances)
         block = self.design.getBlock()
@@ -188,7 +188,7 @@ class ShiftTiming:
                 if slack is None:
                     continue
                 worst = slack if worst is None else min(worst, slack)
-                if slack < 0:
+                if slack < limit:
                     failing.append((name, slack))
         for bterm in block.getBTerms():
             if bterm.getName() in skip_pins or bterm.getIoType() != "OUTPUT":
@@ -200,7 +200,7 @@ class ShiftTiming:
                 continue
             slack = min(slacks)
             worst = slack if worst is None else min(worst, slack)
-            if slack < 0:
+            if slack < limit:
                 failing.append((bterm.getName(), slack))
         failing.sort(key=lambda item: item[1])
         return worst, failing
