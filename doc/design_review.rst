@@ -26,7 +26,7 @@ First review
      - the shift SDC false-paths every scan flop's D pin, crossing endpoints included,
        because scan enable deselects D; shift hold is judged at scan-in pins, latch D pins
        and tail pins; ``holdfix --routed`` stops with a list on any other endpoint under
-       zero (R14)
+       zero (R14), except an output port, which takes a delay cell (R41 to R46)
      - closed: ``tests/test_sdc_proofs.py`` (the proof) and the shift-hold step of
        ``make ci`` on the routed reduced block
    * - R2
@@ -641,3 +641,72 @@ either was built.
      - partly closed: ``tests/test_spec_drop_rebalance.py`` (six cases). On the full
        drop's own start 3 such hops remain, against 12 before, and the changes have not
        been through a back end
+
+Output ports in the routed step
+-------------------------------
+
+The change that lets ``holdfix --routed`` put delay cells ahead of output ports, where it
+had stopped on them, was reviewed the same way. It came from the drop's routed block, on
+which 13 ``phy_tx_data`` ports launched from the transmit tree failed shift hold against a
+budget counted from a receive-tree register, and the stop left a hop under zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R41
+     - with the cell between the port's net and the port, the net named after the port
+       became an inner net, and the Verilog written from the block drove ``dout`` (or
+       ``phy_tx_data[5]``) from both the old driver and the cell, which equivalence and
+       the pattern check read
+     - serious
+     - the cell goes on the driver side: the driver moves to a new net into the cell, and
+       the cell drives the port's own net, which keeps one driver
+     - closed: ``tests/test_holdfix_ports.py`` (netlist connections and the written
+       Verilog)
+   * - R42
+     - padding every port under the margin hides a slip of the tool's own timing: an
+       earlier routed step stopped on 220 ports at down to −0.154 ns that sign-off timed at
+       +0.03 to +0.04 ns, a fault since mended, and the changed step would have put about 3,600 µm²
+       of cells ahead of them with every bar still met
+     - serious
+     - partly: ports are repaired only after routing, where the step's timing is
+       extraction, every cell and port is in the report, and sign-off times the block
+       afresh; no bound on the count of port cells
+     - open: listed under the known issues
+   * - R43
+     - a port that four cells, a dont-touch net or a lack of free sites leaves under zero
+       passed the routed step, and the miss showed only at sign-off
+     - minor
+     - every output port is timed again after the ECO route, and any under zero stops the
+       step with its reason
+     - closed: ``tests/test_holdfix_ports.py``
+   * - R44
+     - repaired after the tree, the wrong ports got cells: on the link controller's tool
+       block 23 ports under the margin after the tree all signed off above it with no
+       cell, and the 82 that sign-off put under it were all above it after the tree
+     - minor
+     - ports are repaired only in the routed step; after the tree a port under zero is
+       listed and left to the stock repair, as before
+     - closed: ``tests/test_holdfix_ports.py``
+   * - R45
+     - the cell is timed in shift mode only; at slow a dlygate4sd3 costs about 0.62 ns of
+       setup for 0.23 ns of hold at fast, so a port with less functional setup slack (the
+       crypto engine's ``host_ready`` has 0.64 ns) could fail setup after two cells
+     - minor
+     - none in the step: the port's functional setup is judged by sign-off. No port of the
+       test blocks that the step repairs has less than 4.2 ns
+     - open: listed under the known issues
+   * - R46
+     - the ports were chosen before the hops were repaired and only those were timed
+       again, so a port whose driver's net a reorder or the ECO route changed was never
+       checked
+     - minor
+     - every output port is timed again after the route (R43)
+     - partly closed: ``tests/test_holdfix_ports.py`` times all ports at the end; no test
+       moves a port's arrival by a reorder

@@ -1016,8 +1016,9 @@ Stops
      - fix the constraint, or finish from the unedited routed block
    * - ``shift hold fails at N output ports after the repair: ...``
      - after the routed edits, output ports are still under zero in shift mode
-     - read ``ports`` in the report for each port's reason, and fix the constraint or the
-       port's net
+     - each port is listed with its slack and, in parentheses, its reason
+       (``no_move``, ``no_free_site``, ``dont_touch_net``, ``shared_port_net``); fix the
+       constraint or the port's net
    * - ``chain I: no shift hold check at PIN``
      - the timer has no hold check at a scan-in, latch or tail pin
      - check the shift SDC for a false path or disabled arc on that pin

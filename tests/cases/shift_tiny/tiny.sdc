@@ -23,3 +23,9 @@ if {$sdc_mode == "shift"} {
 # ports
 set_input_delay 0.5 -clock test_clk [get_ports {si0 si1 din}]
 set_output_delay 0.5 -clock test_clk [get_ports {so0 so1 dout}]
+
+# A negative dout_min_delay asks for hold outside the block at dout (-1.0 is
+# 1.0 ns), so that dout fails shift hold. Only the shift mode sets it.
+if {[info exists dout_min_delay]} {
+  set_output_delay -min $dout_min_delay -clock test_clk [get_ports dout]
+}
