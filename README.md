@@ -107,16 +107,18 @@ drop, `CONFIG=reduced` for the reduced block) and `make -C blocks/crypto_engine/
 
 Both test blocks were rebuilt at full size on RTL that mends six defects of their earlier
 versions (training, the statistics snapshot and counters, a DATA_OUT read after a core
-reset, and the done handshake). The link controller's version 3 ran on freeze record 15
-(commit 25c42cd) and the crypto engine's version 2 on record 4 (commit aea6662). On both,
-the tool's block meets chains, shift hold at both corners, area, added cells, scan wire,
-patterns, placement, equivalence, routing and DRC. The crypto engine meets 17 of 19 rows and the link controller 16 of 19. The open
-rows are functional setup: WNS and TNS at slow on both blocks, and WNS at fast on the link
-controller. None of their worst paths holds a tool cell. The link controller's tool block
-meets hold at both corners where its baseline misses it. The drop's version 2 was routed
-through the tool on its record 5 (commit 340c284), but its shift hold at fast is −0.045 ns,
-on a hop that the routed `holdfix` left alone when it stopped on 13 output ports, and its
-baseline and reruns had not finished routing at the stop. Release 2.0 needs every bar on
+reset, and the done handshake). The crypto engine's version 3 also keeps the core's tag
+through a core reset. The link controller's version 3 ran on freeze record 15 (commit
+25c42cd) and the crypto engine's version 3 on record 5 (commit 77ebdd0). On both, the
+tool's block meets chains, shift hold at both corners, area, added cells, scan wire,
+patterns, placement, equivalence, routing and DRC. The crypto engine meets 18 of 19 rows,
+with hold WNS at slow open by 34 ps, and the link controller 16 of 19, with setup WNS and
+TNS at slow and WNS at fast open. None of their worst paths holds a tool cell. The link
+controller's tool block meets hold at both corners where its baseline misses it. The drop's version 2 was routed
+through the tool on its record 5 (commit 340c284), and with the routed `holdfix` of commit
+945d1da, which puts delay cells ahead of output ports, its tool block meets shift hold at
+both corners. Its baseline's reruns had not finished routing at the stop, so its functional
+rows are not judged. Release 2.0 needs every bar on
 both blocks and on the drop, each from a clean checkout with no hand at the console, so the
 version stays 1.0.0.
 
@@ -164,71 +166,70 @@ block meets (+0.105 / +0.026 ns). The limits of record 15 hold the core ports an
 `phy_tx_data` to 40% of their period, and sign-off's `sdc` item passed with them on the
 baseline and on the tool's block.
 
-### Crypto engine, version 2
+### Crypto engine, version 3
 
-`make full BLOCK=crypto_engine` ran from a clean clone of commit aea6662 with an empty build
-folder, beside the link controller's full run (`runs/crypto_engine/README.md`, first
-section). One step was done by hand, so it is no release run: the scan wire meter of that
-commit stopped on a chain that passes more than 20 buffers, and the meter of commit 89957b2,
-which follows any number, was run again on the tool's routed block (67,430 µm, 27 chains).
-The stitch has 3 hops over 200 µm, longest 346.3 µm, and neither `holdfix` step found a
-short hop. `tools/bars.py` wrote:
+Version 3 takes the reset off the core's tag, so that a done taken just after a core reset
+reports the operation's own tag. `make full BLOCK=crypto_engine` ran from a clean clone of
+commit 77ebdd0 (freeze record 5) with an empty build folder, beside the drop's routes and
+two CI runs (`runs/crypto_engine/README.md`, first section). Its reruns' routes were set
+from nice 10 to nice 0 by hand, so it is no release run. The stitch has 2 hops over
+200 µm, longest 249.5 µm, and neither `holdfix` step found a short hop. `tools/bars.py`
+wrote:
 
 | bar | measure | baseline | noise | limit | tool | status |
 |---|---|---|---|---|---|---|
 | chain count and lengths | 27 chains, longest minus shortest at most 1 (verify) | 27 chains of 97 to 102 | — | 27 chains, spread ≤ 1 | 27 chains of 99 to 100 | met |
-| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -1.000 ns | — | +0.000 ns | +0.248 ns | met |
-| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.483 ns | — | +0.000 ns | +0.105 ns | met |
-| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.219 ns | 0.054 ns | -0.273 ns | -0.339 ns | open |
-| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -1.135 ns | 0.475 ns | -1.610 ns | -3.068 ns | open |
-| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.337 ns | 0.002 ns | +1.335 ns | +1.342 ns | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -0.639 ns | — | +0.000 ns | +0.337 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -0.340 ns | — | +0.000 ns | +0.116 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.247 ns | 0.085 ns | -0.332 ns | -0.282 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.539 ns | 0.236 ns | -0.775 ns | -0.282 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.171 ns | 0.019 ns | +1.152 ns | +1.174 ns | met |
 | functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.228 ns | 0.025 ns | +0.203 ns | +0.230 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.369 ns | 0.008 ns | +0.361 ns | +0.327 ns | open |
 | functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.105 ns | 0.008 ns | +0.097 ns | +0.105 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.125 ns | 0.008 ns | +0.117 ns | +0.120 ns | met |
 | functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
-| standard-cell area | tool at most 1.02 times the baseline's | 525,721 µm² | — | 536,235 µm² | 522,522 µm² | met |
-| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,731 µm² (2% of the start's 486,571 µm²) | 1,348 µm² | met |
-| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 115,290 µm | — | 97,997 µm | 67,430 µm (0.585) | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 509,380 µm² | — | 519,568 µm² | 510,763 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 9,483 µm² (2% of the start's 474,132 µm²) | 1,011 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 104,444 µm | — | 88,778 µm | 63,185 µm (0.605) | met |
 | patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 209,482 care bits, 0 misses | met |
 | placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
 | equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
-| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,720,353 µm wire | — | pass, 0 violations | pass, 0 violations, 1,662,086 µm wire | met |
+| routing | sign-off routing group passes with 0 router violations | pass, 0 violations, 1,626,061 µm wire | — | pass, 0 violations | pass, 0 violations, 1,582,287 µm wire | met |
 | DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-Seventeen rows are met. Setup WNS and TNS at slow are open, on the AES round from the
-high-fanout `u_core.u_aes.g_round.first_round` register into `u_aes.result` in both blocks
-(baseline −0.219 ns into `result[83]`, tool −0.339 ns into `result[66]`), where version 1
-read +0.081 and +0.096 ns. No tool cell lies on either path. The register's Q pin carries
-5 fF more in the tool's block (16 ps), and the rest of the 120 ps lies in the repair's
-buffering of the round logic, against a noise of 54 ps.
+Eighteen rows are met. Hold WNS at slow is open by 34 ps on the input port `host_wdata[11]`
+into the unscanned key store (`key_q[11]`), with no tool cell on the path. The port's hold
+counts from the host register nearest the mean clock arrival, which is about 38 ps earlier
+in the tool's block, whose tree is built after the stitch, than in the baseline's, which
+the reruns copy. Setup at slow, open on version 2, is met.
 
 ### Link controller after the netlist drop
 
 The drop's version 2 was placed over the link controller's version 3 start, with 8,509
 survivors of 9,044 scan cells held in place, and stitched with `--previous-map` over the
-final map of the link controller's record 15 tool run. `make full BLOCK=link_drop` ran alone
-on the machine on the drop's record 5 (commit 340c284), in the clone of the 25c42cd run,
-whose link controller stages were current (`runs/link_drop/README.md`, sections on records 3
-and 5). Records 4 and 5 let the first global route and the antenna repairs end with their
-overflow reported, because the baseline's route had stopped on 10 overflowed edges. The
-baseline was still in its detailed route at the stop (iteration 49, 3 violations) and the
-reruns in their first ten iterations, so only the tool's figures stand:
+final map of the link controller's record 15 tool run. `make full BLOCK=link_drop` ran on
+the drop's record 5 (commit 340c284), in the clone of the 25c42cd run, whose link
+controller stages were current (`runs/link_drop/README.md`, sections on records 3 and 5).
+Records 4 and 5 let the first global route and the antenna repairs end with their
+overflow reported, because the baseline's route had stopped on 10 overflowed edges. On the
+first run of record 5 the routed `holdfix` stopped on 13 `phy_tx_data` ports under zero in
+shift mode and so left a hop at −0.045 ns. With the routed step of commit 945d1da, run by
+hand in the same clone on the unchanged stages, the tool's block reads:
 
 | bar | tool | status |
 |---|---|---|
 | chain count and lengths | 64 chains of 141 to 142 (`verify` passed) | met |
-| shift hold WNS, slow / fast | +0.087 / −0.045 ns | open at fast |
-| functional setup and hold | setup −0.529 / +1.930 ns, hold +0.188 / −0.045 ns (slow / fast) | not judged (no baseline) |
-| cells added on chain paths | 8,417 µm² (limit 19,406 µm², 2% of the start's 970,307 µm²) | met |
-| scan wire, area | 267,049 µm; 1,122,598 µm² | not judged (no baseline) |
+| shift hold WNS, slow / fast | +0.233 / +0.069 ns | met |
+| functional setup and hold | setup −0.520 / +1.929 ns, hold +0.233 / +0.026 ns (slow / fast) | not judged (no reruns) |
+| cells added on chain paths | 8,533 µm² (limit 19,406 µm², 2% of the start's 970,307 µm²) | met |
+| scan wire, area | 267,451 µm; 1,124,340 µm² | not judged (baseline still routing) |
 | patterns | 2,000 cubes, 390,892 care bits, 0 misses | met |
 | placement, equivalence, routing | pass, 0 router violations | met |
 | DRC | 0 markers | no baseline count |
 
-The worst shift hold at fast is the hop from lane 2's `u_rx.u_stats.counted[7]` into
-`u_rx.word_sync[0]`. `holdfix` after the tree met it, and the routed step stopped before any
-move because shift hold also fails at 13 `phy_tx_data` ports, which are no hop. The drop
+The routed step put one delay cell on each of 8 hops and ahead of each of 112 ports under
+the margin (13 of them under zero), about 1,600 µm² that counts in the area only. The drop
 changed 1,124 hops against a lower bound of 643 (a fresh stitch changes 6,698), and its
 stitch has 9 hops over 200 µm, one of them made by the drop.
 
@@ -242,8 +243,9 @@ hops against a lower bound of 664.
 Release 1.0.0 met every bar on version 2 of the link controller, in a release run from a
 clean checkout of commit e35b68b on freeze record 11 (1 h 55 min). On record 12 (commit
 77ddc3a) version 2 met 18 of 19 rows, with setup WNS at fast open by 6 ps on an input port
-path. Version 1 of the crypto engine met all 19 rows (commits df7c77a and 7b2825b). Their
-tables and causes are in `runs/`.
+path. Version 1 of the crypto engine met all 19 rows (commits df7c77a and 7b2825b), and
+version 2 met 17 of 19 on record 4 (commit aea6662), with setup WNS and TNS at slow open
+on the AES round. Their tables and causes are in `runs/`.
 
 CI (`make ci`) runs the three freeze checks, the unit tests, the reduced link controller and the
 reduced crypto engine each from synthesis through stitch, clock tree, `holdfix`, routing and
@@ -258,13 +260,15 @@ under the lower bound or a changed hop without its cause, not on a count above t
 
 ## Known issues
 
-- The crypto engine's functional setup WNS at slow was met by 1 ps on its first run
-  (+0.068 ns against +0.067 ns) and by 29 ps on the run with the partition's trades
-  (+0.096 ns). On version 2 (commit aea6662) both blocks miss it on the AES round from the
-  high-fanout `first_round` register, the baseline at −0.219 ns and the tool's block at
-  −0.339 ns, 120 ps apart against a noise of 54 ps, so the row is open by 66 ps, and setup
-  TNS at slow with it (−3.068 against a limit of −1.610 ns). Neither path holds a tool
-  cell, so the back end's draw decides it. Not mended.
+- The crypto engine's functional hold WNS at slow is open on version 3 (commit 77ebdd0):
+  +0.327 ns in the tool's block against a limit of +0.361 ns (baseline +0.369 ns, noise
+  8 ps). The worst path is the input port `host_wdata[11]` into the unscanned key store,
+  and the gap is in the port's budget, which counts from the register nearest the mean
+  clock arrival. The tool's block has its own clock tree, built after the stitch, and its
+  host registers arrive about 38 ps earlier, while the reruns copy the baseline's tree,
+  so the noise does not measure a tree built again. Not mended. Setup WNS and TNS at slow,
+  open on version 2 on the AES round (tool −0.339 ns against a limit of −0.273 ns), are
+  met on version 3 (−0.282 ns against −0.332 ns).
 - The crypto engine synthesizes to 22,433 cells with 2,693 scan flops (version 2,
   `doc/crypto_engine.rst`, Sizes), against the plan's estimates of about 24,000 cells and
   4,000 to 5,000 scan flops, and its reduced configuration to 11,249 cells with 2,201 scan
@@ -283,6 +287,21 @@ under the lower bound or a changed hop without its cause, not on a count above t
   (`clkbuf_0_test_clk_regs`) at fanout 16 against 8: it clocks the decompressor and the
   tool's 27 latches, and the tree builder left it so. On the baseline the stock chains miss
   shift hold (−0.643 / −0.328 ns) and shift output setup (−0.321 ns).
+- `holdfix --routed` puts a delay cell ahead of every output port under the hold margin in
+  shift mode, with no bound on their count (design review R42). A slip in the step's own
+  timing, such as the one that once had it stop on 220 ports that sign-off timed above
+  zero, would now be padded with cells rather than shown, and only the added area and
+  sign-off's figures would tell. On the drop it put cells ahead of 112 `phy_tx_data`
+  ports, 13 of them under zero.
+- The port cells are timed in shift mode only (design review R45). A port with less
+  functional setup slack at slow than a delay cell costs (0.22 to 0.62 ns) would fail
+  setup, which sign-off would show and the step would not. Every port that the step has
+  repaired so far had more than 4 ns.
+- The stamps of the hold steps hash their command line, the tool's sources and the
+  previous map, but not the content of the block configuration that the command names
+  (`blocks/BLOCK/dft/scan_CFG.toml`). The stitch always runs again and the later stages
+  follow its output, but a change that leaves the stitch's output as it was (a hold
+  setting, for example) would not run the hold steps again.
 - The crypto engine's round key register, AES state, H and hash are scanned. They hold
   values derived from the key while an operation runs, so a scan dump taken then can reveal
   a round key, from which the key follows. Only the key store is out of scan.

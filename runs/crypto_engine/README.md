@@ -7,6 +7,64 @@ store held out of scan and an entropy sampler of dont-touch cells beside a hard 
 It has no SRAMs. Its sources and settings were frozen as version 1 (commit df7c77a) before
 the tool ran on it, and the tool was not changed for it after that.
 
+## Version 3, record 5 at full size (commit 77ebdd0)
+
+Version 3 changes one register: the core's tag (`u_core.tag`) has no reset, so that a
+done taken in the two host cycles after a core reset copies the finished tag rather than
+the zero that the pipeline reset had left. `make full BLOCK=crypto_engine` ran from a clean
+clone of 77ebdd0 with an empty build folder from 23:02 to 02:03, beside the drop's baseline
+and reruns and, for 40 minutes each, two CI runs, at load averages of 35 to 92 on 15
+cores. The reruns' detailed routes, started at nice 10 by the flow, were set to nice 0 by
+hand at 00:43, because the drop's routes left them almost no processor. Nothing else was
+done by hand. `tools/bars.py` wrote:
+
+| bar | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|
+| chain lengths | 97 to 102 | — | spread ≤ 1 | 99 to 100 | met |
+| shift hold WNS, slow / fast | −0.639 / −0.340 ns | — | 0 | +0.337 / +0.116 ns | met |
+| setup WNS, slow | −0.247 ns | 0.085 ns | −0.332 ns | −0.282 ns | met |
+| setup TNS, slow | −0.539 ns | 0.236 ns | −0.775 ns | −0.282 ns | met |
+| setup WNS, fast | +1.171 ns | 0.019 ns | +1.152 ns | +1.174 ns | met |
+| hold WNS, slow | +0.369 ns | 0.008 ns | +0.361 ns | +0.327 ns | open |
+| hold WNS, fast | +0.125 ns | 0.008 ns | +0.117 ns | +0.120 ns | met |
+| setup TNS fast, hold TNS | 0 | 0 | 0 | 0 | met |
+| standard-cell area | 509,380 µm² | — | 519,568 µm² | 510,763 µm² | met |
+| cells added on chain paths | — | — | 9,483 µm² | 1,011 µm² | met |
+| scan wire | 104,444 µm | — | 88,778 µm | 63,185 µm (0.605) | met |
+| patterns | — | — | 2,000 cubes, 0 misses | 0 misses (209,482 care bits) | met |
+| placement, equivalence, routing, DRC | pass | — | pass | pass, 0 violations, 0 markers | met |
+
+Eighteen rows are met, among them setup WNS and TNS at slow, which version 2 missed on the
+AES round. Hold WNS at slow is open by 34 ps. Its worst path in the tool's block is the
+input port `host_wdata[11]` into the key store's `g_word[3].key_q[11]`, which is not
+scanned and has no tool cell on it. The rerun with seed 4 has the same worst path, at
++0.365 ns. The difference lies in the port's budget, which counts from the host register
+nearest the mean clock arrival:
+
+    tool     reference u_out_fifo.rd_data[67]/CLK   at 1.614 ns, slack +0.327 ns
+    seed 4   reference u_in_fifo.storage[94]/CLK    at 1.652 ns, slack +0.365 ns
+
+The tool's block has a clock tree of its own, built after the stitch, and its host
+registers arrive about 38 ps earlier on average, so every host input's hold counts from an
+earlier edge. The reruns copy the baseline's tree, so their spread (8 ps) does not cover
+a tree built again. The baseline's worst hold at slow is a scan hop
+(`u_host_regs.read_word[16]` into `config_q[6]`, +0.369 ns). Not mended.
+
+The stitch has 2 hops over 200 µm (longest 249.5 µm), one lockup latch and 24 head
+latches. Neither `holdfix` step found a hop under the margin, and the routed step's worst
+endpoint other than a hop was +0.115 ns, above the margin, so the port repair of commit
+945d1da would have made no edit either. `verify` passed on 27 chains of 99 and 100 cells
+(checksum 3270b12337fc). `full_v3_tool_chains.png` draws them over the start.
+
+| stage | baseline | reruns | tool |
+|---|---|---|---|
+| place (start) | 214 s | | |
+| tree, repair, global route | 52, 250, 1,445 s | copied | 51, 251, 1,110 s |
+| `holdfix` after the tree | | | 29 s |
+| detailed route | 2,397 s | 7,696 to 8,167 s | 2,155 s |
+| routed `holdfix` | | | 64 s |
+| finish | 127 s | 126 to 189 s | 103 s |
+
 ## Version 2, record 4 at full size (commit aea6662)
 
 `make full BLOCK=crypto_engine` ran from a clean clone of aea6662 with an empty build folder

@@ -147,6 +147,53 @@ Functional setup at slow is worst on lane 0's transmit statistics counter (`coun
 `full_v2_tool_chains.png` draws the final map's 64 chains over the drop's start
 (`tools/draw_chains.py`).
 
+## Version 2, record 5, routed step with port repair (commit 945d1da)
+
+The same clone was brought to main and the drop's `make full` started again at 23:02. Its
+start, the baseline's tree, repair and global route, and the tool's run up to its detailed
+route were current by content, so the baseline and its three reruns went straight to
+detailed routing, beside the crypto engine's full run. The tool's branch, still on the
+tool of commit 340c284, stopped again in its routed step on the ports. Once the routed
+step could repair output ports (commit 945d1da), `make tool BLOCK=link_drop CFG=full`,
+`judge-tool`, `patterns` and `drop-hops` were run in the clone by hand. The stitch and
+`holdfix` after the tree gave the same databases as before, so only the routed step,
+the finish and the judging ran again. The previous map is that of the link controller's
+record 15 tool run, whose stages were not run again.
+
+    ouidah-scan holdfix_routed: traced 64 chains, worst other shift hold -0.032 ns
+    ouidah-scan holdfix_routed: 8 of 9184 hops under the 0.050 ns margin, worst -0.062 ns
+    ouidah-scan holdfix_routed: removed 177 fill cells, refilled with 84
+    ouidah-scan holdfix_routed: routed 240 nets in 12.2 min on 7 threads, 0 router violations
+    ouidah-scan holdfix_routed: 8 moves kept, 8 delay cells, 112 at output ports, 0 hops under the margin, worst hop 0.061 ns (checksum 0f87e7ca3ed6)
+
+The eight hops under the margin took one delay cell each (the worst, `counted[7]` into
+`word_sync[0]`, went from −0.062 to +0.059 ns). 112 `phy_tx_data` ports were under the
+margin, 13 of them under zero (worst −0.032 ns), and each took one delay cell
+(`sg13g2_dlygate4sd1_1`, two `sd2`), after which the worst was +0.068 ns. The step took
+25 minutes at load averages of 40 to 90.
+
+| figure | record 5, routed step stopped | record 5, routed step with port repair |
+|---|---|---|
+| chains (`verify`) | 64 of 141 to 142 | 64 of 141 to 142 (checksum 0f87e7ca3ed6) |
+| shift hold WNS, slow / fast (sign-off) | +0.087 / −0.045 ns | +0.233 / +0.069 ns |
+| functional setup WNS, slow / fast | −0.529 / +1.930 ns | −0.520 / +1.929 ns |
+| functional hold WNS, slow / fast | +0.188 / −0.045 ns | +0.233 / +0.026 ns |
+| standard-cell area | 1,122,598 µm² | 1,124,340 µm² |
+| cells added on chain paths | 8,417 µm² (471 cells) | 8,533 µm² (479 cells) |
+| scan wire | 267,049 µm | 267,451 µm |
+| patterns | 2,000 cubes, 0 misses | 2,000 cubes, 390,892 care bits, 0 misses |
+| placement, equivalence, structure, crossings, routing, DRC | pass | pass |
+
+Sign-off's worst shift hold at fast is now the port `phy_tx_data[49]` (+0.069 ns), and the
+worst hop is at +0.071 ns. The port cells are not on the chain paths, so they count in
+the standard-cell area only (about 1,600 µm²). The changed hops are as before: 1,124
+against a lower bound of 643.
+
+At 02:04 the baseline was in its 46th detailed-route iteration with 3 violations left
+(3 since iteration 36), the same two Metal2 spacing markers and the Metal5 short to VSS as
+on the first run of record 5, and the three reruns, at nice 10 until 00:43 and at nice 0
+after it, in their sixth and seventh iterations with 292 to 762 violations.
+
 ## Choice of the global placement mode
 
 ORFS's `global_place.tcl` always passes `-force_center_initial_place`, and it takes extra
