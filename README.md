@@ -487,12 +487,19 @@ under the lower bound or a changed hop without its cause, not on a count above t
   either its Gray or its binary name, which can change between the two netlists, so such a
   bit counts as removed and inserted. The drop's freeze record was written after its run
   had started, with no file changed.
-- The full-size drop's eight functional rows are not judged: its three reruns were still
-  routing when the run was stopped (one in its 35th stubborn-tile iteration), so the noise is
-  unknown. Its hold WNS at fast is −0.024 ns against the baseline's −0.012 ns on a
+- The full-size drop's eight functional rows have never been judged. On version 1 (the
+  `make full` of commit 24ea72b) its three reruns were still routing when the run was
+  stopped (one in its 35th stubborn-tile iteration), so the noise is unknown. Its hold WNS
+  at fast is −0.024 ns against the baseline's −0.012 ns on a
   functional path without tool cells, and both baseline and tool miss hold at fast there,
   a miss of the stock flow's repair on the drop. The drop's `make full` took from 15:24 to
   past 21:10 beside two other full-size runs, against the plan's 3 hours.
+- The drop's baseline does not finish its detailed route in a session's time. On record 5
+  its router stood at 3 violations from iteration 36 on (two Metal2 spacing markers beside a
+  transmit clock net, and a Metal5 short to VSS over lane 2's transmit-buffer SRAM), and its
+  stubborn-tile passes took 26 minutes each, so the 64 iterations take about 5 hours beside
+  the reruns, which start at the same time and need as long. The tool's route of the same
+  start reaches 0 violations in 46 minutes. No functional row of the drop has been judged.
 - The drop's five RTL modules in `blocks/link_drop/rtl` are whole copies of the released
   modules with the drop's changes, and its design descriptions copy the link controller's
   file lists with those five swapped. A change to a released module must be made in both.

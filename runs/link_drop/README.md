@@ -190,9 +190,21 @@ the standard-cell area only (about 1,600 µm²). The changed hops are as before:
 against a lower bound of 643.
 
 At 02:04 the baseline was in its 46th detailed-route iteration with 3 violations left
-(3 since iteration 36), the same two Metal2 spacing markers and the Metal5 short to VSS as
-on the first run of record 5, and the three reruns, at nice 10 until 00:43 and at nice 0
-after it, in their sixth and seventh iterations with 292 to 762 violations.
+(3 since iteration 36), and the three reruns, at nice 10 until 00:43 and at nice 0 after
+it, in their sixth and seventh iterations with 292 to 762 violations. The baseline's
+markers are those of the first run of record 5:
+
+    Metal Spacing  net _35280_ and clknet_2_3_1_g_lane[0].u_lane.tx_clk_regs, Metal2, (960.10, 723.93)
+    Metal Spacing  the same nets, Metal2, (960.10, 724.04)
+    Short          net g_lane[2].rx_stats[36] and VSS, Metal5, (569.08, 613.38) to (569.28, 614.38)
+
+The short lies over lane 2's transmit-buffer SRAM, 2 µm inside its top edge, where the
+SRAMs' Metal5 supply stripes run. The router's stubborn-tile passes, every third iteration,
+took 26 minutes each from iteration 43 on. At that rate the 64 iterations that the router
+runs when it cannot reach zero end near 05:00, and the reruns later still, so the run was
+not waited for. No
+functional row, no scan wire, area or DRC comparison of the drop is judged. The tool's
+route of the same start reached 0 violations.
 
 ## Choice of the global placement mode
 
