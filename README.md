@@ -292,7 +292,11 @@ under the lower bound or a changed hop without its cause, not on a count above t
   timing, such as the one that once had it stop on 220 ports that sign-off timed above
   zero, would now be padded with cells rather than shown, and only the added area and
   sign-off's figures would tell. On the drop it put cells ahead of 112 `phy_tx_data`
-  ports, 13 of them under zero.
+  ports, 13 of them under zero. A trial of the same step on the link controller's record 15
+  routed block, outside any run, put cells ahead of 98 such ports, none under zero (worst
+  +0.017 ns in its own timing), where sign-off had read shift hold +0.029 ns without them,
+  about 1,400 µm² that the block did not need. The link controller's figures come from the
+  routed step of commit 25c42cd, which added no port cell.
 - The port cells are timed in shift mode only (design review R45). A port with less
   functional setup slack at slow than a delay cell costs (0.22 to 0.62 ns) would fail
   setup, which sign-off would show and the step would not. Every port that the step has
