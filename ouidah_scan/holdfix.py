@@ -768,9 +768,8 @@ class HoldFix:
         if inserted is None:
             return None, reason
         name, master, after = inserted
-        delay = verify.Traced("delay", name, self._delay_pins(self.design.getDb().findMaster(master))[0],
-                              self._delay_pins(self.design.getDb().findMaster(master))[1], master,
-                              entry=f"{name}/{self._delay_pins(self.design.getDb().findMaster(master))[0]}")
+        cell_in, cell_out = self._delay_pins(self.design.getDb().findMaster(master))
+        delay = verify.Traced("delay", name, cell_in, cell_out, master, entry=f"{name}/{cell_in}")
         position = elements.index(capture) if capture else len(elements)
         chain.elements = elements[:position] + [delay] + elements[position:]
         self._slack_cache.pop(hop.chain, None)
