@@ -117,8 +117,8 @@ TNS at slow and WNS at fast open. None of their worst paths holds a tool cell. T
 controller's tool block meets hold at both corners where its baseline misses it. The drop's version 2 was routed
 through the tool on its record 5 (commit 340c284), and with the routed `holdfix` of commit
 945d1da, which puts delay cells ahead of output ports, its tool block meets shift hold at
-both corners. Its baseline's reruns had not finished routing at the stop, so its functional
-rows are not judged. Release 2.0 needs every bar on
+both corners. Its baseline and reruns had not finished routing when the session's
+figures were read, so its functional rows are not judged. Release 2.0 needs every bar on
 both blocks and on the drop, each from a clean checkout with no hand at the console, so the
 version stays 1.0.0.
 
@@ -221,7 +221,7 @@ hand in the same clone on the unchanged stages, the tool's block reads:
 |---|---|---|
 | chain count and lengths | 64 chains of 141 to 142 (`verify` passed) | met |
 | shift hold WNS, slow / fast | +0.233 / +0.069 ns | met |
-| functional setup and hold | setup −0.520 / +1.929 ns, hold +0.233 / +0.026 ns (slow / fast) | not judged (no reruns) |
+| functional setup and hold | setup −0.520 / +1.929 ns, hold +0.233 / +0.026 ns (slow / fast) | not judged (no baseline, no reruns) |
 | cells added on chain paths | 8,533 µm² (limit 19,406 µm², 2% of the start's 970,307 µm²) | met |
 | scan wire, area | 267,451 µm; 1,124,340 µm² | not judged (baseline still routing) |
 | patterns | 2,000 cubes, 390,892 care bits, 0 misses | met |
@@ -565,7 +565,13 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
-- CI takes longer than the 20 minutes aimed at. A clean clone of commit 7ded805 passed
+- CI takes longer than the 20 minutes aimed at. A clean clone of commit f57aa46 passed
+  `.ci/run` with an empty HOME in 2,303 s beside the crypto engine's and the drop's
+  full-size routes, with 859 unit tests passed, 2 listed misses and 4 of 4 planted faults
+  caught; after it, ce31e07 reads a delay cell's pins once in `holdfix` (its 41 holdfix
+  tests passed) and the other commits change README and runs/ only. An earlier CI of the
+  same commit, beside the same runs at load averages up to 90, failed on unit-test time-outs
+  (`openroad` runs stopped at 900 s) and was stopped. A clean clone of commit 7ded805 passed
   `.ci/run` with an empty HOME at nice 10 in 2,460 s beside the drop's five detailed
   routes, with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught;
   the commit after it changes README and runs/ only. A clean clone of commit d79e928 passed
