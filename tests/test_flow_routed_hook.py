@@ -2,6 +2,7 @@
 
 import importlib.util
 import json
+import subprocess
 from pathlib import Path
 
 import pytest
@@ -220,3 +221,13 @@ def test_no_hook_file_keeps_the_hook_key(monkeypatch, tmp_path):
     inputs = json.loads((block.folder("hook") / "stamps" / "routed_hook.json").read_text())["inputs"]
     print("routed hook inputs:", sorted(inputs))
     assert sorted(inputs) == ["command", "previous", "stitcher", "tools"]
+
+
+@pytest.mark.parametrize("block_name, config", [("link_ctrl", "reduced"), ("crypto_engine", "full")])
+def test_tool_target_keys_its_hooks_by_the_block_configuration(block_name, config):
+    dry = subprocess.run(["make", "-n", "tool", f"BLOCK={block_name}", f"CFG={config}"], cwd=ROOT,
+                         capture_output=True, text=True, check=True).stdout
+    backend = [line for line in dry.splitlines() if " backend --variant tool " in line]
+    print("tool back end line:", backend[0][:160] if backend else "none")
+    assert len(backend) == 1
+    assert f"--hook-file blocks/{block_name}/dft/scan_{config}.toml" in backend[0]

@@ -301,11 +301,6 @@ under the lower bound or a changed hop without its cause, not on a count above t
   functional setup slack at slow than a delay cell costs (0.22 to 0.62 ns) would fail
   setup, which sign-off would show and the step would not. Every port that the step has
   repaired so far had more than 4 ns.
-- The stamps of the hold steps hash their command line, the tool's sources and the
-  previous map, but not the content of the block configuration that the command names
-  (`blocks/BLOCK/dft/scan_CFG.toml`). The stitch always runs again and the later stages
-  follow its output, but a change that leaves the stitch's output as it was (a hold
-  setting, for example) would not run the hold steps again.
 - The crypto engine's round key register, AES state, H and hash are scanned. They hold
   values derived from the key while an operation runs, so a scan dump taken then can reveal
   a round key, from which the key follows. Only the key store is out of scan.
