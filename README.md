@@ -117,8 +117,8 @@ TNS at slow and WNS at fast open. None of their worst paths holds a tool cell. T
 controller's tool block meets hold at both corners where its baseline misses it. The drop's version 2 was routed
 through the tool on its record 5 (commit 340c284), and with the routed `holdfix` of commit
 945d1da, which puts delay cells ahead of output ports, its tool block meets shift hold at
-both corners. Its baseline and reruns had not finished routing when the session's
-figures were read, so its functional rows are not judged. Release 2.0 needs every bar on
+both corners. Its baseline and reruns cannot finish their detailed routes in a session,
+so its functional rows are not judged. Release 2.0 needs every bar on
 both blocks and on the drop, each from a clean checkout with no hand at the console, so the
 version stays 1.0.0.
 
@@ -223,7 +223,7 @@ hand in the same clone on the unchanged stages, the tool's block reads:
 | shift hold WNS, slow / fast | +0.233 / +0.069 ns | met |
 | functional setup and hold | setup −0.520 / +1.929 ns, hold +0.233 / +0.026 ns (slow / fast) | not judged (no baseline, no reruns) |
 | cells added on chain paths | 8,533 µm² (limit 19,406 µm², 2% of the start's 970,307 µm²) | met |
-| scan wire, area | 267,451 µm; 1,124,340 µm² | not judged (baseline still routing) |
+| scan wire, area | 267,451 µm; 1,124,340 µm² | not judged (baseline not routed) |
 | patterns | 2,000 cubes, 390,892 care bits, 0 misses | met |
 | placement, equivalence, routing | pass, 0 router violations | met |
 | DRC | 0 markers | no baseline count |
@@ -232,6 +232,11 @@ The routed step put one delay cell on each of 8 hops and ahead of each of 112 po
 the margin (13 of them under zero), about 1,600 µm² that counts in the area only. The drop
 changed 1,124 hops against a lower bound of 643 (a fresh stitch changes 6,698), and its
 stitch has 9 hops over 200 µm, one of them made by the drop.
+
+The baseline and its reruns were then run alone on the same stages (commit 945d1da) and
+stopped after almost 3 hours in their first detailed-route passes, each held at 1 to 3
+violations since iteration 30 or 32 (`runs/link_drop/README.md`, section on the baseline
+and reruns alone on the machine).
 
 On version 1, the run of commit 77ddc3a met 11 rows and left its eight functional rows
 unjudged for lack of reruns: 64 chains of 140 to 141, shift hold +0.152 / +0.031 ns, scan
@@ -493,12 +498,25 @@ under the lower bound or a changed hop without its cause, not on a count above t
   functional path without tool cells, and both baseline and tool miss hold at fast there,
   a miss of the stock flow's repair on the drop. The drop's `make full` took from 15:24 to
   past 21:10 beside two other full-size runs, against the plan's 3 hours.
-- The drop's baseline does not finish its detailed route in a session's time. On record 5
-  its router stood at 3 violations from iteration 36 on (two Metal2 spacing markers beside a
-  transmit clock net, and a Metal5 short to VSS over lane 2's transmit-buffer SRAM), and its
-  stubborn-tile passes took 26 minutes each, so the 64 iterations take about 5 hours beside
-  the reruns, which start at the same time and need as long. The tool's route of the same
-  start reaches 0 violations in 46 minutes. No functional row of the drop has been judged.
+- The drop's baseline and reruns do not finish their detailed routes in a session's time,
+  so no functional row of the drop has been judged. Run alone on record 5 (commit 945d1da,
+  `runs/link_drop/README.md`), each route held its count of 1 to 3 violations from iteration
+  30 or 32 until its first pass ended or was stopped, while each stubborn-tile pass took 20
+  to 30 minutes. The baseline's first pass had run almost 3 hours when it was stopped, and an
+  antenna repair with a second pass of the whole schedule follows it (seed 2: 42 diodes,
+  1,525 violations at the second pass's start). All four keep a marker on one net,
+  `g_lane[2].rx_stats[36]`, whose global route runs along the gcell row that the top edge of
+  lane 2's transmit-buffer SRAM cuts, and it stays shorted to the SRAM's Metal5 supply strap
+  or Metal4 supply pins. Three of the six places where markers stay lie within 20 µm of an
+  SRAM's pin edge. The tool's route of the same start reaches 0 violations in its
+  sixteenth iteration. Neither a route that converges nor a route stage that a later
+  session can resume is built.
+- `set_global_routing_region_adjustment` cannot derate the gcells along an SRAM edge here:
+  in gcells that the SRAM had already emptied the router's capacity wrapped round
+  (GRT-0113, "reducedCap: 0, 65533"), and the derated Metal3 resources read −18,153%. It was
+  tried on the drop's baseline outside any record and stopped. A second trial kept four rows
+  along each SRAM's pin edge free of cells during the drop's placement, and the baseline's
+  first global route came out worse (65 overflowed gcell edges for 10, 13% more wire).
 - The drop's five RTL modules in `blocks/link_drop/rtl` are whole copies of the released
   modules with the drop's changes, and its design descriptions copy the link controller's
   file lists with those five swapped. A change to a released module must be made in both.
@@ -560,27 +578,14 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - `verify` reports a latch on a plain hop (same tree, or fall to rise) as a failure.
 - `tools/check_patterns.py` assumes the test ports that both blocks share (`test_clk`,
   `scan_rst_n`, `scan_in`, `test_mode`, `scan_en`) and builds its bench with 8 jobs.
-- CI takes longer than the 20 minutes aimed at. A clean clone of commit f57aa46 passed
-  `.ci/run` with an empty HOME in 2,303 s beside the crypto engine's and the drop's
-  full-size routes, with 859 unit tests passed, 2 listed misses and 4 of 4 planted faults
-  caught; after it, ce31e07 reads a delay cell's pins once in `holdfix` (its 41 holdfix
-  tests passed) and the other commits change README and runs/ only. An earlier CI of the
-  same commit, beside the same runs at load averages up to 90, failed on unit-test time-outs
-  (`openroad` runs stopped at 900 s) and was stopped. A clean clone of commit 7ded805 passed
-  `.ci/run` with an empty HOME at nice 10 in 2,460 s beside the drop's five detailed
-  routes, with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught;
-  the commit after it changes README and runs/ only. A clean clone of commit d79e928 passed
-  `.ci/run` with an empty HOME in 1,330 s (22 min 10 s) alone on the machine, with 848 unit
-  tests passed, 2 listed misses and 4 of 4 planted faults caught. Clean clones of commits aea6662 and 89957b2
-  passed `.ci/run` with an empty HOME in 2,397 s and 1,868 s beside two full-size runs, the
-  latter with 848 unit tests passed, 2 listed misses and 4 of 4 planted faults caught. CI of
-  1173562 failed on the reduced crypto engine's shift hold at `entropy_in`, which record 4
-  of the crypto engine mends (`runs/crypto_engine/README.md`). A clean clone of commit 18ae39b passed
-  `.ci/run` with an empty HOME in 1,362 s (23 min) alone on the machine, with 835 unit tests
-  passed, 2 listed misses and 4 of 4 planted faults caught. d0d9066 took 1,890 s beside two
-  full-size runs, and b5346ec 1,755 s beside two reduced experiments. CI on commit f619404 failed after 1,631 s, because
-  planted fault F03's line had been rewritten and the fault run stopped on it. The row now
-  follows its line, and `tests/test_fault_table.py` plants every row on the present tree. The reduced crypto
-  engine, at 11,114 cells rather than the planned 3,000, decides it: 384 s of global route
-  with repair and 889 s of detailed route. Before the crypto engine joined CI, clean clones
-  of 60da8ed and 96a5a26 passed alone in 555 s and 515 s.
+- CI is near the 20 minutes aimed at only when it has the machine to itself. A clean clone
+  of commit 169c06f passed `.ci/run` with an empty HOME in 1,246 s beside a trial placement and
+  global route of the drop, with 861 unit tests passed, 2 listed misses and 4 of 4 planted faults
+  caught, and the CI of commit 4e2d1b8 passed in 1,182 s. Beside full-size runs it took
+  1,755 to 2,460 s (commits b5346ec to f57aa46), and at load averages up to 90 one run of
+  f57aa46 failed on unit-test time-outs (`openroad` runs stopped at 900 s). The reduced
+  crypto engine, at 11,114 cells rather than the planned 3,000, decides its length: 384 s of
+  global route with repair and 889 s of detailed route on commit 18ae39b. CI on commit
+  f619404 failed after 1,631 s because planted fault F03's line had been rewritten; the row
+  now follows its line, and `tests/test_fault_table.py` plants every row on the present
+  tree.

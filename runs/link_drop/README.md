@@ -206,6 +206,76 @@ not waited for. No
 functional row, no scan wire, area or DRC comparison of the drop is judged. The tool's
 route of the same start reached 0 violations.
 
+## Version 2, record 5: the baseline and reruns alone on the machine (commit 945d1da)
+
+`make -k -j 2 full-baseline full-seeds BLOCK=link_drop CFG=full` was started at 02:41 in
+the same clone, with nothing else running. The stock stitch gave the same database as
+before, so the baseline and its three reruns went straight to detailed routing from their
+stamped global route, the reruns at nice 10 as the flow sets them. The tool's block was not
+run again. At 05:38 the four routes were stopped by hand, because none could end in the
+session:
+
+| route | first pass | second pass (after antenna repair) |
+|---|---|---|
+| baseline | 3 violations from iteration 32; iteration 53 from 05:05 to the stop | not reached |
+| seed 2 | 1 violation from iteration 30; ended after iteration 60 (5,564 s) | 1,525 violations at iteration 0, 8 at iteration 21 |
+| seed 3 | 2 violations from iteration 32; iteration 46 at the stop | not reached |
+| seed 4 | 2 violations from iteration 32; iteration 46 at the stop | not reached |
+
+Every route held its count from iteration 30 or 32 until its first pass ended or was
+stopped, while each of its stubborn-tile passes took 20 to 30 minutes. The antenna check after seed 2's first pass
+found 25 violations and inserted 42 diodes, and its second pass started the router's whole
+schedule again:
+
+    [INFO GRT-0012] Found 25 antenna violations.
+    [INFO GRT-0015] Inserted 42 diodes.
+    [INFO DRT-0199]   Number of violations = 1525.
+
+All four routes keep one marker on the same net, whatever their seed. Net
+`g_lane[2].rx_stats[36]` joins `u_rx.u_stats.shadow[36]` at (692, 437) µm, below lane 2's
+receive-buffer SRAM, to a NAND2B at (689, 626) µm, 9.6 µm above the transmit-buffer SRAM
+stacked on it (top edge at 616.24 µm). Its global route goes east round the SRAM pair
+through the central channel and back west on Metal5 along the gcell row from 612.0 to
+619.2 µm, which the SRAM's top edge cuts. Each pass ends with that net shorted to the
+Metal5 supply strap 2 µm inside the edge or to the SRAM's Metal4 supply pins. The last
+reports of the reruns hold:
+
+    Short  g_lane[2].rx_stats[36] and VSS, Metal5, (635.20, 613.38) to (635.40, 614.38)   seeds 3 and 4
+    Short  g_lane[2].rx_stats[36] and VDD, Metal4, (688.22, 612.64) to (688.40, 616.24)   seed 2
+    Metal Spacing  clknet_1_0_0_g_lane[3].u_lane.u_rx.u_stats.shadow_clk and _36859_, Metal2, (796.70, 633.48)
+
+The other markers are Metal2 spacing between a clock net and a signal net. Three of the six
+places where markers stay lie within 20 µm of an SRAM's pin edge, the edge that carries all
+of its signal pins: the transmit buffer is placed mirrored, so its top edge is its pin edge,
+and lane 1's receive buffer, whose markers sit at (960, 724) µm, has its pin edge at the
+bottom (721.98 µm). The tool's block, whose start is the same and whose chain nets are
+shorter, routed with 0 violations in its sixteenth iteration.
+
+A trial in a scratch clone, outside any record, derated Metal2 to Metal5 by 0.7 in bands
+along each SRAM edge with `set_global_routing_region_adjustment` before the baseline's global
+route. It was stopped within 12 minutes, because the router's capacity wrapped round in the
+gcells that the SRAMs had already emptied:
+
+    [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65533     (1,001 times)
+    Metal3     Horizontal     513351      93699819          -18152.58%
+
+A second trial, also outside any record, kept the four rows (15.12 µm) along each SRAM's pin
+edge free of cells while the drop's start was placed, by placement blockages made in the
+place stage, so that the floorplan stayed the previous start's. The global placer's
+utilization rose from 50.8% to 57.8%, and the baseline's first global route came out worse
+on every figure, so the trial was stopped there:
+
+| first global route of the baseline | record 5 | pin-edge rows kept free |
+|---|---|---|
+| demand | 488,125 | 561,643 |
+| overflowed gcell edges | 10 | 65 |
+| wire | 4,706,445 µm | 5,323,255 µm |
+
+No functional row, scan wire, area or DRC comparison of the drop is judged. The baseline's
+first pass had run 2 h 57 min when it was stopped, with at least one more stubborn-tile pass
+and a second pass after the antenna repair still to come. Judging the drop therefore needs
+either a route that converges or a route stage that a later session can resume.
+
 ## Choice of the global placement mode
 
 ORFS's `global_place.tcl` always passes `-force_center_initial_place`, and it takes extra
