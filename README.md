@@ -348,6 +348,10 @@ under the lower bound or a changed hop without its cause, not on a count above t
   from the link controller's: the first global route and the antenna repairs at global and
   detailed route take `-allow_congestion`, since the drop's baseline stopped on 10
   overflowed gcell edges (GRT-0116 on record 3, GRT-0232 in `repair_antennas` on record 4).
+  Record 6 also stops each detailed-route pass after iteration 40, where the router's default
+  is 64, for the baseline, its reruns and the tool's run alike, because on record 5 their
+  counts stood still from iteration 32 on while each stubborn-tile pass took 20 to 30
+  minutes. Record 6 has not been run.
 - The drop's version 2 run of record 5 (commit 340c284) misses shift hold at fast by
   0.045 ns on a hop, because the routed `holdfix` stops, by design, when any endpoint other
   than a hop fails shift hold, and 13 `phy_tx_data` ports did (worst −0.012 ns in
@@ -509,8 +513,10 @@ under the lower bound or a changed hop without its cause, not on a count above t
   lane 2's transmit-buffer SRAM cuts, and it stays shorted to the SRAM's Metal5 supply strap
   or Metal4 supply pins. Three of the six places where markers stay lie within 20 µm of an
   SRAM's pin edge. The tool's route of the same start reaches 0 violations in its
-  sixteenth iteration. Neither a route that converges nor a route stage that a later
-  session can resume is built.
+  sixteenth iteration. Record 6 of the drop bounds each pass at 40 iterations, which leaves
+  the route as slow as before up to iteration 40 and a second pass after it, and has not
+  been run; neither a route that converges nor a route stage that a later session can
+  resume is built.
 - `set_global_routing_region_adjustment` cannot derate the gcells along an SRAM edge here:
   in gcells that the SRAM had already emptied the router's capacity wrapped round
   (GRT-0113, "reducedCap: 0, 65533"), and the derated Metal3 resources read −18,153%. It was

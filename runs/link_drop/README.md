@@ -276,6 +276,11 @@ first pass had run 2 h 57 min when it was stopped, with at least one more stubbo
 and a second pass after the antenna repair still to come. Judging the drop therefore needs
 either a route that converges or a route stage that a later session can resume.
 
+Record 6 (`blocks/link_drop/freeze.json`) stops each detailed-route pass after iteration 40,
+where the router's default is 64, for every variant alike. On record 5 no route changed its
+count after iteration 32, so the bound saves the stubborn-tile passes that came after it,
+but not the slow passes before it or the second pass. Record 6 has not been run.
+
 ## Choice of the global placement mode
 
 ORFS's `global_place.tcl` always passes `-force_center_initial_place`, and it takes extra
