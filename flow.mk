@@ -38,13 +38,14 @@ $(SEED_JUDGES): judge-seed%:
 	$(FLOW) judge --variant baseline_seed$* --only timing
 
 # The tool's run: stitch the start, then the same back end with the hold hooks. Each hook takes the
-# map of the latest step that has written one: the stitch, then the hooks in the order of their ORFS
-# steps. Files' dates do not decide it, because a stitch run again on the same start writes the same
-# map later than the holdfix map that the stamped back end still holds. The hooks are keyed by the
-# block configuration's content, which their commands name only by path.
+# map of the latest step before it that has written one: the stitch, then the hooks in the order of
+# their ORFS steps. Files' dates do not decide it, because a stitch run again on the same start writes
+# the same map later than the holdfix map that the stamped back end still holds. The hooks are keyed
+# by the block configuration's content, which their commands name only by path.
 TOOL_CONFIG = blocks/$(BLOCK)/dft/scan_$(CFG).toml
 TOOL_DIR = build/$(BLOCK)/$(CFG)/tool
 TOOL_MAP = $$(python3 tools/latest_map.py $(CURDIR)/$(TOOL_DIR))
+HOOK_MAP = $$(python3 tools/latest_map.py $(CURDIR)/$(TOOL_DIR) --before "$$OUT_DIR")
 
 # A drop's stitch and both holdfix steps keep the order of the previous block's final map, which is that of
 # its tool run unless PREVIOUS_MAP names another. The map is keyed by content in the hook stamps.
@@ -58,8 +59,8 @@ tool: start
 	bin/ouidah-scan stitch --config $(TOOL_CONFIG) --db build/$(BLOCK)/$(CFG)/start/results/3_place.odb \
 	  --out-db $(TOOL_DIR)/stitch/stitched.odb --out-dir $(TOOL_DIR)/stitch$(PREVIOUS_OPTION)
 	$(FLOW) backend --variant tool --odb $(TOOL_DIR)/stitch/stitched.odb --hook-file $(TOOL_CONFIG)$(if $(PREVIOUS_MAP), --hook-file $(PREVIOUS_MAP)) \
-	  --hold-command 'bin/ouidah-scan holdfix --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"$(PREVIOUS_OPTION)' \
-	  --routed-command 'bin/ouidah-scan holdfix --routed --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(TOOL_MAP)"$(PREVIOUS_OPTION)'
+	  --hold-command 'bin/ouidah-scan holdfix --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(HOOK_MAP)"$(PREVIOUS_OPTION)' \
+	  --routed-command 'bin/ouidah-scan holdfix --routed --config $(TOOL_CONFIG) --db $$DB --out-db $$OUT_DB --out-dir $$OUT_DIR --map "$(HOOK_MAP)"$(PREVIOUS_OPTION)'
 	bin/ouidah-scan verify --config $(TOOL_CONFIG) --db $(TOOL_DIR)/results/6_final.odb --map "$(TOOL_MAP)" \
 	  > $(TOOL_DIR)/verify.log 2>&1; status=$$?; cat $(TOOL_DIR)/verify.log; exit $$status
 

@@ -79,3 +79,29 @@ def test_a_hook_starts_from_an_empty_folder(tmp_path, monkeypatch):
     listing = (tmp_path / "tool" / "hooks" / "listing.txt").read_text()
     print("hook folder at start:", repr(listing))
     assert listing == ""
+
+
+def test_a_hook_run_again_skips_the_maps_of_later_hooks(tmp_path):
+    # holdfix after the tree runs again while the routed hook's map of the earlier run is still there.
+    write(tmp_path / "stitch" / "stitch.map.csv", "stitch", 0)
+    write(tmp_path / "hooks" / "5_3_fillcell_hold" / "holdfix_routed.map.csv", "routed", 3600)
+    (tmp_path / "hooks" / "4_1_cts_hold").mkdir()
+    module = load("latest_map")
+    found = module.latest_map(tmp_path, before=tmp_path / "hooks" / "4_1_cts_hold")
+    print("map for the hook after the tree:", found.relative_to(tmp_path))
+    assert found == tmp_path / "stitch" / "stitch.map.csv"
+
+    print("the routed hook takes the map of the hook after the tree")
+    write(tmp_path / "hooks" / "4_1_cts_hold" / "holdfix.map.csv", "tree", 0)
+    found = module.latest_map(tmp_path, before=tmp_path / "hooks" / "5_3_fillcell_hold")
+    assert found == tmp_path / "hooks" / "4_1_cts_hold" / "holdfix.map.csv"
+    assert module.latest_map(tmp_path) == tmp_path / "hooks" / "5_3_fillcell_hold" / "holdfix_routed.map.csv"
+
+
+def test_tool_target_hands_each_hook_the_map_before_it():
+    dry = subprocess.run(["make", "-n", "tool", "BLOCK=link_ctrl", "CFG=reduced"], cwd=ROOT,
+                         capture_output=True, text=True, check=True).stdout
+    commands = [line for line in dry.splitlines() if "--hold-command" in line or "--routed-command" in line]
+    print("hook lines:", len(commands))
+    assert len(commands) == 2
+    assert all('latest_map.py' in line and '--before "$OUT_DIR"' in line for line in commands)
