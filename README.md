@@ -351,7 +351,8 @@ under the lower bound or a changed hop without its cause, not on a count above t
   Record 6 also stops each detailed-route pass after iteration 40, where the router's default
   is 64, for the baseline, its reruns and the tool's run alike, because on record 5 their
   counts stood still from iteration 32 on while each stubborn-tile pass took 20 to 30
-  minutes. Record 6 has not been run.
+  minutes. Record 6 was started once, beside a CI run, and ended with the session in the
+  first detailed-route pass of its baseline and reruns, so it has no figures yet.
 - The drop's version 2 run of record 5 (commit 340c284) misses shift hold at fast by
   0.045 ns on a hop, because the routed `holdfix` stops, by design, when any endpoint other
   than a hop fails shift hold, and 13 `phy_tx_data` ports did (worst −0.012 ns in
@@ -514,8 +515,8 @@ under the lower bound or a changed hop without its cause, not on a count above t
   or Metal4 supply pins. Three of the six places where markers stay lie within 20 µm of an
   SRAM's pin edge. The tool's route of the same start reaches 0 violations in its
   sixteenth iteration. Record 6 of the drop bounds each pass at 40 iterations, which leaves
-  the route as slow as before up to iteration 40 and a second pass after it, and has not
-  been run; neither a route that converges nor a route stage that a later session can
+  the route as slow as before up to iteration 40 and a second pass after it; it has no
+  figures yet. Neither a route that converges nor a route stage that a later session can
   resume is built.
 - `set_global_routing_region_adjustment` cannot derate the gcells along an SRAM edge here:
   in gcells that the SRAM had already emptied the router's capacity wrapped round
@@ -587,8 +588,11 @@ under the lower bound or a changed hop without its cause, not on a count above t
 - CI is near the 20 minutes aimed at only when it has the machine to itself. A clean clone
   of commit 169c06f passed `.ci/run` with an empty HOME in 1,246 s beside a trial placement and
   global route of the drop, with 861 unit tests passed, 2 listed misses and 4 of 4 planted faults
-  caught, and the CI of commit 4e2d1b8 passed in 1,182 s. Beside full-size runs it took
-  1,755 to 2,460 s (commits b5346ec to f57aa46), and at load averages up to 90 one run of
+  caught, and the CI of commit 4e2d1b8 passed in 1,182 s. A clean clone of c87d724 passed in
+  2,082 s beside the drop's five detailed routes (863 unit tests passed, 2 listed misses, 4 of
+  4 planted faults caught); the commits after it change README and runs/ only. Beside
+  full-size runs CI took 1,755 to 2,460 s (commits b5346ec to f57aa46), and at load
+  averages up to 90 one run of
   f57aa46 failed on unit-test time-outs (`openroad` runs stopped at 900 s). The reduced
   crypto engine, at 11,114 cells rather than the planned 3,000, decides its length: 384 s of
   global route with repair and 889 s of detailed route on commit 18ae39b. CI on commit

@@ -279,7 +279,25 @@ either a route that converges or a route stage that a later session can resume.
 Record 6 (`blocks/link_drop/freeze.json`) stops each detailed-route pass after iteration 40,
 where the router's default is 64, for every variant alike. On record 5 no route changed its
 count after iteration 32, so the bound saves the stubborn-tile passes that came after it,
-but not the slow passes before it or the second pass. Record 6 has not been run.
+but not the slow passes before it or the second pass.
+
+The run of record 6 was started at 06:25 in the same clone, brought to commit 7720fb5,
+with the baseline and its reruns (`make -k -j 2 full-baseline full-seeds`) beside the drop's
+tool run (`make tool`) and without the link controller's tool stages. The tool's hold hook
+after the tree ran again, because its key now holds the block configuration, and stopped
+at once:
+
+    ouidah-scan: error: map checksum 0f87e7ca3ed6... does not match the database c73d52c8a685...
+
+It had taken the map of the routed hook of the earlier run, still in its folder, as the
+latest one. Commit c87d724 gives each hook the latest map before its own step. Run again
+on that commit at 06:46, `holdfix` after the tree made the same database as on record 5 (41 moves, 33 delay
+cells, checksum 0f87e7ca3ed6), so the tree's repair was reused. The stitch was the same too
+(checksum c73d52c8a685, 1,114 changed hops against a lower bound of 643). The detailed
+routes started at 06:43 (baseline and reruns) and 07:11 (tool), beside a CI run from 06:52
+to 07:27. At 07:56 the tool's route had reached 0 violations in its sixteenth iteration,
+as on record 5, the baseline stood at 9 violations in its sixteenth and the reruns, at nice
+10, were in their first. The run ended with the session, so record 6 has no figures yet.
 
 ## Choice of the global placement mode
 
