@@ -618,7 +618,10 @@ either was built.
        builds the previous start, then the previous tool run beside the drop's baseline
        and reruns, and the drop's tool run after it.
        It ran at full size on commits 24ea72b and 77ddc3a, with its reruns unfinished
-       both times (``runs/link_drop/README.md``), and the drop is frozen as version 1
+       both times (``runs/link_drop/README.md``), and the drop is frozen as version 1.
+       Version 2 was judged on every row on commit c87d724 (record 6) from stamped
+       stages of a clone, with its reruns set to nice 0 by hand, so an unattended
+       ``make full BLOCK=link_drop`` from a clean checkout is still to be run
    * - R39
      - rebalancing after a drop moved cells between chains one at a time and ordered
        each moved block afresh, so on the reduced drop 175 of 367 changed hops came from

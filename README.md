@@ -114,13 +114,11 @@ tool's block meets chains, shift hold at both corners, area, added cells, scan w
 patterns, placement, equivalence, routing and DRC. The crypto engine meets 18 of 19 rows,
 with hold WNS at slow open by 34 ps, and the link controller 16 of 19, with setup WNS and
 TNS at slow and WNS at fast open. None of their worst paths holds a tool cell. The link
-controller's tool block meets hold at both corners where its baseline misses it. The drop's version 2 was routed
-through the tool on its record 5 (commit 340c284), and with the routed `holdfix` of commit
-945d1da, which puts delay cells ahead of output ports, its tool block meets shift hold at
-both corners. Its baseline and reruns cannot finish their detailed routes in a session,
-so its functional rows are not judged. Release 2.0 needs every bar on
-both blocks and on the drop, each from a clean checkout with no hand at the console, so the
-version stays 1.0.0.
+controller's tool block meets hold at both corners where its baseline misses it. The drop's
+version 2 meets all 19 rows on its record 6 (commit c87d724), with each detailed-route pass
+bounded at 40 iterations, in a run whose reruns were set to nice 0 by hand. Release 2.0
+needs every bar on both blocks and on the drop, each from a clean checkout with no hand at
+the console, so the version stays 1.0.0.
 
 ### Link controller, version 3
 
@@ -208,35 +206,50 @@ the reruns copy. Setup at slow, open on version 2, is met.
 
 The drop's version 2 was placed over the link controller's version 3 start, with 8,509
 survivors of 9,044 scan cells held in place, and stitched with `--previous-map` over the
-final map of the link controller's record 15 tool run. `make full BLOCK=link_drop` ran on
-the drop's record 5 (commit 340c284), in the clone of the 25c42cd run, whose link
-controller stages were current (`runs/link_drop/README.md`, sections on records 3 and 5).
-Records 4 and 5 let the first global route and the antenna repairs end with their
-overflow reported, because the baseline's route had stopped on 10 overflowed edges. On the
-first run of record 5 the routed `holdfix` stopped on 13 `phy_tx_data` ports under zero in
-shift mode and so left a hop at −0.045 ns. With the routed step of commit 945d1da, run by
-hand in the same clone on the unchanged stages, the tool's block reads:
+final map of the link controller's record 15 tool run. Record 6 of the drop (commit
+c87d724) bounds each detailed-route pass at 40 iterations. Its baseline, three reruns and
+tool run were run side by side in the clone of the 25c42cd run, from the stamped stages
+of the drop's start (record 5, commit 340c284) and of the link controller, with nothing
+else on the machine (`runs/link_drop/README.md`, section on record 6). The reruns were set
+from nice 10 to nice 0 by hand once the tool's route had ended, so this is no release run.
+The tool's block is byte for byte that of record 5. `tools/bars.py` wrote:
 
-| bar | tool | status |
-|---|---|---|
-| chain count and lengths | 64 chains of 141 to 142 (`verify` passed) | met |
-| shift hold WNS, slow / fast | +0.233 / +0.069 ns | met |
-| functional setup and hold | setup −0.520 / +1.929 ns, hold +0.233 / +0.026 ns (slow / fast) | not judged (no baseline, no reruns) |
-| cells added on chain paths | 8,533 µm² (limit 19,406 µm², 2% of the start's 970,307 µm²) | met |
-| scan wire, area | 267,451 µm; 1,124,340 µm² | not judged (baseline not routed) |
-| patterns | 2,000 cubes, 390,892 care bits, 0 misses | met |
-| placement, equivalence, routing | pass, 0 router violations | met |
-| DRC | 0 markers | no baseline count |
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 117 to 145 | — | 64 chains, spread ≤ 1 | 64 chains of 141 to 142 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -2.553 ns | — | +0.000 ns | +0.233 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -1.430 ns | — | +0.000 ns | +0.069 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -3.575 ns | 0.198 ns | -3.774 ns | -0.520 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -39.899 ns | 53.015 ns | -92.914 ns | -5.931 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +1.911 ns | 0.009 ns | +1.902 ns | +1.929 ns | met |
+| functional setup TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.178 ns | 0.016 ns | +0.162 ns | +0.233 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.052 ns | 0.053 ns | -0.105 ns | +0.026 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise (noise: spread over the baseline and three reruns) | -0.089 ns | 0.199 ns | -0.288 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,125,752 µm² | — | 1,148,267 µm² | 1,124,340 µm² | met |
+| cells added on chain paths | tool's latches, ties, delay cells and buffers on the chain paths, at most 2% of the start's standard-cell area | — | — | 19,406 µm² (2% of the start's 970,307 µm²) | 8,533 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 400,879 µm | — | 340,747 µm | 267,451 µm (0.667) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 390,892 care bits, 0 misses | met |
+| placement | legal placement (sign-off placement group passes) | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | fail (routing), 3 violations, 3,717,940 µm wire | — | pass, 0 violations | pass, 0 violations, 3,496,419 µm wire | met |
+| DRC | no rule with more markers than the baseline's (KLayout marker databases) | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
 
-The routed step put one delay cell on each of 8 hops and ahead of each of 112 ports under
-the margin (13 of them under zero), about 1,600 µm² that counts in the area only. The drop
-changed 1,124 hops against a lower bound of 643 (a fresh stitch changes 6,698), and its
-stitch has 9 hops over 200 µm, one of them made by the drop.
+All 19 rows are met. The routed `holdfix` put one delay cell on each of 8 hops and ahead
+of each of 112 `phy_tx_data` ports under the margin (13 of them under zero), about
+1,600 µm² that counts in the area only. The drop changed 1,124 hops against a lower bound
+of 643 (a fresh stitch changes 6,698), and its stitch has 9 hops over 200 µm, one of them
+made by the drop.
 
-The baseline and its reruns were then run alone on the same stages (commit 945d1da) and
-stopped after almost 3 hours in their first detailed-route passes, each held at 1 to 3
-violations since iteration 30 or 32 (`runs/link_drop/README.md`, section on the baseline
-and reruns alone on the machine).
+Each route of the baseline and its reruns ran three passes to the bound, with antenna
+repairs between them, and took 4 h 2 min to 4 h 54 min. Each ends with 3 to 9 router
+violations. On the baseline sign-off's routing group reads two shorts, at lane 1's
+receive-buffer SRAM pin edge and on `g_lane[2].rx_stats[36]` against the supply strap of
+lane 2's transmit buffer, where the routes of record 5 stopped too. The worst
+setup path at slow is lane 0's transmit statistics counter carry in every variant, and the
+baseline's nets on it are routed three to four times their half-perimeter, where the tool's
+nets run close to theirs. The baseline's −3.575 ns there shows the detours of its congested route.
 
 On version 1, the run of commit 77ddc3a met 11 rows and left its eight functional rows
 unjudged for lack of reruns: 64 chains of 140 to 141, shift hold +0.152 / +0.031 ns, scan
@@ -351,25 +364,20 @@ under the lower bound or a changed hop without its cause, not on a count above t
   Record 6 also stops each detailed-route pass after iteration 40, where the router's default
   is 64, for the baseline, its reruns and the tool's run alike, because on record 5 their
   counts stood still from iteration 32 on while each stubborn-tile pass took 20 to 30
-  minutes. Record 6 was started once, beside a CI run, and ended with the session in the
-  first detailed-route pass of its baseline and reruns, so it has no figures yet.
-- The drop's version 2 run of record 5 (commit 340c284) misses shift hold at fast by
-  0.045 ns on a hop, because the routed `holdfix` stops, by design, when any endpoint other
-  than a hop fails shift hold, and 13 `phy_tx_data` ports did (worst −0.012 ns in
-  sign-off). Their output delays count from a register of a receive tree, and in shift mode
-  the transmit and receive trees both hang off the test clock, so the ports' hold depends on
-  the skew between the two trees. A step that mends the hops and lists the ports, or a
-  shift-mode exception on those ports with its proof, would remove the stop. Neither is
-  built. The run's baseline and reruns were still routing at the stop (the baseline at
-  iteration 49 of its detailed route with 3 violations), so none of its functional rows, its
-  scan wire or its area is judged. Its functional setup at slow reads −0.529 ns on lane 0's
-  transmit statistics counter carry path.
+  minutes. With the bound the routes of record 6 took 4 h 2 min to 4 h 54 min each.
+- The `phy_tx_data` ports' output delays count from a register of a receive tree, and in
+  shift mode the transmit and receive trees both hang off the test clock, so the ports'
+  shift hold depends on the skew between the two trees. On the drop 13 of them were under
+  zero after routing (worst −0.012 ns in sign-off, run of commit 340c284), and the routed
+  `holdfix` puts a delay cell ahead of each (the port-cell items above). A shift-mode
+  exception on those ports with its proof is not built.
 - The full-size reruns route at nice 10 so that the baseline and the tool's run finish
   first. Beside a second full-size run they were starved: the link controller's took 3 h 41
   min and were set to nice 0 by hand, and the drop's were stopped in their first iteration.
   A release run needs each block's full run on a machine that it does not share. With the
   link controller's and the crypto engine's full runs side by side (commits 25c42cd and
-  aea6662), their reruns routed in 9,089 to 10,275 s and 8,642 to 8,745 s.
+  aea6662), their reruns routed in 9,089 to 10,275 s and 8,642 to 8,745 s. The drop's
+  record 6 reruns were set to nice 0 by hand once the tool's route had ended.
 - With a port hold room set, the link controller's repairs read the SDC three times: the
   hooks read it just before `lc_with_port_hold_room`, which reads it again lowered and then
   once more unchanged. `lc_read_constraints` could serve the hooks' own reads, but the hooks
@@ -496,28 +504,26 @@ under the lower bound or a changed hop without its cause, not on a count above t
   either its Gray or its binary name, which can change between the two netlists, so such a
   bit counts as removed and inserted. The drop's freeze record was written after its run
   had started, with no file changed.
-- The full-size drop's eight functional rows have never been judged. On version 1 (the
-  `make full` of commit 24ea72b) its three reruns were still routing when the run was
+- On the drop's version 1 (the `make full` of commit 24ea72b) the eight functional rows were
+  never judged: its three reruns were still routing when the run was
   stopped (one in its 35th stubborn-tile iteration), so the noise is unknown. Its hold WNS
   at fast is −0.024 ns against the baseline's −0.012 ns on a
   functional path without tool cells, and both baseline and tool miss hold at fast there,
   a miss of the stock flow's repair on the drop. The drop's `make full` took from 15:24 to
   past 21:10 beside two other full-size runs, against the plan's 3 hours.
-- The drop's baseline and reruns do not finish their detailed routes in a session's time,
-  so no functional row of the drop has been judged. Run alone on record 5 (commit 945d1da,
-  `runs/link_drop/README.md`), each route held its count of 1 to 3 violations from iteration
-  30 or 32 until its first pass ended or was stopped, while each stubborn-tile pass took 20
-  to 30 minutes. The baseline's first pass had run almost 3 hours when it was stopped, and an
-  antenna repair with a second pass of the whole schedule follows it (seed 2: 42 diodes,
-  1,525 violations at the second pass's start). All four keep a marker on one net,
-  `g_lane[2].rx_stats[36]`, whose global route runs along the gcell row that the top edge of
-  lane 2's transmit-buffer SRAM cuts, and it stays shorted to the SRAM's Metal5 supply strap
-  or Metal4 supply pins. Three of the six places where markers stay lie within 20 µm of an
-  SRAM's pin edge. The tool's route of the same start reaches 0 violations in its
-  sixteenth iteration. Record 6 of the drop bounds each pass at 40 iterations, which leaves
-  the route as slow as before up to iteration 40 and a second pass after it; it has no
-  figures yet. Neither a route that converges nor a route stage that a later session can
-  resume is built.
+- The drop's baseline and its reruns do not route clean. On record 6 (commit c87d724) each
+  of their detailed-route passes ran to its bound of 40 iterations, three passes with
+  antenna repairs between them, and each route ends with 3 to 9 router violations. The
+  baseline keeps two shorts in sign-off's routing group: `g_lane[2].rx_stats[36]` against
+  the Metal5 supply strap 2 µm inside the top (pin) edge of lane 2's transmit-buffer SRAM,
+  and a clock net against a signal net on Metal2 at lane 1's receive-buffer pin edge. The
+  tool's route of the same start reaches 0 violations in its sixteenth iteration. The
+  drop's functional rows are judged against this baseline, whose worst setup path at slow
+  (−3.575 ns, a statistics counter's carry) runs through nets routed three to four times
+  their half-perimeter, where the tool's block reads −0.520 ns on the same gates. How much
+  of that gap would remain against a baseline that routed clean is not known. A floorplan
+  that moves the SRAMs' pin edges off the congested gcell rows would need a new record of
+  the link controller too, and was not tried.
 - `set_global_routing_region_adjustment` cannot derate the gcells along an SRAM edge here:
   in gcells that the SRAM had already emptied the router's capacity wrapped round
   (GRT-0113, "reducedCap: 0, 65533"), and the derated Metal3 resources read −18,153%. It was

@@ -297,7 +297,111 @@ cells, checksum 0f87e7ca3ed6), so the tree's repair was reused. The stitch was t
 routes started at 06:43 (baseline and reruns) and 07:11 (tool), beside a CI run from 06:52
 to 07:27. At 07:56 the tool's route had reached 0 violations in its sixteenth iteration,
 as on record 5, the baseline stood at 9 violations in its sixteenth and the reruns, at nice
-10, were in their first. The run ended with the session, so record 6 has no figures yet.
+10, were in their first. That run ended with the session, and the next section has the
+run of record 6 that finished.
+
+## Version 2, record 6 (commit c87d724)
+
+The same clone was brought to commit 298a2c8, whose code is that of c87d724, and two
+commands were started side by side at 08:26 with nothing else on the machine:
+`make -k -j 2 full-baseline full-seeds BLOCK=link_drop CFG=full`, and `make tool`,
+`judge-tool`, `patterns` and `drop-hops` for the same block. The link controller's stages
+(record 15) were current and did not run. The global routes of the baseline and its reruns
+were stamped by the first start of record 6, so every variant went straight to detailed
+routing. The reruns were set from nice 10 to nice 0 by hand at 09:35, once the tool's
+route had ended, so this is no release run.
+
+The tool's block is the one of record 5. The stitch (checksum c73d52c8a685) and `holdfix`
+after the tree (checksum 0f87e7ca3ed6) gave the same databases, its detailed route reached
+0 violations in iteration 16 of its first pass and in iteration 3 of its second, so the
+bound never acted, and its routed and final databases are byte for byte those of record 5.
+The routed `holdfix` wrote the same change list:
+
+    ouidah-scan holdfix_routed: 8 of 9184 hops under the 0.050 ns margin, worst -0.062 ns
+    ouidah-scan holdfix_routed: routed 240 nets in 8.4 min on 7 threads, 0 router violations
+    ouidah-scan holdfix_routed: 8 moves kept, 8 delay cells, 112 at output ports, 0 hops under the margin, worst hop 0.061 ns (checksum 0f87e7ca3ed6)
+    drop_hops: 1124 changed hops against a lower bound of 643 (I 547, R 96, E 0), 481 over it
+
+Every pass of the baseline and its reruns ran to the bound of 40 iterations, and each
+found antenna violations after it, so each route took three passes:
+
+| route | first pass | antenna repair | second pass | antenna repair | third pass | route stage |
+|---|---|---|---|---|---|---|
+| baseline | 3 violations | 19 found, 36 diodes | 6 | 2 found, 5 diodes | 9 | 15,230 s |
+| seed 2 | 1 | 25, 42 | 2 | 2, 3 | 3 | 17,618 s |
+| seed 3 | 2 | 17, 32 | 4 | 1, 1 | 6 | 17,438 s |
+| seed 4 | 2 | 27, 49 | 4 | 2, 2 | 6 | 14,544 s |
+| tool | 0 at iteration 16 | 20, 34 | 0 at iteration 3 | none | — | 2,949 s |
+
+The stubborn-tile passes took about 5 minutes each, against 20 to 30 on record 5, which
+had ended its passes at 64 iterations. The baseline's route ends with shorts in the same two
+places as on record 5, which sign-off's routing group reports:
+
+    rules/Short/Metal2 fail 2: clknet_2_3_1_g_lane[0].u_lane.tx_clk_regs and net19549 at 961.007 723.660 um
+    rules/Short/Metal5 fail 1: VSS and g_lane[2].rx_stats[36] at 731.060 613.880 um
+
+KLayout's DRC reads 0 markers on the baseline, since two overlapping routed shapes make no
+spacing fault. The reruns are judged on timing only, so their routing and DRC were not
+checked. The baseline was judged at 13:08 (its DRC took 25 minutes) and the reruns at
+13:26. The tool's block had been judged and its patterns checked by 09:50. `make bars`
+wrote:
+
+| bar | measure | baseline | noise | limit | tool | status |
+|---|---|---|---|---|---|---|
+| chain count and lengths | 64 chains, longest minus shortest at most 1 (verify) | 64 chains of 117 to 145 | — | 64 chains, spread ≤ 1 | 64 chains of 141 to 142 | met |
+| shift hold WNS, slow | tool at least 0 ns (baseline for reference) | -2.553 ns | — | +0.000 ns | +0.233 ns | met |
+| shift hold WNS, fast | tool at least 0 ns (baseline for reference) | -1.430 ns | — | +0.000 ns | +0.069 ns | met |
+| functional setup WNS, slow | tool at least baseline minus noise | -3.575 ns | 0.198 ns | -3.774 ns | -0.520 ns | met |
+| functional setup TNS, slow | tool at least baseline minus noise | -39.899 ns | 53.015 ns | -92.914 ns | -5.931 ns | met |
+| functional setup WNS, fast | tool at least baseline minus noise | +1.911 ns | 0.009 ns | +1.902 ns | +1.929 ns | met |
+| functional setup TNS, fast | tool at least baseline minus noise | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, slow | tool at least baseline minus noise | +0.178 ns | 0.016 ns | +0.162 ns | +0.233 ns | met |
+| functional hold TNS, slow | tool at least baseline minus noise | +0.000 ns | 0.000 ns | +0.000 ns | +0.000 ns | met |
+| functional hold WNS, fast | tool at least baseline minus noise | -0.052 ns | 0.053 ns | -0.105 ns | +0.026 ns | met |
+| functional hold TNS, fast | tool at least baseline minus noise | -0.089 ns | 0.199 ns | -0.288 ns | +0.000 ns | met |
+| standard-cell area | tool at most 1.02 times the baseline's | 1,125,752 µm² | — | 1,148,267 µm² | 1,124,340 µm² | met |
+| cells added on chain paths | at most 2% of the start's standard-cell area | — | — | 19,406 µm² (2% of the start's 970,307 µm²) | 8,533 µm² | met |
+| scan wire | routed wire on the chain paths, tool at most 0.85 times the baseline's | 400,879 µm | — | 340,747 µm | 267,451 µm (0.667) | met |
+| patterns | 2,000 cubes loaded into the routed netlist, every care bit in its mapped cell | — | — | 2,000 cubes, 0 misses | 2,000 cubes, 390,892 care bits, 0 misses | met |
+| placement | sign-off placement group passes | pass | — | pass | pass | met |
+| equivalence | functional mode proved equal to the synthesized netlist | pass | — | pass | pass | met |
+| routing | sign-off routing group passes with 0 router violations | fail, 3 violations, 3,717,940 µm wire | — | pass, 0 violations | pass, 0 violations, 3,496,419 µm wire | met |
+| DRC | no rule with more markers than the baseline's | 0 markers in 0 rules | — | baseline's count per rule | 0 markers in 0 rules | met |
+
+All 19 rows are met. The noise is the spread over the baseline and its three reruns:
+
+| figure | baseline | seed 2 | seed 3 | seed 4 | tool |
+|---|---|---|---|---|---|
+| setup WNS, slow | −3.575 ns | −3.774 ns | −3.758 ns | −3.724 ns | −0.520 ns |
+| setup WNS, fast | +1.911 ns | +1.905 ns | +1.914 ns | +1.914 ns | +1.929 ns |
+| hold WNS, slow | +0.178 ns | +0.180 ns | +0.179 ns | +0.163 ns | +0.233 ns |
+| hold WNS, fast | −0.052 ns | −0.033 ns | −0.051 ns | −0.086 ns | +0.026 ns |
+
+The worst setup path at slow is the same in every variant: lane 0's transmit statistics
+counter, from `counter[16]` through 15 NAND2 and NOR2B stages of the carry into
+`counter[31]`. The tool's block and the baseline hold the same gates, but the baseline's
+nets on it are routed three to four times their half-perimeter:
+
+| net driven by | baseline, half-perimeter / routed | tool, half-perimeter / routed |
+|---|---|---|
+| `_64574_` | 177.0 / 552.2 µm | 118.0 / 133.5 µm |
+| `_64577_` | 139.0 / 381.6 µm | 130.7 / 133.6 µm |
+| `_64582_` | 110.4 / 483.5 µm | 80.9 / 79.9 µm |
+| `_64587_` | 95.3 / 364.5 µm | 56.4 / 55.0 µm |
+
+The half-perimeters were taken from the cells' origins in the final databases, and the
+routed lengths from their wires. The baseline carries 400,879 µm of scan wire against
+267,451 µm and 3.72 against 3.50 million µm of wire in all, and its route does not converge,
+so its setup WNS at slow shows the detours of a congested route. How much of the 3 ns gap
+would remain against a baseline that routed clean was not measured. The baseline misses
+hold at fast on a functional path, lane 0's `u_replay.q_data[0][3]` into
+`u_core_to_tx.storage[1][3]` (−0.052 ns). The tool's worst hold path at fast is of the same
+kind, in lane 3 (+0.026 ns).
+
+Not checked on this run: the reruns' routing and DRC, and an unattended run from a clean
+checkout. The figures come from stamped stages of the clone: the link controller's of the
+25c42cd run, the drop's start of record 5 (commit 340c284), the global routes of record 6's
+first start and the tool's stitch and tree of record 5.
 
 ## Choice of the global placement mode
 
