@@ -333,8 +333,8 @@ found antenna violations after it, so each route took three passes:
 | seed 4 | 2 | 27, 49 | 4 | 2, 2 | 6 | 14,544 s |
 | tool | 0 at iteration 16 | 20, 34 | 0 at iteration 3 | none | — | 2,949 s |
 
-The stubborn-tile passes took about 5 minutes each, against 20 to 30 on record 5, which
-had ended its passes at 64 iterations. The baseline's route ends with shorts in the same two
+The stubborn-tile iterations took 1 to 22 minutes each, most of them 2 to 8, against 20 to
+30 on record 5, where each pass ran up to 64 iterations. The baseline's route ends with shorts in the same two
 places as on record 5, which sign-off's routing group reports:
 
     rules/Short/Metal2 fail 2: clknet_2_3_1_g_lane[0].u_lane.tx_clk_regs and net19549 at 961.007 723.660 um
